@@ -432,7 +432,10 @@ separates every pair of pads.
 
 The macros are arranged by data flow. Their pins all lie on one long edge, so
 each macro is placed with that edge facing the logic that uses it, and the
-frame buffers stand in back-to-back pairs. The table gives the arrangement.
+frame buffers stand in back-to-back pairs. The members of a pair are one row
+(3.78 um) apart, because abutted macros break the kit's Metal2 and NWell
+spacing rules (M2.b, NW.b1) along the shared edge. The table gives the
+arrangement.
 
 ==============  ===========================  ======  ===================  =====================
 Macro           Region                       Orient  Pin edge faces       Channel

@@ -9,7 +9,7 @@ proc repair_routed_antennas {report drc_report rounds} {
     while {[check_antennas -report_file $report] && $round < $rounds} {
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        filler_placement $::fill_cells
         global_connect
         detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
         incr round

@@ -4,10 +4,53 @@
 
 # Database of the previous stage, with constraints and wire parasitics
 proc open_stage {odb} {
-    global constraints platform
+    global constraints
     read_db $odb
-    read_constraints $constraints
+    read_flow_constraints $constraints
+    read_wire_rc
+}
+
+# The functional mode, with the BIST mode timed alongside it. The two differ
+# only in bist_en, so leaving it free lets repair see the BIST paths into
+# the SRAMs, which the functional case value holds constant. A hand-off
+# view (VIEW_CORNER) keeps the functional mode alone.
+proc read_flow_constraints {sdc} {
+    read_constraints $sdc
+    if {![info exists ::env(VIEW_CORNER)]} {
+        unset_case_analysis [get_ports bist_en]
+    }
+}
+
+# Layer RC for estimates and extraction. The platform's script sets every
+# via to a tenth of the kit's cut resistance and stores that in the
+# database, which made extracted timing 0.4 ns kinder than sign-off's on
+# long nets, so each cut layer takes its value from the kit's technology
+# LEF again.
+proc read_wire_rc {} {
+    global platform
     source $platform/setRC.tcl
+    set tech [ord::get_db_tech]
+    set lef [open $platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set restored 0
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+            incr restored
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        }
+    }
+    close $lef
+    if {$restored < 7} {
+        error "cut resistance found for $restored layers of the technology LEF"
+    }
 }
 
 # Figures that every stage prints, then the database

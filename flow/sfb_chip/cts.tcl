@@ -251,6 +251,20 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none
 
+# The builder hangs a few registers straight on branch buffers, where they
+# are clocked about 0.1 ns ahead of every leaf. Each gets a leaf buffer of
+# its own.
+set branch_leaves 0
+foreach inst [dict get $sinks clk_core] {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set name [[$driver getInst] getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+    cell_before_pin $inst CLK sg13g2_buf_4 clk_branch_leaf$branch_leaves
+    incr branch_leaves
+}
+puts "registers given a leaf of their own: $branch_leaves"
+
 # Each SRAM clock gate is fed by a buffer of its own, which taps the
 # register tree beside the driver of one net on the way up from the leaf
 # nearest the gate, so that the long wire to the gate loads no tree net.
@@ -315,7 +329,6 @@ proc latest_behind {gate} {
 # buffer is made once and then moved, since removing cells upsets the
 # parasitics estimate.
 proc feed_gate {gate net index} {
-    global block
     set pin [$gate findITerm CLK]
     lassign [center [[$net getFirstOutput] getInst]] x y
     set location [list $x [expr {$y + 4.0}]]
@@ -333,7 +346,7 @@ proc feed_gate {gate net index} {
 }
 
 set ::clock_tree_built 1
-read_constraints $constraints
+read_flow_constraints $constraints
 set choice [dict create]
 set index 0
 foreach entry $gates {

@@ -20,109 +20,188 @@ report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > 
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end > $reports/eco_hold_before.txt
 puts [format "before the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+# ----------------------------------------------------------------------
+# Report parsing
+# ----------------------------------------------------------------------
 
-    # ------------------------------------------------------------------
-    # Repair
-    # ------------------------------------------------------------------
-
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-
-    remove_fillers
-    global_route -start_incremental
-
-    # The extracted bus nets into link_tx's word select run up to 1 mm round
-    # the transmit buffers behind one-drive gates (sg13g2_a22oi_1 has no
-    # stronger size), with slews of 3 to 4 ns that the estimates at global
-    # route did not show. Every driver that the extracted loads leave over
-    # 1.5 ns gets a buffer beside it, and electrical repair then runs
-    # again; both are timed on the extracted parasitics.
-    set_max_transition 1.5 [current_design]
-    report_check_types -max_slew -violators > $reports/eco_slow_pins.txt
-    set drivers {}
-    set report [open $reports/eco_slow_pins.txt]
+# Endpoint lines of a report in the end format: pin, cell, required,
+# actual and slack. Every line that reports a check must parse, so a
+# change of format stops the stage rather than hiding a violation.
+proc report_ends {file} {
+    set ends {}
+    set checks 0
+    set report [open $file]
     while {[gets $report line] >= 0} {
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] != 1} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq ""} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} continue
-        if {[lsearch -exact $drivers $driver] < 0} {
-            lappend drivers $driver
+        if {![regexp {\((VIOLATED|MET)\)\s*$} $line]} continue
+        incr checks
+        if {![regexp {^(\S+)\s+(?:\((\S+)\)\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((?:VIOLATED|MET)\)\s*$} \
+                  $line -> name cell required actual slack]} {
+            error "unparsed line in $file: $line"
         }
+        lappend ends [list $name $cell $required $actual $slack]
     }
     close $report
-    set drive_buffers 0
-    foreach driver $drivers {
-        insert_buffer -net [[$driver getNet] getName] -buffer_cell sg13g2_buf_8 \
-            -location [center [$driver getInst]] \
-            -buffer_name eco_drive$drive_buffers -net_name eco_drive$drive_buffers
-        incr drive_buffers
+    if {[llength $ends] != $checks} {
+        error "$checks checks in $file, [llength $ends] parsed"
     }
-    puts "buffers beside slow drivers: $drive_buffers"
-    repair_design -slew_margin 30 -cap_margin 30
-
-    # In shift, both sides of each clock crossing run on clk_core, and the
-    # Gray pointers into the synchronizers missed hold by up to 0.03 ns.
-    # Each first stage fed from another domain's register gets a delay
-    # cell; the crossing's bound is 7.5 ns.
-    set crossing_delays 0
-    foreach inst [$block getInsts] {
-        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm D] getNet]
-        if {$net eq "NULL"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} continue
-        if {[clock_port [$inst findITerm CLK]] eq [clock_port [[$driver getInst] findITerm CLK]]} continue
-        insert_buffer -net [$net getName] -buffer_cell sg13g2_dlygate4sd1_1 \
-            -load_pins [get_pins [$inst getName]/D] -location [center $inst] \
-            -buffer_name crossing_delay$crossing_delays -net_name crossing_delay$crossing_delays
-        incr crossing_delays
-    }
-    puts "delay cells ahead of crossing synchronizers: $crossing_delays"
-
-    # Buffering by repair_timing on the routed database stops with RSZ-0074
-    # (a net's global route reaches only one of its pins) and buffer
-    # removal crashes in stitchTrees, so timing repair only sizes gates and
-    # swaps pins.
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-    set_placement_padding -global -left 1 -right 1
-    detailed_placement
-
-    # Every net on a new, resized or moved cell loses its wires and is
-    # routed again.
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name]
-            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $touched} continue
-            lappend touched $net
-        }
-    }
-    foreach net $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "nets rerouted by the ECO: [llength $touched]"
-    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    repair_routed_antennas $reports/eco_antennas.txt $reports/eco_drc.rpt 3
+    return $ends
 }
+
+# The database terminal of a cell pin, or nothing for a port
+proc db_pin {name} {
+    if {[llength [get_ports -quiet $name]]} {
+        return ""
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "[llength $pin] pins named $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm in {NULL {}}} {
+        error "no database terminal for $name"
+    }
+    return $iterm
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Electrical repair judges routed nets by its own estimates, which missed
+# slews of 3 to 4 ns on the bus nets into link_tx's word select (behind
+# one-drive gates, sg13g2_a22oi_1 having no stronger size). Every driver
+# that the extracted loads leave over 1.5 ns gets a buffer beside it.
+set_max_transition 1.5 [current_design]
+report_check_types -max_slew -violators > $reports/eco_slow_pins.txt
+set drivers {}
+foreach end [report_ends $reports/eco_slow_pins.txt] {
+    set iterm [db_pin [lindex $end 0]]
+    if {$iterm eq ""} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} continue
+    if {[[[$driver getInst] getMaster] isBlock]} continue
+    if {[lsearch -exact $drivers $driver] < 0} {
+        lappend drivers $driver
+    }
+}
+set drive_buffers 0
+foreach driver $drivers {
+    insert_buffer -net [[$driver getNet] getName] -buffer_cell sg13g2_buf_8 \
+        -location [center [$driver getInst]] \
+        -buffer_name eco_drive$drive_buffers -net_name eco_drive$drive_buffers
+    incr drive_buffers
+}
+puts "buffers beside slow drivers: $drive_buffers"
+
+# The SRAM inputs allow 0.595 ns at the slow corner. Each input whose
+# extracted slew passes 0.45 ns gets a buffer of its own just outside the
+# macro, so the long wire ends on a standard cell, whose limit is far
+# higher.
+set sram_slew_ns 0.45
+set pin_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set pin_name [[$iterm getMTerm] getName]
+        set slew [get_property [get_pins [$inst getName]/$pin_name] slew_max]
+        if {![string is double -strict $slew]} {
+            error "no slew at [$inst getName]/$pin_name"
+        }
+        if {$slew <= $sram_slew_ns} continue
+        cell_before_pin $inst $pin_name sg13g2_buf_4 eco_pin_buffer$pin_buffers
+        incr pin_buffers
+    }
+}
+puts "buffers ahead of SRAM inputs: $pin_buffers"
+repair_design -slew_margin 30 -cap_margin 30
+
+# In shift, both sides of each clock crossing run on clk_core, and the
+# Gray pointers into the synchronizers missed hold by up to 0.03 ns.
+# Each first stage fed from another domain's register gets a delay cell;
+# the crossing's bound is 7.5 ns.
+set crossing_delays 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} continue
+    if {[clock_port [$inst findITerm CLK]] eq [clock_port [[$driver getInst] findITerm CLK]]} continue
+    cell_before_pin $inst D sg13g2_dlygate4sd1_1 crossing_delay$crossing_delays
+    incr crossing_delays
+}
+puts "delay cells ahead of crossing synchronizers: $crossing_delays"
+
+# Buffering by repair_timing on the routed database stops with RSZ-0074
+# (a net's global route reaches only one of its pins) and buffer removal
+# crashes in stitchTrees, so timing repair only sizes gates and swaps
+# pins. Its margin covers the change of the rerouted nets.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+
+# Hold misses left at cell pins (the macros' BIST inputs among them) get a
+# delay cell ahead of the pin where setup keeps 1 ns. The ports are left
+# to the tx_sym delay cells: with both corners loaded, the flow times
+# tx_clk_fwd at fast with slow latencies, so its port hold figures are not
+# real; sign-off times each corner alone.
+set hold_margin_ns 0.05
+report_checks -path_delay min -sort_by_slack -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $hold_margin_ns -format end > $reports/eco_hold_pins.txt
+set hold_delays 0
+foreach end [report_ends $reports/eco_hold_pins.txt] {
+    lassign $end name cell required actual slack
+    set iterm [db_pin $name]
+    if {$iterm eq "" || $slack >= $hold_margin_ns} continue
+    set setup [get_property [get_pins $name] slack_max]
+    if {![string is double -strict $setup] || $setup < 1.0} {
+        puts "hold at $name left: setup slack $setup"
+        continue
+    }
+    cell_before_pin [$iterm getInst] [[$iterm getMTerm] getName] sg13g2_dlygate4sd1_1 hold_delay$hold_delays
+    incr hold_delays
+}
+puts "delay cells ahead of hold misses: $hold_delays"
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $touched} continue
+        lappend touched $net
+    }
+}
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "nets rerouted by the ECO: [llength $touched]"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+repair_routed_antennas $reports/eco_antennas.txt $reports/eco_drc.rpt 3
 
 # ----------------------------------------------------------------------
 # Gates and reports

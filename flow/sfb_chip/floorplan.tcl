@@ -9,8 +9,8 @@ foreach lef $lefs {
 }
 read_verilog $build/1_synth.v
 link_design $design
-read_constraints $constraints
-source $platform/setRC.tcl
+read_flow_constraints $constraints
+read_wire_rc
 
 # ----------------------------------------------------------------------
 # Netlist clean-up
@@ -143,25 +143,37 @@ foreach net {VDD VSS IOVDD IOVSS} {
 # ----------------------------------------------------------------------
 
 # Frame buffers stand in two back-to-back pairs (R0 has its pins on the
-# bottom edge, MX on the top). Between facing pin edges the channel is
-# 120 um, and 60 um where one pin edge faces logic.
+# bottom edge, MX on the top), one row apart, since abutted members break
+# the Metal2 and NWell spacing rules (M2.b, NW.b1) along the shared edge.
+# Between facing pin edges the channel is 120 um, and 60 um where one pin
+# edge faces logic.
 set frame_buffer  RM_IHPSG13_2P_256x32_c2_bm_bist
 set retry_buffer  RM_IHPSG13_1P_256x64_c2_bm_bist
 set frame_width   702.83
 set frame_height  136.97
+set pair_gap      3.78
 set pin_channel   60.0
 set facing        120.0
 set lane_band     60.48
 set north_band    300.0
 set west_band     150.0
 
+# Lower edges of the four members of a stack, from the bottom one
+proc stack_rows {bottom} {
+    global frame_height pair_gap facing
+    return [list \
+        $bottom \
+        [expr {$bottom + $frame_height + $pair_gap}] \
+        [expr {$bottom + 2 * $frame_height + $pair_gap + $facing}] \
+        [expr {$bottom + 3 * $frame_height + 2 * $pair_gap + $facing}]]
+}
+
 # Transmit buffers on the east side, below the north band of port and SPI logic
 set tx_x   [expr {$core_side - $lane_band - $frame_width}]
-set tx_y   [expr {$core_side - $north_band - $pin_channel - $facing - 4 * $frame_height}]
-place_sram $frame_buffer u_txbuf0 $tx_x $tx_y                                                R0
-place_sram $frame_buffer u_txbuf1 $tx_x [expr {$tx_y + $frame_height}]                       MX
-place_sram $frame_buffer u_txbuf2 $tx_x [expr {$tx_y + 2 * $frame_height + $facing}]         R0
-place_sram $frame_buffer u_txbuf3 $tx_x [expr {$tx_y + 3 * $frame_height + $facing}]         MX
+set tx_y   [expr {$core_side - $north_band - $pin_channel - $facing - 4 * $frame_height - 2 * $pair_gap}]
+foreach name {u_txbuf0 u_txbuf1 u_txbuf2 u_txbuf3} y [stack_rows $tx_y] orientation {R0 MX R0 MX} {
+    place_sram $frame_buffer $name $tx_x $y $orientation
+}
 
 # Retry buffer under them, its pins toward the lane logic in the southeast.
 # The channel above it holds u_txbuf0's capture registers and the descriptor
@@ -176,10 +188,9 @@ place_sram $retry_buffer u_retrybuf [expr {$core_side - $lane_band - $retry_widt
 # Receive buffers on the south side, east of the band of SpaceWire ports
 set rx_x   $west_band
 set rx_y   $pin_channel
-place_sram $frame_buffer u_rxbuf0 $rx_x $rx_y                                                R0
-place_sram $frame_buffer u_rxbuf1 $rx_x [expr {$rx_y + $frame_height}]                       MX
-place_sram $frame_buffer u_rxbuf2 $rx_x [expr {$rx_y + 2 * $frame_height + $facing}]         R0
-place_sram $frame_buffer u_rxbuf3 $rx_x [expr {$rx_y + 3 * $frame_height + $facing}]         MX
+foreach name {u_rxbuf0 u_rxbuf1 u_rxbuf2 u_rxbuf3} y [stack_rows $rx_y] orientation {R0 MX R0 MX} {
+    place_sram $frame_buffer $name $rx_x $y $orientation
+}
 
 # Rows stop 5 um short of every macro.
 cut_rows -halo_width_x 5.04 -halo_width_y 3.78

@@ -32,10 +32,7 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm Q] getNet]
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] ne "SCD"} continue
-        set load [$iterm getInst]
-        insert_buffer -net [$net getName] -buffer_cell sg13g2_dlygate4sd1_1 \
-            -load_pins [get_pins [$load getName]/SCD] -location [center $load] \
-            -buffer_name tx_sym_scan_delay$scan_delays -net_name tx_sym_scan_delay$scan_delays
+        cell_before_pin [$iterm getInst] SCD sg13g2_dlygate4sd1_1 tx_sym_scan_delay$scan_delays
         incr scan_delays
     }
 }

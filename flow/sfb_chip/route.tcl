@@ -54,9 +54,8 @@ global_connect
 # Fill cells
 # ----------------------------------------------------------------------
 
-# Plain fill only: decap cells break Metal1 spacing rules on this kit. They
-# go in before detailed routing, which then keeps clear of them.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill goes in before detailed routing, which then keeps clear of it.
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 

@@ -80,6 +80,8 @@ set dont_use {
 # Routing
 # ----------------------------------------------------------------------
 
+# Plain fill only: decap cells break Metal1 spacing rules on this kit.
+set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set signal_layers  Metal2-Metal5
 set clock_layers   Metal4-Metal5
 set constraints    constraints/sfb_chip_func.sdc
