@@ -6,8 +6,9 @@ Each run is made with ``make`` at the commit named, with 8 threads. WNS and
 TNS are setup at the slow corner, hold is the worst hold slack at the fast
 corner, DRC is the router's violation count, and area is the cell area
 without fill. Runs 1, 2 and 7 give the flow's own figures, with both corners
-in one session; runs 4, 5 and 10 to 12 give the sign-off command's, one
-corner at a time. Run 5 was judged before its ECO, and run 7 stopped at
+in one session; runs 4, 5 and 10 to 13 give the sign-off command's, one
+corner at a time. Run 13 is the whole sign-off of run 12's layout, made
+again to its end. Run 5 was judged before its ECO, and run 7 stopped at
 global route with the flow's placement figures. Runs 6, 8 and 9 were stopped
 for fixes found meanwhile (the outline, the chain ends and the rails, the
 grid's vias over the pads).
@@ -27,4 +28,5 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 10   e15b7d3  sign-off   -1.225    -9.39     -0.017     0         0    0.984 mm2  010_frozen_rtl_route.rst
 11   f708161  ECO trial  -0.058    -0.09     -0.018     0         0    0.989 mm2  010_frozen_rtl_route.rst
 12   f708161  sign-off   -0.058    -0.09     -0.018     0         0    0.989 mm2  012_whole_signoff.rst
+13   77b2d4f  sign-off   -0.058    -0.09     -0.018     0         0    0.989 mm2  013_whole_signoff_verdict.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

@@ -15,11 +15,11 @@ doc/link_protocol.rst (link protocol rules and the Murphi models' cases),
 doc/design_review.rst and doc/integration.rst. The run table and run records
 are in runs/.
 
-**The design is not signed off.** The whole sign-off run of run 12 judged
-every check but DRC, whose deck run (about 100 minutes on this die) had not
-ended when this README was written, so the run's verdict and
-runs/signoff.csv are not yet in. The items that fail stand in
-signoff/pending with their figures, and are listed under "Open" below.
+**The design is not signed off.** The whole sign-off run of run 13 (every
+check, func, shift and bist at all three corners, on run 12's layout) ended
+`SIGNOFF OPEN`: 26 checks pass, DRC and LVS among them, and slack,
+electrical and routing fail only under the rows of signoff/pending, which
+are listed under "Open" below. Its figures are in runs/signoff.csv.
 
 The RTL is frozen at commit bcea780 (doc/plan.rst, section 8.1). Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -28,8 +28,8 @@ changes need a reason from a report, a review or a failing test.
 
 The table gives each target against the latest measurement. The layout
 figures come from run 12 (runs/runs.rst): `make gds THREADS=8` at commit
-f708161, the whole `signoff run signoff/sfb_chip.toml` on its result and the
-project's scripts. The bench figures (throughput and latencies) come from
+f708161, the whole `signoff run signoff/sfb_chip.toml` on its result (run
+13, at 77b2d4f) and the project's scripts. The bench figures (throughput and latencies) come from
 `signoff run --only design,bench` on the same RTL and bench at 710e014.
 
 | Target | Limit | Measured | Check |
@@ -58,7 +58,7 @@ project's scripts. The bench figures (throughput and latencies) come from
 | Supply current density at 1.25 x peak | under 60% of the LEF DC limit | 81.8% of it, Metal1 beside the south VSS feed | power_em.py |
 | Scan shift through all six chains | pass | pass, chains of 1,414 to 1,415 | scan_shift.sh |
 | No output unknown after reset (four-state) | pass | pass | xprop_sim.sh |
-| DRC of the GDS with seal ring and fill | clean | run 12 not ended; on run 10, the same layout before the ECO, the check passed (922 markers where bond pads meet their I/O cells, inside the kit's black boxes, and the spacing markers where back-to-back SRAMs abut were not counted) | signoff drc |
+| DRC of the GDS with seal ring and fill | clean | clean in run 13 (922 markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted; the deck also lists M2.b and NW.b1 markers where back-to-back SRAMs abut, see runs/013_whole_signoff_verdict.rst) | signoff drc |
 | LVS | clean | clean | signoff lvs |
 
 ## Building and testing
@@ -125,12 +125,9 @@ Open (signoff/pending lists each with its figure):
   pins on TopMetal2 as signal wiring above Metal5, at the 62 bond pad
   places. The floorplan check in CI (scripts/check_floorplan.tcl), which
   holds the router to Metal2 to Metal5 for signals, stands in.
-- DRC of run 12 and with it the run's verdict and runs/signoff.csv: the deck
-  run had not ended. On run 10's layout, the same but for the ECO, the check
-  passed; the deck's report there also lists Metal2 and NWell spacing
-  markers where the back-to-back SRAMs abut, which the check did not count
-  (runs/012_whole_signoff.rst). A row's gap between the pair members is the
-  next floorplan change.
+- The deck's M2.b and NW.b1 markers where the back-to-back SRAMs abut
+  (runs/013_whole_signoff_verdict.rst), which the drc check does not count:
+  the pair members now stand a row apart in the flow.
 
 Each core supply pad's share of the peak current at 1.25 times the BIST load
 (145.6 mA a net, from power_em.py on run 12):
