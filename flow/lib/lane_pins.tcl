@@ -24,19 +24,29 @@ proc beside_pad {pad depth} {
 }
 
 # Delay cells in series ahead of an output pad, placed beside it and kept
-# from repair, and the names of the cells
+# from repair, and the names of the cells. The tool appends a number to
+# the name it is given, so each new cell is found as the pad's driver. The
+# mark is kept in the database, since timing repair at later stages
+# otherwise removes the cells as buffers, and is set once the chain is
+# complete, since a marked cell takes no buffer after it.
 proc delay_before_pad {port cell count} {
     set pad [ring_pad $port]
-    set names {}
+    set insts {}
     for {set stage 0} {$stage < $count} {incr stage} {
         set net [[$pad findITerm c2p] getNet]
         set name [regsub -all {[\[\]]} "${port}_delay$stage" _]
         insert_buffer -buffer_cell $cell -net [$net getName] -location [beside_pad $pad [expr {10.0 + 8.0 * $stage}]] \
             -buffer_name $name -net_name ${name}_net
-        set_dont_touch [get_cells $name]
-        lappend names $name
+        set inst [[[[$pad findITerm c2p] getNet] getFirstOutput] getInst]
+        if {[[$inst getMaster] getName] ne $cell} {
+            error "no $cell drives the pad of $port"
+        }
+        lappend insts $inst
     }
-    return $names
+    foreach inst $insts {
+        $inst setDoNotTouch 1
+    }
+    return [lmap inst $insts {$inst getName}]
 }
 
 # The first register behind an input pad, through buffers

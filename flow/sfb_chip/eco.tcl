@@ -6,19 +6,7 @@ source flow/sfb_chip/setup.tcl
 set ::clock_tree_built 1
 open_stage $build/7_route.odb
 set_dont_use $dont_use
-
-# The routed database is read with the extracted parasitics of the route
-# stage, at both corners.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/7_route.spef
-}
-
 set block [ord::get_db_block]
-set setup_slack [expr {min([sta::worst_slack -max -corner slow], [sta::worst_slack -max -corner fast])}]
-set hold_slack  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
-report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $reports/eco_setup_before.txt
-report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end > $reports/eco_hold_before.txt
-puts [format "before the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 
 # ----------------------------------------------------------------------
 # Report parsing
@@ -47,6 +35,31 @@ proc report_ends {file} {
     return $ends
 }
 
+# Drivers whose nets the parasitics reach only in part: a net that the
+# router left in pieces
+proc open_drivers {file} {
+    sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+    set out [open $file w]
+    puts $out $report
+    close $out
+    set drivers {}
+    set count -1
+    set partial 0
+    foreach line [split $report "\n"] {
+        if {[regexp {^Found (\d+) partially unannotated drivers\.} $line -> count]} {
+            set partial 1
+        } elseif {[regexp {^Found } $line]} {
+            set partial 0
+        } elseif {$partial && [regexp {^ (\S+)$} $line -> name]} {
+            lappend drivers $name
+        }
+    }
+    if {$count < 0 || [llength $drivers] != $count} {
+        error "partially annotated drivers in $file: $count reported, [llength $drivers] read"
+    }
+    return $drivers
+}
+
 # The database terminal of a cell pin, or nothing for a port
 proc db_pin {name} {
     if {[llength [get_ports -quiet $name]]} {
@@ -64,148 +77,220 @@ proc db_pin {name} {
 }
 
 # ----------------------------------------------------------------------
-# Repair
+# Rounds
 # ----------------------------------------------------------------------
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# Electrical repair judges routed nets by its own estimates, which missed
-# slews of 3 to 4 ns on the bus nets into link_tx's word select (behind
-# one-drive gates, sg13g2_a22oi_1 having no stronger size). Every driver
-# that the extracted loads leave over 1.5 ns gets a buffer beside it.
-set_max_transition 1.5 [current_design]
-report_check_types -max_slew -violators > $reports/eco_slow_pins.txt
-set drivers {}
-foreach end [report_ends $reports/eco_slow_pins.txt] {
-    set iterm [db_pin [lindex $end 0]]
-    if {$iterm eq ""} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} continue
-    if {[[[$driver getInst] getMaster] isBlock]} continue
-    if {[lsearch -exact $drivers $driver] < 0} {
-        lappend drivers $driver
-    }
-}
+# Each round times the routed database on extracted parasitics at both
+# corners, the route stage's at first and its own afterwards, repairs what
+# it finds and routes the changed nets again. The rounds end when nothing
+# is left to repair; an open net left after the last one stops the stage.
+set sram_slew_ns   0.45
+set hold_margin_ns 0.05
+set spef $build/7_route.spef
 set drive_buffers 0
-foreach driver $drivers {
-    insert_buffer -net [[$driver getNet] getName] -buffer_cell sg13g2_buf_8 \
-        -location [center [$driver getInst]] \
-        -buffer_name eco_drive$drive_buffers -net_name eco_drive$drive_buffers
-    incr drive_buffers
-}
-puts "buffers beside slow drivers: $drive_buffers"
-
-# The SRAM inputs allow 0.595 ns at the slow corner. Each input whose
-# extracted slew passes 0.45 ns gets a buffer of its own just outside the
-# macro, so the long wire ends on a standard cell, whose limit is far
-# higher.
-set sram_slew_ns 0.45
 set pin_buffers 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
-        set pin_name [[$iterm getMTerm] getName]
-        set slew [get_property [get_pins [$inst getName]/$pin_name] slew_max]
-        if {![string is double -strict $slew]} {
-            error "no slew at [$inst getName]/$pin_name"
+set pad_buffers 0
+set hold_delays 0
+for {set round 0} {1} {incr round} {
+    if {$round > 0} {
+        extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+        set spef $build/8_eco$round.spef
+        write_spef $spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    set setup_slack [expr {min([sta::worst_slack -max -corner slow], [sta::worst_slack -max -corner fast])}]
+    report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $reports/eco${round}_setup.txt
+    report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end > $reports/eco${round}_hold.txt
+
+    # Findings
+    set opens [open_drivers $reports/eco${round}_annotation.txt]
+
+    # The estimates of electrical repair missed slews of 3 to 4 ns on the
+    # bus nets into link_tx's word select (behind one-drive gates,
+    # sg13g2_a22oi_1 having no stronger size). Every driver that the
+    # extracted loads leave over 1.5 ns gets a buffer beside it, or beside
+    # its pad for an input pad.
+    set_max_transition 1.5 [current_design]
+    report_check_types -max_slew -violators > $reports/eco${round}_slow_pins.txt
+    set drivers {}
+    foreach end [report_ends $reports/eco${round}_slow_pins.txt] {
+        set iterm [db_pin [lindex $end 0]]
+        if {$iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+        if {[[[$driver getInst] getMaster] isPad] && [[$driver getMTerm] getName] ne "p2c"} continue
+        if {[lsearch -exact $drivers $driver] < 0} {
+            lappend drivers $driver
         }
-        if {$slew <= $sram_slew_ns} continue
-        cell_before_pin $inst $pin_name sg13g2_buf_4 eco_pin_buffer$pin_buffers
+    }
+
+    # The SRAM inputs allow 0.595 ns at the slow corner. Each input over
+    # 0.45 ns gets a buffer of its own just outside the macro, so the long
+    # wire ends on a standard cell, whose limit is far higher.
+    set sram_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {![string is double -strict $slew]} {
+                error "no slew at [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            if {$slew > $sram_slew_ns} {
+                lappend sram_pins $iterm
+            }
+        }
+    }
+
+    # Hold misses at cell pins (the macros' BIST inputs among them), to be
+    # mended by a delay cell where setup keeps 1 ns. The ports are left to
+    # the tx_sym delay cells: with both corners loaded the flow times
+    # tx_clk_fwd at fast with slow latencies, so its port hold figures are
+    # not real. Sign-off times each corner alone.
+    report_checks -path_delay min -sort_by_slack -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $hold_margin_ns -format end > $reports/eco${round}_hold_pins.txt
+    set hold_pins {}
+    foreach end [report_ends $reports/eco${round}_hold_pins.txt] {
+        lassign $end name cell required actual slack
+        set iterm [db_pin $name]
+        if {$iterm eq "" || $slack >= $hold_margin_ns} continue
+        set setup [get_property [get_pins $name] slack_max]
+        if {![string is double -strict $setup] || $setup < 1.0} {
+            puts "hold at $name left: setup slack $setup"
+            continue
+        }
+        lappend hold_pins $iterm
+    }
+
+    puts [format "round %d: setup %.3f ns, %d open nets, %d slow drivers, %d slow SRAM inputs, %d hold misses" \
+        $round $setup_slack [llength $opens] [llength $drivers] [llength $sram_pins] [llength $hold_pins]]
+    if {$setup_slack >= 0 && ![llength $opens] && ![llength $drivers] && ![llength $sram_pins] && ![llength $hold_pins]} {
+        break
+    }
+    if {$round == 3} {
+        if {[llength $opens]} {
+            error "nets still open after $round rounds: $opens"
+        }
+        puts "repairs left after $round rounds"
+        break
+    }
+
+    # ------------------------------------------------------------------
+    # Repair
+    # ------------------------------------------------------------------
+
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    remove_fillers
+    global_route -start_incremental
+
+    foreach driver $drivers {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isPad]} {
+            set location [beside_pad $inst 10.0]
+            incr pad_buffers
+        } else {
+            set location [center $inst]
+        }
+        insert_buffer -net [[$driver getNet] getName] -buffer_cell sg13g2_buf_8 -location $location \
+            -buffer_name eco_drive$drive_buffers -net_name eco_drive$drive_buffers
+        incr drive_buffers
+    }
+    foreach iterm $sram_pins {
+        cell_before_pin [$iterm getInst] [[$iterm getMTerm] getName] sg13g2_buf_4 eco_pin_buffer$pin_buffers
         incr pin_buffers
     }
+    repair_design -slew_margin 30 -cap_margin 30
+
+    # In shift, both sides of each clock crossing run on clk_core, and the
+    # Gray pointers into the synchronizers missed hold by up to 0.03 ns.
+    # Each first stage fed from another domain's register gets a delay
+    # cell, once; the crossing's bound is 7.5 ns.
+    if {$round == 0} {
+        set crossing_delays 0
+        foreach inst [$block getInsts] {
+            if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm D] getNet]
+            if {$net eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} continue
+            if {[clock_port [$inst findITerm CLK]] eq [clock_port [[$driver getInst] findITerm CLK]]} continue
+            cell_before_pin $inst D sg13g2_dlygate4sd1_1 crossing_delay$crossing_delays
+            incr crossing_delays
+        }
+        puts "delay cells ahead of crossing synchronizers: $crossing_delays"
+    }
+
+    # Buffering by repair_timing on the routed database stops with RSZ-0074
+    # (a net's global route reaches only one of its pins) and buffer
+    # removal crashes in stitchTrees, so timing repair only sizes gates
+    # and swaps pins. Its margin covers the change of the rerouted nets.
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+
+    foreach iterm $hold_pins {
+        cell_before_pin [$iterm getInst] [[$iterm getMTerm] getName] sg13g2_dlygate4sd1_1 hold_delay$hold_delays
+        incr hold_delays
+    }
+
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+
+    # Every net on a new, resized or moved cell, and every open one, loses
+    # its wires and is routed again.
+    set touched {}
+    foreach name $opens {
+        lappend touched [[db_pin $name] getNet]
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $touched} continue
+            lappend touched $net
+        }
+    }
+    foreach net $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "round $round: nets routed again: [llength $touched]"
+    global_route -end_incremental -congestion_report_file $reports/eco${round}_congestion.rpt
+
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $reports/eco${round}_drc.rpt -droute_end_iter 64 -verbose 1
+    repair_routed_antennas $reports/eco${round}_antennas.txt $reports/eco${round}_drc.rpt 3
 }
+puts "buffers beside slow drivers: $drive_buffers, of them beside input pads: $pad_buffers"
 puts "buffers ahead of SRAM inputs: $pin_buffers"
-repair_design -slew_margin 30 -cap_margin 30
-
-# In shift, both sides of each clock crossing run on clk_core, and the
-# Gray pointers into the synchronizers missed hold by up to 0.03 ns.
-# Each first stage fed from another domain's register gets a delay cell;
-# the crossing's bound is 7.5 ns.
-set crossing_delays 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} continue
-    if {[clock_port [$inst findITerm CLK]] eq [clock_port [[$driver getInst] findITerm CLK]]} continue
-    cell_before_pin $inst D sg13g2_dlygate4sd1_1 crossing_delay$crossing_delays
-    incr crossing_delays
-}
-puts "delay cells ahead of crossing synchronizers: $crossing_delays"
-
-# Buffering by repair_timing on the routed database stops with RSZ-0074
-# (a net's global route reaches only one of its pins) and buffer removal
-# crashes in stitchTrees, so timing repair only sizes gates and swaps
-# pins. Its margin covers the change of the rerouted nets.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
-
-# Hold misses left at cell pins (the macros' BIST inputs among them) get a
-# delay cell ahead of the pin where setup keeps 1 ns. The ports are left
-# to the tx_sym delay cells: with both corners loaded, the flow times
-# tx_clk_fwd at fast with slow latencies, so its port hold figures are not
-# real; sign-off times each corner alone.
-set hold_margin_ns 0.05
-report_checks -path_delay min -sort_by_slack -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $hold_margin_ns -format end > $reports/eco_hold_pins.txt
-set hold_delays 0
-foreach end [report_ends $reports/eco_hold_pins.txt] {
-    lassign $end name cell required actual slack
-    set iterm [db_pin $name]
-    if {$iterm eq "" || $slack >= $hold_margin_ns} continue
-    set setup [get_property [get_pins $name] slack_max]
-    if {![string is double -strict $setup] || $setup < 1.0} {
-        puts "hold at $name left: setup slack $setup"
-        continue
-    }
-    cell_before_pin [$iterm getInst] [[$iterm getMTerm] getName] sg13g2_dlygate4sd1_1 hold_delay$hold_delays
-    incr hold_delays
-}
 puts "delay cells ahead of hold misses: $hold_delays"
-
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $touched} continue
-        lappend touched $net
-    }
-}
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "nets rerouted by the ECO: [llength $touched]"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-repair_routed_antennas $reports/eco_antennas.txt $reports/eco_drc.rpt 3
 
 # ----------------------------------------------------------------------
 # Gates and reports
 # ----------------------------------------------------------------------
+
+# Each tx_sym pad keeps its two delay cells.
+for {set bit 0} {$bit < 10} {incr bit} {
+    set net [[[ring_pad tx_sym\[$bit\]] findITerm c2p] getNet]
+    for {set stage 0} {$stage < 2} {incr stage} {
+        set inst [[$net getFirstOutput] getInst]
+        if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
+            error "tx_sym\[$bit\] has lost its delay cells"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
 
 check_placement -verbose
 gate_macros
