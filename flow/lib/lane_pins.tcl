@@ -27,8 +27,9 @@ proc beside_pad {pad depth} {
 # from repair, and the names of the cells. The tool appends a number to
 # the name it is given, so each new cell is found as the pad's driver. The
 # mark is kept in the database, since timing repair at later stages
-# otherwise removes the cells as buffers, and is set once the chain is
-# complete, since a marked cell takes no buffer after it.
+# otherwise removes the cells as buffers. It is set once the chain is
+# complete and its supply pins joined, since a marked cell takes neither a
+# buffer after it nor a global connection.
 proc delay_before_pad {port cell count} {
     set pad [ring_pad $port]
     set insts {}
@@ -43,6 +44,7 @@ proc delay_before_pad {port cell count} {
         }
         lappend insts $inst
     }
+    global_connect
     foreach inst $insts {
         $inst setDoNotTouch 1
     }

@@ -1,0 +1,94 @@
+===================================================
+Runs 14 and 15: flow timing that matches sign-off
+===================================================
+
+Run 14 is ``make gds THREADS=8`` at commit 114157f in a fresh build folder,
+followed by the whole ``signoff run signoff/sfb_chip.toml --record -j 8``
+on its result. Run 15 is the same at commit RUN15_COMMIT, with the fixes
+that run 14 called for.
+
+1 Cause of the last misses
+==========================
+
+Run 13 left setup -0.058 ns on two retry timer paths, hold -0.018 ns on one
+SRAM BIST address pin and 18 SRAM input pins over slew. The flow's ECO had
+timed the same routed database at +0.35 ns on the retry timer paths and had
+seen neither the hold miss nor most of the slews. Two causes were found.
+
+The platform's RC script sets each via layer with ``set_layer_rc -via`` to
+2 ohm (TopVia1 0.4, TopVia2 0.22), and OpenROAD writes that value into the
+technology layers of the database. The kit's technology LEF gives 20 ohm a
+cut (TopVia1 4, TopVia2 2.2), and sign-off's extraction sets those values
+back before it extracts. The flow's SPEF was therefore made with a tenth of
+the via resistance. A database read in the flow now takes each cut layer's
+resistance from the technology LEF, for the estimates as well as for
+extraction; the two extractions then agree.
+
+The flow timed the functional mode alone, where ``bist_en`` is held at 0.
+The BIST command nets to the SRAMs are then partly constant, so neither
+hold repair nor electrical repair worked on them, while sign-off judges the
+same pins in the bist mode and, since the BIST controller's registers are
+not constant, in func and shift too. The flow now leaves ``bist_en`` free,
+which times func and bist together; a hand-off view still loads func alone.
+
+2 Run 14
+========
+
+With the kit's via resistance the ECO found the routed design at
+-1.605 ns on the extracted parasitics, against +0.127 ns in the route
+stage's own session, on the same link_tx word-select nets as in run 10::
+
+    before the ECO: setup -1.605 ns, hold -2.463 ns
+    u_core.u_link_layer.u_link_tx.arrive_word[1]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    9.10   10.70   -1.60 (VIOLATED)
+
+(The hold figure is the flow's tx_sym port figure; see section 4.) The ECO
+put 96 buffers beside slow drivers, 25 buffers ahead of SRAM inputs over
+0.45 ns and 4 delay cells ahead of hold misses. Sign-off then found no setup
+or hold miss at any cell pin, so the setup and hold rows of the pending list
+had nothing under them. It found three new faults:
+
+=====================================  ==================================================
+Item                                   Figure and cause
+=====================================  ==================================================
+output_hold tx_sym[2], typ and fast    -0.057 and -0.163 ns: both delay cells ahead of
+                                       the pad were gone, removed as buffers by the
+                                       route stage's timing repair
+routing opens, lvs opens, parasitics   clk_core_trunk3 in two pieces after the ECO's
+                                       detailed route; two Min_Area markers on Metal5
+                                       at its loose ends
+electrical, slow corner                test_mode's input pad drives 1.557 ns (limit 1.2);
+                                       u_rxbuf1 A_DIN[11] 0.650 ns and A_BIST_MEN
+                                       0.638 ns (limit 0.595) after the ECO's reroute
+=====================================  ==================================================
+
+The delay cells had been marked with ``set_dont_touch`` under the name
+given to ``insert_buffer``, which appends a number to it, so the mark never
+reached them; in run 12 one cell of tx_sym[0] was lost the same way, with
+hold still met. They are now marked in the database itself. The ECO now
+runs in rounds: each extracts the routed result, reads its SPEF at both
+corners, and repairs slow drivers (input pads included), SRAM inputs over
+0.45 ns, hold misses and setup, and routes again every net that extraction
+reaches only in part. It ends when a round finds nothing, and fails if a
+net is still open after three.
+
+The floorplan of run 14 puts a row between the members of each SRAM pair.
+RUN14_DRC
+
+clk_core skew, measured by the project's script on the route stage's
+SPEF, came to 0.588 ns with the seven registers that the tree builder had
+hung on branch buffers given a leaf of their own (they were 0.1 ns ahead of
+every leaf in run 12).
+
+3 Run 15
+========
+
+RUN15_TEXT
+
+4 Known differences between flow and sign-off
+=============================================
+
+With both corners loaded in one session, OpenSTA gives tx_clk_fwd at the
+fast corner the slow corner's source latency, so the flow reports tx_sym
+output hold at about -2 ns where sign-off, one corner at a time, measures
+the real figure. The flow's hold repair therefore stops on those ports
+with RSZ-0064, and the ECO leaves ports to the tx_sym delay cells.
