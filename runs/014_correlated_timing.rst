@@ -72,7 +72,18 @@ reaches only in part. It ends when a round finds nothing, and fails if a
 net is still open after three.
 
 The floorplan of run 14 puts a row between the members of each SRAM pair.
-RUN14_DRC
+The deck's reports then hold no M2.b and no NW.b1 marker (4,138 and 16 in
+run 13). The drc check failed only on two M5.d (minimum Metal5 area)
+markers at the loose ends of the open trunk net::
+
+    fail rule/M5.d: 2 of 'Min. Metal5 area (um2) = 0.144' at (1264.80, 1630.44) in sfb_chip,
+    (928.32, 1630.44) in sfb_chip
+
+Run 14's verdict was ``SIGNOFF FAIL``: 23 checks passed; routing, drc, lvs
+and parasitics failed on the open trunk net, slack on tx_sym[2]'s output
+hold and on the setup and hold rows of the pending list, under which
+nothing failed any more; electrical stayed open on the three slews above.
+Peak power at the BIST load was 151.7 mW.
 
 clk_core skew, measured by the project's script on the route stage's
 SPEF, came to 0.588 ns with the seven registers that the tree builder had

@@ -280,15 +280,23 @@ puts "delay cells ahead of hold misses: $hold_delays"
 # Gates and reports
 # ----------------------------------------------------------------------
 
-# Each tx_sym pad keeps its two delay cells.
+# Each tx_sym pad keeps its two delay cells, with at most a repair buffer
+# or an inverter among them.
 for {set bit 0} {$bit < 10} {incr bit} {
     set net [[[ring_pad tx_sym\[$bit\]] findITerm c2p] getNet]
-    for {set stage 0} {$stage < 2} {incr stage} {
+    set delays 0
+    for {set stage 0} {$stage < 4} {incr stage} {
         set inst [[$net getFirstOutput] getInst]
-        if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1"} {
-            error "tx_sym\[$bit\] has lost its delay cells"
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_dlygate4sd3_1"} {
+            incr delays
+        } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            break
         }
         set net [[$inst findITerm A] getNet]
+    }
+    if {$delays != 2} {
+        error "tx_sym\[$bit\] is driven through $delays delay cells, not 2"
     }
 }
 
