@@ -104,7 +104,7 @@ $(STAMPS)/route.sum: $(BUILD)/6_cts.odb $(BLOCK)/setup.tcl $(BLOCK)/route.tcl $(
 $(BUILD)/7_route.odb: $(STAMPS)/route.sum
 	$(call openroad_stage,route)
 
-$(STAMPS)/final.sum: $(BUILD)/7_route.odb $(BLOCK)/setup.tcl $(BLOCK)/eco.tcl $(LIBRARY) $(SDC) FORCE
+$(STAMPS)/final.sum: $(BUILD)/7_route.odb $(BLOCK)/setup.tcl $(BLOCK)/eco.tcl $(BLOCK)/extract.tcl $(LIBRARY) $(SDC) FORCE
 	$(call stamp,openroad -version)
 
 $(BUILD)/8_final.odb: $(STAMPS)/final.sum

@@ -1,11 +1,12 @@
-===================================================
-Runs 14 and 15: flow timing that matches sign-off
-===================================================
+=========================================================
+Runs 14 to 16: flow timing that matches sign-off
+=========================================================
 
 Run 14 is ``make gds THREADS=8`` at commit 114157f in a fresh build folder,
 followed by the whole ``signoff run signoff/sfb_chip.toml --record -j 8``
-on its result. Run 15 is the same at commit RUN15_COMMIT, with the fixes
-that run 14 called for.
+on its result. Run 15 is the same at commit b1ca7c2, with the fixes that
+run 14 called for. Run 16 reruns only the ECO and GDS stages on run 15's
+routed database, at commit RUN16_COMMIT.
 
 1 Cause of the last misses
 ==========================
@@ -93,7 +94,46 @@ every leaf in run 12).
 3 Run 15
 ========
 
-RUN15_TEXT
+The ECO took three rounds::
+
+    round 0: setup -1.600 ns, 0 open nets, 99 slow drivers, 46 slow SRAM inputs, 3 hold misses
+    round 1: setup 0.375 ns, 1 open nets, 3 slow drivers, 3 slow SRAM inputs, 4 hold misses
+    round 2: setup 0.365 ns, 0 open nets, 0 slow drivers, 0 slow SRAM inputs, 0 hold misses
+
+The open net of round 1 was clk_core_trunk3 again, broken by round 0's
+detailed route near the trunk buffer and routed whole in round 1. The tx_sym
+delay cells were all kept (26 of 26 after the tree, against 25 in runs 12
+and 14). The first ECO run stopped at its own final gate, which took the
+route stage's repair buffers ahead of tx_sym[0] and tx_sym[2] for a lost
+delay cell; the gate now allows a buffer or inverter in the chain, and the
+stage was run again with the same result.
+
+The whole sign-off run was stopped after its first checks, which gave:
+
+===========  =======  ===================================================
+Check        Verdict  Figure
+===========  =======  ===================================================
+electrical   pass     28 of 28 items, no pin over slew in any mode
+parasitics   pass     every loaded net annotated
+slack        fail     setup -0.054 ns at slow in func and bist, 3 endpoints
+                      (u_rxbuf3.running into u_rxbuf0.desc); hold met at
+                      every pin and port in every mode and corner
+routing      fail     8,629 Min_Area markers on Metal2, 859 on Metal3, 225
+                      on Metal4, 10 Metal2 spacing markers; top_layer
+===========  =======  ===================================================
+
+Both failures came from the ECO rounds. Sign-off reads the slow corner's
+SPEF with a capacitance unit of 1.12 pF and the fast corner's with 0.88 pF
+(the kit's rules being nominal), while the flow read the nominal file at
+both corners, so the flow's +0.365 ns was -0.054 ns at sign-off. And
+extraction drops the router's patch wires from the database in memory; the
+route stage extracts after it saves, but the ECO rounds extracted in the
+same session and went on to save, so every patch outside the rerouted nets
+was lost. The ECO now extracts each round in a separate run on the saved
+database, and reads the slow and fast copies of the SPEF with the same
+capacitance units as sign-off. The hand-off SPEFs are scaled the same way.
+
+RUN16_TEXT
 
 4 Known differences between flow and sign-off
 =============================================
