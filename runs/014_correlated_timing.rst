@@ -6,7 +6,7 @@ Run 14 is ``make gds THREADS=8`` at commit 114157f in a fresh build folder,
 followed by the whole ``signoff run signoff/sfb_chip.toml --record -j 8``
 on its result. Run 15 is the same at commit b1ca7c2, with the fixes that
 run 14 called for. Run 16 reruns only the ECO and GDS stages on run 15's
-routed database, at commit RUN16_COMMIT.
+routed database, at commit dc2d2da.
 
 1 Cause of the last misses
 ==========================
@@ -108,7 +108,8 @@ route stage's repair buffers ahead of tx_sym[0] and tx_sym[2] for a lost
 delay cell; the gate now allows a buffer or inverter in the chain, and the
 stage was run again with the same result.
 
-The whole sign-off run was stopped after its first checks, which gave:
+The whole sign-off run was stopped once its routing check had failed,
+with DRC still running; the checks that had ended gave:
 
 ===========  =======  ===================================================
 Check        Verdict  Figure
@@ -120,7 +121,11 @@ slack        fail     setup -0.054 ns at slow in func and bist, 3 endpoints
                       every pin and port in every mode and corner
 routing      fail     8,629 Min_Area markers on Metal2, 859 on Metal3, 225
                       on Metal4, 10 Metal2 spacing markers; top_layer
+lvs          pass     24 of 24 items; the trunk net is whole again
 ===========  =======  ===================================================
+
+The other 22 checks that ended passed, among them gatesim, equiv, rtl,
+power and ir; the traffic load gave 109.8 mW.
 
 Both failures came from the ECO rounds. Sign-off reads the slow corner's
 SPEF with a capacitance unit of 1.12 pF and the fast corner's with 0.88 pF
@@ -133,7 +138,46 @@ was lost. The ECO now extracts each round in a separate run on the saved
 database, and reads the slow and fast copies of the SPEF with the same
 capacitance units as sign-off. The hand-off SPEFs are scaled the same way.
 
-RUN16_TEXT
+4 Run 16
+========
+
+With corner capacitance in the flow, the ECO started from -2.400 ns on the
+route of run 15 and took four rounds::
+
+    round 0: setup -2.400 ns, 0 open nets, 169 slow drivers, 56 slow SRAM inputs, 6 hold misses
+    round 1: setup 0.327 ns, 1 open nets, 1 slow drivers, 0 slow SRAM inputs, 6 hold misses
+    round 2: setup 0.109 ns, 0 open nets, 2 slow drivers, 1 slow SRAM inputs, 4 hold misses
+    round 3: setup 0.113 ns, 0 open nets, 0 slow drivers, 0 slow SRAM inputs, 0 hold misses
+
+It added 172 buffers beside slow drivers (one beside test_mode's pad), 57
+ahead of SRAM inputs and 16 delay cells ahead of hold misses; the trunk net
+was broken by round 0's route once more and routed whole in round 1.
+``signoff run --only parasitics,slack,electrical,routing,antenna,clocks,
+placement,grid,macros,corners`` and ``--only lvs`` judged the result:
+
+===========  =======  ===================================================
+Check        Verdict  Figure
+===========  =======  ===================================================
+slack        pass     60 of 60 items; setup +0.113 ns, hold +0.060 ns
+electrical   pass     28 of 28 items
+parasitics   pass     every loaded net annotated
+routing      open     top_layer only, the 'tool:' row
+antenna      pass
+clocks       pass     27 of 27 items
+placement,   pass
+grid, macros,
+corners
+lvs          R16_LVS
+===========  =======  ===================================================
+
+The flow's last setup figure, +0.113 ns, is sign-off's to the picosecond.
+The project's scripts on run 16: scan shift and four-state simulation pass,
+utilization 52.78%, clk_core insertion 2.836 ns, skew 0.643 ns (limit 0.6)
+and one trunk piece of 2.52 um at minimum width (Metal2, at the driver pin
+of the third trunk buffer's input net), all with the hand-off SPEF that now
+carries the slow corner's 1.12 times capacitance. At run 15's route the
+skew read 0.598 ns with nominal capacitance. DRC, power, IR and the
+netlist checks were not run on run 16, and neither was the whole run.
 
 4 Known differences between flow and sign-off
 =============================================

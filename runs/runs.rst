@@ -8,7 +8,12 @@ corner, DRC is the router's violation count, and area is the cell area
 without fill. Runs 1, 2 and 7 give the flow's own figures, with both corners
 in one session; runs 4, 5 and 10 to 13 give the sign-off command's, one
 corner at a time. Run 13 is the whole sign-off of run 12's layout, made
-again to its end. Run 5 was judged before its ECO, and run 7 stopped at
+again to its end. Run 14's hold figure is tx_sym[2]'s output hold, whose
+delay cells repair had removed. Run 15's whole run was stopped once its
+routing check had found the ECO's lost patch wires; its figures are from
+the checks that had ended. Run 16 reran the ECO on run 15's route and was
+judged by the sign-off checks named in its record, at every mode and
+corner, without DRC. Run 5 was judged before its ECO, and run 7 stopped at
 global route with the flow's placement figures. Runs 6, 8 and 9 were stopped
 for fixes found meanwhile (the outline, the chain ends and the rails, the
 grid's vias over the pads).
@@ -29,4 +34,7 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 11   f708161  ECO trial  -0.058    -0.09     -0.018     0         0    0.989 mm2  010_frozen_rtl_route.rst
 12   f708161  sign-off   -0.058    -0.09     -0.018     0         0    0.989 mm2  012_whole_signoff.rst
 13   77b2d4f  sign-off   -0.058    -0.09     -0.018     0         0    0.989 mm2  013_whole_signoff_verdict.rst
+14   114157f  sign-off   +0.014    0.00      -0.163     0         0    0.988 mm2  014_correlated_timing.rst
+15   b1ca7c2  stopped    -0.054    -0.09     met        0         0    0.989 mm2  014_correlated_timing.rst
+16   dc2d2da  ECO trial  +0.113    0.00      +0.060     0         0    0.992 mm2  014_correlated_timing.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

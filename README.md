@@ -15,51 +15,59 @@ doc/link_protocol.rst (link protocol rules and the Murphi models' cases),
 doc/design_review.rst and doc/integration.rst. The run table and run records
 are in runs/.
 
-**The design is not signed off.** The whole sign-off run of run 13 (every
-check, func, shift and bist at all three corners, on run 12's layout) ended
-`SIGNOFF OPEN`: 26 checks pass, DRC and LVS among them, and slack,
-electrical and routing fail only under the rows of signoff/pending, which
-are listed under "Open" below. Its figures are in runs/signoff.csv.
+**The design is not signed off.** The last whole sign-off run to end
+with every check judged is run 13 (func, shift and bist at all three
+corners, on run 12's layout): `SIGNOFF OPEN`, 26 checks pass, DRC and LVS
+among them, and slack, electrical and routing fail only under their
+pending rows. Runs 14 to 16 then made the flow's timing agree with
+sign-off's and cleared the setup, hold and slew misses; run 14's whole run
+ended `SIGNOFF FAIL` on faults of its own ECO, since mended, and run 16,
+the latest layout, has been judged by the timing, electrical, routing and
+LVS checks only (section "State"). runs/signoff.csv holds the figures that
+run 14's `signoff run --record` wrote.
 
 The RTL is frozen at commit bcea780 (doc/plan.rst, section 8.1). Later RTL
 changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The table gives each target against the latest measurement. The layout
-figures come from run 12 (runs/runs.rst): `make gds THREADS=8` at commit
-f708161, the whole `signoff run signoff/sfb_chip.toml` on its result (run
-13, at 77b2d4f) and the project's scripts. The bench figures (throughput and latencies) come from
-`signoff run --only design,bench` on the same RTL and bench at 710e014.
+The table gives each target against the latest measurement, with the run
+that made it (runs/runs.rst). Run 16 is `make gds THREADS=8` at commit
+dc2d2da, rerunning the ECO and GDS stages on run 15's route, judged by
+`signoff run --only` for the checks named; run 14 is the whole sign-off run
+at 114157f and run 13 the whole run at 77b2d4f on run 12's layout (`make
+gds` at f708161). The bench figures come from the bench and design checks,
+whose RTL and bench are unchanged since 710e014.
 
-| Target | Limit | Measured | Check |
-|---|---|---|---|
-| Bench, twelve runs on the RTL | all pass | 17 of 17 items pass | signoff bench |
-| lane_clocks_per_word (burst) | at most 4 | 4 | signoff goals |
-| spw_data_pct (lowest port and direction) | at least 90 | 95.05 | signoff goals |
-| ACK latency at the pins | under 500 ns | 213 ns | bench figure |
-| Replay latency at the pins | under 500 ns | 216.6 ns | bench figure |
-| Coverage of lines and branches | 90% | 98.97% and 98.16% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | pass | signoff mutants |
-| Gate-level bench, synthesized and final netlist, BIST included | all pass | 24 of 24 | signoff gatesim |
-| Equivalence, final to synthesized netlist | proved | proved | signoff equiv |
-| Routed cells | about 33,000 planned | 53,166 (planned size corrected, plan 8.1) | flow |
-| Utilization (cells and macros over core) | 52%, square | 52.70%, square | utilization.tcl |
-| Core and die | 52% routed | 1,874.88 um core, 2,600.64 um die | plan 8.1 |
-| Global route overflow, router violations | 0 | 0 and 0 | flow |
-| Setup, slow corner, func and bist | 0 | -0.058 ns, 2 endpoints (miss) | signoff slack |
-| Hold, every corner and mode | 0 | -0.018 ns, 1 SRAM BIST pin at fast (miss) | signoff slack |
-| Slew and capacitance | Liberty limits | 18 SRAM input pins over slew (miss) | signoff electrical |
-| clk_core insertion delay, slow corner | under 3.5 ns | 2.669 ns | clock_tree.tcl |
-| clk_core skew, slow corner | under 0.6 ns | 0.626 ns (miss) | clock_tree.tcl |
-| clk_core trunk at 2x minimum width | every segment | 16 of 16 segments | clock_tree.tcl |
-| Peak power (higher of the two loads) | | 151.8 mW, BIST on all nine macros; traffic under replay 109.6 mW | signoff power |
-| Static IR drop at the peak load | under 1.6% (2% at 1.25 x peak) | 0.77% VDD, 0.79% VSS at the BIST load | signoff ir |
-| Supply current density at 1.25 x peak | under 60% of the LEF DC limit | 81.8% of it, Metal1 beside the south VSS feed | power_em.py |
-| Scan shift through all six chains | pass | pass, chains of 1,414 to 1,415 | scan_shift.sh |
-| No output unknown after reset (four-state) | pass | pass | xprop_sim.sh |
-| DRC of the GDS with seal ring and fill | clean | clean in run 13 (922 markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted; the deck also lists M2.b and NW.b1 markers where back-to-back SRAMs abut, see runs/013_whole_signoff_verdict.rst) | signoff drc |
-| LVS | clean | clean | signoff lvs |
+| Target | Limit | Measured | Run | Check |
+|---|---|---|---|---|
+| Bench, twelve runs on the RTL | all pass | 17 of 17 items pass | 14 | signoff bench |
+| lane_clocks_per_word (burst) | at most 4 | 4 | 14 | signoff goals |
+| spw_data_pct (lowest port and direction) | at least 90 | 95.05 | 14 | signoff goals |
+| ACK latency at the pins | under 500 ns | 213 ns | 14 | bench figure |
+| Replay latency at the pins | under 500 ns | 216.6 ns | 14 | bench figure |
+| Coverage of lines and branches | 90% | 98.97% and 98.16% | 14 | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 | pass | 14 | signoff mutants |
+| Gate-level bench, synthesized and final netlist, BIST included | all pass | 24 of 24 | 14 | signoff gatesim |
+| Equivalence, final to synthesized netlist | proved | proved | 14 | signoff equiv |
+| Routed cells | about 33,000 planned | 53,357 (planned size corrected, plan 8.1) | 16 | flow |
+| Utilization (cells and macros over core) | 52%, square | 52.78%, square | 16 | utilization.tcl |
+| Core and die | 52% routed | 1,874.88 um core, 2,600.64 um die | 16 | plan 8.1 |
+| Global route overflow, router violations | 0 | 0 and 0 | 16 | flow |
+| Setup, every mode and corner | 0 | +0.113 ns | 16 | signoff slack |
+| Hold, every mode and corner | 0 | +0.060 ns | 16 | signoff slack |
+| Slew, capacitance and fanout | Liberty and SDC limits | 28 of 28 items pass | 16 | signoff electrical |
+| Routing: opens, shorts, rules | none | none; top_layer open (tool row) | 16 | signoff routing |
+| clk_core insertion delay, slow corner | under 3.5 ns | 2.836 ns | 16 | clock_tree.tcl |
+| clk_core skew, slow corner | under 0.6 ns | 0.643 ns (miss) | 16 | clock_tree.tcl |
+| clk_core trunk at 2x minimum width | every segment | 18 of 19 segments (miss) | 16 | clock_tree.tcl |
+| Peak power (higher of the two loads) | | 151.7 mW, BIST on all nine macros; traffic under replay 109.8 mW | 14, 15 | signoff power |
+| Static IR drop at the peak load | under 1.6% (2% at 1.25 x peak) | 0.76% VDD, 0.82% VSS at the BIST load | 14 | signoff ir |
+| Supply current density at 1.25 x peak | under 60% of the LEF DC limit | 81.8% of it, Metal1 beside the south VSS feed | 12 | power_em.py |
+| Scan shift through all six chains | pass | pass | 16 | scan_shift.sh |
+| No output unknown after reset (four-state) | pass | pass | 16 | xprop_sim.sh |
+| DRC of the GDS with seal ring and fill | clean | clean in run 13; run 14 only two M5.d markers at its open trunk net, since mended; not run on run 16 | 13, 14 | signoff drc |
+| LVS | clean | R16_LVS | 16 | signoff lvs |
 
 ## Building and testing
 
@@ -102,9 +110,17 @@ Closed:
 - Constraints for func, shift and bist, with output budgets stated against
   the clk_core pin; crossings (603, each with its scheme) and structure.
 - The flow from synthesis to GDS with scan (six chains, two lockup latches,
-  none ending on a synchronizer or an unreset register), the clk_core trunk
-  at twice minimum width, SRAM clock gates balanced by timing, no overflow,
-  no router or antenna violation, fill, seal ring and hand-off views.
+  none ending on a synchronizer or an unreset register), the clk_core trunk,
+  SRAM clock gates balanced by timing, no overflow, no router or antenna
+  violation, fill, seal ring and hand-off views. The flow times func and
+  bist together with the kit's via resistance and sign-off's corner
+  capacitance, so its ECO's last figure equals sign-off's (run 16: +0.113
+  ns in both).
+- The whole sign-off run, recorded (run 13, `SIGNOFF OPEN`), and on the
+  latest layout setup, hold, slew, parasitics, routing and antennas clean
+  (run 16).
+- The SRAM pair members stand a row apart, which removed the deck's 4,138
+  M2.b and 16 NW.b1 markers at their abutment (run 14).
 - Gate-level simulation of the final netlist, memory BIST on all nine macros
   included; equivalence; power of both peak loads and IR drop; the grid fed
   at the ten core supply pads; scan shift and four-state simulation on the
@@ -112,25 +128,25 @@ Closed:
 
 Open (signoff/pending lists each with its figure):
 
-- Setup: two retry timer paths miss by 0.058 ns at the slow corner.
-- Hold: one BIST address pin of u_txbuf0 misses by 0.018 ns at the fast
-  corner.
-- Slew: 18 SRAM input pins at the slow corner and 10 at typical, on the BIST
-  command nets that reach all nine macros and on a few data inputs (worst
-  1.108 ns against the macro's 0.595 ns).
-- clk_core skew: 0.626 ns against 0.6; the latest registers lie below and
-  west of the receive buffer stack, where the tree reaches them round the
-  macros.
 - routing:top_layer, a 'tool:' row: the command counts the kit's bond pad
   pins on TopMetal2 as signal wiring above Metal5, at the 62 bond pad
   places. The floorplan check in CI (scripts/check_floorplan.tcl), which
   holds the router to Metal2 to Metal5 for signals, stands in.
-- The deck's M2.b and NW.b1 markers where the back-to-back SRAMs abut
-  (runs/013_whole_signoff_verdict.rst), which the drc check does not count:
-  the pair members now stand a row apart in the flow.
+- clk_core skew: 0.643 ns against 0.6 at the slow corner with sign-off's
+  1.12 times capacitance (run 16); the latest registers lie beside the
+  receive buffer stack.
+- clk_core trunk: one Metal2 piece of 2.52 um at minimum width where the
+  router reaches the third trunk buffer's input net from its driver pin
+  (run 16); the own script judges pin stubs of at most 2 um only.
+- Run 16 has not been through the whole sign-off run: DRC, power and IR,
+  gatesim and the netlist checks were not run on it, and power_em.py's
+  current density and pad shares come from run 12.
+- The ECO's report parsers stop the stage on a line they cannot read, and
+  its open-net and tx_sym gates stop it on a fault; only the tx_sym gate
+  has been seen to fail (run 15), the parsers not yet on a bad report.
 
 Each core supply pad's share of the peak current at 1.25 times the BIST load
-(145.6 mA a net, from power_em.py on run 12):
+(145.6 mA a net, from power_em.py on run 12, not yet repeated):
 
 | Pad | VDD | VSS |
 |---|---|---|
