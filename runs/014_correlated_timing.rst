@@ -167,7 +167,7 @@ clocks       pass     27 of 27 items
 placement,   pass
 grid, macros,
 corners
-lvs          R16_LVS
+lvs          pass     24 of 24 items
 ===========  =======  ===================================================
 
 The flow's last setup figure, +0.113 ns, is sign-off's to the picosecond.

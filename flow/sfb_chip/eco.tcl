@@ -103,8 +103,8 @@ proc db_pin {name} {
 # Each round times the routed database on extracted parasitics at both
 # corners, the route stage's at first and then its own, from a separate
 # run on the saved database, repairs what it finds and routes the changed
-# nets again. The rounds end when nothing
-# is left to repair; an open net left after the last one stops the stage.
+# nets again. The rounds end when nothing is left to repair; an open net
+# left after the last one stops the stage.
 set sram_slew_ns   0.45
 set hold_margin_ns 0.05
 set spef $build/7_route.spef

@@ -15,16 +15,15 @@ doc/link_protocol.rst (link protocol rules and the Murphi models' cases),
 doc/design_review.rst and doc/integration.rst. The run table and run records
 are in runs/.
 
-**The design is not signed off.** The last whole sign-off run to end
-with every check judged is run 13 (func, shift and bist at all three
-corners, on run 12's layout): `SIGNOFF OPEN`, 26 checks pass, DRC and LVS
-among them, and slack, electrical and routing fail only under their
-pending rows. Runs 14 to 16 then made the flow's timing agree with
-sign-off's and cleared the setup, hold and slew misses; run 14's whole run
-ended `SIGNOFF FAIL` on faults of its own ECO, since mended, and run 16,
-the latest layout, has been judged by the timing, electrical, routing and
-LVS checks only (section "State"). runs/signoff.csv holds the figures that
-run 14's `signoff run --record` wrote.
+**The design is not signed off.** Run 13, the whole sign-off run on run
+12's layout (func, shift and bist at all three corners), ended `SIGNOFF
+OPEN`: 26 checks pass, DRC and LVS among them, and slack, electrical and
+routing fail only under their pending rows. Runs 14 to 16 then made the
+flow's timing agree with sign-off's and cleared the setup, hold and slew
+misses. Run 14's whole run ended `SIGNOFF FAIL` on faults of its own ECO,
+since mended, and its figures are the ones in runs/signoff.csv, written by
+`signoff run --record`. Run 16, the latest layout, has been judged by the
+timing, electrical, routing and LVS checks only (section "State").
 
 The RTL is frozen at commit bcea780 (doc/plan.rst, section 8.1). Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -67,7 +66,7 @@ whose RTL and bench are unchanged since 710e014.
 | Scan shift through all six chains | pass | pass | 16 | scan_shift.sh |
 | No output unknown after reset (four-state) | pass | pass | 16 | xprop_sim.sh |
 | DRC of the GDS with seal ring and fill | clean | clean in run 13; run 14 only two M5.d markers at its open trunk net, since mended; not run on run 16 | 13, 14 | signoff drc |
-| LVS | clean | R16_LVS | 16 | signoff lvs |
+| LVS | clean | clean, 24 of 24 items | 16 | signoff lvs |
 
 ## Building and testing
 
