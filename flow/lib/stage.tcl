@@ -53,6 +53,22 @@ proc read_wire_rc {} {
     }
 }
 
+# The kit's extraction rules are nominal. Sign-off takes 1.12 times their
+# capacitance at the slow corner and 0.88 times at the fast one, through
+# the SPEF's capacitance unit, and the flow's corner copies do the same.
+proc write_corner_spef {nominal corner copy} {
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    set file [open $nominal]
+    set text [read $file]
+    close $file
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+        error "$nominal has no capacitance unit of 1 PF"
+    }
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+}
+
 # Figures that every stage prints, then the database
 proc close_stage {name odb} {
     global reports

@@ -60,26 +60,6 @@ proc open_drivers {file} {
     return $drivers
 }
 
-# The kit's extraction rules are nominal. Sign-off takes 1.12 times their
-# capacitance at the slow corner and 0.88 times at the fast one, through
-# the SPEF's capacitance unit, and each corner here reads its own copy
-# scaled the same way.
-proc read_corner_spefs {spef} {
-    set file [open $spef]
-    set text [read $file]
-    close $file
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
-            error "$spef has no capacitance unit of 1 PF"
-        }
-        set copy [file rootname $spef]_$corner.spef
-        set file [open $copy w]
-        puts -nonewline $file $scaled
-        close $file
-        read_spef -corner $corner $copy
-    }
-}
-
 # The database terminal of a cell pin, or nothing for a port
 proc db_pin {name} {
     if {[llength [get_ports -quiet $name]]} {
@@ -120,7 +100,10 @@ for {set round 0} {1} {incr round} {
         set ::env(EXTRACT_SPEF) $spef
         exec openroad -no_init -no_splash -exit -threads $threads flow/sfb_chip/extract.tcl >& $reports/eco${round}_extract.log
     }
-    read_corner_spefs $spef
+    foreach corner {slow fast} {
+        write_corner_spef $spef $corner [file rootname $spef]_$corner.spef
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
     set setup_slack [expr {min([sta::worst_slack -max -corner slow], [sta::worst_slack -max -corner fast])}]
     report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $reports/eco${round}_setup.txt
     report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end > $reports/eco${round}_hold.txt

@@ -14,22 +14,11 @@ open_stage $build/8_final.odb
 # Parasitics and timing model
 # ----------------------------------------------------------------------
 
-# The kit ships one set of nominal extraction rules. As in sign-off, the
-# slow corner takes 1.12 times their capacitance and the fast one 0.88,
-# through the SPEF's capacitance unit, and the timing model is written
-# from the scaled file.
-set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+# The corner's SPEF carries sign-off's capacitance scale, and the timing
+# model is written from it.
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $views/sfb_chip_$corner.nominal.spef
-set file [open $views/sfb_chip_$corner.nominal.spef]
-set text [read $file]
-close $file
-if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
-    error "the extracted SPEF has no capacitance unit of 1 PF"
-}
-set file [open $views/sfb_chip_$corner.spef w]
-puts -nonewline $file $text
-close $file
+write_corner_spef $views/sfb_chip_$corner.nominal.spef $corner $views/sfb_chip_$corner.spef
 file delete $views/sfb_chip_$corner.nominal.spef
 read_spef $views/sfb_chip_$corner.spef
 write_timing_model -library_name sfb_chip_$corner -cell_name sfb_chip $views/sfb_chip_$corner.lib
