@@ -93,3 +93,10 @@ max = 4.0
 [[goal]]
 figure = "bench_spw_data_pct"
 min = 90.0
+
+# Outline at RTL freeze: a square core sized for 52% utilization of the
+# frozen design (62 steps of 30.24 um, 1,874.88 um) inside the pad ring,
+# 2,600.64 um a side.
+[[goal]]
+figure = "die_area_um2"
+max = 6763329
