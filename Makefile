@@ -128,7 +128,7 @@ $(BUILD)/8_final.gds: $(STAMPS)/gds.sum
 # One session a corner, so that each view holds its own corner's delays.
 HANDOFF := $(BUILD)/handoff
 
-$(HANDOFF)/sfb_chip_%.lib: $(BUILD)/8_final.odb $(BLOCK)/views.tcl
+$(HANDOFF)/sfb_chip_%.lib: $(BUILD)/8_final.odb $(BLOCK)/setup.tcl $(BLOCK)/views.tcl $(LIBRARY) $(SDC)
 	@mkdir -p $(LOGS) $(HANDOFF)
 	VIEW_CORNER=$* $(OPENROAD) $(BLOCK)/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 

@@ -188,19 +188,12 @@ puts $trunk_report "root net [$root_net getName]"
 close $trunk_report
 
 # Twice the minimum width and spacing on the trunk, whose wires climb to
-# Metal4 and Metal5 as non-leaf clock nets. The pad's output pin is a
-# Metal2 strip inside the pad's own Metal2 blockage, so a wide Metal2 wire
-# there shorts to the pad: the pad's net keeps Metal2 at minimum width for
-# the pin access and is wide from Metal3 up.
+# Metal4 and Metal5 as non-leaf clock nets. The root net gets the same
+# rule once the tree is built below it.
 create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
-create_ndr -name clock_pad -width {Metal3:Metal5 *2} -spacing {Metal3:Metal5 *2}
 foreach net $trunk_nets {
     $net setSigType CLOCK
-    if {$net eq $root_net} {
-        assign_ndr -ndr clock_pad -net [$net getName]
-    } else {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-    }
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # ----------------------------------------------------------------------
@@ -238,6 +231,113 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# ----------------------------------------------------------------------
+# Channels beside the macros
+# ----------------------------------------------------------------------
+
+# The builder's branch points fall on the macro stacks and are pushed out
+# to a macro edge, so registers in a narrow channel beside a macro were
+# clocked through branch nets that cross the stack, up to 0.5 ns late.
+# Each channel, up to 160 um across (the receive stack's west strip is
+# 150 um), gets a tree of its own below one buffer, which is taken off
+# for the build and tapped into the register tree by timing, as the clock
+# gates are.
+set channel_width 160.0
+set channel_min_sinks 16
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
+    }
+}
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($units)}}] \
+    core_x0 core_y0 core_x1 core_y1
+
+# Gaps below, left and right of each macro, to the next macro that faces
+# it or to the core edge
+set channels {}
+foreach macro $macro_boxes {
+    lassign $macro x0 y0 x1 y1
+    set below $core_y0
+    set left  $core_x0
+    set right $core_x1
+    foreach other $macro_boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$ox1 > $x0 && $ox0 < $x1 && $oy1 <= $y0} {
+            set below [expr {max($below, $oy1)}]
+        }
+        if {$oy1 > $y0 && $oy0 < $y1 && $ox1 <= $x0} {
+            set left [expr {max($left, $ox1)}]
+        }
+        if {$oy1 > $y0 && $oy0 < $y1 && $ox0 >= $x1} {
+            set right [expr {min($right, $ox0)}]
+        }
+    }
+    foreach {gap box} [list \
+            [expr {$y0 - $below}] [list $x0 $below $x1 $y0] \
+            [expr {$x0 - $left}]  [list $left $y0 $x0 $y1] \
+            [expr {$right - $x1}] [list $x1 $y0 $right $y1]] {
+        if {$gap > 10.0 && $gap <= $channel_width} {
+            lappend channels $box
+        }
+    }
+}
+
+# Strips beside a stack of macros join into one channel
+set merged 1
+while {$merged} {
+    set merged 0
+    for {set i 0} {$i < [llength $channels] && !$merged} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $channels] && !$merged} {incr j} {
+            lassign [lindex $channels $i] ax0 ay0 ax1 ay1
+            lassign [lindex $channels $j] bx0 by0 bx1 by1
+            if {abs($ax0 - $bx0) < 1.0 && abs($ax1 - $bx1) < 1.0
+                    && $by0 <= $ay1 + $channel_width && $ay0 <= $by1 + $channel_width} {
+                set box [list $ax0 [expr {min($ay0, $by0)}] $ax1 [expr {max($ay1, $by1)}]]
+                set channels [lreplace [lreplace $channels $j $j] $i $i $box]
+                set merged 1
+            }
+        }
+    }
+}
+
+set channel_index 0
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    set members {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        lassign [center $inst] x y
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            lappend members $inst
+        }
+    }
+    if {[llength $members] < $channel_min_sinks} continue
+    set name clk_channel$channel_index
+    insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_16 \
+        -load_pins [lmap inst $members {get_pins [$inst getName]/CLK}] \
+        -location [mean_place $members] -buffer_name $name -net_name $name
+    set buffer [[[[lindex $members 0] findITerm CLK] getNet] getFirstOutput]
+    set buffer [$buffer getInst]
+    $buffer setSourceType NETLIST
+    lappend gates [list $buffer $root_net]
+    [$buffer findITerm A] disconnect
+    puts [format "channel %s (%.0f %.0f %.0f %.0f): %d registers" [$buffer getName] $x0 $y0 $x1 $y1 [llength $members]]
+    incr channel_index
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match clk_channel* [$net getName]] && $net ni $tree_nets} {
+            lappend tree_nets $net
+        }
+    }
+}
+
 # The kit's fanout limit of 8 binds clock nets too, so leaves hold 8 sinks.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 clock_tree_synthesis \
@@ -265,13 +365,14 @@ foreach inst [dict get $sinks clk_core] {
 }
 puts "registers given a leaf of their own: $branch_leaves"
 
-# Each SRAM clock gate is fed by a buffer of its own, which taps the
-# register tree beside the driver of one net on the way up from the leaf
-# nearest the gate, so that the long wire to the gate loads no tree net.
-# The gate and the SRAM clock buffers behind it take about as long as
-# three tree levels, so the tap is chosen by timing: each round times
-# every gate where it stands and moves its tap one level up or down while
-# that brings the latest pin behind it nearer the registers' median.
+# Each SRAM clock gate and each channel buffer is fed by a buffer of its
+# own, which taps the register tree beside the driver of one net on the
+# way up from the leaf nearest the gate, so that the long wire to the gate
+# loads no tree net. A gate with the SRAM clock buffers behind it, or a
+# channel's tree, is shallower than the register tree, so the tap is
+# chosen by timing: each round times every gate where it stands and moves
+# its tap one level up or down while that brings the latest pin behind it
+# nearer the registers' median.
 proc tap_candidates {gate source} {
     global block
     lassign [center $gate] x y
@@ -292,11 +393,11 @@ proc tap_candidates {gate source} {
     set net [[$best findITerm A] getNet]
     set candidates {}
     for {set level 0} {$level < 8} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
         if {[llength [$net getITerms]] < 9} {
             lappend candidates $net
         }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
         set inst [$driver getInst]
         if {![string match sg13g2_buf* [[$inst getMaster] getName]]} break
         set net [[$inst findITerm A] getNet]
@@ -304,18 +405,37 @@ proc tap_candidates {gate source} {
     return $candidates
 }
 
+# Clock pins of a gate or of a channel buffer
+proc clock_input {gate} {
+    if {[string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+        return CLK
+    }
+    return A
+}
+
+proc clock_output {gate} {
+    if {[string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+        return GCLK
+    }
+    return X
+}
+
 # Latest arrival over the clock pins behind a gate, through its buffers
 proc latest_behind {gate} {
     set latest 0.0
-    set nets [list [[$gate findITerm GCLK] getNet]]
+    set nets [list [[$gate findITerm [clock_output $gate]] getNet]]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            # The builder's dummy loads are buffers with no output net.
             if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm X] getNet]
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
                 continue
             }
             set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -329,19 +449,24 @@ proc latest_behind {gate} {
 # buffer is made once and then moved, since removing cells upsets the
 # parasitics estimate.
 proc feed_gate {gate net index} {
-    set pin [$gate findITerm CLK]
-    lassign [center [[$net getFirstOutput] getInst]] x y
+    set input [clock_input $gate]
+    set pin [$gate findITerm $input]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "tap net [$net getName] of [$gate getName] has no driver"
+    }
+    lassign [center [$driver getInst]] x y
     set location [list $x [expr {$y + 4.0}]]
     if {[$pin getNet] eq "NULL"} {
         $pin connect $net
-        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$gate getName]/CLK] \
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$gate getName]/$input] \
             -location $location -buffer_name clk_gate_feed$index -net_name clk_gate_feed$index
         return
     }
     set feed [[[$pin getNet] getFirstOutput] getInst]
-    set input [$feed findITerm A]
-    $input disconnect
-    $input connect $net
+    set feed_input [$feed findITerm A]
+    $feed_input disconnect
+    $feed_input connect $net
     place_inst -name [$feed getName] -location $location -status PLACED
 }
 
@@ -359,7 +484,7 @@ foreach entry $gates {
 
 set arrivals {}
 set taps [open $reports/clock_gate_taps.txt w]
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     dict for {gate entry} $choice {
         lassign $entry candidates level tried index
         feed_gate $gate [lindex $candidates $level] $index
@@ -386,7 +511,7 @@ for {set round 0} {$round < 5} {incr round} {
         } elseif {$latest < $target - 0.15 && $level > 0} {
             set next [expr {$level - 1}]
         }
-        if {$round == 4 || [dict exists $tried $next]} {
+        if {$round == 7 || [dict exists $tried $next]} {
             set best_error 1e30
             dict for {tried_level arrival} $tried {
                 if {abs($arrival - $target) < $best_error} {
@@ -400,6 +525,7 @@ for {set round 0} {$round < 5} {incr round} {
         }
         dict set choice $gate [list $candidates $next $tried $index]
     }
+    flush $taps
     if {!$moved} break
 }
 if {$moved} {
@@ -410,11 +536,13 @@ if {$moved} {
     estimate_parasitics -placement
 }
 dict for {gate entry} $choice {
-    set feed [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    set feed [[[[$gate findITerm [clock_input $gate]] getNet] getFirstOutput] getInst]
     puts $taps [format "final    %-50s on %-44s latest %.3f" [$gate getName] \
         [[[$feed findITerm A] getNet] getName] [latest_behind $gate]]
 }
 close $taps
+
+assign_ndr -ndr clock_trunk -net [$root_net getName]
 
 # ----------------------------------------------------------------------
 # Timing with propagated clocks
