@@ -7,50 +7,13 @@ set ::clock_tree_built 1
 open_stage $build/6_cts.odb
 set_dont_use $dont_use
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# ----------------------------------------------------------------------
-# Clock trunk
-# ----------------------------------------------------------------------
-
-# The detailed router narrows a wide net to the minimum width near its
-# pins. Among the signal nets, one trunk buffer's output left the cell on
-# 2.5 um of narrow Metal2 (run 16); routed alone, every buffer's output
-# climbs by a via stack under the wide wire. The other nets are marked
-# special for this pass, so that both routers leave them.
-set block [ord::get_db_block]
-set trunk_nets {}
-foreach inst [$block getInsts] {
-    if {[string match clk_core_trunk* [$inst getName]]} {
-        lappend trunk_nets [[$inst findITerm X] getNet]
-    }
-}
-if {[llength $trunk_nets] < 2} {
-    error "found [llength $trunk_nets] clock trunk nets"
-}
-set held {}
-foreach net [$block getNets] {
-    if {$net in $trunk_nets || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    $net setSpecial
-    lappend held $net
-}
-global_route
-detailed_route -output_drc $reports/route_trunk_drc.rpt -droute_end_iter 20 -verbose 1
-foreach net $held {
-    $net clearSpecial
-}
-foreach net $trunk_nets {
-    if {[$net getWire] eq "NULL"} {
-        error "trunk net [$net getName] was not routed"
-    }
-}
-
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
 
 # Lighter use of Metal2 and Metal3 keeps the detailed router quick on this
 # kit; non-leaf clock nets, the trunk among them, take Metal4 and Metal5.
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
@@ -95,6 +58,41 @@ global_connect
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+# ----------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------
+
+# The detailed router narrows a wide net to the minimum width near its
+# pins. Among the signal nets, one trunk buffer's output left the cell on
+# 2.5 um of narrow Metal2 (run 16); routed alone, every buffer's output
+# climbs by a via stack under the wide wire. The other nets are marked
+# special for this pass, so that the router leaves them.
+set block [ord::get_db_block]
+set trunk_nets {}
+foreach inst [$block getInsts] {
+    if {[string match clk_core_trunk* [$inst getName]]} {
+        lappend trunk_nets [[$inst findITerm X] getNet]
+    }
+}
+if {[llength $trunk_nets] < 2} {
+    error "found [llength $trunk_nets] clock trunk nets"
+}
+set held {}
+foreach net [$block getNets] {
+    if {$net in $trunk_nets || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    $net setSpecial
+    lappend held $net
+}
+detailed_route -output_drc $reports/route_trunk_drc.rpt -droute_end_iter 20 -verbose 1
+foreach net $held {
+    $net clearSpecial
+}
+foreach net $trunk_nets {
+    if {[$net getWire] eq "NULL"} {
+        error "trunk net [$net getName] was not routed"
+    }
+}
 
 # ----------------------------------------------------------------------
 # Detailed route
