@@ -191,15 +191,18 @@ early: $(BUILD)/4_1_scan_chains.odb
 SIGNOFF_RUN      := build/signoff/$(DESIGN)
 TRAFFIC_RUN      := $(BUILD)/signoff_traffic
 TRAFFIC_WORKLOAD := test=workload,seed=1
-OWN_CHECKS       := selftest utilization clock_tree scan_shift xprop_sim power_em
+OWN_CHECKS       := selftest utilization clock_tree scan_shift xprop_sim bist_gatesim bist_fault power_em
 
-run_selftest    = bash scripts/selftest.sh
-run_utilization = ODB=$(BUILD)/8_final.odb $(OPENROAD) scripts/utilization.tcl
-run_clock_tree  = ODB=$(BUILD)/8_final.odb SPEF=$(HANDOFF)/sfb_chip_slow.spef $(OPENROAD) scripts/clock_tree.tcl
-run_scan_shift  = bash scripts/scan_shift.sh $(BUILD)/8_final.v
-run_xprop_sim   = bash scripts/xprop_sim.sh $(BUILD)/8_final.v
-run_power_em    = python3 scripts/power_em.py $(SIGNOFF_RUN) $(TRAFFIC_RUN)
-run_check       = $(or $(run_$1),false)
+run_selftest     = bash scripts/selftest.sh
+run_utilization  = ODB=$(BUILD)/8_final.odb $(OPENROAD) scripts/utilization.tcl
+run_clock_tree   = (status=0; for corner in slow typ fast; do CORNER=$$corner ODB=$(BUILD)/8_final.odb \
+                   SPEF=$(HANDOFF)/sfb_chip_$$corner.spef $(OPENROAD) scripts/clock_tree.tcl || status=1; done; exit $$status)
+run_scan_shift   = bash scripts/scan_shift.sh $(BUILD)/8_final.v
+run_xprop_sim    = bash scripts/xprop_sim.sh $(BUILD)/8_final.v
+run_bist_gatesim = bash scripts/bist_gatesim.sh $(BUILD)/8_final.v
+run_bist_fault   = bash scripts/bist_gatesim.sh $(BUILD)/8_final.v --fault u_rxbuf2
+run_power_em     = python3 scripts/power_em.py $(SIGNOFF_RUN) $(TRAFFIC_RUN)
+run_check        = $(or $(run_$1),false)
 
 signoff: gds views
 	@status=0; \

@@ -6,95 +6,206 @@ sfb_chip integration notes
 ======
 
 sfb_chip bridges four SpaceWire links onto one SpaceFibre lane to an external
-SerDes. It is a flat IHP SG13G2 die with an 80-pad ring, 20 pads a side at a
-91.98 um pitch with 70 um bond pads, and is planned at 2,479.68 um square
-(*sfb_chip design plan*, section 8.1). Its pins, formats, protocol and
-registers are given in the *sfb_chip interface specification*. These notes
-give what the board and the chip integration need beyond that.
+SerDes. It is one flat IHP SG13G2 die, 2,600.64 um square, with a core of
+1,874.88 um square that holds 53,357 cells and nine SRAM macros (run 16),
+inside a ring of 80 pads. Its pins, formats, protocol, resets and registers
+are given in the *sfb_chip interface specification*, and its floorplan and
+budgets in the *sfb_chip design plan*. These notes give what the board, the
+package and the chip integration need beyond them, and the views that the
+repository hands off.
 
-2 Hand-off views
-================
+The design is not signed off (section 11). Each figure below names the run
+that made it, and the runs are listed in the run table of runs/.
 
-``make handoff`` builds every view from the routed database into
-``build/sfb_chip/handoff/``. The table lists the views.
+2 Pad ring
+==========
 
-===========  ================================  ============================================
-View         Files                             Content
-===========  ================================  ============================================
-GDS          ``sfb_chip.gds``                  Layout with pads, bond pads, seal ring and
-                                               fill
-LEF          ``sfb_chip.lef``                  Abstract with the bond pad pins
-Liberty      ``sfb_chip_slow.lib``,            Pin timing at the three sign-off corners
-             ``sfb_chip_typ.lib``,
-             ``sfb_chip_fast.lib``
-Netlist      ``sfb_chip.v``                    Final netlist with pads, scan and hold cells
-SPEF         ``sfb_chip_slow.spef``,           Extracted parasitics at the slow and fast
-             ``sfb_chip_fast.spef``            corners
-SDC          ``sfb_chip_func.sdc``,            The constraints of each mode, as committed
-             ``sfb_chip_bist.sdc``,            in ``constraints/``
-             ``sfb_chip_shift.sdc``
-===========  ================================  ============================================
+2.1 Geometry
+------------
 
-Each Liberty view is written in a session with only its own corner loaded,
-because a session with several corners loaded writes the slow clock-to-output
-into the fast view.
+The pad ring sits 140 um inside the die edge, between 180 um corner cells.
+Each side holds 20 pads, 80 um wide and 180 um deep, in equal slots of
+98.03 um, with an I/O filler between neighbours. Each pad has a 70 um square
+bond pad, with its pin on TopMetal2, just outside it, about 70 um to 140 um
+from the die edge and centred on its slot. The kit's seal ring lies between
+the bond pads and the die edge.
+
+Slots are numbered from 0. North and south slots run from west to east, and
+east and west slots from south to north. The centre of slot n therefore lies
+320 + 98.032 (n + 0.5) um from the west die edge on the north and south
+sides, and from the south die edge on the east and west sides. The LEF view
+(section 10.3) gives the exact bond pad shape of every signal pin.
+
+2.2 Pad order
+-------------
+
+The order follows the rules of the *sfb_chip design plan*, section 7.2.
+``clk_core`` takes the slot next to the northwest corner, the lane pads start
+at the southeast corner with the east and south core supply pads just beyond
+them, and the east I/O supply pads sit among the 16 mA lane outputs. The
+table gives the pad in every slot, as flow/sfb_chip/floorplan.tcl places them
+and as the floorplan of run 16 recorded them (reports/pad_order.txt of its
+build).
+
+====  ===============  ===============  ===============  ===============
+Slot  North (W to E)   East (S to N)    South (W to E)   West (S to N)
+====  ===============  ===============  ===============  ===============
+0     clk_core         tx_sym[0]        scan_out[5]      spw0_din
+1     VDD              tx_sym[1]        scan_in[5]       spw0_sin
+2     VSS              tx_sym[2]        IOVSS            spw0_dout
+3     rst_n            IOVDD            bist_fail        spw0_sout
+4     spi_sck          tx_sym[3]        bist_done        IOVDD
+5     spi_cs_n         tx_sym[4]        IOVDD            spw1_din
+6     spi_mosi         tx_clk_fwd       bist_en          spw1_sin
+7     spi_miso         clk_tx           VSS              spw1_dout
+8     IOVDD            tx_sym[5]        VDD              spw1_sout
+9     IOVSS            tx_sym[6]        rx_sym[9]        VDD
+10    spw3_din         IOVSS            rx_sym[8]        VSS
+11    spw3_sin         tx_sym[7]        rx_sym[7]        spw2_din
+12    spw3_dout        tx_sym[8]        rx_sym[6]        spw2_sin
+13    spw3_sout        tx_sym[9]        rx_sym[5]        spw2_dout
+14    VDD              VDD              clk_rx           spw2_sout
+15    VSS              VSS              rx_sym[4]        IOVSS
+16    test_mode        scan_in[3]       rx_sym[3]        scan_in[1]
+17    scan_en          scan_out[3]      rx_sym[2]        scan_out[1]
+18    scan_in[0]       scan_in[4]       rx_sym[1]        scan_in[2]
+19    scan_out[0]      scan_out[4]      rx_sym[0]        scan_out[2]
+====  ===============  ===============  ===============  ===============
+
+The pad cells are the kit's. The table lists which cell each pin uses.
+
+==================================================  ==========================================
+Pads                                                Cell
+==================================================  ==========================================
+All 34 inputs, clocks included                      ``sg13g2_IOPadIn``
+``tx_sym``, ``tx_clk_fwd``, ``spwN_dout``,          ``sg13g2_IOPadOut16mA``
+``spwN_sout`` (19)
+``spi_miso``, ``bist_done``, ``bist_fail``,         ``sg13g2_IOPadOut4mA``
+``scan_out`` (9)
+Core supply (10)                                    ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+I/O supply (8)                                      ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+==================================================  ==========================================
 
 3 Supplies
 ==========
 
-The chip has two supply domains. The table lists the supply pads.
+The chip has a core supply and an I/O supply. The table lists their pads by
+slot.
 
-=========  ==============  ==========================  =========================================
-Net        Nominal         Pads                        Sides
-=========  ==============  ==========================  =========================================
-VDD        1.2 V           5 ``sg13g2_IOPadVdd``       Two north, one each east, south and west
-VSS        0 V             5 ``sg13g2_IOPadVss``       Two north, one each east, south and west
-IOVDD      3.3 V           4 ``sg13g2_IOPadIOVdd``     One on each side
-IOVSS      0 V             4 ``sg13g2_IOPadIOVss``     One on each side
-=========  ==============  ==========================  =========================================
+=========  ========  ====  =============================================
+Net        Nominal   Pads  Slots
+=========  ========  ====  =============================================
+VDD        1.2 V     5     North 1 and 14, east 14, south 8, west 9
+VSS        0 V       5     North 2 and 15, east 15, south 7, west 10
+IOVDD      3.3 V     4     North 8, east 3, south 5, west 4
+IOVSS      0 V       4     North 9, east 10, south 2, west 15
+=========  ========  ====  =============================================
 
 Timing is signed off from 1.08 V to 1.32 V on VDD and from 3.0 V to 3.6 V on
-IOVDD. Every supply pad must be bonded, because the IR drop budget of the
-*sfb_chip design plan*, section 8.10, counts on all five core pairs. The drop
-in the package and the pads is not part of that budget.
+IOVDD, at junction temperatures from -40 C to 125 C. The kit's only fast SRAM
+view is at -55 C, and it stands in for -40 C.
 
-4 Clocks and reset
-==================
+Each core supply pad is joined by straps to a core ring on TopMetal1 and
+TopMetal2, 10 um wide per net, which feeds the core grid. The I/O supplies
+feed only the pad ring, through its abutted buses. Every supply pad must be
+bonded, because the IR drop figures of section 9 rest on all five core pairs.
+The drop in the package and the bond wires is not part of those figures.
 
-The chip has three clock inputs and one reset. The table gives their
-requirements at the pins.
+4 Clocks and resets
+===================
 
-=============  ==========  ======================================================
-Pin            Frequency   Requirement
-=============  ==========  ======================================================
-``clk_core``   133.33 MHz  Free running. Period jitter within the 0.2 ns setup
-                           uncertainty
-``clk_tx``     100 MHz     From the SerDes, free running while the lane is used.
-                           Period jitter within the 0.3 ns setup uncertainty
-``clk_rx``     100 MHz     From the SerDes, with ``rx_sym``. Period jitter within
-                           the 0.3 ns setup uncertainty
-``rst_n``      none        Low for at least 100 ns, asserted at any time,
-                           released at any time
-=============  ==========  ======================================================
+4.1 Clocks
+----------
 
-Only rising clock edges are used. The narrowest clock phase that the cells
-accept is 0.4 ns (the SRAM clock), far below any usual duty cycle. The three
-clocks are asynchronous to each other and need no phase relation.
+The chip has three clock inputs and one forwarded clock. The table gives
+their periods and uncertainties as the constraints state them.
+
+==============  =========  ===============================  ==========  ===========  ======================
+Pin             Slot       Source                           Period      Setup        In ``shift``
+                                                                        uncertainty
+==============  =========  ===============================  ==========  ===========  ======================
+``clk_core``    North 0    Board, free running              7.5 ns      0.2 ns       50 ns (20 MHz)
+``clk_tx``      East 7     SerDes transmit clock            10 ns       0.3 ns       Held low
+``clk_rx``      South 14   SerDes receive clock, with       10 ns       0.3 ns       Held low
+                           ``rx_sym``
+``tx_clk_fwd``  East 6     ``clk_tx``, driven out beside    10 ns       0.3 ns       Carries ``clk_core``
+                           ``tx_sym``
+==============  =========  ===============================  ==========  ===========  ======================
+
+Hold uncertainty is 50 ps on every clock. Period jitter at a clock pin must
+stay within its setup uncertainty. The three input clocks are asynchronous to
+each other and need no phase relation. Every flip-flop uses the rising edge.
+The SRAM clock needs the widest phase of any cell, 0.4 ns, far below any usual
+duty cycle.
+
+``tx_clk_fwd`` leaves from the ``clk_tx`` tree level that clocks the ten
+``tx_sym`` output registers, through the same 16 mA pad type, so data and
+clock delays track. The constraints define it as a clock generated from
+``clk_tx`` on the output port. In test mode the lane trees run on
+``clk_core`` through the test clock multiplexers, and ``tx_clk_fwd`` then
+carries ``clk_core``.
+
+The ``clk_core`` trunk runs from the pad in the northwest corner to the tree
+root toward the southeast. Its insertion delay at the slow corner is 2.836 ns
+and its skew 0.643 ns, against limits of 3.5 ns and 0.6 ns (run 16, with the
+slow corner's capacitance scale).
+
+4.2 Reset sequence
+------------------
 
 ``rst_n`` clears every register asynchronously, so no clock needs to run while
-it is low. Each clock domain leaves reset two cycles of its own clock after
-``rst_n`` rises, so the lane domains stay in reset until the SerDes clocks
-run, and the lane transmits its reset pattern (K28.5 on every symbol) until
-then. An SPI transfer may begin as soon as ``rst_n`` is high.
+it is low. At power-up the board proceeds as follows:
+
+1. Hold ``rst_n`` low while the supplies come up and for at least 100 ns
+   after they are stable, with ``test_mode``, ``scan_en`` and ``bist_en`` low.
+2. Release ``rst_n``. The configuration logic (SPI target, registers and
+   route table) and the core datapath leave reset two ``clk_core`` cycles
+   later, through their own reset synchronizers. The lane transmit and
+   receive domains leave reset two cycles of ``clk_tx`` and ``clk_rx`` later,
+   so they stay in reset until the SerDes clocks run, and ``tx_sym`` holds
+   K28.5 at negative disparity until then.
+3. An SPI access may start as soon as ``rst_n`` is high. Every route table
+   entry is invalid after ``rst_n``, so packets are discarded and counted in
+   ``SPW_DROPPED`` until the host writes ``ROUTE``.
+4. The SpaceWire links start by themselves at 10.26 Mbit/s, since
+   ``SPW_CFG.enable`` resets to 1. The lane link waits 1,024 ``clk_core``
+   cycles and for receiver alignment, then restarts with the INIT handshake
+   (*sfb_chip interface specification*, section 7.4).
+
+A ``bist_en`` level that is already high when ``rst_n`` rises does not start
+BIST.
+
+4.3 Reset lengths
+-----------------
+
+The resets and their minimum lengths are those of the *sfb_chip interface
+specification*, section 8.1, which also gives what each does to traffic. The
+table repeats them for the board.
+
+=================  =========================================  ====================================
+Reset              Source                                     Minimum length
+=================  =========================================  ====================================
+Chip               ``rst_n`` low                              100 ns
+Core datapath      ``CTRL.core_reset``, memory BIST           32 ``clk_core`` cycles, made inside
+Lane transmit      ``CTRL.lane_tx_reset``                     32 ``clk_core`` cycles, made inside
+Lane receive       ``CTRL.lane_rx_reset``                     32 ``clk_core`` cycles, made inside
+=================  =========================================  ====================================
+
+The soft resets are single writes that the chip stretches to 32 cycles, so
+the board has nothing to time for them. In test mode the soft resets are
+blocked, the reset synchronizers are bypassed and ``rst_n`` resets every
+register directly.
 
 5 Board loads
 =============
 
-The timing is signed off with the board loads and drivers below. An input's
-driver is a board output with the drive of the named kit pad. The 5 pF loads
-exceed the output pads' own Liberty limits (2.1 pF for the 16 mA pad and
-0.66 pF for the 4 mA pad at the slow corner), so those pads are held to their
-Liberty tables instead, which reach 15 pF and 10 pF.
+The timing is signed off with the board loads and drivers below, which
+constraints/board.sdc and the ``[[timing.port]]`` entries of
+signoff/sfb_chip.toml both state. An input's driver is a board output with
+the drive of the named kit pad. The 5 pF loads exceed the output pads' own
+Liberty limits (2.1 pF for the 16 mA pad and 0.66 pF for the 4 mA pad at the
+slow corner), so those pads are held to their Liberty tables instead, which
+reach 15 pF and 10 pF.
 
 ========================================================  ==================  ==============================
 Pins                                                      Load or driver      Pad
@@ -108,36 +219,62 @@ Other inputs                                              4 mA driver         ``
 
 The loads on ``tx_sym`` and ``tx_clk_fwd`` must match within 0.5 pF. At the
 fast corner each picofarad of difference moves their relative delay by about
-0.1 ns, against a hold margin of 0.18 ns (*sfb_chip design plan*, section
-8.6).
+0.1 ns, against a hold slack of 0.299 ns there (run 16, section 6).
 
-6 Lane interface
-================
+6 Port timing
+=============
+
+The table gives the budget of every port at the chip's pins, as the mode files
+in constraints/ state it, and the worst slack that sign-off measured on it in
+run 16 over the slow, typical and fast corners. The locked limits hold the lane
+and scan budgets to the specification, and the sign-off configuration holds
+the output budgets of the SpaceWire, SPI and BIST pins.
+
+=================================  ===========  ==============================================  ==========================
+Ports                              Modes        Budget at the pins                              Worst slack, run 16
+=================================  ===========  ==============================================  ==========================
+``rx_sym[9:0]``                    func, bist   Change 1.0 ns to 5.0 ns after the rising edge   Setup 4.273 ns,
+                                                of ``clk_rx``                                   hold 0.309 ns
+``tx_sym[9:0]``                    func, bist   Change no earlier than the rising edge of       Setup 2.544 ns,
+                                                ``tx_clk_fwd``, settled 4.5 ns before the next  hold 0.299 ns
+``spwN_dout``, ``spwN_sout``       func, bist   Change 2.0 ns to 9.5 ns after the rising edge   Setup 2.019 ns,
+                                                of ``clk_core``                                 hold 0.177 ns
+``spi_miso``, ``bist_done``,       func, bist   Change 3.0 ns to 10.5 ns after the rising edge  Setup 1.128 ns,
+``bist_fail``                                   of ``clk_core``                                 hold 0.109 ns
+``spwN_din``, ``spwN_sin``         all          3.0 ns to the first synchronizer stage, no      1.573 ns
+                                                hold check
+``spi_sck``, ``spi_cs_n``,         all          7.5 ns to the first synchronizer stage, no      5.844 ns
+``spi_mosi``                                    hold check
+``rst_n``                          func, bist   7.5 ns from the pin, no hold check              Recovery 5.367 ns
+``rst_n``                          shift        20 ns from the pin, no hold check               Recovery 13.999 ns
+``scan_en``, ``scan_in[5:0]``      func, bist   7.5 ns, held still by the tester, no hold       2.021 ns
+                                                check
+``scan_out[5:0]``                  func, bist   7.5 ns from the last register, no hold check    0.762 ns
+``scan_in[5:0]``, ``rx_sym``       shift        Driven 20 ns after the rising edge of           Setup 29.809 ns,
+                                                ``clk_core``                                    hold 18.240 ns
+``scan_out[5:0]``, ``tx_sym``      shift        Sampled 20 ns before the next rising edge of    Setup 20.768 ns,
+                                                ``clk_core``, changed no earlier than the edge  hold 2.232 ns
+``test_mode``, ``bist_en``,        all          Held by case analysis, not timed                None
+``clk_tx`` and ``clk_rx`` in
+shift
+=================================  ===========  ==============================================  ==========================
+
+The SpaceWire and 4 mA output budgets count from the ``clk_core`` pin, so the
+clock tree's insertion delay is charged to the chip. The skew among the port
+registers of each clock, which sign-off holds under 0.5 ns, was 0.434 ns on
+``clk_tx``, 0.231 ns on ``clk_rx`` and 0.102 ns on ``clk_core`` at the slow
+corner (run 16).
+
+7 Lane, SpaceWire and SPI
+=========================
 
 The lane pins are 3.3 V CMOS and connect straight to the SerDes. ``tx_sym[9]``
-and ``rx_sym[9]`` carry the first bit of a symbol on the line. The table gives
-the timing at the chip's pins.
-
-==============  =====  ===============================================================
-Pin             Dir    Timing at the chip's pins
-==============  =====  ===============================================================
-``clk_tx``      in     SerDes transmit clock, 100 MHz
-``tx_clk_fwd``  out    ``clk_tx`` returned beside ``tx_sym``, through the same pad type
-``tx_sym``      out    Changes after a rising edge of ``tx_clk_fwd``, valid at least
-                       4.5 ns before the next rising edge and held until that edge
-``clk_rx``      in     SerDes receive clock, 100 MHz
-``rx_sym``      in     Must change between 1.0 ns and 5.0 ns after a rising edge of
-                       ``clk_rx``
-==============  =====  ===============================================================
-
-The SerDes should sample ``tx_sym`` on the rising edge of ``tx_clk_fwd``. The
-skew of the board traces between the SerDes and the chip must fit inside
-these windows, with the SerDes's own setup and hold. One lane word of four
-symbols passes every four clock cycles in each direction, and IDLE words fill
-the lane when there is nothing to send.
-
-7 SpaceWire and SPI
-===================
+and ``rx_sym[9]`` carry the first bit of a symbol on the line. The SerDes
+should sample ``tx_sym`` on the rising edge of ``tx_clk_fwd``. The skew of the
+board traces between the SerDes and the chip must fit inside the windows of
+section 6, with the SerDes's own setup and hold. One lane word of four symbols
+passes every four clock cycles in each direction, and IDLE words fill the lane
+when there is nothing to send.
 
 The SpaceWire pins are single-ended 3.3 V CMOS. The LVDS drivers and receivers
 of each SpaceWire link are on the board. The ports send at 10.26 Mbit/s until
@@ -145,42 +282,362 @@ their links run and then at the rate set in ``SPW_CFG`` (up to 44.4 Mbit/s),
 and they accept 2 Mbit/s to 44.4 Mbit/s.
 
 The SPI target uses mode 0 up to 10 MHz. Its inputs are sampled on
-``clk_core`` through two-stage synchronizers, so ``spi_miso`` changes at most
-40 ns after a falling edge of ``spi_sck`` at the 5 pF load (the input pad, up
-to four ``clk_core`` cycles to the output register, and the 4 mA pad). A host
-that samples ``spi_miso`` on the next rising edge needs a low phase of 40 ns
-plus its own setup and board delay. A 10 MHz clock with an even duty cycle
-gives 10 ns.
+``clk_core`` through two-stage synchronizers, so ``spi_miso`` follows a
+falling edge of ``spi_sck`` by several ``clk_core`` cycles and the 4 mA pad.
+The host timing (the 45 ns from a falling ``spi_sck`` edge to ``spi_miso``,
+and the 50 ns minimum high and low times of ``spi_sck``) is given in the
+*sfb_chip interface specification*, section 9.1. A host that samples
+``spi_miso`` on the next rising edge needs a low phase of 45 ns plus its own
+setup and board delay.
 
 8 Test
 ======
 
-Scan test uses the pins below:
+8.1 Modes
+---------
 
-- ``test_mode`` at 1 replaces ``clk_tx`` and ``clk_rx`` by ``clk_core`` and lets
-  ``rst_n`` reset every register directly. It is 0 in operation.
-- ``scan_en`` at 1 shifts the six chains from ``scan_in[i]`` to
-  ``scan_out[i]`` on the rising edge of ``clk_core``. It is 0 in operation.
-- ``clk_core`` runs at 20 MHz at most. The tester drives ``scan_in`` 20 ns
-  after a rising edge and samples ``scan_out`` 20 ns before the next one.
+The chip has three timing modes, each with its own constraint file. Memory
+BIST runs in functional operation, and scan test adds a capture step that is
+not a mode of the constraints. The table gives the pin values of each.
 
-Each chain holds about 1,080 flip-flops (an estimate until scan insertion), so
-one load takes about 54 us. Capture pulses use the same 50 ns period, and
-registers that capture from another clock tree are masked in the patterns.
-``clk_tx`` and ``clk_rx`` are unused in test mode.
+=======  ===============  =============  =============  ===============  ====================  ==================================
+Mode     ``test_mode``    ``scan_en``    ``bist_en``    ``clk_core``     ``clk_tx``,           Constraints
+                                                                         ``clk_rx``
+=======  ===============  =============  =============  ===============  ====================  ==================================
+func     0                0              0              7.5 ns           10 ns from the        constraints/sfb_chip_func.sdc
+                                                                         SerDes
+bist     0                0              Rising edge,   7.5 ns           As in func            constraints/sfb_chip_bist.sdc
+                                         then any
+shift    1                1              0              50 ns or longer  Held low              constraints/sfb_chip_shift.sdc
+capture  1                0              0              50 ns pulses     Held low              None
+=======  ===============  =============  =============  ===============  ====================  ==================================
 
-Memory BIST runs in operation, with ``test_mode`` and ``scan_en`` at 0. A
-rising edge on ``bist_en`` or a write of ``CTRL.bist_start`` starts it.
-``bist_done`` rises within 20,000 ``clk_core`` cycles (150 us), and ``bist_fail``
-is then valid, while ``BIST_FAIL`` names the failing macros. BIST discards all
-traffic in the core, and the lane link restarts when it ends.
+The constraints hold ``test_mode`` constant in every mode, so no path is timed
+across a change of it. It is therefore changed only while ``rst_n`` is low.
+``scan_en`` is timed as a static tester pin in func and bist and must be 0 in
+operation.
 
-9 Not yet signed off
-====================
+8.2 Scan
+--------
 
-Not yet signed off. The layout is routed with no router violation, but the
-sign-off run still misses setup by 1.15 ns on one link layer path, clk_core
-skew, output budgets, antennas, shorts at the clk_core pad and the northwest
-corner, fill density and LVS; the project's pending list gives each with its
-figure. No hand-off view has been built yet, so none should be taken from
-this state.
+Every flip-flop (8,489 in all) is a scan flip-flop in one of six chains,
+``scan_in[i]`` to ``scan_out[i]``, stitched by placement and shifted on the
+rising edge of ``clk_core`` while ``test_mode`` and ``scan_en`` are 1.
+Chains 3 and 5 open with the lane registers and step onto the ``clk_core``
+tree through one ``sg13g2_dllrq_1`` lockup latch each. The latch is open
+while its lane clock (``clk_core`` in test mode) is low, so it holds the last
+lane bit for half a shift cycle. No chain ends on the first stage of
+a synchronizer or on a register without reset. The table gives the chains of
+run 16 (flow/sfb_chip/scan_chains.tcl, reports/scan_chains.txt of its build).
+
+=====  ========================  ===========  ====================================  ==================
+Chain  Pads (in, out)            Flip-flops   Order from ``scan_in``                Lockup latch
+=====  ========================  ===========  ====================================  ==================
+0      North 18, north 19        1,415        ``clk_core``                          None
+1      West 16, west 17          1,415        ``clk_core``                          None
+2      West 18, west 19          1,415        ``clk_core``                          None
+3      East 16, east 17          1,415        135 ``clk_tx``, then 1,280            ``scan_lockup_3``
+                                              ``clk_core``
+4      East 18, east 19          1,415        ``clk_core``                          None
+5      South 1, south 0          1,414        527 ``clk_rx``, then 887              ``scan_lockup_5``
+                                              ``clk_core``
+=====  ========================  ===========  ====================================  ==================
+
+The tester runs ``clk_core`` at 20 MHz at most, drives ``scan_in`` 20 ns after
+a rising edge and samples ``scan_out`` 20 ns before the next one. No chain
+inverts. One load of the longest chain takes 1,415 cycles, 70.75 us at
+50 ns. ``clk_tx`` and ``clk_rx`` are not used in test mode, and the tester
+holds them low, as the shift constraints assume.
+
+Capture pulses use the same 50 ns period. Hold between the ``clk_core`` tree
+and the lane trees is not timed in test mode, so the patterns must mask
+registers that capture from another tree (*sfb_chip design plan*, section
+6.1). scripts/scan_shift.sh traces every chain through the final netlist and
+shifts 64 random bits through each at 50 ns, in a functional simulation with
+the kit's cell models and no delay annotation. It passed on run 16's netlist with the lengths above and no mismatch. The
+project makes no test patterns and no fault coverage figure.
+
+8.3 Memory BIST
+---------------
+
+Memory BIST runs a March C- test with solid and checkerboard data on all nine
+macros at once at the ``clk_core`` rate, in func with ``test_mode`` and
+``scan_en`` at 0. The procedure is as follows:
+
+1. Start BIST with a rising edge on ``bist_en``, low and then high for at
+   least 30 ns each, or with a write of 1 to ``CTRL.bist_start`` through SPI.
+   A start while BIST runs is ignored.
+2. The core datapath is held in reset from the start until BIST ends, so all
+   traffic in the core is discarded. ``STATUS`` bit 2 reads 1 meanwhile.
+3. ``bist_done`` rises when the test ends, within 20,000 ``clk_core`` cycles
+   (150 us), and stays high until the next start or ``rst_n``. The testbench
+   measures 38.5 us from the start on the pin (run 14, RTL and both
+   netlists).
+4. Read ``bist_fail`` while ``bist_done`` is high. It is 1 if any macro
+   failed. ``BIST_FAIL`` names the failing macros, and ``STATUS`` bits 3 and
+   4 repeat ``bist_done`` and ``bist_fail``.
+5. The lane link restarts with the INIT handshake once BIST has ended.
+
+The table gives the bits of ``BIST_FAIL`` (address 0x0003).
+
+=======  =============================  ============
+Bit      Macro                          Instance
+=======  =============================  ============
+0 to 3   Transmit buffer of VC 0 to 3   u_txbuf0 to 3
+4 to 7   Receive buffer of VC 0 to 3    u_rxbuf0 to 3
+8        Retry buffer                   u_retrybuf
+=======  =============================  ============
+
+BIST is the higher of the two peak loads (section 9). Its pass on every macro
+is shown by the testbench's BIST run on the final netlist, which passed in
+run 14 and was not repeated on run 16's netlist.
+
+9 Power
+=======
+
+Peak power is the higher of two loads, full-duplex traffic under replay with
+every port at the top rate or BIST on all nine macros at once. Sign-off
+measures it on the testbench's activity in func at the typical corner. The
+table gives the latest figures.
+
+=================================================  ==================================  ====  ==============
+Figure                                             Value                               Run   Source
+=================================================  ==================================  ====  ==============
+Peak power, BIST load (49.7 us to 88.24 us of      151.7 mW, of which macros 42.1 mW,  14    signoff power
+its run)                                           clock network 46.6 mW and pads
+                                                   12.1 mW
+Power at the traffic load                          109.8 mW                            15    signoff power
+Static IR drop at the BIST load, limit 1.6%        0.76% on VDD, 0.82% (9.9 mV) on     14    signoff ir
+                                                   VSS
+Current density at 1.25 times the BIST load,       81.8% of that limit, Metal1 beside  12    power_em.py
+limit 60% of the LEF DC limit                      the south VSS feed
+Current of each core net at 1.25 times the BIST    145.6 mA                            12    power_em.py
+load
+=================================================  ==================================  ====  ==============
+
+The IR analysis covers VDD and VSS only, and leaves out the pads' own current.
+IOVDD and IOVSS feed no logic cell or macro and are not analysed. The table
+gives each core supply pad's share of the peak current at 1.25 times the BIST
+load (run 12).
+
+=========================  ==========  ==========
+Pads (slots)               VDD         VSS
+=========================  ==========  ==========
+South (8, 7)               27.9%       29.2%
+West (9, 10)               22.1%       22.0%
+East (14, 15)              21.9%       19.4%
+North, vdd_n1 and vss_n1   16.1%       16.1%
+(14, 15)
+North, vdd_n0 and vss_n0   11.9%       13.3%
+(1, 2)
+=========================  ==========  ==========
+
+10 Hand-off views
+=================
+
+10.1 Building
+-------------
+
+``make views`` (also ``make handoff``) builds the hand-off views from the
+final database, ``$(BUILD)/8_final.odb``, into ``$(BUILD)/handoff/``.
+``BUILD`` is build/sfb_chip unless given, and run 16 used build/run16. Each
+corner's Liberty is written by flow/sfb_chip/views.tcl in an OpenROAD session
+with only that corner loaded, because a session with several corners writes
+the slow clock-to-output into every view. The slow session also writes the
+LEF, the netlist and the SDC copies, and ``make views`` copies the GDS that
+``make gds`` made. The table lists the files.
+
+===========  =========================  ===============================================================
+View         Files                      Content
+===========  =========================  ===============================================================
+GDS          ``sfb_chip.gds``           Layout with pads, bond pads, SRAMs, seal ring and fill
+LEF          ``sfb_chip.lef``           Abstract of the die with the bond pad pins
+Liberty      ``sfb_chip_slow.lib``,     Timing model of the chip at the slow, typical and fast corners
+             ``sfb_chip_typ.lib``,
+             ``sfb_chip_fast.lib``
+Netlist      ``sfb_chip.v``             Final netlist, flat
+SPEF         ``sfb_chip_slow.spef``,    Extracted parasitics at the three corners
+             ``sfb_chip_typ.spef``,
+             ``sfb_chip_fast.spef``
+SDC          ``sfb_chip_func.sdc``,     The mode files of constraints/ as committed
+             ``sfb_chip_bist.sdc``,
+             ``sfb_chip_shift.sdc``
+===========  =========================  ===============================================================
+
+Only the three Liberty files and the GDS copy are targets of make. A corner's
+Liberty and SPEF, and with the slow one the LEF, netlist and SDC copies, are
+rebuilt only when 8_final.odb or views.tcl changes. A change of the
+constraints, of flow/sfb_chip/setup.tcl or of flow/lib alone leaves the views
+as they were, so ``$(BUILD)/handoff/`` is removed before ``make views`` after
+such a change.
+
+10.2 GDS
+--------
+
+flow/sfb_chip/def.tcl writes the final database as DEF. flow/sfb_chip/gds.py
+streams it with the kit's layer map, fills every cell from the kit's GDS
+(standard cells, I/O cells, bond pads and SRAMs) and stops on a cell without
+layout. flow/sfb_chip/fill.py adds the kit's seal ring cell over the die,
+and stops if its outline differs from the die, then fills Activ and GatPoly,
+Metal1 to Metal5, TopMetal1 and TopMetal2 with tiles kept clear of cells,
+macros, pads and drawn metal, snapped to the 5 nm grid. Tiles closer than the
+fill spacing rules are removed (371 in run 16).
+
+On run 16 the GDS passed LVS with 24 of 24 items, with no shape of the
+database missing from it and no cell differing. The kit's pad, filler,
+corner, bond pad and SRAM cells are black boxes to LVS.
+
+DRC and fill density were not checked on run 16. The last clean DRC was run
+13, on run 12's layout. Run 14's DRC found only two M5.d markers, at the
+trunk net that its ECO had left open, and that fault was mended before run
+16. The DRC check does not count the markers inside the kit's black boxes
+where a bond pad meets its I/O cell (922 in run 13).
+
+10.3 LEF
+--------
+
+views.tcl writes the abstract with ``write_abstract_lef`` from the final
+database. It is a block of 2,600.64 um by 2,600.64 um, obstructed on every
+layer, with the 62 signal pins as the 70 um bond pad squares on TopMetal2.
+The VDD and VSS pins are pieces of the pad straps and core ring near the core
+supply pads, and the IOVDD and IOVSS pins have no shape, since the supply nets
+take no terminal at their bond pads. The 18 supply bond pads are therefore
+not pins of the LEF, and their places follow from the pad order of section
+2.2.
+
+The LEF was not checked. No tool has read it back or compared it with the
+GDS.
+
+10.4 Liberty
+------------
+
+Each corner's session extracts the database, reads that corner's SPEF
+(section 10.6) and writes the timing model with ``write_timing_model``. The
+cells are the kit's Liberty at slow (1.08 V, 125 C), typical (1.2 V, 25 C)
+and fast (1.32 V, -40 C), with the I/O pads at 3.0 V, 3.3 V and 3.6 V and
+the SRAMs' fast view at -55 C. A hand-off session reads the func constraints
+alone, with ``test_mode`` and ``bist_en`` at 0, so the models hold the
+functional arcs of the 62 signal pins and no arc of shift or of the BIST
+paths. The models carry no supply pins.
+
+The models were not checked. No timing run has read them back, and none has
+compared them with sign-off's timing of the netlist and SPEF.
+
+10.5 Netlist
+------------
+
+views.tcl writes the netlist with ``write_verilog`` from the final database,
+as def.tcl does for the 8_final.v beside the GDS. It is one flat module with
+the pads, bond pads, I/O fillers, corners, fill cells, scan chains, lockup
+latches, clock trees and delay cells, and without supply connections on the
+cells. A
+simulation needs the kit's cell and SRAM models and a model of
+``bondpad_70x70``.
+
+On run 16 the scan shift simulation through all six chains and the
+four-state simulation, in which no output of the chip is unknown from 64 to
+320 ``clk_core`` cycles after a 100 ns reset, both passed on
+build/run16/8_final.v, and LVS passed against the same database.
+
+The gate-level testbench (BIST run included) and the equivalence with the
+synthesized netlist were not run on run 16. Both passed on run 14's final
+netlist, with 24 of 24 gate-level items and equivalence proved with
+``scan_en`` at 0.
+
+10.6 SPEF
+---------
+
+Each corner's session extracts the final database with the kit's OpenRCX
+rules (IHP_rcx_patterns.rules), with every cut layer at the technology LEF's
+resistance. ``write_corner_spef`` (flow/lib/stage.tcl) then sets the SPEF's
+capacitance unit to 1.12 pF at slow, 1 pF at typical and 0.88 pF at fast,
+as sign-off scales the kit's nominal rules, and removes the nominal file.
+``make views`` builds all three, so the typical SPEF is there too.
+
+On run 16 scripts/clock_tree.tcl read the slow SPEF for the ``clk_core``
+insertion, skew and trunk figures of section 4.1. Sign-off timed run 16 on
+its own extraction of the same database with the same rules and scales, and
+not on these files. The typical and fast SPEF have not been read by any
+check.
+
+10.7 SDC
+--------
+
+The slow session copies constraints/sfb_chip_func.sdc,
+constraints/sfb_chip_bist.sdc and constraints/sfb_chip_shift.sdc unchanged.
+These are the files that sign-off reads for its three modes, and run 16's
+slack, electrical and clock checks passed with them in every mode and corner.
+The constraint checks (sdc, constrained and exceptions) last ran in run 14 and
+passed.
+
+The copies are not complete on their own. Each mode file reads the common
+files of constraints/ (board.sdc, derates.sdc, lane_clocks.sdc,
+control_ports.sdc, lane_ports.sdc, scan_static.sdc, crossings.sdc and
+scan_ports.sdc) by paths from the repository root, and sets propagated clocks
+only when the Tcl variable ``::clock_tree_built`` is 1, as the flow sets it
+after the clock tree. A tool that times the final netlist with them must
+therefore run from a checkout and set that variable first, or its clocks stay
+ideal.
+
+10.8 Sign-off figures
+---------------------
+
+The final sign-off run replaces the run 16 figures below, which come from
+``make gds THREADS=8`` at commit dc2d2da on run 15's route and from the
+checks that were run on its result. The figures of run 16 in sections 1, 4.1,
+5, 6 and 8.2 are refreshed with them. The whole run's ``--record`` writes
+runs/signoff.csv, which still holds run 14's figures, since run 14's whole run
+was the latest to end.
+
+===========================================  =====================================  ====================  ===========
+Figure                                       Run 16, dc2d2da                        Check                 Final run
+===========================================  =====================================  ====================  ===========
+Setup slack, every mode and corner           +0.113 ns                              signoff slack         Not yet run
+Hold slack, every mode and corner            +0.060 ns                              signoff slack         Not yet run
+Slew, capacitance and fanout                 28 of 28 items                         signoff electrical    Not yet run
+Parasitics                                   Every loaded net annotated             signoff parasitics    Not yet run
+Routing                                      No open, short or rule violation,      signoff routing       Not yet run
+                                             top_layer tool row open
+Antennas                                     Pass                                   signoff antenna       Not yet run
+Clocks                                       27 of 27 items                         signoff clocks        Not yet run
+Placement, grid, macros, corners             Pass                                   signoff               Not yet run
+LVS                                          24 of 24 items                         signoff lvs           Not yet run
+DRC                                          Not run (clean in run 13)              signoff drc           Not yet run
+Peak power                                   Not run (151.7 mW in run 14)           signoff power         Not yet run
+IR drop, VDD and VSS                         Not run (0.76% and 0.82% in run 14)    signoff ir            Not yet run
+Gate-level testbench, final netlist          Not run (24 of 24 in run 14)           signoff gatesim       Not yet run
+Equivalence, final to synthesized netlist    Not run (proved in run 14)             signoff equiv         Not yet run
+Cells, routed                                53,357                                 flow                  Not yet run
+Cell area                                    0.992 mm2                              flow                  Not yet run
+Utilization                                  52.78%                                 utilization.tcl       Not yet run
+``clk_core`` insertion, slow corner          2.836 ns                               clock_tree.tcl        Not yet run
+``clk_core`` skew, slow corner               0.643 ns (limit 0.6 ns)                clock_tree.tcl        Not yet run
+``clk_core`` trunk at twice minimum width    18 of 19 segments                      clock_tree.tcl        Not yet run
+Scan shift, six chains                       Pass                                   scan_shift.sh         Not yet run
+No output unknown after reset                Pass                                   xprop_sim.sh          Not yet run
+Current density and pad shares               Not run (run 12, section 9)            power_em.py           Not yet run
+===========================================  =====================================  ====================  ===========
+
+11 Not yet signed off
+=====================
+
+The design is not signed off, and no whole sign-off run has yet ended in
+``SIGNOFF PASS``. Run 13, on run 12's layout, ended ``SIGNOFF OPEN`` and run
+14 ``SIGNOFF FAIL`` on faults of its own ECO, mended since. Run 16 has been
+judged only by the checks of section 10.8. The pending list (signoff/pending)
+gives each open item with its figure:
+
+- ``routing:top_layer``, a fault of the sign-off command. It counts the kit's
+  bond pad pins on TopMetal2 as signal wiring above Metal5 at the 62 signal
+  bond pads, while no routed signal wire lies above Metal5.
+- ``clk_core`` skew of 0.643 ns against 0.6 ns at the slow corner (run 16).
+  The latest registers lie beside the receive buffer stack.
+- One Metal2 piece of the ``clk_core`` trunk, 2.52 um long at minimum width,
+  where the router reaches the third trunk buffer's input net from its driver
+  pin (run 16).
+
+Besides these, DRC, power, IR drop, the gate-level testbench and the netlist
+checks were not run on run 16, and the current density and pad shares come
+from run 12. The ECO's report parsers stop the stage on a line they cannot
+read, but have not yet been seen to fail on a bad report. The views of
+section 10 come from run 16's layout, which is not signed off.

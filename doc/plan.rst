@@ -7,8 +7,11 @@ sfb_chip design plan
 
 sfb_chip bridges four SpaceWire links onto one SpaceFibre lane. It is built in
 IHP SG13G2 with the kit's standard cells, SRAM macros and I/O pads, as one flat
-level of about 33,000 instances and nine macros inside an 80-pad ring. The
-pins, word formats, protocol, resets and registers are given in the *sfb_chip
+level of about 50,000 instances and nine macros inside an 80-pad ring. The
+planned size of 33,000 instances was corrected to about 50,000 after the first
+synthesis (40,070 cells, 49,919 once placed), and the frozen RTL routes to
+53,065 cells, from which the core is sized (section 8.1). The pins, word
+formats, protocol, resets and registers are given in the *sfb_chip
 interface specification*, and this plan does not repeat them. This plan gives
 the structure behind them, the floorplan and clocking, and the sizes and
 margins that the implementation must meet.

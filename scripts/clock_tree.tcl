@@ -21,9 +21,22 @@ set odb_file  [setting ODB ""]
 set spef_file [setting SPEF ""]
 set sdc_file  [setting SDC constraints/sfb_chip_func.sdc]
 set clock     [setting CLOCK clk_core]
+set corner    [setting CORNER slow]
 set max_insertion_ns 3.5
 set max_skew_ns      0.6
 set trunk_factor     2.0
+
+# Cells, pads, SRAMs and the SPEF's capacitance unit in pF. The kit ships
+# the SRAMs' fast view at -55 C only, so it stands in for -40 C.
+set corners {
+    slow  {sg13g2_stdcell_slow_1p08V_125C  sg13g2_io_slow_1p08V_3p0V_125C  slow_1p08V_125C  1.12}
+    typ   {sg13g2_stdcell_typ_1p20V_25C    sg13g2_io_typ_1p2V_3p3V_25C     typ_1p20V_25C    1}
+    fast  {sg13g2_stdcell_fast_1p32V_m40C  sg13g2_io_fast_1p32V_3p6V_m40C  fast_1p32V_m55C  0.88}
+}
+if {![dict exists $corners $corner]} {
+    fail "CORNER is $corner, not one of [join [dict keys $corners] {, }]"
+}
+lassign [dict get $corners $corner] cell_view pad_view sram_view spef_scale
 
 foreach file [list $odb_file $spef_file $sdc_file] {
     if {![file readable $file]} {
@@ -31,22 +44,46 @@ foreach file [list $odb_file $spef_file $sdc_file] {
     }
 }
 
+# The hand-off SPEF of each corner carries that corner's capacitance scale
+# in its unit, so a SPEF of another corner is refused.
+set spef_unit ""
+set file [open $spef_file]
+while {[gets $file line] >= 0 && ![string match {\*D_NET*} $line]} {
+    if {[string match {\*C_UNIT*} $line]} {
+        if {![regexp {^\*C_UNIT\s+([0-9.]+)\s+PF\s*$} $line - spef_unit]} {
+            close $file
+            fail "cannot parse '$line' in $spef_file"
+        }
+        break
+    }
+}
+close $file
+if {$spef_unit eq ""} {
+    fail "$spef_file has no capacitance unit"
+}
+if {abs($spef_unit - $spef_scale) > 1e-6} {
+    fail "$spef_file has a capacitance unit of $spef_unit pF, the $corner corner's is $spef_scale pF"
+}
+puts "$clock at the $corner corner: $cell_view, $pad_view, SRAMs at $sram_view, $spef_file"
+puts ""
+
 # ----------------------------------------------------------------------
-# Slow corner alone
+# One corner alone
 # ----------------------------------------------------------------------
 
 read_db $odb_file
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set libraries [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+    $kit/sg13g2_stdcell/lib/$cell_view.lib \
+    $kit/sg13g2_io/lib/$pad_view.lib]
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
-        lappend libraries $kit/sg13g2_sram/lib/[$master getName]_slow_1p08V_125C.lib
+        lappend libraries $kit/sg13g2_sram/lib/[$master getName]_$sram_view.lib
     }
 }
 foreach library [lsort -unique $libraries] {
@@ -96,15 +133,20 @@ proc clocked_by {pin} {
     return 0
 }
 
+# Each sink is kept as arrival, pin name, kind and database pin.
 set arrivals {}
+set sinks {}
 foreach pin [get_pins -quiet [all_registers -clock $clock -edge_triggered -clock_pins]] {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
         continue
     }
     if {![clocked_by $pin]} {
         continue
     }
-    dict lappend arrivals registers [arrival $pin]
+    set value [arrival $pin]
+    dict lappend arrivals registers $value
+    lappend sinks [list $value [get_full_name $pin] register $iterm]
 }
 if {![dict exists $arrivals registers]} {
     fail "no register is clocked by $clock"
@@ -113,12 +155,14 @@ if {![dict exists $arrivals registers]} {
 set macro_lines {}
 foreach inst $macros {
     foreach name {A_CLK B_CLK} {
-        if {[$inst findITerm $name] eq "NULL"} {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL"} {
             continue
         }
         set pin [get_pins [$inst getName]/$name]
         set value [arrival $pin]
         dict lappend arrivals "macro pins" $value
+        lappend sinks [list $value [get_full_name $pin] macro $iterm]
         lappend macro_lines [format "  %-40s %8.3f" [get_full_name $pin] $value]
     }
 }
@@ -135,21 +179,6 @@ foreach pin [get_pins [all_registers -clock $clock -edge_triggered -clock_pins]]
             fail "[get_full_name [get_nets -of_objects $pin]] has no parasitics in $spef_file"
         }
     }
-}
-
-puts [format "%-14s %6s %8s %8s" sinks pins min_ns max_ns]
-set all {}
-dict for {kind values} $arrivals {
-    set values [lsort -real $values]
-    puts [format "%-14s %6d %8.3f %8.3f" $kind [llength $values] [lindex $values 0] [lindex $values end]]
-    lappend all {*}$values
-}
-set all [lsort -real $all]
-set insertion [lindex $all end]
-set skew [expr {$insertion - [lindex $all 0]}]
-puts [format "%-14s %6d %8.3f %8.3f" all [llength $all] [lindex $all 0] $insertion]
-foreach line $macro_lines {
-    puts $line
 }
 
 # ----------------------------------------------------------------------
@@ -256,7 +285,6 @@ set pin_stub_um 2.0
 
 proc walk_trunk {driver} {
     global block pin_stub_um
-    global block
     set segments {}
     set tech [ord::get_db_tech]
     while {1} {
@@ -355,11 +383,192 @@ if {$segments eq ""} {
     fail "no trunk wire between the $clock pad and the first branch"
 }
 
-set units [$block getDbUnitsPerMicron]
+# ----------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------
+
+# The database escapes the brackets of generate blocks in its names.
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+# Macro stacks by instance name, each as its macros' bounding box
+set stack_margin_um 160
+set stack_names {
+    "receive buffer stack"   {u_rxbuf[0-9]+}
+    "transmit buffer stack"  {u_txbuf[0-9]+}
+    "retry buffer"           {u_retrybuf}
+}
+set stacks {}
+foreach inst $macros {
+    set found {}
+    dict for {region pattern} $stack_names {
+        if {[regexp "(^|\\.)${pattern}(\\.|$)" [plain_name $inst]]} {
+            lappend found $region
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "macro [$inst getName] belongs to [llength $found] stacks"
+    }
+    set box [$inst getBBox]
+    set region [lindex $found 0]
+    if {[dict exists $stacks $region]} {
+        lassign [dict get $stacks $region] count x0 y0 x1 y1
+        dict set stacks $region [list [incr count] [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+        dict set stacks $region [list 1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+dict for {region pattern} $stack_names {
+    if {![dict exists $stacks $region]} {
+        fail "no macro is named like $pattern for the $region"
+    }
+}
+
+# Registers outside every grown stack box, by hierarchy
+set groups {
+    "lane logic"                   {{(^|\.)u_lane\.} {(^|\.)u_link_layer\.}}
+    "SpaceWire ports and switch"   {{(^|\.)g_port\[[0-9]+\]\.u_spw_port\.} {(^|\.)u_spw_switch\.}}
+}
+set regions [concat [dict keys $stack_names] [list "SRAM clock pins"] [dict keys $groups] [list rest]]
+
+# A sink in several grown boxes goes to the stack nearest to it.
+proc stack_of {x y} {
+    global stacks stack_margin_um units
+    set margin [expr {$stack_margin_um * $units}]
+    set best ""
+    dict for {region box} $stacks {
+        lassign $box - x0 y0 x1 y1
+        if {$x < $x0 - $margin || $x > $x1 + $margin || $y < $y0 - $margin || $y > $y1 + $margin} {
+            continue
+        }
+        set distance [expr {hypot(max(0, $x0 - $x, $x - $x1), max(0, $y0 - $y, $y - $y1))}]
+        if {$best eq "" || $distance < $nearest} {
+            set best $region
+            set nearest $distance
+        }
+    }
+    return $best
+}
+
+set matched {}
+set by_region {}
+set placed {}
+foreach sink $sinks {
+    lassign $sink value name kind iterm
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set region ""
+    if {$kind eq "macro"} {
+        set region "SRAM clock pins"
+    } else {
+        set instance [plain_name [$iterm getInst]]
+        dict for {group patterns} $groups {
+            foreach pattern $patterns {
+                if {[regexp $pattern $instance]} {
+                    dict set matched $pattern 1
+                    if {$region eq ""} {
+                        set region $group
+                    }
+                }
+            }
+        }
+        set stack [stack_of $x $y]
+        if {$stack ne ""} {
+            set region $stack
+        } elseif {$region eq ""} {
+            set region rest
+        }
+    }
+    dict lappend by_region $region $value
+    lappend placed [list $value $name $region $x $y $iterm]
+}
+dict for {group patterns} $groups {
+    foreach pattern $patterns {
+        if {![dict exists $matched $pattern]} {
+            fail "no $clock register of the $group is named like $pattern"
+        }
+    }
+}
+
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+            set inst [$other getInst]
+            return "[$inst getName]/[[$other getMTerm] getName] ([[$inst getMaster] getName])"
+        }
+    }
+    foreach port [$net getBTerms] {
+        return "port [$port getName]"
+    }
+    fail "[$net getName] has no driver"
+}
+
+# ----------------------------------------------------------------------
+# Arrival tables
+# ----------------------------------------------------------------------
+
+puts [format "%-14s %6s %8s %8s" sinks pins min_ns max_ns]
+set all {}
+dict for {kind values} $arrivals {
+    set values [lsort -real $values]
+    puts [format "%-14s %6d %8.3f %8.3f" $kind [llength $values] [lindex $values 0] [lindex $values end]]
+    lappend all {*}$values
+}
+set all [lsort -real $all]
+set insertion [lindex $all end]
+set skew [expr {$insertion - [lindex $all 0]}]
+puts [format "%-14s %6d %8.3f %8.3f" all [llength $all] [lindex $all 0] $insertion]
+foreach line $macro_lines {
+    puts $line
+}
+
+puts ""
+puts [format "%-28s %6s %8s %8s %8s  %s" region sinks min_ns mean_ns max_ns "stack box grown by $stack_margin_um um"]
+foreach region $regions {
+    set box ""
+    if {[dict exists $stacks $region]} {
+        lassign [dict get $stacks $region] count x0 y0 x1 y1
+        set margin [expr {$stack_margin_um * $units}]
+        set box [format "%d macro%s, x %.0f to %.0f um, y %.0f to %.0f um" $count [expr {$count == 1 ? "" : "s"}] \
+            [expr {double($x0 - $margin) / $units}] [expr {double($x1 + $margin) / $units}] \
+            [expr {double($y0 - $margin) / $units}] [expr {double($y1 + $margin) / $units}]]
+    }
+    if {![dict exists $by_region $region]} {
+        puts [format "%-28s %6d %8s %8s %8s  %s" $region 0 - - - $box]
+        continue
+    }
+    set values [lsort -real [dict get $by_region $region]]
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    puts [format "%-28s %6d %8.3f %8.3f %8.3f  %s" $region [llength $values] [lindex $values 0] \
+        [expr {$sum / [llength $values]}] [lindex $values end] $box]
+}
+
+set placed [lsort -real -index 0 [lsort -index 1 $placed]]
+foreach {title first last} [list earliest 0 4 latest end-4 end] {
+    puts ""
+    puts [format "%-8s %8s %9s %9s  %-28s %-64s %s" $title arrival_ns x_um y_um region pin "clock net driver"]
+    foreach sink [lrange $placed $first $last] {
+        lassign $sink value name region x y iterm
+        puts [format "%-8s %8.3f %9.2f %9.2f  %-28s %-64s %s" "" $value [expr {double($x) / $units}] \
+            [expr {double($y) / $units}] $region $name [clock_driver $iterm]]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Trunk table
+# ----------------------------------------------------------------------
+
 set narrow 0
 set judged 0
 puts ""
-puts [format "%-28s %-10s %9s %9s %9s  %s" net layer width_um min_um length_um note]
+puts [format "%-28s %-10s %9s %9s %6s %9s  %s" net layer width_um min_um ratio length_um note]
 foreach segment $segments {
     lassign $segment net layer width minimum length stub
     set note ""
@@ -372,8 +581,9 @@ foreach segment $segments {
             set note narrow
         }
     }
-    puts [format "%-28s %-10s %9.3f %9.3f %9.2f  %s" $net $layer \
-        [expr {double($width) / $units}] [expr {double($minimum) / $units}] [expr {double($length) / $units}] $note]
+    puts [format "%-28s %-10s %9.3f %9.3f %6.2f %9.2f  %s" $net $layer \
+        [expr {double($width) / $units}] [expr {double($minimum) / $units}] [expr {double($width) / $minimum}] \
+        [expr {double($length) / $units}] $note]
 }
 
 # ----------------------------------------------------------------------

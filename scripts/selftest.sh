@@ -42,6 +42,10 @@ expect_failure scan_enable_stuck "SCAN FAIL chain 3" \
     scripts/scan_shift.sh $cases/scan/scan_enable_stuck.v
 expect_failure scan_no_netlist "FAIL give the scan netlist" \
     env BUILD="$work" scripts/scan_shift.sh
+expect_failure bist_no_netlist "FAIL cannot read $work/absent.v" \
+    env BUILD="$work" scripts/bist_gatesim.sh $work/absent.v
+expect_failure bist_bad_bit "FAIL --bit x is no bit number" \
+    env BUILD="$work" scripts/bist_gatesim.sh $cases/scan/scan_enable_stuck.v --fault u_rxbuf2 --bit x
 
 # ----------------------------------------------------------------------
 # Supply current
@@ -64,7 +68,13 @@ expect_failure clock_tree_no_spef "FAIL cannot read" \
     env ODB="$work/sparse.odb" SPEF="$work/absent.spef" $openroad scripts/clock_tree.tcl
 expect_failure clock_tree_no_pad "FAIL no pad drives clk" \
     env ODB="$work/sparse.odb" SPEF=$cases/sparse/sparse.spef SDC=$cases/sparse/sparse.sdc \
-    CLOCK=clk $openroad scripts/clock_tree.tcl
+    CLOCK=clk CORNER=typ $openroad scripts/clock_tree.tcl
+expect_failure clock_tree_bad_corner "FAIL CORNER is worst" \
+    env ODB="$work/sparse.odb" SPEF=$cases/sparse/sparse.spef SDC=$cases/sparse/sparse.sdc \
+    CLOCK=clk CORNER=worst $openroad scripts/clock_tree.tcl
+expect_failure clock_tree_spef_corner "the fast corner's is 0.88 pF" \
+    env ODB="$work/sparse.odb" SPEF=$cases/sparse/sparse.spef SDC=$cases/sparse/sparse.sdc \
+    CLOCK=clk CORNER=fast $openroad scripts/clock_tree.tcl
 
 echo
 if [ $missed -gt 0 ]; then
