@@ -60,41 +60,6 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------
-# Clock trunk
-# ----------------------------------------------------------------------
-
-# The detailed router narrows a wide net to the minimum width near its
-# pins. Among the signal nets, one trunk buffer's output left the cell on
-# 2.5 um of narrow Metal2 (run 16); routed alone, every buffer's output
-# climbs by a via stack under the wide wire. The other nets are marked
-# special for this pass, so that the router leaves them.
-set block [ord::get_db_block]
-set trunk_nets {}
-foreach inst [$block getInsts] {
-    if {[string match clk_core_trunk* [$inst getName]]} {
-        lappend trunk_nets [[$inst findITerm X] getNet]
-    }
-}
-if {[llength $trunk_nets] < 2} {
-    error "found [llength $trunk_nets] clock trunk nets"
-}
-set held {}
-foreach net [$block getNets] {
-    if {$net in $trunk_nets || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    $net setSpecial
-    lappend held $net
-}
-detailed_route -output_drc $reports/route_trunk_drc.rpt -droute_end_iter 20 -verbose 1
-foreach net $held {
-    $net clearSpecial
-}
-foreach net $trunk_nets {
-    if {[$net getWire] eq "NULL"} {
-        error "trunk net [$net getName] was not routed"
-    }
-}
-
-# ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
 
