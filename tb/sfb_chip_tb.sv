@@ -16,6 +16,7 @@ module sfb_chip_tb;
     real   rx_period   = 10.0;
     real   watchdog_us = 2000.0;
     real   power_from  = 0.0;
+    bit    core_clock_stop = 0;
     tb_random random;
 
     // ------------------------------------------------------------------------
@@ -47,12 +48,14 @@ module sfb_chip_tb;
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
-    // The three clocks start at unrelated phases
+    // The three clocks start at unrelated phases. clk_core stops low on
+    // request
     initial begin
         #1.3;
         forever begin
             #(core_period / 2.0);
-            clk_core = !clk_core;
+            if (!core_clock_stop || clk_core)
+                clk_core = !clk_core;
         end
     end
 
@@ -186,6 +189,9 @@ module sfb_chip_tb;
 
     // Logical address of each VC in the ordinary traffic
     localparam logic [7:0] ADDRESS_BASE = 8'h20;
+
+    // Lane words of the code error storm, enough for 16,384 counted errors
+    localparam int STORM_WORDS = 12400;
 
     int route_vc[256];
     int dropped_expected[4] = '{0, 0, 0, 0};
@@ -1185,6 +1191,24 @@ module sfb_chip_tb;
                                                               u_lane.nacks_received - nacks_before));
         traffic_on = 0;
         drain(300.0, "errors");
+
+        // LANE_CODE_ERRORS past bit 14: a storm of words that each hold a
+        // comma and three code errors. Every three words the receiver aligns
+        // on two commas and counts four errors before it loses alignment,
+        // and at most two errors a word are counted
+        reg_read(REG_CODE_ERRORS, code_before);
+        u_lane.storm_words = STORM_WORDS;
+        while (u_lane.storm_words > 0)
+            #1000;
+        #2000;
+        reg_read(REG_CODE_ERRORS, value);
+        check(16'(value - code_before) >= 16'(4 * STORM_WORDS / 3 - 8) && 16'(value - code_before) <= 16'(2 * STORM_WORDS),
+              $sformatf("LANE_CODE_ERRORS rose by %0d in a storm of %0d words", 16'(value - code_before), STORM_WORDS));
+        for (int p = 0; p < 4; p++) begin
+            send_ingress(p, make_packet(p, ADDRESS_BASE + p, 40));
+            send_egress(p, make_packet(4, ADDRESS_BASE + p, 40));
+        end
+        drain(100.0, "after the code error storm");
         check(u_lane.restarts == 0, $sformatf("no lane link restart from control word errors (%0d restarts)", u_lane.restarts));
     endtask
 
@@ -1207,6 +1231,7 @@ module sfb_chip_tb;
             cut.cut_slack = 1;
             u_sb.expect_ingress(p, cut, 1 << ((p + 2) % 4));
             `NODE_SET(p, errors_allowed, 1)
+            `NODE_SET(p, escape_before_null, kind == 2)
             if (kind == 0) begin
                 `NODE_SET(p, parity_fault_in, 25)
             end else begin
@@ -1297,8 +1322,10 @@ module sfb_chip_tb;
               $sformatf("the packet cut on port 1 was completed with EEP after the restart (%0d, %0d missing)",
                         u_node1.eep_completions, u_node1.eep_missing));
 
-        // Escape errors on every port: ESC then EOP inside a packet
+        // Escape errors on every port: ESC then EOP inside a packet, and ESC
+        // then the ESC of a NULL, where a control character follows the error
         port_errors(1, "escape error");
+        port_errors(2, "escape error before a NULL");
 
         // Short packets at the top rate while lane credit is withheld
         u_lane.grant_credit = 0;
@@ -1317,8 +1344,13 @@ module sfb_chip_tb;
         #60000;
         check(node_pending() > 0, $sformatf("ports are held back while lane credit is withheld (%0d packets wait)", node_pending()));
 
-        // Every port sends eight characters beyond its credit into its full FIFO
+        // Every port sends eight characters beyond its credit into its full
+        // FIFO. The packet in progress on a port may be closed with EEP
         fault_time = $realtime;
+        for (int p = 0; p < 4; p++)
+            foreach (u_sb.ingress[p][i])
+                if (u_sb.ingress[p][i].sent_start >= 0.0 && u_sb.ingress[p][i].sent_end < 0.0)
+                    u_sb.ingress[p][i].may_lose = 1;
         for (int p = 0; p < 4; p++) begin
             credit_before[p] = `NODE_GET(p, link_errors);
             `NODE_SET(p, errors_allowed, 1)
@@ -1859,6 +1891,10 @@ module sfb_chip_tb;
         int          restarts_before;
         int          checks_before;
         real         reset_end;
+        int          runs_before;
+        int          quiet_words;
+        real         start;
+        logic [31:0] dropped_before[4];
 
         u_lane.ack_timeout = 600;
         start_models(22.5);
@@ -1996,6 +2032,76 @@ module sfb_chip_tb;
         // A request that finds the chip in RUN is answered at once
         check(u_lane.answer_latency_count >= 3 && u_lane.answer_latency_max <= 500.0,
               $sformatf("%0d INIT answers, the latest %0.1f ns after the request", u_lane.answer_latency_count, u_lane.answer_latency_max));
+
+        // The same holds for a request that comes right after the chip's own
+        // handshake, while its INIT repeat interval is still running
+        u_lane.answer_latency_count = 0;
+        u_lane.answer_latency_max = 0.0;
+        quiet_words = u_lane.quiet_words;
+        u_lane.quiet_words = 1;
+        for (int n = 0; n < 3; n++) begin
+            runs_before = u_lane.runs_entered;
+            u_lane.answer_watch = 1;
+            u_lane.request_pending = 0;
+            u_lane.far_end_reset();
+            start = $realtime;
+            while (u_lane.runs_entered == runs_before && $realtime - start < 20000.0)
+                #10;
+        end
+        u_lane.quiet_words = quiet_words;
+        wait_lane_up(60.0, "requests right after the handshake");
+        check(u_lane.answer_latency_count >= 2 && u_lane.answer_latency_max <= 500.0,
+              $sformatf("right after the handshake: %0d INIT answers, the latest %0.1f ns after the request",
+                        u_lane.answer_latency_count, u_lane.answer_latency_max));
+
+        // A core datapath reset while every ingress staging FIFO holds words:
+        // the words are discarded, and the packets after the reset arrive
+        // whole with no packet counted as dropped
+        for (int p = 0; p < 4; p++)
+            reg_read(REG_SPW_DROPPED + p, dropped_before[p]);
+        for (int v = 0; v < 4; v++)
+            u_lane.hold_slots[v] = 1;
+        for (int p = 0; p < 4; p++)
+            for (int n = 0; n < 24; n++)
+                send_ingress(p, make_packet(p, ADDRESS_BASE + p, 4));
+        #30000;
+        check(node_pending() > 0, $sformatf("ports held back by full staging FIFOs (%0d packets wait)", node_pending()));
+        core_reset_restart("core reset with full staging FIFOs", u_lane.restarts);
+        for (int v = 0; v < 4; v++) begin
+            u_lane.hold_slots[v] = 0;
+            u_lane.release_held(v);
+        end
+        for (int p = 0; p < 4; p++)
+            send_ingress(p, make_packet(p, ADDRESS_BASE + (p + 1) % 4, 37));
+        drain(100.0, "core reset with full staging FIFOs");
+        for (int p = 0; p < 4; p++)
+            reg_expect(REG_SPW_DROPPED + p, dropped_before[p], $sformatf("SPW_DROPPED of port %0d after the core reset", p));
+
+        // rst_n in test mode, where it bypasses every reset synchronizer,
+        // with clk_core stopped and words in every ingress staging FIFO. A
+        // reset needs no clock, so afterwards no packet is counted as dropped
+        for (int v = 0; v < 4; v++)
+            u_lane.hold_slots[v] = 1;
+        for (int p = 0; p < 4; p++)
+            for (int n = 0; n < 24; n++)
+                send_ingress(p, make_packet(p, ADDRESS_BASE + p, 4));
+        #30000;
+        check(node_pending() > 0, $sformatf("ports held back by full staging FIFOs (%0d packets wait)", node_pending()));
+        expect_disruption(1);
+        for (int p = 0; p < 4; p++) begin
+            `NODE_SET(p, enabled, 0)
+        end
+        test_mode = 1;
+        core_clock_stop = 1;
+        #(2.0 * core_period);
+        rst_n = 0;
+        #100;
+        rst_n = 1;
+        #20;
+        core_clock_stop = 0;
+        for (int p = 0; p < 4; p++)
+            reg_expect(REG_SPW_DROPPED + p, 32'h0, $sformatf("SPW_DROPPED of port %0d after rst_n in test mode with clk_core stopped", p));
+        test_mode = 0;
     endtask
 
     // ------------------------------------------------------------------------

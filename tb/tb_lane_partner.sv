@@ -31,6 +31,7 @@ module tb_lane_partner (
     int  release_delay   = 0;
     bit  hold_acks       = 0;
     int  rx_lose_dones   = 0;
+    int  storm_words     = 0;
     real idle_until      = 0.0;
     bit  log_seqs        = 0;
     bit  answer_watch    = 0;
@@ -416,6 +417,23 @@ module tb_lane_partner (
         logic [35:0] word_before;
         int          kind;
         int          symbol_fault;
+
+        // Code error storm: IDLE words whose three symbols after the comma
+        // are ten ones, which no 8B/10B code word is
+        if (storm_words > 0) begin
+            logic [10:0] coded;
+            storm_words--;
+            word = control_word(CW_IDLE, 4'd0, 8'd0);
+            coded = encode_8b10b(word[7:0], 1'b1, tx_rd);
+            tx_rd = coded[10];
+            symbols[0] = coded[9:0];
+            for (int b = 1; b < 4; b++)
+                symbols[b] = 10'b11_1111_1111;
+            word_kind = CW_IDLE;
+            word_damaged = 1;
+            return;
+        end
+
         word = next_word();
         kind = kind_of(word);
         word_before = '0;

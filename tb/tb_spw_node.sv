@@ -41,6 +41,7 @@ module tb_spw_node #(
     int  parity_fault_in = -1;
     int  time_codes_to_send = 0;
     int  escape_fault_in = -1;
+    bit  escape_before_null = 0;
 
     // ------------------------------------------------------------------------
     // Link state and counters
@@ -278,11 +279,17 @@ module tb_spw_node #(
                         tx_index = 0;
                     end
                     if (tx_index < tx_current.data.size() && escape_fault_in == 0) begin
-                        // ESC followed by EOP is an escape error
+                        // ESC followed by EOP, or by the ESC of a NULL, is an
+                        // escape error
                         escape_fault_in = -1;
                         send_control(CODE_ESC, 0);
-                        if (!tx_broke)
+                        if (!tx_broke && escape_before_null) begin
+                            send_control(CODE_ESC, 0);
+                            if (!tx_broke)
+                                send_control(CODE_FCT, 0);
+                        end else if (!tx_broke) begin
                             send_control(CODE_EOP, 0);
+                        end
                     end else if (tx_index < tx_current.data.size()) begin
                         bit flip;
                         flip = (parity_fault_in == 0);
