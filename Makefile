@@ -187,11 +187,13 @@ early: $(BUILD)/4_1_scan_chains.odb
 # a missing script or input fails. The netlist is written with the GDS.
 # The full run judges power and IR drop at the BIST load, the higher of the
 # two peak loads; a second power and IR run gives the traffic load, and
-# power_em takes the higher of the two.
+# power_em takes the higher of the two. The full run, which takes about two
+# hours, runs beside the traffic run and the other own checks, and its
+# console goes to signoff.log, printed when it ends.
 SIGNOFF_RUN      := build/signoff/$(DESIGN)
 TRAFFIC_RUN      := $(BUILD)/signoff_traffic
 TRAFFIC_WORKLOAD := test=workload,seed=1
-OWN_CHECKS       := selftest utilization clock_tree scan_shift xprop_sim bist_gatesim bist_fault power_em
+OWN_CHECKS       := selftest utilization clock_tree scan_shift xprop_sim bist_gatesim bist_fault
 
 run_selftest     = bash scripts/selftest.sh
 run_utilization  = ODB=$(BUILD)/8_final.odb $(OPENROAD) scripts/utilization.tcl
@@ -201,14 +203,17 @@ run_scan_shift   = bash scripts/scan_shift.sh $(BUILD)/8_final.v
 run_xprop_sim    = bash scripts/xprop_sim.sh $(BUILD)/8_final.v
 run_bist_gatesim = bash scripts/bist_gatesim.sh $(BUILD)/8_final.v
 run_bist_fault   = bash scripts/bist_gatesim.sh $(BUILD)/8_final.v --fault u_rxbuf2
-run_power_em     = python3 scripts/power_em.py $(SIGNOFF_RUN) $(TRAFFIC_RUN)
 run_check        = $(or $(run_$1),false)
 
 signoff: gds views
-	@status=0; \
-	signoff run $(CONFIG) -D build=$(BUILD) --record || status=1; \
-	signoff run $(CONFIG) -D build=$(BUILD) -D workload=$(TRAFFIC_WORKLOAD) --only power,ir --out $(TRAFFIC_RUN) || status=1; \
+	@mkdir -p $(LOGS); status=0; \
+	signoff run $(CONFIG) -D build=$(BUILD) --record -j $(THREADS) > $(LOGS)/signoff.log 2>&1 & whole=$$!; \
+	echo "== traffic power and IR"; \
+	signoff run $(CONFIG) -D build=$(BUILD) -D workload=$(TRAFFIC_WORKLOAD) --only power,ir --out $(TRAFFIC_RUN) -j 2 || status=1; \
 	$(foreach check,$(OWN_CHECKS),echo "== $(check)"; $(call run_check,$(check)) || { echo "FAILED: $(check)"; status=1; };) \
+	wait $$whole || status=1; \
+	echo "== sign-off run"; cat $(LOGS)/signoff.log; \
+	echo "== power_em"; python3 scripts/power_em.py $(SIGNOFF_RUN) $(TRAFFIC_RUN) || { echo "FAILED: power_em"; status=1; }; \
 	exit $$status
 
 ci-flow: $(BUILD)/4_1_scan_chains.odb
