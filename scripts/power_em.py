@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ======================================================================
-# power_em.py    Supply current density and pad shares
+# power_em.py    Peak load, IR drop, current density, pad shares
 # ======================================================================
 
 import argparse
@@ -22,10 +22,23 @@ except ImportError:
 
 PEAK_MARGIN = 1.25
 LIMIT_SHARE = 0.60
+IR_LIMIT_PCT = 2.0
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 BUCKET_UM = 20.0
 VIA_REACH_UM = 5.0
+
+# Named places: a square at each ring corner one strap pitch deep, and
+# each east and south pad's connection from its inner edge across the
+# ring to half a strap pitch inside the core.
+CORNER_REACH_UM = 60.0
+PAD_MARGIN_UM = 20.0
+CORE_REACH_UM = 30.0
+PLACE_LAYERS = ["TopMetal1", "TopVia2", "TopMetal2"]
+
+# The testbench runs behind each peak load
+LOAD_TESTS = {"workload": "traffic under replay", "bist": "BIST on all nine macros"}
 
 
 def fail(message):
@@ -33,30 +46,76 @@ def fail(message):
     sys.exit(1)
 
 
+def read_json(path):
+    try:
+        with open(path) as stream:
+            return json.load(stream)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+
+
 # ----------------------------------------------------------------------
-# Inputs
+# Loads
 # ----------------------------------------------------------------------
 
 class Load:
     def __init__(self, run):
         self.run = run
-        report = f"{run}/report.json"
+        self.report = f"{run}/report.json"
+        content = read_json(self.report)
         try:
-            content = json.load(open(report))
-            figures, checks = content["figures"], content["checks"]
-        except (OSError, ValueError, KeyError) as error:
-            fail(f"cannot read {report}: {error}")
+            figures, self.checks = content["figures"], content["checks"]
+        except (KeyError, TypeError) as error:
+            fail(f"{self.report} lacks {error}")
+        self.content = content
+        power = self.checks.get("power", {})
         if "power_mw" not in figures:
-            fail(f"{report} gives no power_mw: the power check is {checks.get('power', {}).get('status', 'not run')}")
-        if checks.get("ir", {}).get("status") not in ("pass", "fail", "open"):
-            fail(f"{report}: the ir check is {checks.get('ir', {}).get('status', 'not run')}, so its currents are not known")
-        self.core_mw = figures["power_mw"] - figures.get("pad_power_mw", 0.0)
-        self.name = run
-        for item in checks.get("power", {}).get("items", []):
-            if match := re.search(r" on the run (\S+), mode", item.get("text", "")):
-                self.name = match.group(1)
+            fail(f"{self.report} gives no power_mw: the power check is {power.get('status', 'not run')}")
+        if "pad_power_mw" not in figures:
+            fail(f"{self.report} gives no pad_power_mw")
+        ir = self.checks.get("ir", {})
+        if ir.get("status") not in ("pass", "fail", "open"):
+            fail(f"{self.report}: the ir check is {ir.get('status', 'not run')}, so its currents are not known")
+        self.total_mw = figures["power_mw"]
+        self.pad_mw = figures["pad_power_mw"]
+        self.core_mw = self.total_mw - self.pad_mw
+        names = [match.group(1) for item in power.get("items", [])
+                 if (match := re.search(r" on the run (\S+), mode", item.get("text", "")))]
+        if len(names) != 1:
+            fail(f"{self.report}: no power item names the workload")
+        self.name = names[0]
+
+    # Window, database and drops, read once the peak's currents are in
+    def describe(self, nets):
+        windows = [match.groups() for note in self.checks["power"].get("notes", [])
+                   if (match := re.fullmatch(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)", note))]
+        if len(windows) != 1:
+            fail(f"{self.report}: no power note gives the activity window")
+        self.window = "{} to {} ns of {}".format(*windows[0])
+
+        layouts = [(path, digest) for path, digest in self.content.get("inputs", {}).items() if path.endswith(".odb")]
+        if len(layouts) != 1:
+            fail(f"{self.report}: the inputs name {len(layouts)} databases, not one")
+        self.layout, self.digest = layouts[0]
+
+        self.drops = {}
+        items = {item.get("name"): item for item in self.checks["ir"].get("items", [])}
+        for net in nets:
+            if f"drop/{net}" not in items:
+                fail(f"{self.report}: the ir check gives no drop/{net}")
+            text = items[f"drop/{net}"].get("text", "")
+            match = re.fullmatch(r"([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (\S+) \(([-0-9.]+), ([-0-9.]+)\)", text)
+            if not match:
+                fail(f"{self.report}: drop/{net} cannot be parsed: {text}")
+            self.drops[net] = (float(match.group(1)), match.group(4), f"({match.group(5)}, {match.group(6)})")
 
 
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+# The process specification gives the via limits per cut (mA/Via), and
+# the LEF carries the same figures, so cut layers are judged per cut.
 def current_limits(lef):
     limits = {}
     layer = None
@@ -64,14 +123,17 @@ def current_limits(lef):
         text = open(lef).read()
     except OSError as error:
         fail(f"cannot read {lef}: {error}")
-    for line in text.splitlines():
+    for number, line in enumerate(text.splitlines(), start=1):
         line = line.split("#")[0].strip()
         if match := re.match(r"LAYER\s+(\S+)\s*$", line):
             layer = match.group(1)
         elif match := re.match(r"END\s+(\S+)", line):
             if match.group(1) == layer:
                 layer = None
-        elif layer and (match := re.match(r"DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)\s*;", line)):
+        elif line.startswith("DCCURRENTDENSITY"):
+            match = re.fullmatch(r"DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)\s*;", line)
+            if not layer or not match:
+                fail(f"{lef}:{number} cannot be parsed: {line}")
             limits[layer] = float(match.group(1))
     if not limits:
         fail(f"no DCCURRENTDENSITY in {lef}")
@@ -88,26 +150,75 @@ def read_edges(path):
             for number, row in enumerate(rows, start=2):
                 try:
                     layer0, x0, y0, layer1, x1, y1, amps = row
-                    edges.append((layer0, float(x0), float(y0), layer1, float(x1), float(y1), float(amps)))
+                    edge = (layer0, float(x0), float(y0), layer1, float(x1), float(y1), float(amps))
                 except ValueError:
                     fail(f"{path}:{number} cannot be parsed: {row}")
+                if not math.isfinite(edge[6]) or edge[6] < 0:
+                    fail(f"{path}:{number} cannot be parsed: {row}")
+                edges.append(edge)
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     if not edges:
         fail(f"{path} holds no segment")
+
+    # Row count and largest current against the solver's own summary
+    resistors, _, max_amps = solver_summary(path.replace(".current.csv", ".log"))
+    if len(edges) != resistors:
+        fail(f"{path} holds {len(edges)} segments, but the solver counts {resistors} resistors")
+    if abs(max(edge[6] for edge in edges) - max_amps) > 0.005 * max_amps:
+        fail(f"{path} gives a largest current of {max(edge[6] for edge in edges):.3e} A, but the solver {max_amps:.2e} A")
     return edges
 
 
-# The highest node voltage of the power net is its supply.
-def supply_volts(path):
+def solver_summary(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    found = [re.findall(pattern, text) for pattern in (r"Number of resistors\s*:\s*(\d+)",
+                                                       r"Total power\s*:\s*([0-9.eE+-]+) W",
+                                                       r"Maximum current\s*:\s*([0-9.eE+-]+) A")]
+    if any(len(values) != 1 for values in found):
+        fail(f"{path} lacks the solver's resistor count, total power or largest current")
+    return int(found[0][0]), float(found[1][0]), float(found[2][0])
+
+
+# The solver's supply, as the run's script for the net sets it
+def solver_volts(run, net):
+    script = f"{run}/ir/{net}.tcl"
+    try:
+        found = [float(match.group(1)) for line in open(script)
+                 if (match := re.fullmatch(r'set ::so::volts "([0-9.]+)"\s*', line))]
+    except OSError as error:
+        fail(f"cannot read {script}: {error}")
+    if len(found) != 1 or found[0] <= 0:
+        fail(f"{script} sets no supply voltage")
+    return found[0]
+
+
+# Worst drop over the pins: below the supply on the power net, above
+# zero on the ground net
+def pin_drop_mv(path, volts, power):
+    worst = None
     try:
         with open(path, newline="") as stream:
-            volts = max(float(row["Voltage"]) for row in csv.DictReader(stream))
-    except (OSError, KeyError, ValueError) as error:
-        fail(f"cannot read the supply from {path}: {error}")
-    if volts <= 0:
-        fail(f"{path} gives no supply voltage")
-    return volts
+            rows = csv.reader(stream)
+            if next(rows, None) != VOLTAGE_HEADER:
+                fail(f"{path} does not start with the expected header")
+            for number, row in enumerate(rows, start=2):
+                try:
+                    if len(row) != len(VOLTAGE_HEADER):
+                        raise ValueError
+                    value = float(row[5])
+                except ValueError:
+                    fail(f"{path}:{number} cannot be parsed: {row}")
+                drop = volts - value if power else value
+                worst = drop if worst is None else max(worst, drop)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if worst is None:
+        fail(f"{path} holds no pin")
+    return 1e3 * worst
 
 
 # ----------------------------------------------------------------------
@@ -125,11 +236,14 @@ class Shapes:
         units = block.getDbUnitsPerMicron()
         self.wires = defaultdict(list)
         self.vias = defaultdict(list)
+        self.ring = []
         for swire in net.getSWires():
             for box in swire.getWires():
                 rect = (box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units)
                 if not box.isVia():
                     self.add_wire(box.getTechLayer().getName(), rect, "grid")
+                    if box.getWireShapeType() == "RING":
+                        self.ring.append(rect)
                     continue
                 via = box.getTechVia() or box.getBlockVia()
                 origin_x, origin_y = box.getViaXY()
@@ -193,10 +307,13 @@ class Shapes:
 
 
 # ----------------------------------------------------------------------
-# Density per layer and cut
+# Density of every segment and via
 # ----------------------------------------------------------------------
 
-def densities(edges, shapes, tech, scale, worst):
+# Each record is (key, net, density, x, y): key is the layer, or the
+# layer and "cell pins" for a segment that only a cell's pin holds.
+def densities(edges, shapes, tech, scale, net):
+    records = []
     via_amps = defaultdict(float)
     via_cuts = {}
     for layer0, x0, y0, layer1, x1, y1, amps in edges:
@@ -204,11 +321,9 @@ def densities(edges, shapes, tech, scale, worst):
         if layer0 == layer1:
             width, kind = shapes.width(layer0, x0, y0, x1, y1)
             if not width:
-                fail(f"no {layer0} shape holds the segment ({x0}, {y0}) to ({x1}, {y1})")
-            density = milliamps / width
+                fail(f"no {layer0} shape of {net} holds the segment ({x0}, {y0}) to ({x1}, {y1})")
             key = layer0 if kind == "grid" else (layer0, "cell pins")
-            if density > worst[key][0]:
-                worst[key] = (density, f"({x0:.2f}, {y0:.2f})", "mA/um")
+            records.append((key, net, milliamps / width, (x0 + x1) / 2, (y0 + y1) / 2))
             continue
         # The solver splits a via array over several node pairs, so each
         # via edge is added to the nearest via of its cut layer.
@@ -222,14 +337,25 @@ def densities(edges, shapes, tech, scale, worst):
         cut = lower.getUpperLayer().getName()
         found = shapes.nearest_via(cut, (x0 + x1) / 2, (y0 + y1) / 2)
         if found is None:
-            fail(f"no {cut} via near ({x0}, {y0})")
+            fail(f"no {cut} via of {net} near ({x0}, {y0})")
         _, rect, cuts = found
         via_amps[cut, rect] += milliamps
         via_cuts[cut, rect] = cuts
     for (cut, rect), milliamps in via_amps.items():
-        density = milliamps / via_cuts[cut, rect]
-        if density > worst[cut][0]:
-            worst[cut] = (density, f"({(rect[0] + rect[2]) / 2:.2f}, {(rect[1] + rect[3]) / 2:.2f})", "mA/cut")
+        records.append((cut, net, milliamps / via_cuts[cut, rect], (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2))
+    return records
+
+
+def layer_name(key):
+    return key[0] if isinstance(key, tuple) else key
+
+
+def worst_of(records):
+    worst = {}
+    for record in records:
+        if record[0] not in worst or record[2] > worst[record[0]][2]:
+            worst[record[0]] = record
+    return worst
 
 
 # ----------------------------------------------------------------------
@@ -254,21 +380,30 @@ def solver_sources(run, net, units):
     return [(layer, tuple(int(value) / units for value in box)) for layer, *box in found]
 
 
+def microns(block, box):
+    units = block.getDbUnitsPerMicron()
+    return tuple(value / units for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
 def side_of(box, die):
-    gaps = {"west": box.xMin() - die.xMin(), "east": die.xMax() - box.xMax(),
-            "south": box.yMin() - die.yMin(), "north": die.yMax() - box.yMax()}
+    gaps = {"west": box[0] - die[0], "east": die[2] - box[2],
+            "south": box[1] - die[1], "north": die[3] - box[3]}
     return min(gaps, key=gaps.get)
+
+
+def supply_pads(block, net):
+    pads = [inst for inst in block.getInsts() if inst.getMaster().getName() == PAD_MASTERS.get(net)]
+    if not pads:
+        fail(f"no {PAD_MASTERS.get(net, 'supply pad')} feeds {net}")
+    return pads
 
 
 def pad_currents(block, run, net, edges, scale):
     units = block.getDbUnitsPerMicron()
-    pads = [inst for inst in block.getInsts() if inst.getMaster().getName() == PAD_MASTERS.get(net)]
-    if not pads:
-        fail(f"no {PAD_MASTERS.get(net, 'supply pad')} feeds {net}")
+    pads = supply_pads(block, net)
 
     def gap(inst, rect):
-        box = [value / units for value in (inst.getBBox().xMin(), inst.getBBox().yMin(),
-                                          inst.getBBox().xMax(), inst.getBBox().yMax())]
+        box = microns(block, inst.getBBox())
         return math.hypot(max(box[0] - rect[2], 0, rect[0] - box[2]), max(box[1] - rect[3], 0, rect[1] - box[3]))
 
     # A source's current is the sum over the segments that leave its nodes.
@@ -283,12 +418,169 @@ def pad_currents(block, run, net, edges, scale):
         if gap(pad, rect) > PAD_REACH_UM:
             fail(f"the {net} source at {rect} lies {gap(pad, rect):.1f} um from the nearest {PAD_MASTERS[net]}")
         fed[pad] += amps * 1e3 * scale
+    die = microns(block, block.getDieArea())
     rows = []
     for pad in pads:
         if fed[pad] <= 0:
             fail(f"no current of {net} enters at {pad.getName()}")
-        rows.append([pad.getName(), side_of(pad.getBBox(), block.getDieArea()), fed[pad]])
+        rows.append([net, pad.getName(), side_of(microns(block, pad.getBBox()), die), fed[pad]])
     return rows
+
+
+# ----------------------------------------------------------------------
+# Named places
+# ----------------------------------------------------------------------
+
+def named_places(block, ring, nets):
+    die = microns(block, block.getDieArea())
+    core = microns(block, block.getCoreArea())
+    if not ring:
+        fail("no ring shape on the supply nets")
+    left, bottom = min(r[0] for r in ring), min(r[1] for r in ring)
+    right, top = max(r[2] for r in ring), max(r[3] for r in ring)
+    reach = CORNER_REACH_UM
+    places = []
+    for name, rect in [("ring corner northeast", (right - reach, top - reach, right, top)),
+                       ("ring corner northwest", (left, top - reach, left + reach, top)),
+                       ("ring corner southeast", (right - reach, bottom, right, bottom + reach)),
+                       ("ring corner southwest", (left, bottom, left + reach, bottom + reach))]:
+        places += [(name, net, rect) for net in nets]
+    for net in nets:
+        for pad in supply_pads(block, net):
+            box = microns(block, pad.getBBox())
+            side = side_of(box, die)
+            if side == "east":
+                rect = (core[2] - CORE_REACH_UM, box[1] - PAD_MARGIN_UM, box[0], box[3] + PAD_MARGIN_UM)
+            elif side == "south":
+                rect = (box[0] - PAD_MARGIN_UM, box[3], box[2] + PAD_MARGIN_UM, core[1] + CORE_REACH_UM)
+            else:
+                continue
+            places.append((f"{side} pad {pad.getName()}", net, rect))
+    for side in ("east", "south"):
+        for net in nets:
+            if not any(name.startswith(side) and own == net for name, own, _ in places):
+                fail(f"no {net} pad on the {side} side")
+    return places
+
+
+# ----------------------------------------------------------------------
+# Report sections
+# ----------------------------------------------------------------------
+
+def show_loads(loads, peak):
+    print("1 Peak load")
+    print()
+    print("The two loads as the sign-off runs measured them, with the activity window of each.")
+    print()
+    print(f"{'load':<24} {'workload':<22} {'window':<34} {'total mW':>9} {'pads mW':>8} {'core mW':>8}  run")
+    for load in loads:
+        test = re.match(r"test=(\w+)", load.name)
+        kind = LOAD_TESTS.get(test.group(1), "") if test else ""
+        print(f"{kind:<24} {load.name:<22} {load.window:<34} {load.total_mw:>9.3f} {load.pad_mw:>8.3f} "
+              f"{load.core_mw:>8.3f}  {load.run}{'  (peak)' if load is peak else ''}")
+    print()
+    print(f"The peak is {peak.name}, the higher core load. At {PEAK_MARGIN:.2f} times it the chip draws "
+          f"{PEAK_MARGIN * peak.total_mw:.3f} mW, {PEAK_MARGIN * peak.core_mw:.3f} mW of it on the core supplies.")
+    if max(loads, key=lambda load: load.total_mw) is not peak:
+        print("Note that with the pads' own power counted the other load is the higher.")
+    print(f"Both runs read {peak.layout} ({peak.digest[:12]}).")
+
+
+def show_drops(loads, nets, volts, misses):
+    limit_mv = IR_LIMIT_PCT / 100 * volts * 1e3
+    print()
+    print("2 Static IR drop")
+    print()
+    print(f"The sign-off run's worst drop of each load and net, and that drop at {PEAK_MARGIN:.2f} times the load.")
+    print("The static solve is a linear resistive network with its sources held at fixed voltages, so every")
+    print(f"node's drop is proportional to the sink currents, and the {PEAK_MARGIN:.2f} times figure is the run's")
+    print("drop scaled by that factor. The sign-off command has no setting that scales the currents.")
+    print()
+    print(f"{'load':<22} {'net':<4} {'drop mV':>8} {'drop %':>7}  {'x1.25 mV':>8} {'x1.25 %':>7} "
+          f"{'limit mV':>8}  {'at (um)':<22} {'cell':<34} result")
+    for load in loads:
+        for net in nets:
+            pct, cell, place = load.drops[net]
+            drop_mv = pct / 100 * volts * 1e3
+            scaled_mv = PEAK_MARGIN * drop_mv
+            result = "PASS" if scaled_mv <= limit_mv else "FAIL"
+            if result == "FAIL":
+                misses.append(f"IR drop on {net} at {PEAK_MARGIN:.2f} times {load.name}, {scaled_mv:.2f} mV")
+            print(f"{load.name:<22} {net:<4} {drop_mv:>8.3f} {pct:>7.4f}  {scaled_mv:>8.3f} {PEAK_MARGIN * pct:>7.4f} "
+                  f"{limit_mv:>8.2f}  {place:<22} {cell:<34} {result}")
+
+
+def show_worst(load, records, limits, lef, tech, misses):
+    worst = worst_of(records)
+    if not worst:
+        fail(f"no density was found for {load.name}")
+    print()
+    print(f"Worst density of each layer at {PEAK_MARGIN:.2f} times {load.name} ({PEAK_MARGIN * load.core_mw:.3f} mW "
+          f"on the core supplies, run {load.run}).")
+    print()
+    print(f"{'layer':<18} {'net':<4} {'worst':>9} {'unit':<7} {'limit':>7} {'used':>7}  {'at (um)':<22} result")
+    for key in sorted(worst, key=lambda key: (isinstance(key, tuple), tech.findLayer(layer_name(key)).getNumber())):
+        _, net, density, x, y = worst[key]
+        layer = layer_name(key)
+        if layer not in limits:
+            fail(f"{layer} has no DCCURRENTDENSITY in {lef}")
+        limit = LIMIT_SHARE * limits[layer]
+        unit = "mA/cut" if tech.findLayer(layer).getType() == "CUT" else "mA/um"
+        # A segment held by a cell pin alone is the solver's tie from the
+        # rail to the pin's node, inside the cell, so it is listed only.
+        if isinstance(key, tuple):
+            result = "not judged"
+        else:
+            result = "PASS" if density <= limit else "FAIL"
+        name = " ".join(key) if isinstance(key, tuple) else key
+        if result == "FAIL":
+            misses.append(f"{name} of {net} at {PEAK_MARGIN:.2f} times {load.name}, {100 * density / limit:.1f}% of the limit")
+        place = f"({x:.2f}, {y:.2f})"
+        print(f"{name:<18} {net:<4} {density:>9.4f} {unit:<7} {limit:>7.3f} {100 * density / limit:>6.1f}%  "
+              f"{place:<22} {result}")
+
+
+def show_places(places, records, limits):
+    print()
+    print(f"Worst density used at the named places, in per cent of {100 * LIMIT_SHARE:.0f}% of the LEF limit. A ring")
+    print(f"corner is the {CORNER_REACH_UM:.0f} um square at the ring's outer corner. A pad connection runs from the")
+    print(f"pad's inner edge to {CORE_REACH_UM:.0f} um inside the core, {PAD_MARGIN_UM:.0f} um wider than the pad each side.")
+    print()
+    print(f"{'place':<32} {'net':<4}" + "".join(f" {layer:>9}" for layer in PLACE_LAYERS)
+          + f"  {'worst':<10} {'used':>7}  at (um)")
+    by_net = defaultdict(list)
+    for record in records:
+        if not isinstance(record[0], tuple):
+            by_net[record[1]].append(record)
+    for name, net, rect in places:
+        inside = [record for record in by_net[net]
+                  if rect[0] <= record[3] <= rect[2] and rect[1] <= record[4] <= rect[3]]
+        if not inside:
+            fail(f"no {net} segment lies at the {name}")
+        used = {}
+        for key, _, density, x, y in inside:
+            share = 100 * density / (LIMIT_SHARE * limits[key])
+            if key not in used or share > used[key][0]:
+                used[key] = (share, x, y)
+        top = max(used, key=lambda key: used[key][0])
+        cells = "".join(f" {used[layer][0]:>8.1f}%" if layer in used else f" {'none':>9}" for layer in PLACE_LAYERS)
+        print(f"{name:<32} {net:<4}{cells}  {top:<10} {used[top][0]:>6.1f}%  ({used[top][1]:.2f}, {used[top][2]:.2f})")
+
+
+def show_pads(rows, nets):
+    print()
+    print(f"4 Core supply pads")
+    print()
+    print(f"The current that enters at each core supply pad at {PEAK_MARGIN:.2f} times the peak, and its share of")
+    print("its net's total.")
+    print()
+    print(f"{'pad':<14} {'side':<6} {'net':<4} {'current mA':>11} {'share':>7}")
+    for net in nets:
+        own = [row for row in rows if row[0] == net]
+        total = sum(row[3] for row in own)
+        for _, pad, side, milliamps in sorted(own, key=lambda row: -row[3]):
+            print(f"{pad:<14} {side:<6} {net:<4} {milliamps:>11.3f} {100 * milliamps / total:>6.1f}%")
+        print(f"{'total':<14} {'':<6} {net:<4} {total:>11.3f}")
 
 
 # ----------------------------------------------------------------------
@@ -296,89 +588,102 @@ def pad_currents(block, run, net, edges, scale):
 # ----------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Supply current density at 1.25 times peak power, and pad shares")
+    parser = argparse.ArgumentParser(description="Peak load, IR drop and supply current density at 1.25 times "
+                                                 "peak power, and pad shares")
     parser.add_argument("runs", nargs="*",
                         help="sign-off runs of power and ir, one for each load, each with report.json, ir/ and layout/")
     parser.add_argument("--lef", default=os.path.expandvars(
         "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
-    parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"], help="power net first, then ground")
+    parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"], help="power net, then ground net")
     args = parser.parse_args()
     if len(args.runs) < 2:
         fail("give the sign-off run of each peak load, since the peak is the higher of the two")
+    nets = args.nets
 
     # Peak over the loads
     loads = [Load(run) for run in args.runs]
     if len({load.name for load in loads}) < len(loads):
         fail(f"the runs repeat a workload: {', '.join(load.name for load in loads)}")
     peak = max(loads, key=lambda load: load.core_mw)
-    print(f"{'load':<24} {'core mW':>9}  run")
+    loads.sort(key=lambda load: load is not peak)
+    edges = {peak.run: {net: read_edges(f"{peak.run}/ir/{net}.current.csv") for net in nets}}
     for load in loads:
-        print(f"{load.name:<24} {load.core_mw:>9.3f}  {load.run}{'  (peak)' if load is peak else ''}")
-    print(f"currents at {PEAK_MARGIN:.2f} times each load; the pads' shares at {PEAK_MARGIN:.2f} times the peak, "
-          f"{PEAK_MARGIN * peak.core_mw:.3f} mW")
+        load.describe(nets)
+    if len({load.digest for load in loads}) > 1:
+        fail("the runs read different databases: " + ", ".join(f"{load.layout} ({load.digest[:12]}) in {load.run}"
+                                                                 for load in loads))
+    for load in loads:
+        for net in nets:
+            _, watts, _ = solver_summary(f"{load.run}/ir/{net}.log")
+            if abs(1e3 * watts - load.core_mw) > 0.005 * load.core_mw:
+                fail(f"{load.run}: the solver loads {net} with {1e3 * watts:.1f} mW, not the core's {load.core_mw:.3f} mW")
+    show_loads(loads, peak)
 
+    # Drops, checked against the pins' voltages
+    volts = solver_volts(peak.run, nets[0])
+    misses = []
+    for load in loads:
+        if solver_volts(load.run, nets[0]) != volts:
+            fail(f"{load.run} solves {nets[0]} at another supply")
+        for power, net in zip((True, False), nets):
+            reported = load.drops[net][0] / 100 * volts * 1e3
+            found = pin_drop_mv(f"{load.run}/ir/{net}.voltage.csv", volts, power)
+            if abs(found - reported) > 0.01:
+                fail(f"{load.run}: drop/{net} gives {reported:.3f} mV, but {net}.voltage.csv gives {found:.3f} mV")
+    show_drops(loads, nets, volts, misses)
+
+    # Density and pads of each load
     limits = current_limits(args.lef)
-    missed = []
-    for load in sorted(loads, key=lambda load: load is not peak):
-        edges = {name: read_edges(f"{load.run}/ir/{name}.current.csv") for name in args.nets}
-        supply = supply_volts(f"{load.run}/ir/{args.nets[0]}.voltage.csv")
-
+    print()
+    print("3 Supply current density")
+    pads = []
+    for load in loads:
+        if load.run not in edges:
+            edges[load.run] = {net: read_edges(f"{load.run}/ir/{net}.current.csv") for net in nets}
+        database = f"{load.run}/layout/final.odb"
+        if not os.path.isfile(database):
+            fail(f"cannot read {database}")
         db = odb.dbDatabase.create()
-        odb.read_db(db, f"{load.run}/layout/final.odb")
+        odb.read_db(db, database)
         block = db.getChip().getBlock()
         tech = db.getTech()
 
-        worst = defaultdict(lambda: (0.0, "", ""))
-        pads = []
-        for name in args.nets:
-            net = block.findNet(name)
-            if net is None:
-                fail(f"no net {name} in the database")
-            densities(edges[name], Shapes(block, net), tech, PEAK_MARGIN, worst)
-            if load is peak:
-                pads += [[name] + row for row in pad_currents(block, load.run, name, edges[name], PEAK_MARGIN)]
-
-        # Worst density per layer
-        print()
-        print(f"{load.name} at {PEAK_MARGIN * load.core_mw:.3f} mW")
-        print(f"{'layer':<22} {'worst':>10} {'unit':<7} {'limit':>8} {'used':>7}  {'at (um)':<22} result")
-        for key in sorted(worst, key=lambda key: (isinstance(key, tuple), tech.findLayer(key[0] if isinstance(key, tuple) else key).getNumber())):
-            layer = key[0] if isinstance(key, tuple) else key
-            density, place, unit = worst[key]
-            if layer not in limits:
-                fail(f"{layer} has no DCCURRENTDENSITY in {args.lef}")
-            limit = LIMIT_SHARE * limits[layer]
-            # A segment held by a cell pin alone is the solver's tie from the
-            # rail to the pin's node, inside the cell, so it is listed only.
-            if isinstance(key, tuple):
-                result = "not judged"
-            else:
-                result = "PASS" if density <= limit else "FAIL"
-            name = " ".join(key) if isinstance(key, tuple) else key
-            if result == "FAIL":
-                missed.append(f"{name} ({load.name})")
-            print(f"{name:<22} {density:>10.4f} {unit:<7} {limit:>8.3f} {100 * density / limit:>6.1f}%  {place:<22} {result}")
-
-        if load is not peak:
-            continue
-
-        # Pad shares
-        print()
-        print(f"{'net':<5} {'pad':<24} {'side':<6} {'current mA':>11} {'share':>7}")
-        for name in args.nets:
-            rows = [row for row in pads if row[0] == name]
-            total = sum(row[3] for row in rows)
-            for net, pad, side, milliamps in sorted(rows, key=lambda row: -row[3]):
-                print(f"{net:<5} {pad:<24} {side:<6} {milliamps:>11.3f} {100 * milliamps / total:>6.1f}%")
-            print(f"{name:<5} {'total':<24} {'':<6} {total:>11.3f}")
-            expected = PEAK_MARGIN * load.core_mw / supply
+        # The sources must carry the whole load, which a cut file would not.
+        rows = []
+        for net in nets:
+            if block.findNet(net) is None:
+                fail(f"no net {net} in {database}")
+            own = pad_currents(block, load.run, net, edges[load.run][net], PEAK_MARGIN)
+            total = sum(row[3] for row in own)
+            expected = PEAK_MARGIN * load.core_mw / volts
             if abs(total - expected) > 0.05 * expected:
-                fail(f"the {name} pads carry {total:.3f} mA, but the run draws {expected:.3f} mA at {PEAK_MARGIN:.2f} times its power")
+                fail(f"{load.run}: the {net} pads carry {total:.3f} mA, but the run draws {expected:.3f} mA "
+                     f"at {PEAK_MARGIN:.2f} times its power")
+            rows += own
+        if load is peak:
+            pads = rows
+            pad_count = sum(len(supply_pads(block, net)) for net in nets)
+
+        records = []
+        ring = []
+        for net in nets:
+            shapes = Shapes(block, block.findNet(net))
+            ring += shapes.ring
+            records += densities(edges[load.run][net], shapes, tech, PEAK_MARGIN, net)
+        show_worst(load, records, limits, args.lef, tech, misses)
+        if load is peak:
+            show_places(named_places(block, ring, nets), records, limits)
+        del edges[load.run]
+
+    if not pads or len(pads) != pad_count:
+        fail("the pad table is incomplete")
+    show_pads(pads, nets)
 
     print()
-    if missed:
-        fail(f"current density over {100 * LIMIT_SHARE:.0f}% of the LEF limit: {', '.join(missed)}")
-    print(f"PASS current density under {100 * LIMIT_SHARE:.0f}% of the LEF limit on every layer and cut, for every load")
+    if misses:
+        fail("; ".join(misses))
+    print(f"PASS IR drop under {IR_LIMIT_PCT:.0f}% and current density under {100 * LIMIT_SHARE:.0f}% of the LEF limit "
+          f"at {PEAK_MARGIN:.2f} times each load")
 
 
 main()
