@@ -21,7 +21,7 @@ KLAYOUT      := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/kla
 export BUILD THREADS DESIGN_JSON
 
 .DELETE_ON_ERROR:
-.PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route final gds views handoff pictures \
+.PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route eco final gds views handoff pictures \
 	signoff check-floorplan check-floorplan-faults early clean FORCE
 
 all: gds
@@ -107,8 +107,15 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.sum
 $(STAMPS)/final.sum: $(BUILD)/7_route.odb $(BLOCK)/setup.tcl $(BLOCK)/eco.tcl $(BLOCK)/extract.tcl $(LIBRARY) $(SDC) FORCE
 	$(call stamp,openroad -version)
 
-$(BUILD)/8_final.odb: $(STAMPS)/final.sum
+$(BUILD)/8_eco.odb: $(STAMPS)/final.sum
 	$(call openroad_stage,eco)
+	mv $(BUILD)/8_final.odb $@
+
+$(STAMPS)/timing.sum: $(BUILD)/8_eco.odb $(BLOCK)/setup.tcl $(BLOCK)/timing.tcl $(BLOCK)/extract.tcl $(LIBRARY) $(SDC) FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD)/8_final.odb: $(STAMPS)/timing.sum
+	$(call openroad_stage,timing)
 
 $(STAMPS)/gds.sum: $(BUILD)/8_final.odb $(BLOCK)/def.tcl $(BLOCK)/gds.py $(BLOCK)/fill.py FORCE
 	$(call stamp,klayout -v)
@@ -154,6 +161,7 @@ scan-chains: $(BUILD)/4_1_scan_chains.odb
 place:       $(BUILD)/5_place.odb
 cts:         $(BUILD)/6_cts.odb
 route:       $(BUILD)/7_route.odb
+eco:         $(BUILD)/8_eco.odb
 final:       $(BUILD)/8_final.odb
 gds:         $(BUILD)/8_final.gds
 
