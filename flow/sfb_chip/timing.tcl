@@ -15,32 +15,46 @@ set block [ord::get_db_block]
 # what changed and times it again, which must then meet setup.
 set setup_margin_ns 0.05
 
-proc extracted_setup {odb spef} {
+# Setup slack and the drivers of nets left in pieces, on the extraction of
+# a saved database
+proc extracted_timing {odb spef} {
     global threads reports
     set ::env(EXTRACT_ODB) $odb
     set ::env(EXTRACT_SPEF) $spef
-    exec openroad -no_init -no_splash -exit -threads $threads flow/sfb_chip/extract.tcl \
-        >& $reports/[file rootname [file tail $spef]]_extract.log
+    set name [file rootname [file tail $spef]]
+    exec openroad -no_init -no_splash -exit -threads $threads flow/sfb_chip/extract.tcl >& $reports/${name}_extract.log
     foreach corner {slow fast} {
         write_corner_spef $spef $corner [file rootname $spef]_$corner.spef
         read_spef -corner $corner [file rootname $spef]_$corner.spef
     }
     sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
-    if {![regexp {Found 0 partially unannotated drivers\.} $report]} {
-        error "nets left in pieces in $odb:\n$report"
+    set opens {}
+    set count -1
+    set partial 0
+    foreach line [split $report "\n"] {
+        if {[regexp {^Found (\d+) partially unannotated drivers\.} $line -> count]} {
+            set partial 1
+        } elseif {[regexp {^Found } $line]} {
+            set partial 0
+        } elseif {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+            lappend opens $driver
+        }
     }
-    set name [file rootname [file tail $spef]]
+    if {$count < 0 || [llength $opens] != $count} {
+        error "partially annotated drivers in $odb: $count reported, [llength $opens] read"
+    }
     report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $reports/${name}_setup.txt
     report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end > $reports/${name}_hold.txt
-    return [expr {min([sta::worst_slack -max -corner slow], [sta::worst_slack -max -corner fast])}]
+    set setup [expr {min([sta::worst_slack -max -corner slow], [sta::worst_slack -max -corner fast])}]
+    puts [format "%s: setup %.3f ns, %d nets in pieces" $name $setup [llength $opens]]
+    return [list $setup $opens]
 }
 
 # ----------------------------------------------------------------------
 # Timing after the ECO
 # ----------------------------------------------------------------------
 
-set setup [extracted_setup $build/8_eco.odb $build/8_timing0.spef]
-puts [format "after the ECO: setup %.3f ns" $setup]
+lassign [extracted_timing $build/8_eco.odb $build/8_timing0.spef] setup opens
 
 # ----------------------------------------------------------------------
 # Repair
@@ -87,11 +101,39 @@ if {$setup < $setup_margin_ns} {
     repair_routed_antennas $reports/timing_antennas.txt $reports/timing_drc.rpt 3
 
     write_db $build/8_timing1.odb
-    set setup [extracted_setup $build/8_timing1.odb $build/8_timing1.spef]
-    puts [format "after the repair: setup %.3f ns" $setup]
-    if {$setup < 0} {
-        error [format "setup %.3f ns after the repair" $setup]
+    lassign [extracted_timing $build/8_timing1.odb $build/8_timing1.spef] setup opens
+}
+
+# The detailed router's repair has left the trunk net into the fourth
+# trunk buffer in pieces after every incremental route (runs 14 to 19).
+# Such nets lose their wires and are routed again, twice at most.
+for {set pass 2} {[llength $opens] && $pass < 4} {incr pass} {
+    global_route -start_incremental
+    foreach driver $opens {
+        set pin [get_pins -quiet $driver]
+        if {[llength $pin] == 1} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        } else {
+            set net [$block findNet $driver]
+        }
+        if {$net eq "NULL"} {
+            error "no net found for $driver"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/timing${pass}_drc.rpt -droute_end_iter 64 -verbose 1
+    write_db $build/8_timing$pass.odb
+    lassign [extracted_timing $build/8_timing$pass.odb $build/8_timing$pass.spef] setup opens
+}
+if {[llength $opens]} {
+    error "nets still in pieces: $opens"
+}
+if {$setup < 0} {
+    error [format "setup %.3f ns after the repair" $setup]
 }
 
 # ----------------------------------------------------------------------
