@@ -134,43 +134,6 @@ for {set leg 0} {$leg < [llength $path] - 1} {incr leg} {
 }
 lappend points [list $root_x $root_y]
 
-# Trunk buffers stand midway between the TopMetal1 straps, away from the
-# via columns that join the straps to the Metal1 rails: one that stood
-# beside a column left its output on narrow Metal2 (runs 16 and 19), and
-# its output net in pieces after every incremental route.
-set straps {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box getDY] < [$box getDX]} continue
-            lappend straps [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
-        }
-    }
-}
-set straps [lsort -real -index 0 -unique $straps]
-if {[llength $straps] < 2} {
-    error "found [llength $straps] TopMetal1 straps"
-}
-set moved_points {}
-foreach point $points {
-    lassign $point x y
-    set best $x
-    set best_shift 1e30
-    for {set i 1} {$i < [llength $straps]} {incr i} {
-        set left [lindex $straps [expr {$i - 1}] 1]
-        set right [lindex $straps $i 0]
-        if {$right - $left < 20.0} continue
-        set middle [expr {($left + $right) / 2.0}]
-        if {abs($middle - $x) < $best_shift} {
-            set best $middle
-            set best_shift [expr {abs($middle - $x)}]
-        }
-    }
-    lappend moved_points [list $best $y]
-}
-set points $moved_points
-
 # Trunk buffers must not land on a macro.
 foreach point $points {
     lassign $point x y
