@@ -22,7 +22,7 @@ export BUILD THREADS DESIGN_JSON
 
 .DELETE_ON_ERROR:
 .PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route eco final gds views handoff pictures \
-	signoff check-floorplan check-floorplan-faults early clean FORCE
+	signoff check-floorplan check-floorplan-faults check-views early clean FORCE
 
 all: gds
 
@@ -182,6 +182,22 @@ check-floorplan-faults: $(BUILD)/4_1_scan_chains.odb
 		fi; \
 		grep "^FAIL" $(LOGS)/check_floorplan_$$fault.log || { tail -3 $(LOGS)/check_floorplan_$$fault.log; exit 1; }; \
 	done
+
+# The LEF against the GDS and the netlist's ports, then each corner's
+# Liberty against the flat timing of the netlist and that corner's SPEF,
+# one session a corner. Every check runs, and any failure fails the target.
+PYTHON_EXE ?= python3
+
+check-views: views
+	@mkdir -p $(LOGS); status=0; \
+	$(PYTHON_EXE) scripts/check_views_lef.py $(HANDOFF)/sfb_chip.lef $(HANDOFF)/sfb_chip.gds $(HANDOFF)/sfb_chip.v \
+		> $(LOGS)/check_views_lef.log 2>&1 || status=1; \
+	cat $(LOGS)/check_views_lef.log; \
+	for corner in slow typ fast; do \
+		echo; CORNER=$$corner $(OPENROAD) scripts/check_views_lib.tcl > $(LOGS)/check_views_lib_$$corner.log 2>&1 || status=1; \
+		grep -v '^\[' $(LOGS)/check_views_lib_$$corner.log; \
+	done; \
+	exit $$status
 
 early: $(BUILD)/4_1_scan_chains.odb
 	signoff run $(CONFIG) --early $(BUILD)/4_1_scan_chains.odb

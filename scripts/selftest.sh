@@ -29,6 +29,23 @@ expect_failure() {
     fi
 }
 
+# A good case is met when the check passes and prints the expected line.
+expect_success() {
+    local name=$1 expected=$2
+    shift 2
+    local log=$work/$name.log
+    if ! "$@" > "$log" 2>&1; then
+        echo "MISSED $name: the check failed on a good case, see $log"
+        missed=$((missed + 1))
+    elif ! grep -q -- "$expected" "$log"; then
+        echo "MISSED $name: no line with '$expected', see $log"
+        missed=$((missed + 1))
+    else
+        echo "passed as expected  $name: $(grep -m1 -- "$expected" "$log")"
+        passed=$((passed + 1))
+    fi
+}
+
 # ----------------------------------------------------------------------
 # Reset and scan simulations
 # ----------------------------------------------------------------------
@@ -76,9 +93,64 @@ expect_failure clock_tree_spef_corner "the fast corner's is 0.88 pF" \
     env ODB="$work/sparse.odb" SPEF=$cases/sparse/sparse.spef SDC=$cases/sparse/sparse.sdc \
     CLOCK=clk CORNER=fast $openroad scripts/clock_tree.tcl
 
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+python=${PYTHON_EXE:-python3}
+views=$cases/views
+"$python" $views/views_case_gds.py "$work/views_case.gds" > "$work/views_case_gds.log" 2>&1 \
+    || { echo "cannot stream the views case, see $work/views_case_gds.log"; exit 1; }
+for corner in typ fast; do
+    env BUILD="$work" VIEW_CORNER=$corner MODEL="$work/views/views_case_$corner.lib" \
+        $openroad $views/views_case_model.tcl > "$work/views_case_$corner.log" 2>&1 < /dev/null \
+        || { echo "cannot write the views case model, see $work/views_case_$corner.log"; exit 1; }
+done
+
+expect_success lef_good "LEF PASS 7 signal pins" \
+    "$python" scripts/check_views_lef.py $views/views_case.lef "$work/views_case.gds" $views/views_case.v
+sed 's/RECT  420 70 490 140 ;/RECT  510 70 580 140 ;/' $views/views_case.lef > "$work/views_moved.lef"
+expect_failure lef_pin_moved "at (510.0, 70.0, 580.0, 140.0) holds no GDS label" \
+    "$python" scripts/check_views_lef.py "$work/views_moved.lef" "$work/views_case.gds" $views/views_case.v
+sed '/^  PIN flag$/,/^  END flag$/d' $views/views_case.lef > "$work/views_no_flag.lef"
+expect_failure lef_pin_missing "FAIL netlist port flag has no LEF signal pin" \
+    "$python" scripts/check_views_lef.py "$work/views_no_flag.lef" "$work/views_case.gds" $views/views_case.v
+sed 's/SIZE 900 BY 400 ;/SIZE 900 BY 500 ;/' $views/views_case.lef > "$work/views_size.lef"
+expect_failure lef_size "FAIL the GDS die area is" \
+    "$python" scripts/check_views_lef.py "$work/views_size.lef" "$work/views_case.gds" $views/views_case.v
+expect_failure lef_no_gds "FAIL cannot read $work/absent.gds" \
+    "$python" scripts/check_views_lef.py $views/views_case.lef "$work/absent.gds" $views/views_case.v
+
+# The setup arc of data[1] is cut out of the typical model.
+"$python" - "$work/views/views_case_typ.lib" "$work/views/no_setup_arc.lib" <<'CUT'
+import sys
+text = open(sys.argv[1]).read()
+pin = text.index('pin("data[1]")')
+arc = text.index("timing_type : setup_rising;", pin)
+start = text.rindex("\n", 0, text.rindex("timing() {", pin, arc)) + 1
+end = text.index("\n      }\n", arc) + len("\n      }\n")
+open(sys.argv[2], "w").write(text[:start] + text[end:])
+CUT
+cp "$work/views/views_case_typ.lib" "$work/views/copy_of_typ.lib"
+
+check_model() {
+    env BUILD="$work" TOP=views_case NETLIST=$views/views_case.v SDC=$views/views_case.sdc CORNER=typ \
+        LIBERTY="$work/views/views_case_typ.lib" SPEF="$work/views/views_case_typ.spef" \
+        OTHER_LIBERTIES="$work/views/views_case_fast.lib" "$@" $openroad scripts/check_views_lib.tcl < /dev/null
+}
+expect_success lib_good "LIBERTY PASS typ" check_model
+expect_failure lib_arc_missing "has no setup_rising arc from clk in the model" \
+    check_model LIBERTY="$work/views/no_setup_arc.lib"
+expect_failure lib_corner_copy "has the same clock-to-output from clk as in" \
+    check_model OTHER_LIBERTIES="$work/views/copy_of_typ.lib"
+expect_failure lib_wrong_corner "the typ corner is at 1.20 V and 25 C" \
+    check_model LIBERTY="$work/views/views_case_fast.lib"
+expect_failure lib_spef_corner "the typ corner's is 1 pF" \
+    check_model SPEF="$work/views/views_case_fast.spef"
+
 echo
 if [ $missed -gt 0 ]; then
-    echo "FAIL $missed of $((passed + missed)) bad cases were not caught"
+    echo "FAIL $missed of $((passed + missed)) cases were not met"
     exit 1
 fi
-echo "PASS all $passed bad cases were caught"
+echo "PASS all $passed cases were met"
