@@ -22,7 +22,7 @@ SUPPLY_USES = {"POWER", "GROUND"}
 # Statements that write_abstract_lef emits and this check reads or passes
 KNOWN = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "MACRO", "FOREIGN",
          "CLASS", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PIN", "DIRECTION", "USE", "SHAPE",
-         "PORT", "LAYER", "RECT", "OBS", "END"}
+         "PORT", "LAYER", "RECT", "VIA", "OBS", "END"}
 
 failures = []
 
@@ -56,6 +56,7 @@ class Pin:
         self.direction = ""
         self.use = "SIGNAL"
         self.rects = []
+        self.vias = []
 
 
 def read_lef(path):
@@ -63,9 +64,11 @@ def read_lef(path):
     size = None
     pins = {}
     obstructions = []
+    vias = []
     pin = None
     layer = None
     section = None
+    definition = None
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.replace(";", " ").split()
         if not words:
@@ -73,6 +76,16 @@ def read_lef(path):
         keyword = words[0]
         if keyword.startswith("#"):
             continue
+
+        # Via definitions ahead of the macro are passed over whole.
+        if definition:
+            if words == ["END", definition]:
+                definition = None
+            continue
+        if keyword == "VIA" and macro is None:
+            definition = words[1]
+            continue
+
         if keyword not in KNOWN:
             stop(f"{path}:{number} cannot be parsed: {line.strip()}")
         if keyword == "MACRO":
@@ -109,6 +122,17 @@ def read_lef(path):
                 obstructions.append((layer, box))
             else:
                 stop(f"{path}:{number} is a rectangle outside a port or obstruction")
+        elif keyword == "VIA":
+            try:
+                point = (float(words[1]), float(words[2]))
+            except (IndexError, ValueError):
+                stop(f"{path}:{number} cannot be parsed: {line.strip()}")
+            if section == "port" and pin:
+                pin.vias.append(point)
+            elif section == "obs":
+                vias.append(point)
+            else:
+                stop(f"{path}:{number} is a via outside a port or obstruction")
         elif keyword == "END":
             if len(words) == 1:
                 section = None
@@ -116,7 +140,7 @@ def read_lef(path):
                 pin = None
     if macro is None or size is None:
         stop(f"{path} has no macro with a size")
-    return macro, size, pins, obstructions
+    return macro, size, pins, obstructions, vias
 
 
 # ----------------------------------------------------------------------
@@ -158,7 +182,7 @@ parser.add_argument("gds")
 parser.add_argument("netlist")
 arguments = parser.parse_args()
 
-macro, size, pins, obstructions = read_lef(arguments.lef)
+macro, size, pins, obstructions, vias = read_lef(arguments.lef)
 ports = read_ports(arguments.netlist, macro)
 
 layout = db.Layout()
@@ -201,10 +225,14 @@ outside = [(name, rect) for name, pin in pins.items() for rect in pin.rects
            if not outline.contains(to_box(rect[1]).p1) or not outline.contains(to_box(rect[1]).p2)]
 outside += [("OBS", rect) for rect in obstructions
             if not outline.contains(to_box(rect[1]).p1) or not outline.contains(to_box(rect[1]).p2)]
+outside += [(name, ("via", point + point)) for name, pin in pins.items() for point in pin.vias
+            if not outline.contains(db.Point(um(point[0]), um(point[1])))]
+outside += [("OBS", ("via", point + point)) for point in vias
+            if not outline.contains(db.Point(um(point[0]), um(point[1])))]
 for name, (layer_name, rect) in outside[:10]:
-    fail(f"LEF {name} rectangle {rect} on {layer_name} lies outside the size")
+    fail(f"LEF {name} shape {rect} on {layer_name} lies outside the size")
 if len(outside) > 10:
-    fail(f"{len(outside) - 10} more LEF rectangles lie outside the size")
+    fail(f"{len(outside) - 10} more LEF shapes lie outside the size")
 
 # Bond pads: the TopMetal2 of every placed bond pad cell
 metal = layer(TOP_METAL)
@@ -239,6 +267,9 @@ for name, pin in sorted(signals.items()):
         fail(f"LEF pin {name} has no shape")
         continue
     pin_ok = True
+    if pin.vias:
+        fail(f"LEF pin {name} has {len(pin.vias)} vias, where a bond pad pin has {PIN_LAYER} alone")
+        pin_ok = False
     for layer_name, rect in pin.rects:
         box = to_box(rect)
         if layer_name != PIN_LAYER:

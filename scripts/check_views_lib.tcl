@@ -46,12 +46,11 @@ foreach other [dict keys $corners] {
 set others [setting OTHER_LIBERTIES $others]
 
 # The model holds the flat figures without the SDC's derates, printed to
-# 0.01 ps. Its output tables take the driving pad's delay along the pad's
-# load axis, less its delay into the port net's own extracted capacitance,
-# so at the board load they fall short of the flat delay by about that
-# net's share, a few ps on the bond pad nets. 10 ps holds both, and stays
-# far below the spread between corners.
-set tolerance_ns 0.010
+# 0.01 ps, and a Liberty reader adds the model's output pin capacitance,
+# the port net's own, to the board load as the flat timing does, so a
+# true model agrees to within the print. 1 ps leaves room for rounding and
+# still finds a model written from another netlist, SPEF or corner.
+set tolerance_ns 0.001
 set same_ns      0.0005
 
 foreach file [list $liberty $netlist $spef $sdc {*}$others] {

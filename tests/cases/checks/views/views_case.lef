@@ -9,6 +9,15 @@ UNITS
     DATABASE MICRONS 1000 ;
 END UNITS
 
+VIA views_case_via5_6_2200_2200_1_1_820_820
+  VIARULE via5Array ;
+  CUTSIZE 0.9 0.9 ;
+  LAYERS Metal5 TopVia1 TopMetal1 ;
+  CUTSPACING 1.06 1.06 ;
+  ENCLOSURE 0.65 0.65 0.65 0.65 ;
+  ROWCOL 1 1 ;
+END views_case_via5_6_2200_2200_1_1_820_820
+
 MACRO views_case
   FOREIGN views_case 0 0 ;
   CLASS BLOCK ;
@@ -82,6 +91,8 @@ MACRO views_case
      RECT  140 140 760 260 ;
     LAYER TopMetal2 ;
      RECT  140 200 760 260 ;
+    LAYER Metal5 ;
+      VIA 450 230 views_case_via5_6_2200_2200_1_1_820_820 ;
   END
 END views_case
 END LIBRARY
