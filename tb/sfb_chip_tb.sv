@@ -863,14 +863,14 @@ module sfb_chip_tb;
     // ------------------------------------------------------------------------
     // Test: memory BIST
     // ------------------------------------------------------------------------
-    task automatic wait_bist(real limit_us, string phase, output real took_us);
+    task automatic wait_bist(real limit_us, string phase, output real took_us, input logic fail = 1'b0);
         real start;
         start = $realtime;
         while (bist_done !== 1'b1 && $realtime - start < limit_us * 1000.0)
             #100;
         took_us = ($realtime - start) / 1000.0;
         check(bist_done === 1'b1, $sformatf("%s: bist_done rose after %0.1f us", phase, took_us));
-        check(bist_fail === 1'b0, $sformatf("%s: bist_fail is low", phase));
+        check(bist_fail === fail, $sformatf("%s: bist_fail is %b", phase, fail));
     endtask
 
     task automatic test_bist();
@@ -879,6 +879,8 @@ module sfb_chip_tb;
         int          restarts;
         int          in_before;
         int          out_before;
+        int          stuck_bit;
+        logic        stuck_level;
 
         // A level already high at reset release starts nothing
         bist_en = 1;
@@ -941,6 +943,45 @@ module sfb_chip_tb;
         drain(500.0, "bist");
         reg_expect(REG_SPW_CFG + 2, 32'h0000_0103, "SPW_CFG kept through BIST");
         reg_expect(REG_ROUTE + ADDRESS_BASE + 3, 32'h0000_0007, "route entry kept through BIST");
+
+        // One read data bit of VC 0's transmit buffer stuck, started from the pin.
+        // The kit's macro model has no fault mask, so a count short of eight
+        // means that the configuration does not name sram_2p_model.sv.
+        check(fault_models == 8, $sformatf("%0d two-port macros use the model with read data faults", fault_models));
+        stuck_bit = random.below(32);
+        stuck_level = 1'(random.below(2));
+        stuck_macro = "u_link_layer.u_txbuf0.u_mem.u_sram";
+        stuck_value = {32{stuck_level}};
+        stuck_mask = 32'h1 << stuck_bit;
+        note($sformatf("read data bit %0d of VC 0's transmit buffer stuck at %b", stuck_bit, stuck_level));
+        check(bist_fail === 1'b0, "bist_fail is low before the faulty BIST");
+        restarts = u_lane.restarts;
+        expect_disruption(1);
+        bist_en = 1;
+        #40;
+        bist_en = 0;
+        #200;
+        check(bist_done === 1'b0, "bist_done falls at the start of the faulty BIST");
+        wait_bist(200.0, "bist with a stuck bit", took, 1'b1);
+        reg_expect(REG_STATUS, 32'h0000_0018, "STATUS after the faulty BIST: done and fail", 32'h1C);
+        reg_expect(REG_BIST_FAIL, 32'h0000_0001, "BIST_FAIL after the faulty BIST names VC 0's transmit buffer alone");
+        stuck_mask = '0;
+        wait_restart(restarts, 60.0, "after the faulty BIST");
+        wait_ports_up(60.0, "after the faulty BIST");
+        end_disruption();
+
+        // The good memory again, without a reset in between
+        restarts = u_lane.restarts;
+        expect_disruption(1);
+        reg_write(REG_CTRL, CTRL_LINK_ENABLE | CTRL_BIST_START);
+        #200;
+        check(bist_done === 1'b0, "bist_done falls at the start after the faulty BIST");
+        wait_bist(200.0, "bist after the fault is removed", took);
+        reg_expect(REG_STATUS, 32'h0000_0008, "STATUS after the repeated BIST: done, no fail", 32'h1C);
+        reg_expect(REG_BIST_FAIL, 32'h0000_0000, "BIST_FAIL after the repeated BIST");
+        wait_restart(restarts, 60.0, "after the repeated BIST");
+        wait_ports_up(60.0, "after the repeated BIST");
+        end_disruption();
     endtask
 
     // ------------------------------------------------------------------------

@@ -423,4 +423,21 @@ package sfb_tb_pkg;
         words.push_back(edf_word(4'(seq), crc));
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Macro faults
+    // ------------------------------------------------------------------------
+    // The two-port macro model counts its instances in fault_models and reads
+    // the rest. Bits set in stuck_mask hold the read data of the macro whose
+    // instance path ends in stuck_macro at stuck_value.
+    int          fault_models = 0;
+    string       stuck_macro  = "";
+    logic [31:0] stuck_mask   = '0;
+    logic [31:0] stuck_value  = '0;
+
+    function automatic bit path_ends_with(string path, string tail);
+        if (tail.len() == 0 || tail.len() > path.len())
+            return 0;
+        return path.substr(path.len() - tail.len(), path.len() - 1) == tail;
+    endfunction
+
 endpackage
