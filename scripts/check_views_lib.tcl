@@ -396,7 +396,11 @@ dict for {key values} $flat {
             continue
         }
     } elseif {![dict exists $model arcs $key]} {
-        failure "$pin has no $type arc from $related in the model, which the flat timing has"
+        set figures {}
+        dict for {rf value} $values {
+            lappend figures [format "%s %.4f ns" $rf $value]
+        }
+        failure "$pin has no $type arc from $related in the model, which the flat timing has ([join $figures {, }])"
         continue
     }
     set tables [dict get $model arcs $key]
