@@ -765,6 +765,28 @@ TopVia2                     10 mA per cut     6 mA
 A 10 um ring carries 90 mA on TopMetal1 and 96 mA on TopMetal2 within these
 limits, and a 3.2 um TopMetal2 strap 30.7 mA.
 
+Release 1.0 (run 21) measured the figures below. BIST on all nine macros is
+the higher load, 151.4 mW against 109.4 mW for traffic under replay, and the
+core draws 174.2 mW at 1.25 times it (145.2 mA a net). The static drop at
+1.25 times the BIST load is the sign-off drop scaled by 1.25, because the
+solve is linear in the sink currents with the sources fixed.
+
+==========================================  ===========================  ======
+Figure at 1.25 times the BIST load          Measured                     Limit
+==========================================  ===========================  ======
+Static drop, VDD and VSS                    0.92% and 1.00%              2%
+Worst density, Metal1 (south VSS feed)      74.7% of the 60% limit       100%
+Worst density, Via1 to Via4                 14.6%                        100%
+Worst density, Metal2 to Metal5             21.0% (Metal5)               100%
+Worst density, TopVia1 and TopVia2          38.7% and 27.9%              100%
+Worst density, TopMetal1 and TopMetal2      36.2% and 24.1%              100%
+Largest share of a net, south pads          28.2% (VDD), 29.5% (VSS)
+==========================================  ===========================  ======
+
+The ring corners carry at most 12.3% of the limit, and the east and south
+pad connections at most 21.5% and 62.1%. The run record gives each layer's
+worst place and every pad's current.
+
 8.11 ``STAGE_DEPTH``
 --------------------
 
