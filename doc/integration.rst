@@ -7,7 +7,7 @@ sfb_chip integration notes
 
 sfb_chip bridges four SpaceWire links onto one SpaceFibre lane to an external
 SerDes. It is one flat IHP SG13G2 die, 2,600.64 um square, with a core of
-1,874.88 um square that holds 53,357 cells and nine SRAM macros (run 16),
+1,874.88 um square that holds 53,348 cells and nine SRAM macros (run 21),
 inside a ring of 80 pads. Its pins, formats, protocol, resets and registers
 are given in the *sfb_chip interface specification*, and its floorplan and
 budgets in the *sfb_chip design plan*. These notes give what the board, the
@@ -44,7 +44,7 @@ The order follows the rules of the *sfb_chip design plan*, section 7.2.
 at the southeast corner with the east and south core supply pads just beyond
 them, and the east I/O supply pads sit among the 16 mA lane outputs. The
 table gives the pad in every slot, as flow/sfb_chip/floorplan.tcl places them
-and as the floorplan of run 16 recorded them (reports/pad_order.txt of its
+and as the floorplan of run 21 recorded them (reports/pad_order.txt of its
 build).
 
 ====  ===============  ===============  ===============  ===============
@@ -146,9 +146,10 @@ clock delays track. The constraints define it as a clock generated from
 carries ``clk_core``.
 
 The ``clk_core`` trunk runs from the pad in the northwest corner to the tree
-root toward the southeast. Its insertion delay at the slow corner is 2.836 ns
-and its skew 0.643 ns, against limits of 3.5 ns and 0.6 ns (run 16, with the
-slow corner's capacitance scale).
+root toward the southeast. Its insertion delay at the slow corner is 2.499 ns
+and its skew 0.472 ns, against limits of 3.5 ns and 0.6 ns (run 21, with the
+slow corner's capacitance scale). At the typical corner they are 1.619 ns and
+0.312 ns, and at the fast corner 1.120 ns and 0.215 ns.
 
 4.2 Reset sequence
 ------------------
@@ -219,41 +220,41 @@ Other inputs                                              4 mA driver         ``
 
 The loads on ``tx_sym`` and ``tx_clk_fwd`` must match within 0.5 pF. At the
 fast corner each picofarad of difference moves their relative delay by about
-0.1 ns, against a hold slack of 0.299 ns there (run 16, section 6).
+0.1 ns, against a hold slack of 0.300 ns there (run 21, section 6).
 
 6 Port timing
 =============
 
 The table gives the budget of every port at the chip's pins, as the mode files
 in constraints/ state it, and the worst slack that sign-off measured on it in
-run 16 over the slow, typical and fast corners. The locked limits hold the lane
+run 21 over the slow, typical and fast corners. The locked limits hold the lane
 and scan budgets to the specification, and the sign-off configuration holds
 the output budgets of the SpaceWire, SPI and BIST pins.
 
 =================================  ===========  ==============================================  ==========================
-Ports                              Modes        Budget at the pins                              Worst slack, run 16
+Ports                              Modes        Budget at the pins                              Worst slack, run 21
 =================================  ===========  ==============================================  ==========================
-``rx_sym[9:0]``                    func, bist   Change 1.0 ns to 5.0 ns after the rising edge   Setup 4.273 ns,
-                                                of ``clk_rx``                                   hold 0.309 ns
-``tx_sym[9:0]``                    func, bist   Change no earlier than the rising edge of       Setup 2.544 ns,
-                                                ``tx_clk_fwd``, settled 4.5 ns before the next  hold 0.299 ns
-``spwN_dout``, ``spwN_sout``       func, bist   Change 2.0 ns to 9.5 ns after the rising edge   Setup 2.019 ns,
-                                                of ``clk_core``                                 hold 0.177 ns
-``spi_miso``, ``bist_done``,       func, bist   Change 3.0 ns to 10.5 ns after the rising edge  Setup 1.128 ns,
-``bist_fail``                                   of ``clk_core``                                 hold 0.109 ns
-``spwN_din``, ``spwN_sin``         all          3.0 ns to the first synchronizer stage, no      1.573 ns
+``rx_sym[9:0]``                    func, bist   Change 1.0 ns to 5.0 ns after the rising edge   Setup 4.268 ns,
+                                                of ``clk_rx``                                   hold 0.300 ns
+``tx_sym[9:0]``                    func, bist   Change no earlier than the rising edge of       Setup 2.561 ns,
+                                                ``tx_clk_fwd``, settled 4.5 ns before the next  hold 0.300 ns
+``spwN_dout``, ``spwN_sout``       func, bist   Change 2.0 ns to 9.5 ns after the rising edge   Setup 2.181 ns,
+                                                of ``clk_core``                                 hold 0.142 ns
+``spi_miso``, ``bist_done``,       func, bist   Change 3.0 ns to 10.5 ns after the rising edge  Setup 1.115 ns,
+``bist_fail``                                   of ``clk_core``                                 hold 0.120 ns
+``spwN_din``, ``spwN_sin``         all          3.0 ns to the first synchronizer stage, no      1.574 ns
                                                 hold check
-``spi_sck``, ``spi_cs_n``,         all          7.5 ns to the first synchronizer stage, no      5.844 ns
+``spi_sck``, ``spi_cs_n``,         all          7.5 ns to the first synchronizer stage, no      5.823 ns
 ``spi_mosi``                                    hold check
-``rst_n``                          func, bist   7.5 ns from the pin, no hold check              Recovery 5.367 ns
-``rst_n``                          shift        20 ns from the pin, no hold check               Recovery 13.999 ns
-``scan_en``, ``scan_in[5:0]``      func, bist   7.5 ns, held still by the tester, no hold       2.021 ns
+``rst_n``                          func, bist   7.5 ns from the pin, no hold check              Recovery 5.467 ns
+``rst_n``                          shift        20 ns from the pin, no hold check               Recovery 14.005 ns
+``scan_en``, ``scan_in[5:0]``      func, bist   7.5 ns, held still by the tester, no hold       2.090 ns
                                                 check
-``scan_out[5:0]``                  func, bist   7.5 ns from the last register, no hold check    0.762 ns
+``scan_out[5:0]``                  func, bist   7.5 ns from the last register, no hold check    0.770 ns
 ``scan_in[5:0]``, ``rx_sym``       shift        Driven 20 ns after the rising edge of           Setup 29.809 ns,
-                                                ``clk_core``                                    hold 18.240 ns
-``scan_out[5:0]``, ``tx_sym``      shift        Sampled 20 ns before the next rising edge of    Setup 20.768 ns,
-                                                ``clk_core``, changed no earlier than the edge  hold 2.232 ns
+                                                ``clk_core``                                    hold 18.272 ns
+``scan_out[5:0]``, ``tx_sym``      shift        Sampled 20 ns before the next rising edge of    Setup 20.821 ns,
+                                                ``clk_core``, changed no earlier than the edge  hold 2.186 ns
 ``test_mode``, ``bist_en``,        all          Held by case analysis, not timed                None
 ``clk_tx`` and ``clk_rx`` in
 shift
@@ -261,9 +262,9 @@ shift
 
 The SpaceWire and 4 mA output budgets count from the ``clk_core`` pin, so the
 clock tree's insertion delay is charged to the chip. The skew among the port
-registers of each clock, which sign-off holds under 0.5 ns, was 0.434 ns on
-``clk_tx``, 0.231 ns on ``clk_rx`` and 0.102 ns on ``clk_core`` at the slow
-corner (run 16).
+registers of each clock, which sign-off holds under 0.5 ns, was 0.427 ns on
+``clk_tx``, 0.236 ns on ``clk_rx`` and 0.064 ns on ``clk_core`` at the slow
+corner (run 21).
 
 7 Lane, SpaceWire and SPI
 =========================
@@ -328,7 +329,7 @@ tree through one ``sg13g2_dllrq_1`` lockup latch each. The latch is open
 while its lane clock (``clk_core`` in test mode) is low, so it holds the last
 lane bit for half a shift cycle. No chain ends on the first stage of
 a synchronizer or on a register without reset. The table gives the chains of
-run 16 (flow/sfb_chip/scan_chains.tcl, reports/scan_chains.txt of its build).
+run 21 (flow/sfb_chip/scan_chains.tcl, reports/scan_chains.txt of its build).
 
 =====  ========================  ===========  ====================================  ==================
 Chain  Pads (in, out)            Flip-flops   Order from ``scan_in``                Lockup latch
@@ -354,8 +355,9 @@ and the lane trees is not timed in test mode, so the patterns must mask
 registers that capture from another tree (*sfb_chip design plan*, section
 6.1). scripts/scan_shift.sh traces every chain through the final netlist and
 shifts 64 random bits through each at 50 ns, in a functional simulation with
-the kit's cell models and no delay annotation. It passed on run 16's netlist with the lengths above and no mismatch. The
-project makes no test patterns and no fault coverage figure.
+the kit's cell models and no delay annotation. It passed on run 21's
+netlist with the lengths above and no mismatch. The project makes no test
+patterns and no fault coverage figure.
 
 8.3 Memory BIST
 ---------------
@@ -371,7 +373,7 @@ macros at once at the ``clk_core`` rate, in func with ``test_mode`` and
    traffic in the core is discarded. ``STATUS`` bit 2 reads 1 meanwhile.
 3. ``bist_done`` rises when the test ends, within 20,000 ``clk_core`` cycles
    (150 us), and stays high until the next start or ``rst_n``. The testbench
-   measures 38.5 us from the start on the pin (run 14, RTL and both
+   measures 38.5 us from the start on the pin (run 21, RTL and both
    netlists).
 4. Read ``bist_fail`` while ``bist_done`` is high. It is 1 if any macro
    failed. ``BIST_FAIL`` names the failing macros, and ``STATUS`` bits 3 and
@@ -390,47 +392,54 @@ Bit      Macro                          Instance
 
 BIST is the higher of the two peak loads (section 9). Its pass on every macro
 is shown by the testbench's BIST run on the final netlist, which passed in
-run 14 and was not repeated on run 16's netlist.
+run 21, and by scripts/bist_gatesim.sh, which ran March C- on each of the
+nine macros of run 21's final netlist with no read error.
 
 9 Power
 =======
 
 Peak power is the higher of two loads, full-duplex traffic under replay with
 every port at the top rate or BIST on all nine macros at once. Sign-off
-measures it on the testbench's activity in func at the typical corner. The
-table gives the latest figures.
+measures it on the testbench's activity in func at the typical corner, and
+scripts/power_em.py takes the higher load and judges IR drop and current
+density at 1.25 times it. The table gives the figures of run 21.
 
-=================================================  ==================================  ====  ==============
-Figure                                             Value                               Run   Source
-=================================================  ==================================  ====  ==============
-Peak power, BIST load (49.7 us to 88.24 us of      151.7 mW, of which macros 42.1 mW,  14    signoff power
-its run)                                           clock network 46.6 mW and pads
+=================================================  ==================================  ==============
+Figure                                             Value                               Source
+=================================================  ==================================  ==============
+Peak power, BIST load (49.70 us to 88.24 us of     151.4 mW, of which macros 42.1 mW,  signoff power
+its run)                                           clock network 46.3 mW and pads
                                                    12.1 mW
-Power at the traffic load                          109.8 mW                            15    signoff power
-Static IR drop at the BIST load, limit 1.6%        0.76% on VDD, 0.82% (9.9 mV) on     14    signoff ir
+Power at the traffic load (333.15 us to            109.4 mW                            signoff power
+373.15 us of its run)
+Static IR drop at the BIST load, limit 1.6%        0.74% on VDD, 0.80% (9.56 mV) on    signoff ir
                                                    VSS
-Current density at 1.25 times the BIST load,       81.8% of that limit, Metal1 beside  12    power_em.py
-limit 60% of the LEF DC limit                      the south VSS feed
-Current of each core net at 1.25 times the BIST    145.6 mA                            12    power_em.py
+Static IR drop at 1.25 times the BIST load,        0.92% on VDD, 1.00% on VSS          power_em.py
+limit 2%
+Current density at 1.25 times the BIST load,       74.7% of that limit, Metal1 VSS     power_em.py
+limit 60% of the LEF DC limit                      beside the south VSS pad
+Current of each core net at 1.25 times the BIST    145.2 mA                            power_em.py
 load
-=================================================  ==================================  ====  ==============
+=================================================  ==================================  ==============
 
-The IR analysis covers VDD and VSS only, and leaves out the pads' own current.
+The drop at 1.25 times the load is the sign-off drop scaled by 1.25, since
+the static solve is linear in the sink currents with its sources fixed. The
+IR analysis covers VDD and VSS only, and leaves out the pads' own current.
 IOVDD and IOVSS feed no logic cell or macro and are not analysed. The table
-gives each core supply pad's share of the peak current at 1.25 times the BIST
-load (run 12).
+gives each core supply pad's current and share of its net at 1.25 times the
+BIST load.
 
-=========================  ==========  ==========
-Pads (slots)               VDD         VSS
-=========================  ==========  ==========
-South (8, 7)               27.9%       29.2%
-West (9, 10)               22.1%       22.0%
-East (14, 15)              21.9%       19.4%
-North, vdd_n1 and vss_n1   16.1%       16.1%
+=========================  ================  ================
+Pads (slots)               VDD               VSS
+=========================  ================  ================
+South (8, 7)               41.0 mA, 28.2%    42.8 mA, 29.5%
+West (9, 10)               32.3 mA, 22.3%    32.3 mA, 22.3%
+East (14, 15)              31.5 mA, 21.7%    27.8 mA, 19.2%
+North, vdd_n1 and vss_n1   23.1 mA, 15.9%    23.0 mA, 15.8%
 (14, 15)
-North, vdd_n0 and vss_n0   11.9%       13.3%
+North, vdd_n0 and vss_n0   17.3 mA, 11.9%    19.2 mA, 13.3%
 (1, 2)
-=========================  ==========  ==========
+=========================  ================  ================
 
 10 Hand-off views
 =================
@@ -440,7 +449,7 @@ North, vdd_n0 and vss_n0   11.9%       13.3%
 
 ``make views`` (also ``make handoff``) builds the hand-off views from the
 final database, ``$(BUILD)/8_final.odb``, into ``$(BUILD)/handoff/``.
-``BUILD`` is build/sfb_chip unless given, and run 16 used build/run16. Each
+``BUILD`` is build/sfb_chip unless given. Each
 corner's Liberty is written by flow/sfb_chip/views.tcl in an OpenROAD session
 with only that corner loaded, because a session with several corners writes
 the slow clock-to-output into every view. The slow session also writes the
@@ -466,10 +475,8 @@ SDC          ``sfb_chip_func.sdc``,     The mode files of constraints/ as commit
 
 Only the three Liberty files and the GDS copy are targets of make. A corner's
 Liberty and SPEF, and with the slow one the LEF, netlist and SDC copies, are
-rebuilt only when 8_final.odb or views.tcl changes. A change of the
-constraints, of flow/sfb_chip/setup.tcl or of flow/lib alone leaves the views
-as they were, so ``$(BUILD)/handoff/`` is removed before ``make views`` after
-such a change.
+rebuilt when 8_final.odb, views.tcl, flow/sfb_chip/setup.tcl, flow/lib or
+the constraints are newer than that corner's Liberty.
 
 10.2 GDS
 --------
@@ -481,17 +488,13 @@ layout. flow/sfb_chip/fill.py adds the kit's seal ring cell over the die,
 and stops if its outline differs from the die, then fills Activ and GatPoly,
 Metal1 to Metal5, TopMetal1 and TopMetal2 with tiles kept clear of cells,
 macros, pads and drawn metal, snapped to the 5 nm grid. Tiles closer than the
-fill spacing rules are removed (371 in run 16).
+fill spacing rules are removed.
 
-On run 16 the GDS passed LVS with 24 of 24 items, with no shape of the
-database missing from it and no cell differing. The kit's pad, filler,
-corner, bond pad and SRAM cells are black boxes to LVS.
-
-DRC and fill density were not checked on run 16. The last clean DRC was run
-13, on run 12's layout. Run 14's DRC found only two M5.d markers, at the
-trunk net that its ECO had left open, and that fault was mended before run
-16. The DRC check does not count the markers inside the kit's black boxes
-where a bond pad meets its I/O cell (922 in run 13).
+On run 21 (release 1.0) the GDS passed DRC with 3 of 3 items and LVS with
+24 of 24 items, with no shape of the database missing from it and no cell
+differing. The kit's pad, filler, corner, bond pad and SRAM cells are black
+boxes to LVS. The DRC check does not count the markers inside the kit's black
+boxes where a bond pad meets its I/O cell.
 
 10.3 LEF
 --------
@@ -505,8 +508,12 @@ take no terminal at their bond pads. The 18 supply bond pads are therefore
 not pins of the LEF, and their places follow from the pad order of section
 2.2.
 
-The LEF was not checked. No tool has read it back or compared it with the
-GDS.
+``make check-views`` (scripts/check_views_lef.py) holds the LEF to the GDS
+and the netlist. On run 21's views the SIZE equals the GDS's die area, every
+LEF shape lies inside it, and each of the 62 signal pins lies on TopMetal2 on
+exactly one of the GDS's 80 bond pads, carries that pad's label and equals
+the netlist's port in name and direction. The supply pins' shapes and the
+obstructions are not checked in detail.
 
 10.4 Liberty
 ------------
@@ -520,8 +527,28 @@ alone, with ``test_mode`` and ``bist_en`` at 0, so the models hold the
 functional arcs of the 62 signal pins and no arc of shift or of the BIST
 paths. The models carry no supply pins.
 
-The models were not checked. No timing run has read them back, and none has
-compared them with sign-off's timing of the netlist and SPEF.
+``make check-views`` (scripts/check_views_lib.tcl) reads each corner's model
+in a session of its own beside the final netlist, that corner's SPEF and the
+func constraints, and compares every setup, hold and clock-to-output arc with
+the flat timing of the same pins, within 1 ps. On run 21's views it found 63
+setup, 20 hold and 54 clock-to-output arcs at each corner, each within
+0.005 ps of the flat timing, and no corner's clock-to-output equal to
+another's, but it fails at all three corners on ``tx_clk_fwd``. The model's
+arcs for that pin start at ``tx_clk_fwd`` itself, where the generated clock
+is defined, and the arc from ``clk_tx`` is missing (flat clock-to-output
+3.587 ns rise and 4.370 ns fall at slow, 2.097 and 2.446 ns at typical,
+1.420 and 1.561 ns at fast). The ``tx_sym`` budgets against the forwarded
+clock therefore cannot be timed from the models, and section 6 gives them.
+
+The models differ from sign-off's timing in three further ways, which the
+chip integration must allow for. They leave out the constraints' 5% derates,
+so that at slow their setup is 0.342 ns, hold 0.095 ns and clock-to-output
+0.437 ns kinder than the derated flat timing. They hold only the late
+clock-to-output, which is 0.063 ns later than the earliest output arrival at
+slow. The 19 inputs that the constraints bound by ``set_max_delay
+-ignore_clock_latency`` (``spw*_din``, ``spw*_sin``, ``spi_*``,
+``scan_en``, ``scan_in``, ``rst_n``) appear as register setup arcs from which
+the clock insertion (about 2.5 ns at slow) is subtracted.
 
 10.5 Netlist
 ------------
@@ -534,15 +561,14 @@ cells. A
 simulation needs the kit's cell and SRAM models and a model of
 ``bondpad_70x70``.
 
-On run 16 the scan shift simulation through all six chains and the
+On run 21 the scan shift simulation through all six chains, the
 four-state simulation, in which no output of the chip is unknown from 64 to
-320 ``clk_core`` cycles after a 100 ns reset, both passed on
-build/run16/8_final.v, and LVS passed against the same database.
-
-The gate-level testbench (BIST run included) and the equivalence with the
-synthesized netlist were not run on run 16. Both passed on run 14's final
-netlist, with 24 of 24 gate-level items and equivalence proved with
-``scan_en`` at 0.
+320 ``clk_core`` cycles after a 100 ns reset, and the memory BIST of every
+macro (scripts/bist_gatesim.sh) passed on build/sfb_chip/8_final.v. Sign-off
+ran the gate-level testbench on the same netlist (24 of 24 items, BIST
+included) and proved it equivalent to the synthesized netlist with
+``scan_en`` at 0. views.tcl writes its copy from the same database, and the
+two files were not compared.
 
 10.6 SPEF
 ---------
@@ -554,21 +580,19 @@ capacitance unit to 1.12 pF at slow, 1 pF at typical and 0.88 pF at fast,
 as sign-off scales the kit's nominal rules, and removes the nominal file.
 ``make views`` builds all three, so the typical SPEF is there too.
 
-On run 16 scripts/clock_tree.tcl read the slow SPEF for the ``clk_core``
-insertion, skew and trunk figures of section 4.1. Sign-off timed run 16 on
-its own extraction of the same database with the same rules and scales, and
-not on these files. The typical and fast SPEF have not been read by any
-check.
+On run 21 scripts/clock_tree.tcl read each of the three SPEFs at its own
+corner, and refuses a SPEF whose capacitance unit is not its corner's.
+Sign-off timed run 21 on its own extraction of the same database with the
+same rules and scales, and not on these files.
 
 10.7 SDC
 --------
 
 The slow session copies constraints/sfb_chip_func.sdc,
 constraints/sfb_chip_bist.sdc and constraints/sfb_chip_shift.sdc unchanged.
-These are the files that sign-off reads for its three modes, and run 16's
-slack, electrical and clock checks passed with them in every mode and corner.
-The constraint checks (sdc, constrained and exceptions) last ran in run 14 and
-passed.
+These are the files that sign-off reads for its three modes, and run 21's
+slack, electrical, clock and constraint checks (sdc, constrained and
+exceptions) passed with them in every mode and corner.
 
 The copies are not complete on their own. Each mode file reads the common
 files of constraints/ (board.sdc, derates.sdc, lane_clocks.sdc,
@@ -582,62 +606,52 @@ ideal.
 10.8 Sign-off figures
 ---------------------
 
-The final sign-off run replaces the run 16 figures below, which come from
-``make gds THREADS=8`` at commit dc2d2da on run 15's route and from the
-checks that were run on its result. The figures of run 16 in sections 1, 4.1,
-5, 6 and 8.2 are refreshed with them. The whole run's ``--record`` writes
-runs/signoff.csv, which still holds run 14's figures, since run 14's whole run
-was the latest to end.
+The views and the figures of this document come from release 1.0, run 21
+(commit 94a9898), judged by ``make signoff`` and by the release run. The
+table lists the sign-off figures of the whole run.
 
-===========================================  =====================================  ====================  ===========
-Figure                                       Run 16, dc2d2da                        Check                 Final run
-===========================================  =====================================  ====================  ===========
-Setup slack, every mode and corner           +0.113 ns                              signoff slack         Not yet run
-Hold slack, every mode and corner            +0.060 ns                              signoff slack         Not yet run
-Slew, capacitance and fanout                 28 of 28 items                         signoff electrical    Not yet run
-Parasitics                                   Every loaded net annotated             signoff parasitics    Not yet run
-Routing                                      No open, short or rule violation,      signoff routing       Not yet run
+===========================================  =====================================  ====================
+Figure                                       Run 21                                 Check
+===========================================  =====================================  ====================
+Setup slack, every mode and corner           +0.183 ns                              signoff slack
+Hold slack, every mode and corner            +0.050 ns                              signoff slack
+Slew, capacitance and fanout                 28 of 28 items                         signoff electrical
+Parasitics                                   Every loaded net annotated             signoff parasitics
+Routing                                      No open, short or rule violation,      signoff routing
                                              top_layer tool row open
-Antennas                                     Pass                                   signoff antenna       Not yet run
-Clocks                                       27 of 27 items                         signoff clocks        Not yet run
-Placement, grid, macros, corners             Pass                                   signoff               Not yet run
-LVS                                          24 of 24 items                         signoff lvs           Not yet run
-DRC                                          Not run (clean in run 13)              signoff drc           Not yet run
-Peak power                                   Not run (151.7 mW in run 14)           signoff power         Not yet run
-IR drop, VDD and VSS                         Not run (0.76% and 0.82% in run 14)    signoff ir            Not yet run
-Gate-level testbench, final netlist          Not run (24 of 24 in run 14)           signoff gatesim       Not yet run
-Equivalence, final to synthesized netlist    Not run (proved in run 14)             signoff equiv         Not yet run
-Cells, routed                                53,357                                 flow                  Not yet run
-Cell area                                    0.992 mm2                              flow                  Not yet run
-Utilization                                  52.78%                                 utilization.tcl       Not yet run
-``clk_core`` insertion, slow corner          2.836 ns                               clock_tree.tcl        Not yet run
-``clk_core`` skew, slow corner               0.643 ns (limit 0.6 ns)                clock_tree.tcl        Not yet run
-``clk_core`` trunk at twice minimum width    18 of 19 segments                      clock_tree.tcl        Not yet run
-Scan shift, six chains                       Pass                                   scan_shift.sh         Not yet run
-No output unknown after reset                Pass                                   xprop_sim.sh          Not yet run
-Current density and pad shares               Not run (run 12, section 9)            power_em.py           Not yet run
-===========================================  =====================================  ====================  ===========
+Antennas                                     Pass                                   signoff antenna
+Clocks                                       27 of 27 items                         signoff clocks
+DRC                                          3 of 3 items                           signoff drc
+LVS                                          24 of 24 items                         signoff lvs
+Peak power, BIST load                        151.4 mW                               signoff power
+IR drop at the BIST load                     0.80% (9.56 mV)                        signoff ir
+Gate-level testbench, both netlists          24 of 24 items                         signoff gatesim
+Equivalence, final to synthesized netlist    Proved                                 signoff equiv
+Cells, routed                                53,348                                 signoff size
+Utilization                                  52.79%                                 utilization.tcl
+``clk_core`` insertion, slow corner          2.499 ns                               clock_tree.tcl
+``clk_core`` skew, slow corner               0.472 ns                               clock_tree.tcl
+``clk_core`` trunk at twice minimum width    20 of 21 pieces                        clock_tree.tcl
+Memory BIST, nine macros                     Pass; a forced fault is caught         bist_gatesim.sh
+Scan shift, six chains                       Pass                                   scan_shift.sh
+No output unknown after reset                Pass                                   xprop_sim.sh
+Current density at 1.25 times peak           74.7% of 60% of the LEF limit          power_em.py
+===========================================  =====================================  ====================
 
 11 Not yet signed off
 =====================
 
-The design is not signed off, and no whole sign-off run has yet ended in
-``SIGNOFF PASS``. Run 13, on run 12's layout, ended ``SIGNOFF OPEN`` and run
-14 ``SIGNOFF FAIL`` on faults of its own ECO, mended since. Run 16 has been
-judged only by the checks of section 10.8. The pending list (signoff/pending)
-gives each open item with its figure:
+The design is not signed off. The whole sign-off run of ``make signoff`` on
+release 1.0 ended SIGNOFF OPEN, with routing open only under its tool row,
+and the release run ended SIGNOFF FAIL on routing alone, since the release
+bars fail an open item. The pending list
+(signoff/pending) gives each open item with its figure:
 
-- ``routing:top_layer``, a fault of the sign-off command. It counts the kit's
-  bond pad pins on TopMetal2 as signal wiring above Metal5 at the 62 signal
-  bond pads, while no routed signal wire lies above Metal5.
-- ``clk_core`` skew of 0.643 ns against 0.6 ns at the slow corner (run 16).
-  The latest registers lie beside the receive buffer stack.
+- ``routing:top_layer``, a fault of the sign-off command. It counts a padded
+  chip's ports, its bond pads on TopMetal2, toward the top routing layer,
+  while no routed signal wire lies above Metal5.
 - One Metal2 piece of the ``clk_core`` trunk, 2.52 um long at minimum width,
-  where the router reaches the third trunk buffer's input net from its driver
-  pin (run 16).
-
-Besides these, DRC, power, IR drop, the gate-level testbench and the netlist
-checks were not run on run 16, and the current density and pad shares come
-from run 12. The ECO's report parsers stop the stage on a line they cannot
-read, but have not yet been seen to fail on a bad report. The views of
-section 10 come from run 16's layout, which is not signed off.
+  where the trunk leaves the third trunk buffer's output beside a power
+  strap's via column.
+- The Liberty views lack the arc from ``clk_tx`` to ``tx_clk_fwd`` at every
+  corner and leave out the constraints' derates (section 10.4).

@@ -5,18 +5,25 @@ Run table
 Each run is made with ``make`` at the commit named, with 8 threads. WNS and
 TNS are setup at the slow corner, hold is the worst hold slack at the fast
 corner, DRC is the router's violation count, and area is the cell area
-without fill. Runs 1, 2 and 7 give the flow's own figures, with both corners
-in one session; runs 4, 5 and 10 to 13 give the sign-off command's, one
-corner at a time. Run 13 is the whole sign-off of run 12's layout, made
-again to its end. Run 14's hold figure is tx_sym[2]'s output hold, whose
-delay cells repair had removed. Run 15's whole run was stopped once its
-routing check had found the ECO's lost patch wires; its figures are from
-the checks that had ended. Run 16 reran the ECO on run 15's route and was
-judged by the sign-off checks named in its record, at every mode and
-corner, without DRC. Run 5 was judged before its ECO, and run 7 stopped at
-global route with the flow's placement figures. Runs 6, 8 and 9 were stopped
-for fixes found meanwhile (the outline, the chain ends and the rails, the
-grid's vias over the pads).
+without fill. Runs 1, 2, 7, 18 and 20 give the flow's own figures, with both
+corners in one session; runs 4, 5, 10 to 14, 16, 17, 19 and 21 give the
+sign-off command's, one corner at a time. Run 13 is the whole sign-off of
+run 12's layout, made again to its end. Run 14's hold figure is tx_sym[2]'s
+output hold, whose delay cells repair had removed. Run 15's whole run was
+stopped once its routing check had found the ECO's lost patch wires; its
+figures are from the checks that had ended. Run 16 reran the ECO on run 15's
+route and was judged by the sign-off checks named in its record, at every
+mode and corner, without DRC. Run 17 is the whole sign-off run of run 16's
+layout, without a record. Run 18 is the clock tree stage alone on run 16's
+placement, with the flow's placement estimate. Run 19 is release 1.0, built
+in a clean clone carried forward over three flow fixes, whose ``make
+signoff`` was cut off in its DRC by a machine stop. Run 20 is a route trial
+on run 19's placement with the trunk buffers between the power straps. Run
+21 is release 1.0 built in one piece from an empty build folder and judged
+by ``make signoff`` and the release run. Run 5 was judged before its ECO,
+and run 7 stopped at global route with the flow's placement figures. Runs 6,
+8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
+and the rails, the grid's vias over the pads).
 
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================
 Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area       Record
@@ -37,4 +44,9 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 14   114157f  sign-off   +0.014    0.00      -0.163     0         0    0.988 mm2  014_correlated_timing.rst
 15   b1ca7c2  stopped    -0.054    -0.09     met        0         0    0.989 mm2  014_correlated_timing.rst
 16   dc2d2da  ECO trial  +0.113    0.00      +0.060     0         0    0.992 mm2  014_correlated_timing.rst
+17   4f604d0  sign-off   +0.113    0.00      +0.060     0         0    0.992 mm2  017_clock_channels.rst
+18   5f1ee18  tree       +0.077    0.00      n/a        n/a       n/a  0.979 mm2  017_clock_channels.rst
+19   94a9898  sign-off   +0.183    0.00      +0.050     0         0    0.993 mm2  019_release.rst
+20   556d4ba  route      +0.069    0.00      n/a        0         0    0.984 mm2  017_clock_channels.rst
+21   94a9898  sign-off   +0.183    0.00      +0.050     0         0    0.993 mm2  021_clean_release.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================
