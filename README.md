@@ -103,6 +103,7 @@ Other targets:
 | `make place`, `make route`, `make eco`, `make final`, `make gds` | the flow to each stage, one database a stage under build/sfb_chip; `final` is the timing stage after the ECO |
 | `make views` | hand-off views: GDS, Liberty per corner, netlist, SPEF, SDC, LEF |
 | `make signoff` | every stage to GDS and views, then the whole sign-off run (BIST load, about two hours) beside the traffic load's power and IR and the own scripts, then power_em.py |
+| `make check-views` | the LEF against the GDS and the netlist, and each corner's Liberty against the flat timing, one session a corner |
 | `make pictures` | the layout pictures in runs/ |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 | `make vectors` | checks the committed test vectors against the reference model |
@@ -114,8 +115,10 @@ and each core supply pad's share of current (power_em.py), utilization
 (utilization.tcl), a four-state reset simulation (xprop_sim.sh), a scan
 shift simulation through every chain (scan_shift.sh) and the memory BIST of
 each macro on the final netlist, with and without a forced fault
-(bist_gatesim.sh). scripts/selftest.sh shows each of them failing on a bad
-input; `make signoff` runs it too.
+(bist_gatesim.sh), and the hand-off views' LEF and Liberty against the GDS
+and the flat timing (check_views_lef.py, check_views_lib.tcl).
+scripts/selftest.sh shows each of them failing on a bad input; `make signoff`
+runs it too.
 
 ## State
 
