@@ -77,7 +77,7 @@ checks.
 | clk_core skew, slow / typ / fast | under 0.6 ns | 0.472 / 0.312 / 0.215 ns | clock_tree.tcl |
 | clk_core trunk at 2x minimum width | every piece | 20 of 21 (miss) | clock_tree.tcl |
 | Peak power (higher of the two loads) | | 151.4 mW, BIST on all nine macros (49.70 to 88.24 us of its run); traffic under replay 109.4 mW | signoff power |
-| Static IR drop at the peak load | under 1.6% (2% at 1.25 x peak) | 0.74% VDD, 0.80% VSS at the BIST load; 0.92% and 1.00% at 1.25 times it | signoff ir |
+| Static IR drop at the peak load | under 1.6% (2% at 1.25 x peak) | 0.74% VDD, 0.80% VSS at the BIST load; 0.92% and 1.00% at 1.25 times it | signoff ir; power_em.py at 1.25 times |
 | Supply current density at 1.25 x peak | under 60% of the LEF DC limit | 74.7% of that limit at worst (Metal1 VSS, 0.448 mA/um, beside the south VSS pad) | power_em.py |
 | Memory BIST, nine macros, final netlist | all pass; a forced fault caught | March C- passes on all nine; a stuck bit on u_rxbuf2 raises bist_fail | bist_gatesim.sh |
 | Scan shift through all six chains | pass | pass | scan_shift.sh |
@@ -159,7 +159,6 @@ Open (signoff/pending lists each with its figure):
 - signoff/pending at the release commit still gave run 16's figures (its
   own clock_tree row and the tool row's earlier wording). Its rows give run
   21's figures from the commit after the release.
-
 - The Liberty views: `make check-views` fails at every corner on
   tx_clk_fwd, whose model arcs start at the pin itself rather than at
   clk_tx. Every other arc agrees with the flat timing within 0.005 ps. The
