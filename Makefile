@@ -21,7 +21,7 @@ KLAYOUT      := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/kla
 export BUILD THREADS DESIGN_JSON
 
 .DELETE_ON_ERROR:
-.PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route eco final gds views handoff pictures \
+.PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route eco timing final gds views handoff pictures \
 	signoff check-floorplan check-floorplan-faults check-views early clean FORCE
 
 all: gds
@@ -114,8 +114,11 @@ $(BUILD)/8_eco.odb: $(STAMPS)/final.sum
 $(STAMPS)/timing.sum: $(BUILD)/8_eco.odb $(BLOCK)/setup.tcl $(BLOCK)/timing.tcl $(BLOCK)/extract.tcl $(LIBRARY) $(SDC) FORCE
 	$(call stamp,openroad -version)
 
-$(BUILD)/8_final.odb: $(STAMPS)/timing.sum
+$(BUILD)/8_timed.odb: $(STAMPS)/timing.sum
 	$(call openroad_stage,timing)
+
+$(BUILD)/8_final.odb: $(BUILD)/8_timed.odb
+	cp $< $@
 
 $(STAMPS)/gds.sum: $(BUILD)/8_final.odb $(BLOCK)/def.tcl $(BLOCK)/gds.py $(BLOCK)/fill.py FORCE
 	$(call stamp,klayout -v)
@@ -162,6 +165,7 @@ place:       $(BUILD)/5_place.odb
 cts:         $(BUILD)/6_cts.odb
 route:       $(BUILD)/7_route.odb
 eco:         $(BUILD)/8_eco.odb
+timing:      $(BUILD)/8_timed.odb
 final:       $(BUILD)/8_final.odb
 gds:         $(BUILD)/8_final.gds
 

@@ -13,25 +13,38 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------
 
 # Endpoint lines of a report in the end format: pin, cell, required,
-# actual and slack. Every line that reports a check must parse, so a
-# change of format stops the stage rather than hiding a violation.
+# actual and slack. Each table runs from its dashed rule to a blank line,
+# and every line in it must parse with its check state, so a change of
+# format or a damaged state word stops the stage rather than hiding a
+# violation. Outside the tables only titles and headings may stand.
 proc report_ends {file} {
     set ends {}
-    set checks 0
+    set in_table 0
     set report [open $file]
     while {[gets $report line] >= 0} {
-        if {![regexp {\((VIOLATED|MET)\)\s*$} $line]} continue
-        incr checks
+        if {[regexp {^-+$} $line]} {
+            set in_table 1
+            continue
+        }
+        if {[string trim $line] eq ""} {
+            set in_table 0
+            continue
+        }
+        if {!$in_table} {
+            if {[regexp {[0-9]\s+\(\S*\)\s*$} $line]} {
+                close $report
+                error "endpoint line outside a table in $file: $line"
+            }
+            continue
+        }
         if {![regexp {^(\S+)\s+(?:\((\S+)\)\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((?:VIOLATED|MET)\)\s*$} \
                   $line -> name cell required actual slack]} {
+            close $report
             error "unparsed line in $file: $line"
         }
         lappend ends [list $name $cell $required $actual $slack]
     }
     close $report
-    if {[llength $ends] != $checks} {
-        error "$checks checks in $file, [llength $ends] parsed"
-    }
     return $ends
 }
 

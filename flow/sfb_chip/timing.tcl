@@ -143,4 +143,4 @@ if {$setup < 0} {
 check_placement -verbose
 gate_macros
 gate_supplies
-close_stage timing $build/8_final.odb
+close_stage timing $build/8_timed.odb
