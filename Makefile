@@ -21,7 +21,7 @@ KLAYOUT      := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/kla
 export BUILD THREADS DESIGN_JSON
 
 .DELETE_ON_ERROR:
-.PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route eco timing final gds views handoff pictures \
+.PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route eco timing trunk final gds views handoff pictures \
 	signoff check-floorplan check-floorplan-faults check-views early clean FORCE
 
 all: gds
@@ -117,8 +117,14 @@ $(STAMPS)/timing.sum: $(BUILD)/8_eco.odb $(BLOCK)/setup.tcl $(BLOCK)/timing.tcl 
 $(BUILD)/8_timed.odb: $(STAMPS)/timing.sum
 	$(call openroad_stage,timing)
 
-$(BUILD)/8_final.odb: $(BUILD)/8_timed.odb
-	cp $< $@
+# The trunk's pin accesses are drawn by script on the timed database, and
+# no router runs after them.
+$(STAMPS)/trunk.sum: $(BUILD)/8_timed.odb $(BLOCK)/trunk.py FORCE
+	$(call stamp,openroad -version)
+
+$(BUILD)/8_final.odb: $(STAMPS)/trunk.sum
+	@mkdir -p $(LOGS)
+	openroad -python -no_init -no_splash -exit $(BLOCK)/trunk.py > $(LOGS)/trunk.log 2>&1 || { tail -40 $(LOGS)/trunk.log; exit 1; }
 
 $(STAMPS)/gds.sum: $(BUILD)/8_final.odb $(BLOCK)/def.tcl $(BLOCK)/gds.py $(BLOCK)/fill.py FORCE
 	$(call stamp,klayout -v)
@@ -166,6 +172,7 @@ cts:         $(BUILD)/6_cts.odb
 route:       $(BUILD)/7_route.odb
 eco:         $(BUILD)/8_eco.odb
 timing:      $(BUILD)/8_timed.odb
+trunk:       $(BUILD)/8_final.odb
 final:       $(BUILD)/8_final.odb
 gds:         $(BUILD)/8_final.gds
 
