@@ -527,28 +527,90 @@ alone, with ``test_mode`` and ``bist_en`` at 0, so the models hold the
 functional arcs of the 62 signal pins and no arc of shift or of the BIST
 paths. The models carry no supply pins.
 
+The model writer relates each clocked output to the clock that is defined on
+it, so the generated clock of the func constraints would give ``tx_clk_fwd``
+arcs from the pin itself. The session therefore deletes that clock before it
+writes the model, and ``clk_tx`` reaches ``tx_clk_fwd`` as a clock. The model
+then holds a rising-edge arc from ``clk_tx`` to ``tx_clk_fwd`` with a rise
+table alone and a falling-edge arc with a fall table alone. The writer fills
+the opposite table of both arcs with a figure that no path has, and views.tcl
+removes those tables, because a reader takes them as real edges. Left in,
+they let a ``clk_tx`` fall launch a ``tx_clk_fwd`` rise, and the ``tx_sym``
+setup slack at slow came out as low as -5.41 ns. The ``tx_sym`` outputs carry
+clock-to-output arcs from the rising edge of ``clk_tx``. The table gives both
+at the 1 pF board load, over the ten ``tx_sym`` bits.
+
+======  ==============  ==============  ==================  ==================
+Corner  ``tx_clk_fwd``  ``tx_clk_fwd``  ``tx_sym`` rise     ``tx_sym`` fall
+        rise            fall
+======  ==============  ==============  ==================  ==================
+slow    3.587 ns        4.370 ns        5.276 to 5.818 ns   5.317 to 5.743 ns
+typ     2.097 ns        2.446 ns        3.154 to 3.477 ns   2.996 to 3.250 ns
+fast    1.420 ns        1.561 ns        2.135 to 2.323 ns   1.914 to 2.073 ns
+======  ==============  ==============  ==================  ==================
+
+At the top the forwarded clock must be declared again as the func constraints
+declare it, as a clock generated with a division of 1 from the model's
+``clk_tx`` pin on its ``tx_clk_fwd`` pin (``u_chip`` is the instance here):
+
+.. code-block:: tcl
+
+   create_generated_clock -name tx_clk_fwd -source [get_pins u_chip/clk_tx] \
+       -divide_by 1 [get_pins u_chip/tx_clk_fwd]
+
+Its latency is then the model's arc from ``clk_tx``, and the ``tx_sym``
+output delays of section 6 are set against it, so ``tx_sym`` is timed
+against the forwarded clock as in the flat timing.
+
 ``make check-views`` (scripts/check_views_lib.tcl) reads each corner's model
 in a session of its own beside the final netlist, that corner's SPEF and the
-func constraints, and compares every setup, hold and clock-to-output arc with
-the flat timing of the same pins, within 1 ps. On run 21's views it found 63
-setup, 20 hold and 54 clock-to-output arcs at each corner, each within
-0.005 ps of the flat timing, and no corner's clock-to-output equal to
-another's, but it fails at all three corners on ``tx_clk_fwd``. The model's
-arcs for that pin start at ``tx_clk_fwd`` itself, where the generated clock
-is defined, and the arc from ``clk_tx`` is missing (flat clock-to-output
-3.587 ns rise and 4.370 ns fall at slow, 2.097 and 2.446 ns at typical,
-1.420 and 1.561 ns at fast). The ``tx_sym`` budgets against the forwarded
-clock therefore cannot be timed from the models, and section 6 gives them.
+unchanged func constraints, and compares every setup, hold and clock-to-output
+arc with the flat timing of the same pins, within 1 ps. The flat figure of
+``tx_clk_fwd`` is its arrival after the ``clk_tx`` edge. On views written
+from run 21's database the check passes at all three corners, with 63 setup,
+20 hold and 56 clock-to-output figures at each, every one within 0.05 ps of
+the flat timing, and no corner's clock-to-output equal to another's. The check
+does not time a model under a top. This was done once for each corner's
+model, under a top that passes every pin through and reads the func
+constraints with the generated clock on the model's pin. Without derates, the
+``tx_sym`` setup slack at slow came out at most 0.006 ns and the hold slack at
+most 0.027 ns above the flat timing, and less at typical and fast, because the
+model holds only the late figure of each arc.
 
-The models differ from sign-off's timing in three further ways, which the
-chip integration must allow for. They leave out the constraints' 5% derates,
-so that at slow their setup is 0.342 ns, hold 0.095 ns and clock-to-output
-0.437 ns kinder than the derated flat timing. They hold only the late
-clock-to-output, which is 0.063 ns later than the earliest output arrival at
-slow. The 19 inputs that the constraints bound by ``set_max_delay
--ignore_clock_latency`` (``spw*_din``, ``spw*_sin``, ``spi_*``,
-``scan_en``, ``scan_in``, ``rst_n``) appear as register setup arcs from which
-the clock insertion (about 2.5 ns at slow) is subtracted.
+The model writer sets the constraints' 5% derates aside, so the models hold
+the flat figures without them. The table gives how much kinder than the
+derated flat timing each kind of arc is, as the worst over the pins.
+
+======  ========  ========  ===============
+Corner  Setup     Hold      Clock-to-output
+======  ========  ========  ===============
+slow    0.342 ns  0.095 ns  0.437 ns
+typ     0.212 ns  0.061 ns  0.272 ns
+fast    0.140 ns  0.040 ns  0.187 ns
+======  ========  ========  ===============
+
+The integrator must apply the same derates at the top, early 0.95 and late
+1.05 on cell and net delay. The model's arcs are cell delays there, so the
+derates cover every clock-to-output arc and the forwarded clock. They leave
+the setup and hold arcs unchanged, since those are checks, and the setup and
+hold figures of the table must be added to the checks at the model's inputs,
+for example as clock uncertainty. With the derates at the top, ``tx_sym``
+against ``tx_clk_fwd`` comes out up to 0.067 ns below the flat timing at slow,
+in setup and hold, because the ``clk_tx`` tree that the two share lies inside
+the model and earns no reconvergence credit.
+
+The models differ from sign-off's timing in further ways, which the chip
+integration must allow for. They hold only the late clock-to-output, which is
+0.063 ns later than the earliest output arrival at slow (0.042 ns at typical
+and 0.028 ns at fast). Their arcs include the board drivers of section 5 on
+the inputs, so a top that sets the same drivers on the model's pins counts
+their delay twice (0.054 ns on a clock pin at slow). The 19 inputs that the
+constraints bound by ``set_max_delay -ignore_clock_latency`` (``spw*_din``,
+``spw*_sin``, ``spi_*``, ``scan_en``, ``scan_in``, ``rst_n``) appear as
+register setup arcs from which the clock insertion (about 2.5 ns at slow) is
+subtracted. The six ``scan_out`` outputs, bounded in the same way, carry the
+insertion in their clock-to-output arcs, so the bound is that much tighter at
+the top.
 
 10.5 Netlist
 ------------
@@ -653,5 +715,3 @@ bars fail an open item. The pending list
 - One Metal2 piece of the ``clk_core`` trunk, 2.52 um long at minimum width,
   where the trunk leaves the third trunk buffer's output beside a power
   strap's via column.
-- The Liberty views lack the arc from ``clk_tx`` to ``tx_clk_fwd`` at every
-  corner and leave out the constraints' derates (section 10.4).
