@@ -22,7 +22,7 @@ export BUILD THREADS DESIGN_JSON
 
 .DELETE_ON_ERROR:
 .PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route eco timing trunk final gds views handoff pictures \
-	signoff check-floorplan check-floorplan-faults check-views early clean FORCE
+	signoff check-floorplan check-floorplan-faults check-views check-metal-only early clean FORCE
 
 all: gds
 
@@ -210,6 +210,21 @@ check-views: views
 	done; \
 	exit $$status
 
+# The ECO's GDS and database against a release build, given as
+# REFERENCE=<release build folder>: the layers below the metal stack and
+# every cell, its place and its pins' nets. Either failure fails.
+check-metal-only: $(BUILD)/8_final.gds $(BUILD)/8_final.odb
+	@test -n "$(REFERENCE)" || { echo "FAIL give REFERENCE, the release build folder"; exit 1; }
+	@mkdir -p $(LOGS); status=0; \
+	$(PYTHON_EXE) scripts/check_base_layers.py --threads $(THREADS) $(REFERENCE)/8_final.gds $(BUILD)/8_final.gds \
+		> $(LOGS)/check_base_layers.log 2>&1 || status=1; \
+	cat $(LOGS)/check_base_layers.log; echo; \
+	REFERENCE=$(REFERENCE)/8_final.odb LAYOUT=$(BUILD)/8_final.odb \
+		openroad -python -no_init -no_splash -exit -threads $(THREADS) scripts/check_cells.py \
+		> $(LOGS)/check_cells.log 2>&1 || status=1; \
+	grep -v -e '^\[' -e '^swig' $(LOGS)/check_cells.log; \
+	exit $$status
+
 early: $(BUILD)/4_1_scan_chains.odb
 	signoff run $(CONFIG) --early $(BUILD)/4_1_scan_chains.odb
 
@@ -228,12 +243,13 @@ early: $(BUILD)/4_1_scan_chains.odb
 SIGNOFF_RUN      := build/signoff/$(DESIGN)
 TRAFFIC_RUN      := $(BUILD)/signoff_traffic
 TRAFFIC_WORKLOAD := test=workload,seed=1
-OWN_CHECKS       := selftest utilization clock_tree scan_shift xprop_sim bist_gatesim bist_fault
+OWN_CHECKS       := selftest utilization clock_tree check_views scan_shift xprop_sim bist_gatesim bist_fault
 
 run_selftest     = bash scripts/selftest.sh
 run_utilization  = ODB=$(BUILD)/8_final.odb $(OPENROAD) scripts/utilization.tcl
 run_clock_tree   = (status=0; for corner in slow typ fast; do CORNER=$$corner ODB=$(BUILD)/8_final.odb \
                    SPEF=$(HANDOFF)/sfb_chip_$$corner.spef $(OPENROAD) scripts/clock_tree.tcl || status=1; done; exit $$status)
+run_check_views  = $(MAKE) --no-print-directory check-views
 run_scan_shift   = bash scripts/scan_shift.sh $(BUILD)/8_final.v
 run_xprop_sim    = bash scripts/xprop_sim.sh $(BUILD)/8_final.v
 run_bist_gatesim = bash scripts/bist_gatesim.sh $(BUILD)/8_final.v

@@ -490,6 +490,15 @@ inside the pad's blockage, so the pad's net keeps minimum width on Metal2
 for the pin access and is twice the minimum from Metal3 up. The tree is
 built below the root.
 
+The detailed router narrows a wide net to the minimum width near its pins.
+Beside a power strap's via column it reached the output of the third trunk
+buffer on 2.52 um of minimum-width Metal2 in every route, so the trunk
+stage, after the timing stage, draws such a pin access again by script. It
+places a stacked via on one of the pin's upright Metal1 fingers and a Metal4
+leg at the trunk width up to the Metal5 run, at the first point that keeps
+the trunk rule's spacing to every other shape, and runs no router
+afterwards. Only metal and via shapes change.
+
 Each SRAM clock gate is fed by a buffer of its own. The buffer taps the
 register tree next to the driver of one net on the way up from the leaf
 nearest the gate, so that the wire to the gate loads no tree net. The gate

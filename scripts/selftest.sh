@@ -148,6 +148,54 @@ expect_failure lib_wrong_corner "the typ corner is at 1.20 V and 25 C" \
 expect_failure lib_spef_corner "the typ corner's is 1 pF" \
     check_model SPEF="$work/views/views_case_fast.spef"
 
+# ----------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------
+
+metal_only=$cases/metal_only
+for variant in none metal flat bare poly placement fill text top; do
+    "$python" $metal_only/base_case_gds.py "$work/base_$variant.gds" $variant > "$work/base_case_gds.log" 2>&1 \
+        || { echo "cannot stream the base layers case, see $work/base_case_gds.log"; exit 1; }
+done
+echo "not a stream" > "$work/garbage.gds"
+
+check_base() {
+    "$python" scripts/check_base_layers.py "$work/base_none.gds" "$@"
+}
+expect_success base_metal_changed "BASE LAYERS PASS 6 layers" check_base "$work/base_metal.gds"
+expect_success base_flattened "BASE LAYERS PASS 6 layers" check_base "$work/base_flat.gds"
+expect_failure base_poly_moved "FAIL 5/0 GatPoly.drawing differs over 0.3960 um2" check_base "$work/base_poly.gds"
+expect_failure base_cell_moved "FAIL 1/0 Activ.drawing differs over 1.7280 um2" check_base "$work/base_placement.gds"
+expect_failure base_fill_added "FAIL 1/22 Activ.filler differs over 1.0000 um2" check_base "$work/base_fill.gds"
+expect_failure base_text_changed "FAIL 63/0 TEXT.drawing has 2 texts without a match" check_base "$work/base_text.gds"
+expect_failure base_top_renamed "FAIL the top cell is base_case_top" check_base "$work/base_top.gds"
+expect_failure base_no_gds "FAIL cannot read $work/absent.gds" check_base "$work/absent.gds"
+expect_failure base_bad_gds "FAIL cannot read $work/garbage.gds" check_base "$work/garbage.gds"
+expect_failure base_no_layer "FAIL neither file holds a layer below the metal stack" \
+    "$python" scripts/check_base_layers.py "$work/base_bare.gds" "$work/base_bare.gds"
+expect_failure base_no_map "FAIL cannot read the kit's layer map" \
+    env PDK_ROOT="$work/absent" "$python" scripts/check_base_layers.py "$work/base_none.gds" "$work/base_none.gds"
+
+openroad_python="openroad -python -no_init -no_splash -exit"
+for fault in none moved turned fixed rewired removed; do
+    ODB="$work/sparse.odb" OUT="$work/cells_$fault.odb" FAULT=$fault $openroad_python $metal_only/cells_case.py \
+        > "$work/cells_case.log" 2>&1 < /dev/null \
+        || { echo "cannot write the cells case, see $work/cells_case.log"; exit 1; }
+done
+echo "not a database" > "$work/garbage.odb"
+
+check_cells() {
+    env REFERENCE="$work/sparse.odb" LAYOUT="$1" $openroad_python scripts/check_cells.py < /dev/null
+}
+expect_success cells_same "CELLS PASS 4 instances and 18 pins agree" check_cells "$work/cells_none.odb"
+expect_failure cells_moved "FAIL instance u_inv is placed at (0.48, 0) um" check_cells "$work/cells_moved.odb"
+expect_failure cells_turned "FAIL instance u_buf is turned MX" check_cells "$work/cells_turned.odb"
+expect_failure cells_fixed "FAIL instance u_flop is FIRM" check_cells "$work/cells_fixed.odb"
+expect_failure cells_rewired "FAIL pin u_out/A is on inverted" check_cells "$work/cells_rewired.odb"
+expect_failure cells_removed "FAIL instance u_out (sg13g2_buf_1) is missing" check_cells "$work/cells_removed.odb"
+expect_failure cells_no_odb "FAIL cannot read $work/absent.odb" check_cells "$work/absent.odb"
+expect_failure cells_bad_odb "not an OpenDB Database" check_cells "$work/garbage.odb"
+
 echo
 if [ $missed -gt 0 ]; then
     echo "FAIL $missed of $((passed + missed)) cases were not met"
