@@ -7,7 +7,7 @@ sfb_chip integration notes
 
 sfb_chip bridges four SpaceWire links onto one SpaceFibre lane to an external
 SerDes. It is one flat IHP SG13G2 die, 2,600.64 um square, with a core of
-1,874.88 um square that holds 53,348 cells and nine SRAM macros (run 21),
+1,874.88 um square that holds 53,348 cells and nine SRAM macros (run 23),
 inside a ring of 80 pads. Its pins, formats, protocol, resets and registers
 are given in the *sfb_chip interface specification*, and its floorplan and
 budgets in the *sfb_chip design plan*. These notes give what the board, the
@@ -44,7 +44,7 @@ The order follows the rules of the *sfb_chip design plan*, section 7.2.
 at the southeast corner with the east and south core supply pads just beyond
 them, and the east I/O supply pads sit among the 16 mA lane outputs. The
 table gives the pad in every slot, as flow/sfb_chip/floorplan.tcl places them
-and as the floorplan of run 21 recorded them (reports/pad_order.txt of its
+and as the floorplan of run 23 recorded them (reports/pad_order.txt of its
 build).
 
 ====  ===============  ===============  ===============  ===============
@@ -147,7 +147,7 @@ carries ``clk_core``.
 
 The ``clk_core`` trunk runs from the pad in the northwest corner to the tree
 root toward the southeast. Its insertion delay at the slow corner is 2.499 ns
-and its skew 0.472 ns, against limits of 3.5 ns and 0.6 ns (run 21, with the
+and its skew 0.472 ns, against limits of 3.5 ns and 0.6 ns (run 23, with the
 slow corner's capacitance scale). At the typical corner they are 1.619 ns and
 0.312 ns, and at the fast corner 1.120 ns and 0.215 ns.
 
@@ -220,19 +220,19 @@ Other inputs                                              4 mA driver         ``
 
 The loads on ``tx_sym`` and ``tx_clk_fwd`` must match within 0.5 pF. At the
 fast corner each picofarad of difference moves their relative delay by about
-0.1 ns, against a hold slack of 0.300 ns there (run 21, section 6).
+0.1 ns, against a hold slack of 0.300 ns there (run 23, section 6).
 
 6 Port timing
 =============
 
 The table gives the budget of every port at the chip's pins, as the mode files
 in constraints/ state it, and the worst slack that sign-off measured on it in
-run 21 over the slow, typical and fast corners. The locked limits hold the lane
+run 23 over the slow, typical and fast corners. The locked limits hold the lane
 and scan budgets to the specification, and the sign-off configuration holds
 the output budgets of the SpaceWire, SPI and BIST pins.
 
 =================================  ===========  ==============================================  ==========================
-Ports                              Modes        Budget at the pins                              Worst slack, run 21
+Ports                              Modes        Budget at the pins                              Worst slack, run 23
 =================================  ===========  ==============================================  ==========================
 ``rx_sym[9:0]``                    func, bist   Change 1.0 ns to 5.0 ns after the rising edge   Setup 4.268 ns,
                                                 of ``clk_rx``                                   hold 0.300 ns
@@ -253,7 +253,7 @@ Ports                              Modes        Budget at the pins              
 ``scan_out[5:0]``                  func, bist   7.5 ns from the last register, no hold check    0.770 ns
 ``scan_in[5:0]``, ``rx_sym``       shift        Driven 20 ns after the rising edge of           Setup 29.809 ns,
                                                 ``clk_core``                                    hold 18.272 ns
-``scan_out[5:0]``, ``tx_sym``      shift        Sampled 20 ns before the next rising edge of    Setup 20.821 ns,
+``scan_out[5:0]``, ``tx_sym``      shift        Sampled 20 ns before the next rising edge of    Setup 20.822 ns,
                                                 ``clk_core``, changed no earlier than the edge  hold 2.186 ns
 ``test_mode``, ``bist_en``,        all          Held by case analysis, not timed                None
 ``clk_tx`` and ``clk_rx`` in
@@ -264,7 +264,7 @@ The SpaceWire and 4 mA output budgets count from the ``clk_core`` pin, so the
 clock tree's insertion delay is charged to the chip. The skew among the port
 registers of each clock, which sign-off holds under 0.5 ns, was 0.427 ns on
 ``clk_tx``, 0.236 ns on ``clk_rx`` and 0.064 ns on ``clk_core`` at the slow
-corner (run 21).
+corner (run 23).
 
 7 Lane, SpaceWire and SPI
 =========================
@@ -329,7 +329,7 @@ tree through one ``sg13g2_dllrq_1`` lockup latch each. The latch is open
 while its lane clock (``clk_core`` in test mode) is low, so it holds the last
 lane bit for half a shift cycle. No chain ends on the first stage of
 a synchronizer or on a register without reset. The table gives the chains of
-run 21 (flow/sfb_chip/scan_chains.tcl, reports/scan_chains.txt of its build).
+run 23 (flow/sfb_chip/scan_chains.tcl, reports/scan_chains.txt of its build).
 
 =====  ========================  ===========  ====================================  ==================
 Chain  Pads (in, out)            Flip-flops   Order from ``scan_in``                Lockup latch
@@ -355,7 +355,7 @@ and the lane trees is not timed in test mode, so the patterns must mask
 registers that capture from another tree (*sfb_chip design plan*, section
 6.1). scripts/scan_shift.sh traces every chain through the final netlist and
 shifts 64 random bits through each at 50 ns, in a functional simulation with
-the kit's cell models and no delay annotation. It passed on run 21's
+the kit's cell models and no delay annotation. It passed on run 23's
 netlist with the lengths above and no mismatch. The project makes no test
 patterns and no fault coverage figure.
 
@@ -373,7 +373,7 @@ macros at once at the ``clk_core`` rate, in func with ``test_mode`` and
    traffic in the core is discarded. ``STATUS`` bit 2 reads 1 meanwhile.
 3. ``bist_done`` rises when the test ends, within 20,000 ``clk_core`` cycles
    (150 us), and stays high until the next start or ``rst_n``. The testbench
-   measures 38.5 us from the start on the pin (run 21, RTL and both
+   measures 38.5 us from the start on the pin (run 23, RTL and both
    netlists).
 4. Read ``bist_fail`` while ``bist_done`` is high. It is 1 if any macro
    failed. ``BIST_FAIL`` names the failing macros, and ``STATUS`` bits 3 and
@@ -392,8 +392,8 @@ Bit      Macro                          Instance
 
 BIST is the higher of the two peak loads (section 9). Its pass on every macro
 is shown by the testbench's BIST run on the final netlist, which passed in
-run 21, and by scripts/bist_gatesim.sh, which ran March C- on each of the
-nine macros of run 21's final netlist with no read error.
+run 23, and by scripts/bist_gatesim.sh, which ran March C- on each of the
+nine macros of run 23's final netlist with no read error.
 
 9 Power
 =======
@@ -402,7 +402,7 @@ Peak power is the higher of two loads, full-duplex traffic under replay with
 every port at the top rate or BIST on all nine macros at once. Sign-off
 measures it on the testbench's activity in func at the typical corner, and
 scripts/power_em.py takes the higher load and judges IR drop and current
-density at 1.25 times it. The table gives the figures of run 21.
+density at 1.25 times it. The table gives the figures of run 23.
 
 =================================================  ==================================  ==============
 Figure                                             Value                               Source
@@ -490,7 +490,7 @@ Metal1 to Metal5, TopMetal1 and TopMetal2 with tiles kept clear of cells,
 macros, pads and drawn metal, snapped to the 5 nm grid. Tiles closer than the
 fill spacing rules are removed.
 
-On run 21 (release 1.0) the GDS passed DRC with 3 of 3 items and LVS with
+On run 23 (release 1.1) the GDS passed DRC with 3 of 3 items and LVS with
 24 of 24 items, with no shape of the database missing from it and no cell
 differing. The kit's pad, filler, corner, bond pad and SRAM cells are black
 boxes to LVS. The DRC check does not count the markers inside the kit's black
@@ -509,7 +509,7 @@ not pins of the LEF, and their places follow from the pad order of section
 2.2.
 
 ``make check-views`` (scripts/check_views_lef.py) holds the LEF to the GDS
-and the netlist. On run 21's views the SIZE equals the GDS's die area, every
+and the netlist. On run 23's views the SIZE equals the GDS's die area, every
 LEF shape lies inside it, and each of the 62 signal pins lies on TopMetal2 on
 exactly one of the GDS's 80 bond pads, carries that pad's label and equals
 the netlist's port in name and direction. The supply pins' shapes and the
@@ -538,7 +538,7 @@ removes those tables, because a reader takes them as real edges. Left in,
 they let a ``clk_tx`` fall launch a ``tx_clk_fwd`` rise, and the ``tx_sym``
 setup slack at slow came out as low as -5.41 ns. The ``tx_sym`` outputs carry
 clock-to-output arcs from the rising edge of ``clk_tx``. The table gives both
-at the 1 pF board load, over the ten ``tx_sym`` bits.
+from run 23's models at the 1 pF board load, over the ten ``tx_sym`` bits.
 
 ======  ==============  ==============  ==================  ==================
 Corner  ``tx_clk_fwd``  ``tx_clk_fwd``  ``tx_sym`` rise     ``tx_sym`` fall
@@ -566,20 +566,24 @@ against the forwarded clock as in the flat timing.
 in a session of its own beside the final netlist, that corner's SPEF and the
 unchanged func constraints, and compares every setup, hold and clock-to-output
 arc with the flat timing of the same pins, within 1 ps. The flat figure of
-``tx_clk_fwd`` is its arrival after the ``clk_tx`` edge. On views written
-from run 21's database the check passes at all three corners, with 63 setup,
-20 hold and 56 clock-to-output figures at each, every one within 0.05 ps of
-the flat timing, and no corner's clock-to-output equal to another's. The check
-does not time a model under a top. This was done once for each corner's
-model, under a top that passes every pin through and reads the func
-constraints with the generated clock on the model's pin. Without derates, the
+``tx_clk_fwd`` is its arrival after the ``clk_tx`` edge. On run 23's views
+the check passes at slow, typical and fast, with 63 setup, 20 hold and 56
+clock-to-output figures at each, every arc within 0.001 ns of the flat
+timing, and no corner's clock-to-output equal to another's. The check does
+not time a model under a top. This was done once for each corner's model, on
+the views written from run 21's database, under a top that passes every pin
+through and reads the func constraints with the generated clock on the
+model's pin. Run 23's models hold the same ``clk_tx``, ``tx_clk_fwd``,
+``tx_sym`` and ``rx_sym`` arcs as those views, and differ from them only in
+arcs of ``clk_core``, by less than 0.001 ns. Without derates, the
 ``tx_sym`` setup slack at slow came out at most 0.006 ns and the hold slack at
 most 0.027 ns above the flat timing, and less at typical and fast, because the
 model holds only the late figure of each arc.
 
 The model writer sets the constraints' 5% derates aside, so the models hold
 the flat figures without them. The table gives how much kinder than the
-derated flat timing each kind of arc is, as the worst over the pins.
+derated flat timing each kind of arc is, as the worst over the pins of run
+23's models.
 
 ======  ========  ========  ===============
 Corner  Setup     Hold      Clock-to-output
@@ -594,21 +598,22 @@ The integrator must apply the same derates at the top, early 0.95 and late
 derates cover every clock-to-output arc and the forwarded clock. They leave
 the setup and hold arcs unchanged, since those are checks, and the setup and
 hold figures of the table must be added to the checks at the model's inputs,
-for example as clock uncertainty. With the derates at the top, ``tx_sym``
-against ``tx_clk_fwd`` comes out up to 0.067 ns below the flat timing at slow,
-in setup and hold, because the ``clk_tx`` tree that the two share lies inside
-the model and earns no reconvergence credit.
+for example as clock uncertainty. With the derates at the top on run 21's
+views, ``tx_sym`` against ``tx_clk_fwd`` came out up to 0.067 ns below the
+flat timing at slow, in setup and hold, because the ``clk_tx`` tree that the
+two share lies inside the model and earns no reconvergence credit.
 
 The models differ from sign-off's timing in further ways, which the chip
 integration must allow for. They hold only the late clock-to-output, which is
 0.063 ns later than the earliest output arrival at slow (0.042 ns at typical
 and 0.028 ns at fast). Their arcs include the board drivers of section 5 on
 the inputs, so a top that sets the same drivers on the model's pins counts
-their delay twice (0.054 ns on a clock pin at slow). The 19 inputs that the
-constraints bound by ``set_max_delay -ignore_clock_latency`` (``spw*_din``,
-``spw*_sin``, ``spi_*``, ``scan_en``, ``scan_in``, ``rst_n``) appear as
-register setup arcs from which the clock insertion (about 2.5 ns at slow) is
-subtracted. The six ``scan_out`` outputs, bounded in the same way, carry the
+their delay twice (0.054 ns on a clock pin at slow, under the top on run 21's
+views). The 19 inputs that the constraints bound by
+``set_max_delay -ignore_clock_latency`` (``spw*_din``, ``spw*_sin``,
+``spi_*``, ``scan_en``, ``scan_in``, ``rst_n``) appear as register setup arcs
+from which the clock insertion (about 2.5 ns at slow) is subtracted. The
+six ``scan_out`` outputs, bounded in the same way, carry the
 insertion in their clock-to-output arcs, so the bound is that much tighter at
 the top.
 
@@ -623,14 +628,14 @@ cells. A
 simulation needs the kit's cell and SRAM models and a model of
 ``bondpad_70x70``.
 
-On run 21 the scan shift simulation through all six chains, the
+On run 23 the scan shift simulation through all six chains, the
 four-state simulation, in which no output of the chip is unknown from 64 to
 320 ``clk_core`` cycles after a 100 ns reset, and the memory BIST of every
 macro (scripts/bist_gatesim.sh) passed on build/sfb_chip/8_final.v. Sign-off
 ran the gate-level testbench on the same netlist (24 of 24 items, BIST
 included) and proved it equivalent to the synthesized netlist with
-``scan_en`` at 0. views.tcl writes its copy from the same database, and the
-two files were not compared.
+``scan_en`` at 0. views.tcl writes its copy from the same database, and in
+run 23 the two files are equal byte for byte.
 
 10.6 SPEF
 ---------
@@ -642,9 +647,9 @@ capacitance unit to 1.12 pF at slow, 1 pF at typical and 0.88 pF at fast,
 as sign-off scales the kit's nominal rules, and removes the nominal file.
 ``make views`` builds all three, so the typical SPEF is there too.
 
-On run 21 scripts/clock_tree.tcl read each of the three SPEFs at its own
+On run 23 scripts/clock_tree.tcl read each of the three SPEFs at its own
 corner, and refuses a SPEF whose capacitance unit is not its corner's.
-Sign-off timed run 21 on its own extraction of the same database with the
+Sign-off timed run 23 on its own extraction of the same database with the
 same rules and scales, and not on these files.
 
 10.7 SDC
@@ -652,7 +657,7 @@ same rules and scales, and not on these files.
 
 The slow session copies constraints/sfb_chip_func.sdc,
 constraints/sfb_chip_bist.sdc and constraints/sfb_chip_shift.sdc unchanged.
-These are the files that sign-off reads for its three modes, and run 21's
+These are the files that sign-off reads for its three modes, and run 23's
 slack, electrical, clock and constraint checks (sdc, constrained and
 exceptions) passed with them in every mode and corner.
 
@@ -668,12 +673,15 @@ ideal.
 10.8 Sign-off figures
 ---------------------
 
-The views and the figures of this document come from release 1.0, run 21
-(commit 94a9898), judged by ``make signoff`` and by the release run. The
-table lists the sign-off figures of the whole run.
+Release 1.1 is release 1.0 (run 21, commit 94a9898) with a metal-only change
+to one net of the ``clk_core`` trunk, Liberty views that carry the forwarded
+clock, and a fix to the ECO's report parser. The views and the figures of
+this document come from release 1.1 (run 23, design inputs of commit
+214bca8), judged by ``make signoff`` and by the release run, except where a
+section names run 21. The table lists the sign-off figures of the whole run.
 
 ===========================================  =====================================  ====================
-Figure                                       Run 21                                 Check
+Figure                                       Run 23                                 Check
 ===========================================  =====================================  ====================
 Setup slack, every mode and corner           +0.183 ns                              signoff slack
 Hold slack, every mode and corner            +0.050 ns                              signoff slack
@@ -693,7 +701,9 @@ Cells, routed                                53,348                             
 Utilization                                  52.79%                                 utilization.tcl
 ``clk_core`` insertion, slow corner          2.499 ns                               clock_tree.tcl
 ``clk_core`` skew, slow corner               0.472 ns                               clock_tree.tcl
-``clk_core`` trunk at twice minimum width    20 of 21 pieces                        clock_tree.tcl
+``clk_core`` trunk at twice minimum width    19 of 19 pieces at every corner        clock_tree.tcl
+Liberty views, three corners                 Every arc within 0.001 ns of the       check_views_lib.tcl
+                                             flat timing
 Memory BIST, nine macros                     Pass; a forced fault is caught         bist_gatesim.sh
 Scan shift, six chains                       Pass                                   scan_shift.sh
 No output unknown after reset                Pass                                   xprop_sim.sh
@@ -704,14 +714,15 @@ Current density at 1.25 times peak           74.7% of 60% of the LEF limit      
 =====================
 
 The design is not signed off. The whole sign-off run of ``make signoff`` on
-release 1.0 ended SIGNOFF OPEN, with routing open only under its tool row,
-and the release run ended SIGNOFF FAIL on routing alone, since the release
-bars fail an open item. The pending list
-(signoff/pending) gives each open item with its figure:
+release 1.1 (run 23, design inputs of commit 214bca8) ended SIGNOFF OPEN,
+with routing open only under its tool row, and the project's own checks in
+it all passed. The release run ended SIGNOFF FAIL on routing alone,
+since the release bars fail an open item. Release 1.1 closes the two other
+items of release 1.0. The ``clk_core`` trunk is now at twice the minimum
+width over all 19 pieces at all three corners, and the Liberty views carry
+the ``clk_tx`` to ``tx_clk_fwd`` arcs (section 10.4). The pending list
+(signoff/pending) gives the one open item with its figure:
 
-- ``routing:top_layer``, a fault of the sign-off command. It counts a padded
-  chip's ports, its bond pads on TopMetal2, toward the top routing layer,
-  while no routed signal wire lies above Metal5.
-- One Metal2 piece of the ``clk_core`` trunk, 2.52 um long at minimum width,
-  where the trunk leaves the third trunk buffer's output beside a power
-  strap's via column.
+- ``routing:top_layer``, a tool row. The sign-off command counts a padded
+  chip's bond pads on TopMetal2 toward the top routing layer and reports 62
+  nets above Metal5, while no routed signal lies above Metal5.

@@ -10,11 +10,11 @@ sfb_chip,core_area_um2,3.51518e+06
 sfb_chip,die_area_um2,6.76333e+06
 sfb_chip,excepted_endpoints,48232
 sfb_chip,exceptions,22
-sfb_chip,hold_slack_ns,0.049928
+sfb_chip,hold_slack_ns,0.049926
 sfb_chip,max_delays_ns,30.5
 sfb_chip,period_ns,7.5
 sfb_chip,power_mw,151.432
-sfb_chip,setup_slack_ns,0.183308
+sfb_chip,setup_slack_ns,0.183307
 sfb_chip,synth_cells,45483
 sfb_chip,timed_endpoints,91197
 sfb_chip,wire_length_um,3.05632e+06

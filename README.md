@@ -9,33 +9,51 @@ an 80-pad ring, for a 15-year mission at 125 C junction.
 
 ![Routed layout](runs/sfb_chip_routed.png)
 
-**Release 1.0 is commit 94a9898.** Its layout is run 21, built in one piece by
-`make signoff THREADS=8` in a clean clone with an empty build folder (synthesis
-to GDS with seal ring and fill, the hand-off views, the whole sign-off run with
-its record, the traffic load's power and IR and the own scripts), and judged
+**Release 1.1 is the commit titled "Release 1.1".** It is release 1.0 (commit 94a9898) with a
+metal-only ECO of the clk_core trunk, Liberty views that carry the forwarded
+clock, and an ECO report parser that stops on a damaged check state. Its
+layout is run 23, made in a clean clone from an empty build folder by `make
+timing THREADS=8` at c800764 and then `make signoff THREADS=8` at 214bca8,
+which changes no input of the stages before the trunk stage, and judged
 again by `signoff run signoff/sfb_chip.toml --release`
-(runs/021_clean_release.rst). Every stage of run 21 repeated run 19's figures
-exactly. **The design is not signed off.** `make signoff`'s whole run ended
-SIGNOFF OPEN with routing open only under its tool row, and make itself failed
-on clock_tree.tcl's trunk check. The release run ended SIGNOFF FAIL on routing
-alone, since the release bars fail an open item; its record check matched the
-whole run's 21 figures. What keeps it open:
+(runs/022_release_1_1.rst). The RTL, the constraints and every flow stage up
+to the timing stage are release 1.0's, and the timing stage's database is
+byte for byte release 1.0's final one. **The design is not signed off.**
+`make signoff` exited zero: its whole run ended SIGNOFF OPEN (28 passed,
+routing open only under its top_layer tool row, DRC with the kit's extra
+rules 3 of 3, LVS 24 of 24) and every own check passed. The release run
+ended SIGNOFF FAIL on routing alone, since the release bars fail an open
+item, with its record check 21 of 21 on the whole run's record. What keeps
+it open is one item, routing:top_layer, a 'tool:' row of signoff/pending.
+The command counts a padded chip's bond pads on TopMetal2 as ports above
+the top routing layer, while no routed signal lies above Metal5.
+scripts/check_floorplan.tcl stands in.
 
-- routing:top_layer, a 'tool:' row of signoff/pending. The command counts a
-  padded chip's bond pads on TopMetal2 as ports above the top routing layer,
-  while no routed signal lies above Metal5. scripts/check_floorplan.tcl
-  stands in.
-- The clk_core trunk: one Metal2 piece of 2.52 um at minimum width where the
-  trunk leaves buffer clk_core_trunk2, beside a power strap's via column
-  (clock_tree.tcl). Five attempts are in runs/017_clock_channels.rst. The
-  last, placing the trunk buffers between the straps, left two narrow pieces
-  on the pad's net and was taken back.
+What changed from release 1.0:
 
-The head of main has the release's RTL, constraints and flow. Since the
-release the bench's bist run sticks a read data bit of one macro (bench,
-coverage, mutants and gate-level simulation rerun on run 21's layout at the
-head, runs/021_clean_release.rst, section 9), and `make check-views` holds
-the LEF and each corner's Liberty to the GDS and to the flat timing.
+- A trunk stage after the timing stage (flow/sfb_chip/trunk.py) draws the
+  pin access that the router left narrow at clk_core_trunk2's output again,
+  as a stacked via on the pin and a 0.4 um Metal4 leg to the Metal5 run,
+  clear of every other shape, and runs no router afterwards. The trunk is
+  now at twice the minimum width over all 19 pieces.
+- It is metal-only. An XOR of the two GDS files on the 20 layers below the
+  metal stack (active, poly, contact, implants, wells, their fill, seal ring
+  and texts) finds nothing, and both databases hold the same 216,946
+  instances in the same places with the same nets on all 621,686 pins
+  (`make check-metal-only REFERENCE=<release 1.0 build folder>`).
+- The hand-off Liberty models hold the arcs from clk_tx to tx_clk_fwd, and
+  `make check-views` passes at slow, typical and fast (doc/integration.rst,
+  section 10.4, also on the derates, which the models leave out).
+- The ECO's parser stops on a report line whose check state is damaged.
+- The bench's bist run, changed after release 1.0, also holds one read data
+  bit of a macro stuck and requires bist_fail (29 of 30 mutants caught, 28
+  in release 1.0). The sign-off configuration names the bench's model of the
+  two-port macro for it.
+
+Release 1.0 stays buildable from its own commit: `git worktree add
+../sfb_chip-1.0 94a9898`, then `make signoff THREADS=8` in that folder. Its
+build/sfb_chip is the REFERENCE of `make check-metal-only`. Its layout, run
+21, is recorded in runs/021_clean_release.rst.
 
 The specification is in doc/: doc/plan.rst (design, floorplan, clocking and
 budgets), doc/interface.rst (pins, formats, protocol, resets and registers),
@@ -49,10 +67,10 @@ changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure below is from run 21 at commit 94a9898 (release 1.0): the whole
-sign-off run of `make signoff` (func, shift and bist at the slow, typical and
-fast corners, figures in runs/signoff.csv), its traffic power run and its own
-checks.
+Every figure below is from run 23, release 1.1 (design inputs of commit
+214bca8): the whole sign-off run of `make signoff` (func, shift and bist at
+the slow, typical and fast corners, figures in runs/signoff.csv), its
+traffic power run and its own checks.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -61,8 +79,8 @@ checks.
 | spw_data_pct (lowest port and direction) | at least 90 | 95.05 | signoff goals |
 | ACK latency at the pins | under 500 ns | 213 ns | bench figure |
 | Replay latency at the pins | under 500 ns | 216.6 ns | bench figure |
-| Coverage of lines and branches | 90% | 99.15% and 98.46% (99.27% and 98.62% at the head) | signoff coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (29 of 30 at the head) | signoff mutants |
+| Coverage of lines and branches | 90% | 99.27% and 98.62% | signoff coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants |
 | Gate-level bench, synthesized and final netlist, BIST included | all pass | 24 of 24 | signoff gatesim |
 | Equivalence, final to synthesized netlist | proved | proved | signoff equiv |
 | Routed cells | about 50,000 (plan 8.1) | 53,348 | signoff size |
@@ -75,7 +93,7 @@ checks.
 | Routing: opens, shorts, rules | none | none; top_layer open (tool row) | signoff routing |
 | clk_core insertion delay, slow / typ / fast | under 3.5 ns | 2.499 / 1.619 / 1.120 ns | clock_tree.tcl |
 | clk_core skew, slow / typ / fast | under 0.6 ns | 0.472 / 0.312 / 0.215 ns | clock_tree.tcl |
-| clk_core trunk at 2x minimum width | every piece | 20 of 21 (miss) | clock_tree.tcl |
+| clk_core trunk at 2x minimum width | every piece | 19 of 19 at every corner | clock_tree.tcl |
 | Peak power (higher of the two loads) | | 151.4 mW, BIST on all nine macros (49.70 to 88.24 us of its run); traffic under replay 109.4 mW | signoff power |
 | Static IR drop at the peak load | under 1.6% (2% at 1.25 x peak) | 0.74% VDD, 0.80% VSS at the BIST load; 0.92% and 1.00% at 1.25 times it | signoff ir; power_em.py at 1.25 times |
 | Supply current density at 1.25 x peak | under 60% of the LEF DC limit | 74.7% of that limit at worst (Metal1 VSS, 0.448 mA/um, beside the south VSS pad) | power_em.py |
@@ -84,6 +102,8 @@ checks.
 | No output unknown after reset (four-state) | pass | pass | xprop_sim.sh |
 | DRC of the GDS with seal ring and fill | clean | clean, 3 of 3 items | signoff drc |
 | LVS | clean | clean, 24 of 24 items | signoff lvs |
+| Hand-off Liberty against flat timing, three corners | every arc within 1 ps | 63 setup, 20 hold, 56 clock-to-output figures a corner, within 0.001 ns | check_views_lib.tcl |
+| Release 1.1 against 1.0 below the metal stack | no difference | 20 layers equal by XOR; 216,946 instances and their pins equal | check_base_layers.py, check_cells.py |
 
 ## Building and testing
 
@@ -100,10 +120,11 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make place`, `make route`, `make eco`, `make final`, `make gds` | the flow to each stage, one database a stage under build/sfb_chip; `final` is the timing stage after the ECO |
+| `make place`, `make route`, `make eco`, `make timing`, `make trunk`, `make gds` | the flow to each stage, one database a stage under build/sfb_chip; `timing` is the last setup repair after the ECO, and `trunk` (also `make final`) the trunk's pin accesses drawn on its database |
 | `make views` | hand-off views: GDS, Liberty per corner, netlist, SPEF, SDC, LEF |
 | `make signoff` | every stage to GDS and views, then the whole sign-off run (BIST load, about two hours) beside the traffic load's power and IR and the own scripts, then power_em.py |
 | `make check-views` | the LEF against the GDS and the netlist, and each corner's Liberty against the flat timing, one session a corner |
+| `make check-metal-only REFERENCE=<build folder>` | the GDS's layers below the metal stack and the database's cells, places and pin nets against another build, such as release 1.0's |
 | `make pictures` | the layout pictures in runs/ |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 | `make vectors` | checks the committed test vectors against the reference model |
@@ -115,8 +136,10 @@ and each core supply pad's share of current (power_em.py), utilization
 (utilization.tcl), a four-state reset simulation (xprop_sim.sh), a scan
 shift simulation through every chain (scan_shift.sh) and the memory BIST of
 each macro on the final netlist, with and without a forced fault
-(bist_gatesim.sh), and the hand-off views' LEF and Liberty against the GDS
-and the flat timing (check_views_lef.py, check_views_lib.tcl).
+(bist_gatesim.sh), the hand-off views' LEF and Liberty against the GDS
+and the flat timing (check_views_lef.py, check_views_lib.tcl), and a
+metal-only change against its release (check_base_layers.py,
+check_cells.py).
 scripts/selftest.sh shows each of them failing on a bad input; `make signoff`
 runs it too.
 
@@ -127,50 +150,52 @@ Closed:
 - Specification, interface, link protocol, design review table and
   integration notes; the Murphi models; the reference model and its vectors.
 - Full RTL at STAGE_DEPTH 8, frozen at bcea780; the bench of twelve runs,
-  coverage and mutants (29 of 30, 19 of 20 in control logic at the head,
-  where the bist run sticks a read data bit of one macro; 28 of 30 at the
-  release). The two survivors are named in tb/README.rst with the reason
-  each has no test.
+  coverage and mutants (29 of 30, and 19 of 20 in control logic, with the bist run sticking a read data bit of one macro). The two survivors are named in
+  tb/README.rst with the reason each has no test.
 - Constraints for func, shift and bist; crossings (603, each with its
   scheme) and structure.
 - The flow from synthesis to GDS with scan (six chains, two lockup latches),
   the clk_core trunk, clock trees with their own branches in the channels
   beside the macro stacks, SRAM clock gates balanced by timing, no overflow,
   no router or antenna violation, an ECO and a last timing stage on the
-  extracted routed database, fill, seal ring and hand-off views (`make
-  views`, doc/integration.rst, section 10).
-- clk_core skew 0.472 ns at slow with sign-off's 1.12 times capacitance
-  (0.643 ns in run 16), insertion 2.499 ns.
+  extracted routed database, the trunk stage, fill, seal ring and hand-off
+  views (`make views`, doc/integration.rst, section 10).
+- The clk_core trunk at twice the minimum width from the pad to the first
+  branch, 19 of 19 pieces (1 piece narrow in release 1.0), by a metal-only
+  ECO; skew 0.472 ns at slow with sign-off's 1.12 times capacitance,
+  insertion 2.499 ns.
 - Setup, hold, slew, parasitics, DRC, LVS, gate-level simulation,
   equivalence, power and IR drop of both peak loads on the release layout
-  (run 21); scan shift, four-state and memory BIST simulation of its final
+  (run 23); scan shift, four-state and memory BIST simulation of its final
   netlist; utilization.
-- The ECO's report parsers were seen to stop on a line changed by one
-  character (runs/017_clock_channels.rst, section 5).
+- The ECO's report parser stops on a line whose check state is damaged, as
+  on any line it cannot read (runs/022_release_1_1.rst, section 7).
 - Current density at 1.25 times peak, 74.7% of its limit at worst (a Metal1
   rail among clustered clock buffers had reached 110.2% on run 16's tree).
-- The LEF of the hand-off views matches the GDS and the netlist (`make
-  check-views` on run 21's views).
+- The hand-off views: the LEF matches the GDS and the netlist, each corner's
+  Liberty matches the flat timing within 1 ps with the clk_tx to tx_clk_fwd
+  arcs, and the views' netlist is the final netlist byte for byte.
+- Every pending row is true at the release commit.
 
 Open (signoff/pending lists each with its figure):
 
-- routing:top_layer, the 'tool:' row above.
-- clk_core trunk, one narrow piece (above).
-- signoff/pending at the release commit still gave run 16's figures (its
-  own clock_tree row and the tool row's earlier wording). Its rows give run
-  21's figures from the commit after the release.
-- The Liberty views: `make check-views` fails at every corner on
-  tx_clk_fwd, whose model arcs start at the pin itself rather than at
-  clk_tx. Every other arc agrees with the flat timing within 0.005 ps. The
-  models also leave out the 5% derates (doc/integration.rst, section 10.4).
+- routing:top_layer, a 'tool:' row. The command counts a padded chip's bond
+  pads on TopMetal2 as ports above the top routing layer, while no routed
+  signal lies above Metal5. scripts/check_floorplan.tcl stands in.
 
-Weaknesses listed: a report line whose check state itself is damaged is
-passed over by the ECO's parser; the flow's fast-corner figures for the
-tx_sym ports mix corners on the generated clock and are left to sign-off;
-the bench's macro fault is on port B's read data of one macro only.
+Weaknesses listed: the flow's fast-corner figures for the tx_sym ports mix
+corners on the generated clock and are left to sign-off; the bench's macro
+fault is on port B's read data of one macro only. The Liberty models leave
+out the derates and hold only late clock-to-output figures; the integrator
+applies them as doc/integration.rst, section 10.4, says. views.tcl removes
+the writer's opposite-edge tables of tx_clk_fwd by editing the Liberty text,
+and stops if it does not find exactly four. check-views times no model under
+a top, and its selftest case has no forwarded clock. The trunk stage handles
+a narrow piece only in a pin access that climbs to Metal5 from an upright
+Metal1 finger, and stops on any other.
 
 Each core supply pad's current and share of its net at 1.25 times the BIST
-load (145.2 mA a net; power_em.py on run 21):
+load (145.2 mA a net; power_em.py on run 23):
 
 | Pad | VDD | VSS |
 |---|---|---|
