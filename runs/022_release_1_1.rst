@@ -314,7 +314,18 @@ written and with one line changed, against the parser of release 1.0::
 Both parsers read the same endpoints from every slew and hold report of run
 21's four ECO rounds.
 
-8 Not run or left open
+8 Release commit
+================
+
+Release 1.1 is commit 624b5c0, which adds run 23's figures to the README,
+signoff/pending, runs/ and doc/. Its design inputs equal the run's commit::
+
+    $ git diff --stat 214bca8 624b5c0 -- rtl constraints flow scripts 'signoff/*.toml' Makefile design.json
+    $
+
+so every pending row is true at the release commit.
+
+9 Not run or left open
 ======================
 
 - The design is not signed off. routing:top_layer stays a 'tool:' row. The

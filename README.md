@@ -9,7 +9,7 @@ an 80-pad ring, for a 15-year mission at 125 C junction.
 
 ![Routed layout](runs/sfb_chip_routed.png)
 
-**Release 1.1 is the commit titled "Release 1.1".** It is release 1.0 (commit 94a9898) with a
+**Release 1.1 is commit 624b5c0.** It is release 1.0 (commit 94a9898) with a
 metal-only ECO of the clk_core trunk, Liberty views that carry the forwarded
 clock, and an ECO report parser that stops on a damaged check state. Its
 layout is run 23, made in a clean clone from an empty build folder by `make
