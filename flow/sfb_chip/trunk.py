@@ -222,46 +222,42 @@ def on_pin(point, iterms):
     return False
 
 
-# The access of a pin: the single chain of edges from the pin to the
-# first point on Metal5, with its segments judged as the trunk check
-# judges them.
-def access(graph, iterm, pins):
+# A single chain of edges from the start points, as long as exactly one
+# unvisited edge leads on and no point reached so far stops it. Returns the
+# chain and whether a stop point ended it.
+def follow(graph, start, stop):
+    visited = set(start)
+    current = sorted(start)
+    chain = []
+    while True:
+        if any(stop(point) for point in current):
+            return chain, True
+        following = [(point, link) for point in current for link in graph[point] if link[0] not in visited]
+        if len(following) != 1:
+            return chain, False
+        point, (to, kind, width, number) = following[0]
+        chain.append((point, to, kind, width, number))
+        visited.add(to)
+        current = [to]
+
+
+# The access of a pin: the chain from the pin to the first point on Metal5
+def access(graph, iterm):
     start = points_on(graph, iterm)
     if not start:
         fail("the wire of %s does not reach %s/%s" % (iterm.getNet().getName(), iterm.getInst().getName(),
                                                     iterm.getMTerm().getName()))
-    visited = set(start)
-    current = start
-    chain = []
-    while True:
-        following = [(point, link) for point in current for link in graph[point] if link[0] not in visited]
-        if len(following) != 1:
-            return None
-        point, (to, kind, width, number) = following[0]
-        chain.append((point, to, kind, width, number))
-        visited.add(to)
-        current = [to]
-        if to[0] == "Metal5":
-            return chain
+    chain, reached = follow(graph, start, lambda point: point[0] == "Metal5" and point not in start)
+    return chain if reached else None
 
 
-# The walk of the trunk check: from the driver along a single chain until
-# it branches or meets a load
+# The walk of the trunk check: from the driver until the chain branches or
+# meets a load
 def walk(graph, driver, loads):
-    visited = set(points_on(graph, driver))
-    current = sorted(visited)
     ends = set()
     for load in loads:
         ends.update(points_on(graph, load))
-    chain = []
-    while True:
-        following = [(point, link) for point in current for link in graph[point] if link[0] not in visited]
-        if len(following) != 1 or any(point in ends for point in current):
-            return chain
-        point, (to, kind, width, number) = following[0]
-        chain.append((point, to, kind, width, number))
-        visited.add(to)
-        current = [to]
+    return follow(graph, points_on(graph, driver), lambda point: point in ends)[0]
 
 
 def narrow_pieces(chain, pins):
@@ -404,7 +400,7 @@ def via_boxes(name, x, y):
     via = tech.findVia(name)
     if via is None:
         fail("no via %s in the technology" % name)
-    return via, via_parts(via, x, y)
+    return via_parts(via, x, y)
 
 
 def clear(shapes, new, spacing_of):
@@ -458,6 +454,7 @@ def new_access(net, pin, run_path, junction, shapes):
         fail("the Metal5 run of %s at the junction is not one horizontal segment" % net.getName())
     far = run_points[1] if (run_points[0][1], run_points[0][2]) == junction[1:] else run_points[0]
     y_run = junction[2]
+    pin_metal = [rect(box) for layer, box in pin_boxes(pin, "Metal1")]
     fingers = [box for layer, box in pin_boxes(pin, "Metal1") if box.dy() >= 1000 and box.dx() >= 200]
     fingers.sort(key=lambda box: abs((box.xMin() + box.xMax()) // 2 - junction[1]))
     for strict in (True, False):
@@ -467,11 +464,10 @@ def new_access(net, pin, run_path, junction, shapes):
                 for stack in stacks:
                     new = []
                     for name in stack:
-                        new.extend(via_boxes(name, x, y)[1])
-                    new.extend(via_boxes(top_via, x, y_run)[1])
+                        new.extend(via_boxes(name, x, y))
+                    new.extend(via_boxes(top_via, x, y_run))
                     leg = (x - half["Metal4"], min(y, y_run) - half["Metal4"], x + half["Metal4"], max(y, y_run) + half["Metal4"])
                     new.append(("Metal4", leg))
-                    pin_metal = [rect(box) for layer, box in pin_boxes(pin, "Metal1")]
                     if not all(covered(box, pin_metal) for layer, box in new if layer == "Metal1"):
                         continue
                     run = (min(x, junction[1]) - half["Metal5"], y_run - half["Metal5"],
@@ -505,14 +501,15 @@ for net, driver, loads in trunk:
     if raw(net.getWire()) != original:
         fail("the wire of %s does not encode again as it was read" % net.getName())
     graph = graph_of(paths)
-    narrow = narrow_pieces(walk(graph, driver, loads), pins)
-    report("%s: %d edges walked from %s/%s, %d narrow" % (net.getName(), len(walk(graph, driver, loads)),
+    walked = walk(graph, driver, loads)
+    narrow = narrow_pieces(walked, pins)
+    report("%s: %d edges walked from %s/%s, %d narrow" % (net.getName(), len(walked),
                                                           driver.getInst().getName(), driver.getMTerm().getName(),
                                                           len(narrow)))
     for pin in pins:
         if not narrow:
             break
-        chain = access(graph, pin, pins)
+        chain = access(graph, pin)
         if chain is None:
             continue
         edges = {frozenset((link[0], link[1])) for link in chain}
@@ -583,7 +580,7 @@ for net, driver, loads in trunk:
 
         paths = kept
         graph = graph_of(paths)
-        chain = access(graph, pin, pins)
+        chain = access(graph, pin)
         if chain is None or narrow_pieces(chain, pins):
             fail("%s: the new access at %s is not wide to Metal5" % (net.getName(), name))
         report("  new access: %d edges, none narrow" % len(chain))

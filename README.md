@@ -50,6 +50,10 @@ What changed from release 1.0:
   in release 1.0). The sign-off configuration names the bench's model of the
   two-port macro for it.
 
+After the release, trunk.py was restructured without a change of result:
+the head's stage, run on release 1.0's database, writes 8_final.odb and its
+report byte for byte as run 23's did.
+
 Release 1.0 stays buildable from its own commit: `git worktree add
 ../sfb_chip-1.0 94a9898`, then `make signoff THREADS=8` in that folder. Its
 build/sfb_chip is the REFERENCE of `make check-metal-only`. Its layout, run
