@@ -7,6 +7,7 @@ THREADS      ?= 8
 BUILD        ?= build/$(DESIGN)
 DESIGN_JSON  ?= design.json
 CONFIG       := signoff/$(DESIGN).toml
+ECO_CONFIG   := signoff/$(DESIGN)_trunk_eco.toml
 
 STAMPS       := $(BUILD)/stamps
 LOGS         := $(BUILD)/logs
@@ -22,7 +23,7 @@ export BUILD THREADS DESIGN_JSON
 
 .DELETE_ON_ERROR:
 .PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route eco timing trunk final gds views handoff pictures \
-	signoff check-floorplan check-floorplan-faults check-views check-metal-only early clean FORCE
+	signoff check-floorplan check-floorplan-faults check-views check-base-layers early clean FORCE
 
 all: gds
 
@@ -126,16 +127,29 @@ $(BUILD)/8_final.odb: $(STAMPS)/trunk.sum
 	@mkdir -p $(LOGS)
 	openroad -python -no_init -no_splash -exit $(BLOCK)/trunk.py > $(LOGS)/trunk.log 2>&1 || { tail -40 $(LOGS)/trunk.log; exit 1; }
 
+# DEF, merged GDS and fill of one stage's database
+define gds_stage
+	@mkdir -p $(LOGS)
+	DEF_STAGE=$(1) $(OPENROAD) $(BLOCK)/def.tcl > $(LOGS)/def_$(1).log 2>&1 || { tail -20 $(LOGS)/def_$(1).log; exit 1; }
+	$(KLAYOUT) -rd routed=$(BUILD)/$(1).def -rd output=$(BUILD)/$(2) -r $(BLOCK)/gds.py \
+		> $(LOGS)/gds_$(1).log 2>&1 || { tail -20 $(LOGS)/gds_$(1).log; exit 1; }
+	$(KLAYOUT) -rd input=$(BUILD)/$(2) -rd output=$@ -r $(BLOCK)/fill.py \
+		> $(LOGS)/fill_$(1).log 2>&1 || { tail -20 $(LOGS)/fill_$(1).log; exit 1; }
+endef
+
 $(STAMPS)/gds.sum: $(BUILD)/8_final.odb $(BLOCK)/def.tcl $(BLOCK)/gds.py $(BLOCK)/fill.py FORCE
 	$(call stamp,klayout -v)
 
 $(BUILD)/8_final.gds: $(STAMPS)/gds.sum
-	@mkdir -p $(LOGS)
-	$(OPENROAD) $(BLOCK)/def.tcl > $(LOGS)/def.log 2>&1 || { tail -20 $(LOGS)/def.log; exit 1; }
-	$(KLAYOUT) -rd routed=$(BUILD)/8_final.def -rd output=$(BUILD)/8_1_merged.gds -r $(BLOCK)/gds.py \
-		> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	$(KLAYOUT) -rd input=$(BUILD)/8_1_merged.gds -rd output=$@ -r $(BLOCK)/fill.py \
-		> $(LOGS)/fill.log 2>&1 || { tail -20 $(LOGS)/fill.log; exit 1; }
+	$(call gds_stage,8_final,8_1_merged.gds)
+
+# The ECO's start, streamed and filled as the final database is, for the
+# base layer check
+$(STAMPS)/gds_timed.sum: $(BUILD)/8_timed.odb $(BLOCK)/def.tcl $(BLOCK)/gds.py $(BLOCK)/fill.py FORCE
+	$(call stamp,klayout -v)
+
+$(BUILD)/8_timed.gds: $(STAMPS)/gds_timed.sum
+	$(call gds_stage,8_timed,8_timed_merged.gds)
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -144,7 +158,7 @@ $(BUILD)/8_final.gds: $(STAMPS)/gds.sum
 # One session a corner, so that each view holds its own corner's delays.
 HANDOFF := $(BUILD)/handoff
 
-$(HANDOFF)/sfb_chip_%.lib: $(BUILD)/8_final.odb $(BLOCK)/setup.tcl $(BLOCK)/views.tcl $(LIBRARY) $(SDC)
+$(HANDOFF)/sfb_chip_%.lib: $(BUILD)/8_final.odb $(BLOCK)/setup.tcl $(BLOCK)/views.tcl $(BLOCK)/forwarded_model.tcl $(LIBRARY) $(SDC)
 	@mkdir -p $(LOGS) $(HANDOFF)
 	VIEW_CORNER=$* $(OPENROAD) $(BLOCK)/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
@@ -210,20 +224,14 @@ check-views: views
 	done; \
 	exit $$status
 
-# The ECO's GDS and database against a release build, given as
-# REFERENCE=<release build folder>: the layers below the metal stack and
-# every cell, its place and its pins' nets. Either failure fails.
-check-metal-only: $(BUILD)/8_final.gds $(BUILD)/8_final.odb
-	@test -n "$(REFERENCE)" || { echo "FAIL give REFERENCE, the release build folder"; exit 1; }
-	@mkdir -p $(LOGS); status=0; \
-	$(PYTHON_EXE) scripts/check_base_layers.py --threads $(THREADS) $(REFERENCE)/8_final.gds $(BUILD)/8_final.gds \
-		> $(LOGS)/check_base_layers.log 2>&1 || status=1; \
-	cat $(LOGS)/check_base_layers.log; echo; \
-	REFERENCE=$(REFERENCE)/8_final.odb LAYOUT=$(BUILD)/8_final.odb \
-		openroad -python -no_init -no_splash -exit -threads $(THREADS) scripts/check_cells.py \
-		> $(LOGS)/check_cells.log 2>&1 || status=1; \
-	grep -v -e '^\[' -e '^swig' $(LOGS)/check_cells.log; \
-	exit $$status
+# The final GDS against the ECO's start on every layer that the ECO's
+# frozen check does not read: those below the metal stack, with their fill
+# and texts, and the fill of its frozen metal layers.
+check-base-layers: $(BUILD)/8_timed.gds $(BUILD)/8_final.gds
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) scripts/check_base_layers.py --threads 4 --config $(ECO_CONFIG) $(BUILD)/8_timed.gds $(BUILD)/8_final.gds \
+		> $(LOGS)/check_base_layers.log 2>&1 || { cat $(LOGS)/check_base_layers.log; exit 1; }
+	@cat $(LOGS)/check_base_layers.log
 
 early: $(BUILD)/4_1_scan_chains.odb
 	signoff run $(CONFIG) --early $(BUILD)/4_1_scan_chains.odb
@@ -235,21 +243,24 @@ early: $(BUILD)/4_1_scan_chains.odb
 # Every stage from a clean build to the GDS, the sign-off command and the
 # project's own measurements; each runs even when an earlier one fails, and
 # a missing script or input fails. The netlist is written with the GDS.
+# The whole run is the trunk ECO's configuration, which holds every check of
+# the design's and the frozen check against the timing stage's database.
 # The full run judges power and IR drop at the BIST load, the higher of the
 # two peak loads; a second power and IR run gives the traffic load, and
 # power_em takes the higher of the two. The full run, which takes about two
 # hours, runs beside the traffic run and the other own checks, and its
 # console goes to signoff.log, printed when it ends.
-SIGNOFF_RUN      := build/signoff/$(DESIGN)
+SIGNOFF_RUN      := build/signoff/$(DESIGN)_trunk_eco
 TRAFFIC_RUN      := $(BUILD)/signoff_traffic
 TRAFFIC_WORKLOAD := test=workload,seed=1
-OWN_CHECKS       := selftest utilization clock_tree check_views scan_shift xprop_sim bist_gatesim bist_fault
+OWN_CHECKS       := selftest utilization clock_tree check_views base_layers scan_shift xprop_sim bist_gatesim bist_fault
 
 run_selftest     = bash scripts/selftest.sh
 run_utilization  = ODB=$(BUILD)/8_final.odb $(OPENROAD) scripts/utilization.tcl
 run_clock_tree   = (status=0; for corner in slow typ fast; do CORNER=$$corner ODB=$(BUILD)/8_final.odb \
                    SPEF=$(HANDOFF)/sfb_chip_$$corner.spef $(OPENROAD) scripts/clock_tree.tcl || status=1; done; exit $$status)
 run_check_views  = $(MAKE) --no-print-directory check-views
+run_base_layers  = $(MAKE) --no-print-directory check-base-layers
 run_scan_shift   = bash scripts/scan_shift.sh $(BUILD)/8_final.v
 run_xprop_sim    = bash scripts/xprop_sim.sh $(BUILD)/8_final.v
 run_bist_gatesim = bash scripts/bist_gatesim.sh $(BUILD)/8_final.v
@@ -258,9 +269,9 @@ run_check        = $(or $(run_$1),false)
 
 signoff: gds views
 	@mkdir -p $(LOGS); status=0; \
-	signoff run $(CONFIG) -D build=$(BUILD) --record -j $(THREADS) > $(LOGS)/signoff.log 2>&1 & whole=$$!; \
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) --record -j $(THREADS) > $(LOGS)/signoff.log 2>&1 & whole=$$!; \
 	echo "== traffic power and IR"; \
-	signoff run $(CONFIG) -D build=$(BUILD) -D workload=$(TRAFFIC_WORKLOAD) --only power,ir --out $(TRAFFIC_RUN) -j 2 || status=1; \
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) -D workload=$(TRAFFIC_WORKLOAD) --only power,ir --out $(TRAFFIC_RUN) -j 2 || status=1; \
 	$(foreach check,$(OWN_CHECKS),echo "== $(check)"; $(call run_check,$(check)) || { echo "FAILED: $(check)"; status=1; };) \
 	wait $$whole || status=1; \
 	echo "== sign-off run"; cat $(LOGS)/signoff.log; \

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 # ======================================================================
-# check_base_layers.py    XOR of two GDS files below the metal stack
+# check_base_layers.py    XOR of an ECO's GDS on its frozen layers
 # ======================================================================
 
 import argparse
 import os
 import re
 import sys
+import tomllib
 import xml.etree.ElementTree as tree
 
 import klayout.db as db
@@ -34,7 +35,30 @@ parser = argparse.ArgumentParser(description="XOR of two GDS files below the met
 parser.add_argument("reference")
 parser.add_argument("layout")
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--config", help="sign-off configuration whose [frozen] layers are compared too")
 arguments = parser.parse_args()
+
+# ----------------------------------------------------------------------
+# Frozen metal layers
+# ----------------------------------------------------------------------
+
+# The frozen check reads the wires of these layers from the database,
+# while their fill is drawn into the GDS afterwards, so it is compared here.
+frozen = []
+if arguments.config:
+    try:
+        with open(arguments.config, "rb") as stream:
+            settings = tomllib.load(stream)
+    except OSError as error:
+        stop(f"cannot read {arguments.config}: {error.strerror}")
+    except tomllib.TOMLDecodeError as error:
+        stop(f"cannot parse {arguments.config}: {error}")
+    frozen = settings.get("frozen", {}).get("layers", [])
+    if not isinstance(frozen, list) or not frozen:
+        stop(f"{arguments.config} names no [frozen] layers")
+    unknown = [name for name in frozen if name not in STACK]
+    if unknown:
+        stop(f"{arguments.config} freezes {', '.join(map(str, unknown))}, not a layer of the metal stack")
 
 # ----------------------------------------------------------------------
 # Kit layer map and names
@@ -61,7 +85,8 @@ for number, line in enumerate(map_lines, 1):
 for name in STACK:
     if len(stack_numbers.get(name, ())) != 1:
         stop(f"the kit's layer map gives {name} the GDS layers {sorted(stack_numbers.get(name, ()))}, not one")
-stack = {next(iter(numbers)) for numbers in stack_numbers.values()}
+stack = {next(iter(numbers)) for name, numbers in stack_numbers.items() if name not in frozen}
+frozen_numbers = {next(iter(stack_numbers[name])) for name in frozen}
 
 names = {}
 try:
@@ -106,6 +131,7 @@ for source in layouts:
         pairs.add((info.layer, info.datatype))
 base = sorted(pair for pair in pairs if pair[0] not in stack)
 left_out = sorted(pair for pair in pairs if pair[0] in stack)
+below = [pair for pair in base if pair[0] not in frozen_numbers]
 
 # ----------------------------------------------------------------------
 # XOR by layer
@@ -168,7 +194,7 @@ for label, pair, difference, area, moved_texts, counts in differing:
     elif counts[2] != counts[3]:
         fail(f"{label} {names.get(pair, '')} holds {counts[3]} texts, the reference {counts[2]}")
 
-if not base:
+if not below:
     fail("neither file holds a layer below the metal stack")
 
 # ----------------------------------------------------------------------
@@ -176,11 +202,14 @@ if not base:
 # ----------------------------------------------------------------------
 
 print(f"{'Top cell':<26} {layout.top_cell().name}")
-print(f"{'Base layers compared':<26} {len(base)}")
+print(f"{'Base layers compared':<26} {len(below)}")
+print(f"{'Frozen layers compared':<26} {len(base) - len(below)}")
+print(f"{'Frozen metal layers':<26} {' '.join(frozen) or 'none'}")
 print(f"{'Metal layers left out':<26} {len(left_out)} ({' '.join(f'{a}/{b}' for a, b in left_out)})")
 print(f"{'Stack layer numbers':<26} {' '.join(str(number) for number in sorted(stack))}")
 print()
 if failures:
     print(f"BASE LAYERS FAIL {len(failures)} failures")
     sys.exit(1)
-print(f"BASE LAYERS PASS {len(base)} layers below the metal stack agree")
+kept = f" and {len(base) - len(below)} of the frozen {', '.join(frozen)}" if frozen else ""
+print(f"BASE LAYERS PASS {len(below)} layers below the metal stack{kept} agree")

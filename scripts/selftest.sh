@@ -148,6 +148,26 @@ expect_failure lib_wrong_corner "the typ corner is at 1.20 V and 25 C" \
 expect_failure lib_spef_corner "the typ corner's is 1 pF" \
     check_model SPEF="$work/views/views_case_fast.spef"
 
+# A forwarded clock: the model written as the chip's views are passes, and
+# the writer's own model, whose arcs start at the forwarded clock, fails.
+for corner in typ fast; do
+    env BUILD="$work" VIEW_CORNER=$corner TOP=forwarded_case MODEL="$work/views/forwarded_case_$corner.lib" \
+        $openroad $views/views_case_model.tcl > "$work/forwarded_case_$corner.log" 2>&1 < /dev/null \
+        || { echo "cannot write the forwarded case model, see $work/forwarded_case_$corner.log"; exit 1; }
+done
+env BUILD="$work" VIEW_CORNER=typ TOP=forwarded_case KEEP_GENERATED=1 MODEL="$work/views/kept/forwarded_case_typ.lib" \
+    $openroad $views/views_case_model.tcl > "$work/forwarded_case_kept.log" 2>&1 < /dev/null \
+    || { echo "cannot write the forwarded case model, see $work/forwarded_case_kept.log"; exit 1; }
+
+check_forwarded() {
+    env BUILD="$work" TOP=forwarded_case NETLIST=$views/forwarded_case.v SDC=$views/forwarded_case.sdc CORNER=typ \
+        LIBERTY="$work/views/forwarded_case_typ.lib" SPEF="$work/views/forwarded_case_typ.spef" \
+        OTHER_LIBERTIES="$work/views/forwarded_case_fast.lib" "$@" $openroad scripts/check_views_lib.tcl < /dev/null
+}
+expect_success lib_forwarded_good "LIBERTY PASS typ: 4 pins" check_forwarded
+expect_failure lib_forwarded_arc_missing "FAIL clk_fwd has no rising_edge arc from clk in the model" \
+    check_forwarded LIBERTY="$work/views/kept/forwarded_case_typ.lib"
+
 # ----------------------------------------------------------------------
 # Metal-only ECO
 # ----------------------------------------------------------------------
@@ -176,25 +196,24 @@ expect_failure base_no_layer "FAIL neither file holds a layer below the metal st
 expect_failure base_no_map "FAIL cannot read the kit's layer map" \
     env PDK_ROOT="$work/absent" "$python" scripts/check_base_layers.py "$work/base_none.gds" "$work/base_none.gds"
 
-openroad_python="openroad -python -no_init -no_splash -exit"
-for fault in none moved turned fixed rewired removed; do
-    ODB="$work/sparse.odb" OUT="$work/cells_$fault.odb" FAULT=$fault $openroad_python $metal_only/cells_case.py \
-        > "$work/cells_case.log" 2>&1 < /dev/null \
-        || { echo "cannot write the cells case, see $work/cells_case.log"; exit 1; }
-done
-echo "not a database" > "$work/garbage.odb"
-
-check_cells() {
-    env REFERENCE="$work/sparse.odb" LAYOUT="$1" $openroad_python scripts/check_cells.py < /dev/null
+# The ECO's configuration adds its frozen metal layers, whose fill only the
+# GDS holds.
+frozen_config=signoff/sfb_chip_trunk_eco.toml
+printf '[frozen]\nlayers = ["TopMetal1", "Metal9"]\n' > "$work/frozen_unknown.toml"
+printf '[files]\ngds = "8_final.gds"\n' > "$work/frozen_none.toml"
+check_frozen() {
+    "$python" scripts/check_base_layers.py --config "$@"
 }
-expect_success cells_same "CELLS PASS 4 instances and 18 pins agree" check_cells "$work/cells_none.odb"
-expect_failure cells_moved "FAIL instance u_inv is placed at (0.48, 0) um" check_cells "$work/cells_moved.odb"
-expect_failure cells_turned "FAIL instance u_buf is turned MX" check_cells "$work/cells_turned.odb"
-expect_failure cells_fixed "FAIL instance u_flop is FIRM" check_cells "$work/cells_fixed.odb"
-expect_failure cells_rewired "FAIL pin u_out/A is on inverted" check_cells "$work/cells_rewired.odb"
-expect_failure cells_removed "FAIL instance u_out (sg13g2_buf_1) is missing" check_cells "$work/cells_removed.odb"
-expect_failure cells_no_odb "FAIL cannot read $work/absent.odb" check_cells "$work/absent.odb"
-expect_failure cells_bad_odb "not an OpenDB Database" check_cells "$work/garbage.odb"
+expect_success base_frozen_same "BASE LAYERS PASS 6 layers below the metal stack and 1 of the frozen" \
+    check_frozen $frozen_config "$work/base_metal.gds" "$work/base_metal.gds"
+expect_failure base_frozen_fill "FAIL 126/22 TopMetal1.filler differs over 10.0000 um2" \
+    check_frozen $frozen_config "$work/base_none.gds" "$work/base_metal.gds"
+expect_failure base_frozen_unknown "freezes Metal9, not a layer of the metal stack" \
+    check_frozen "$work/frozen_unknown.toml" "$work/base_none.gds" "$work/base_none.gds"
+expect_failure base_frozen_none "names no \[frozen\] layers" \
+    check_frozen "$work/frozen_none.toml" "$work/base_none.gds" "$work/base_none.gds"
+expect_failure base_frozen_no_config "FAIL cannot read $work/absent.toml" \
+    check_frozen "$work/absent.toml" "$work/base_none.gds" "$work/base_none.gds"
 
 echo
 if [ $missed -gt 0 ]; then
