@@ -840,3 +840,47 @@ refill reaches the ``clk_tx`` side within about 60 ns, before the word after
 that is due at 80 ns. A frame of 66 lane words takes 2.64 us, far longer
 than the far end's acknowledgement, so the eight-frame window never stalls the
 burst and the figure is 4.0.
+
+9 Sign-off configurations
+=========================
+
+The flow ends in two databases. The timing stage writes ``8_timed.odb``,
+which is release 1.0's layout, and the trunk stage (section 7.4) redraws one
+pin access on it and writes ``8_final.odb``. The GDS, the final netlist and
+the hand-off views are made from ``8_final.odb``. Every configuration
+includes the locked limits and ``signoff/sfb_chip.project.toml``, which holds
+the modes, corners, macros, port budgets, crossings, scan and allowed
+structures. The table gives what each configuration judges.
+
+===================================  ================================  ==========================================
+Configuration                        Layout judged                     Used by
+===================================  ================================  ==========================================
+``signoff/sfb_chip.toml``            ``8_final.odb``, ``8_final.gds``  ``make ci`` (lock, design, bench, mutants,
+                                                                       coverage) and ``make early``
+``signoff/sfb_chip_trunk_eco.toml``  ``8_final.odb``, ``8_final.gds``  the whole run and the traffic run of
+                                     against ``8_timed.odb``           ``make signoff``, and the release run
+===================================  ================================  ==========================================
+
+The trunk ECO's configuration includes the design's, so its run holds every
+check of the design and adds the frozen check against ``8_timed.odb``. The
+frozen items are the ports, the netlist, the clock tree, the placement, the
+base layers, the pin shapes, the pin order, the outline, and the wires and
+vias of TopMetal1, TopMetal2, TopVia1 and TopVia2. The stage changes the
+other metal and via layers on the trunk's nets only. The ECO's own targets
+are given in the table below.
+
+====================  ======
+Figure                Limit
+====================  ======
+``cells_added``       0
+``cells_removed``     0
+``cells_moved``       0
+``cells_resized``     0
+``nets_rerouted``     1
+====================  ======
+
+The frozen check reads the two databases. Fill and texts exist only in the
+GDS, since ``fill.py`` draws the fill after the stream, so
+``scripts/check_base_layers.py`` compares ``8_final.gds`` with a GDS of
+``8_timed.odb`` streamed and filled the same way, on every layer below the
+metal stack and on the frozen metal layers (``make check-base-layers``).
