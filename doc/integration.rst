@@ -416,8 +416,9 @@ Static IR drop at the BIST load, limit 1.6%        0.74% on VDD, 0.80% (9.56 mV)
                                                    VSS
 Static IR drop at 1.25 times the BIST load,        0.92% on VDD, 1.00% on VSS          power_em.py
 limit 2%
-Current density at 1.25 times the BIST load,       74.7% of that limit, Metal1 VSS     power_em.py
-limit 60% of the LEF DC limit                      beside the south VSS pad
+Current density at 1.25 times the BIST load,       74.7% of the allowance (44.8%       power_em.py
+allowance 60% of the LEF DC limit                  of the LEF limit), Metal1 VSS
+                                                   beside the south VSS pad
 Current of each core net at 1.25 times the BIST    145.2 mA                            power_em.py
 load
 =================================================  ==================================  ==============
@@ -707,7 +708,8 @@ Liberty views, three corners                 Every arc within 0.001 ns of the   
 Memory BIST, nine macros                     Pass; a forced fault is caught         bist_gatesim.sh
 Scan shift, six chains                       Pass                                   scan_shift.sh
 No output unknown after reset                Pass                                   xprop_sim.sh
-Current density at 1.25 times peak           74.7% of 60% of the LEF limit          power_em.py
+Current density at 1.25 times peak           74.7% of 60% of the LEF limit (44.8%   power_em.py
+                                             of the LEF limit)
 ===========================================  =====================================  ====================
 
 11 Not yet signed off

@@ -100,7 +100,7 @@ traffic power run and its own checks.
 | clk_core trunk at 2x minimum width | every piece | 19 of 19 at every corner | clock_tree.tcl |
 | Peak power (higher of the two loads) | | 151.4 mW, BIST on all nine macros (49.70 to 88.24 us of its run); traffic under replay 109.4 mW | signoff power |
 | Static IR drop at the peak load | under 1.6% (2% at 1.25 x peak) | 0.74% VDD, 0.80% VSS at the BIST load; 0.92% and 1.00% at 1.25 times it | signoff ir; power_em.py at 1.25 times |
-| Supply current density at 1.25 x peak | under 60% of the LEF DC limit | 74.7% of that limit at worst (Metal1 VSS, 0.448 mA/um, beside the south VSS pad) | power_em.py |
+| Supply current density at 1.25 x peak | under 60% of the LEF DC limit | 74.7% of the 60% allowance at worst, which is 44.8% of the LEF limit (Metal1 VSS, 0.448 mA/um against 1 mA/um, beside the south VSS pad) | power_em.py |
 | Memory BIST, nine macros, final netlist | all pass; a forced fault caught | March C- passes on all nine; a stuck bit on u_rxbuf2 raises bist_fail | bist_gatesim.sh |
 | Scan shift through all six chains | pass | pass | scan_shift.sh |
 | No output unknown after reset (four-state) | pass | pass | xprop_sim.sh |
@@ -128,7 +128,7 @@ Other targets:
 | `make views` | hand-off views: GDS, Liberty per corner, netlist, SPEF, SDC, LEF |
 | `make signoff` | every stage to GDS and views, then the whole sign-off run (BIST load, about two hours) beside the traffic load's power and IR and the own scripts, then power_em.py |
 | `make check-views` | the LEF against the GDS and the netlist, and each corner's Liberty against the flat timing, one session a corner |
-| `make check-metal-only REFERENCE=<build folder>` | the GDS's layers below the metal stack and the database's cells, places and pin nets against another build, such as release 1.0's |
+| `make check-base-layers` | the final GDS against a GDS of the timing stage's database, streamed and filled the same way, on every layer below the metal stack and on the trunk ECO's frozen metal layers |
 | `make pictures` | the layout pictures in runs/ |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 | `make vectors` | checks the committed test vectors against the reference model |
@@ -141,9 +141,11 @@ and each core supply pad's share of current (power_em.py), utilization
 shift simulation through every chain (scan_shift.sh) and the memory BIST of
 each macro on the final netlist, with and without a forced fault
 (bist_gatesim.sh), the hand-off views' LEF and Liberty against the GDS
-and the flat timing (check_views_lef.py, check_views_lib.tcl), and a
-metal-only change against its release (check_base_layers.py,
-check_cells.py).
+and the flat timing (check_views_lef.py, check_views_lib.tcl), and the
+GDS layers that the frozen check does not read (check_base_layers.py). The
+frozen check reads the databases, while fill.py draws the fill into the GDS
+after the stream, so the fill of every layer below the metal stack and of
+the frozen metal layers, and the GDS texts, are compared by that script.
 scripts/selftest.sh shows each of them failing on a bad input; `make signoff`
 runs it too.
 
@@ -174,8 +176,9 @@ Closed:
   netlist; utilization.
 - The ECO's report parser stops on a line whose check state is damaged, as
   on any line it cannot read (runs/022_release_1_1.rst, section 7).
-- Current density at 1.25 times peak, 74.7% of its limit at worst (a Metal1
-  rail among clustered clock buffers had reached 110.2% on run 16's tree).
+- Current density at 1.25 times peak, at worst 74.7% of the 60% allowance,
+  which is 44.8% of the LEF limit (a Metal1 rail among clustered clock
+  buffers had reached 110.2% of the allowance on run 16's tree).
 - The hand-off views: the LEF matches the GDS and the netlist, each corner's
   Liberty matches the flat timing within 1 ps with the clk_tx to tx_clk_fwd
   arcs, and the views' netlist is the final netlist byte for byte.
