@@ -676,13 +676,16 @@ ideal.
 
 Release 1.1 is release 1.0 (run 21, commit 94a9898) with a metal-only change
 to one net of the ``clk_core`` trunk, Liberty views that carry the forwarded
-clock, and a fix to the ECO's report parser. The views and the figures of
-this document come from release 1.1 (run 23, design inputs of commit
-214bca8), judged by ``make signoff`` and by the release run, except where a
-section names run 21. The table lists the sign-off figures of the whole run.
+clock, and a fix to the ECO's report parser. Release 1.2 (run 24, design
+inputs of commit 9ebff17) has release 1.1's layout and views byte for byte,
+and is judged in the trunk ECO's own sign-off configuration, which adds the
+frozen check against the timing stage's database. The figures of this
+document come from release 1.1 (run 23), except where a section names run
+21, and run 24 measured every one of them again with the same result. The
+table lists the sign-off figures of the whole run.
 
 ===========================================  =====================================  ====================
-Figure                                       Run 23                                 Check
+Figure                                       Runs 23 and 24                         Check
 ===========================================  =====================================  ====================
 Setup slack, every mode and corner           +0.183 ns                              signoff slack
 Hold slack, every mode and corner            +0.050 ns                              signoff slack
@@ -710,16 +713,21 @@ Scan shift, six chains                       Pass                               
 No output unknown after reset                Pass                                   xprop_sim.sh
 Current density at 1.25 times peak           74.7% of 60% of the LEF limit (44.8%   power_em.py
                                              of the LEF limit)
+Trunk ECO against the timing stage's         12 of 12 items unchanged, one net      signoff frozen
+database (run 24)                            rerouted
 ===========================================  =====================================  ====================
 
 11 Not yet signed off
 =====================
 
 The design is not signed off. The whole sign-off run of ``make signoff`` on
-release 1.1 (run 23, design inputs of commit 214bca8) ended SIGNOFF OPEN,
-with routing open only under its tool row, and the project's own checks in
-it all passed. The release run ended SIGNOFF FAIL on routing alone,
-since the release bars fail an open item. Release 1.1 closes the two other
+release 1.2 (run 24, design inputs of commit 9ebff17), in the trunk ECO's
+configuration, ended SIGNOFF OPEN, with routing open only under its tool
+row, and the project's own checks in it all passed but power_em.py, which
+stopped on the ECO's report and was mended after the release. The release
+run ended SIGNOFF FAIL on routing alone, since the release bars fail an open
+item, with the frozen check 12 of 12.
+Release 1.1 closes the two other
 items of release 1.0. The ``clk_core`` trunk is now at twice the minimum
 width over all 19 pieces at all three corners, and the Liberty views carry
 the ``clk_tx`` to ``tx_clk_fwd`` arcs (section 10.4). The pending list

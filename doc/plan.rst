@@ -774,7 +774,8 @@ TopVia2                     10 mA per cut     6 mA
 A 10 um ring carries 90 mA on TopMetal1 and 96 mA on TopMetal2 within these
 limits, and a 3.2 um TopMetal2 strap 30.7 mA.
 
-Release 1.1 (run 23) measured the figures below. BIST on all nine macros is
+Release 1.1 (run 23) measured the figures below, and release 1.2 (run 24) the
+same. BIST on all nine macros is
 the higher load, 151.4 mW against 109.4 mW for traffic under replay, and the
 core draws 174.2 mW at 1.25 times it (145.2 mA a net). The static drop at
 1.25 times the BIST load is the sign-off drop scaled by 1.25, because the

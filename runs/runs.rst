@@ -23,7 +23,9 @@ on run 19's placement with the trunk buffers between the power straps. Run
 by ``make signoff`` and the release run. Run 22 is the trunk stage on run
 21's final database, judged by the trunk check and by the sign-off routing
 and antenna checks. Run 23 is release 1.1, built from an empty build folder
-and judged by ``make signoff`` and the release run. Run 5 was judged before its ECO,
+and judged by ``make signoff`` and the release run. Run 24 is release 1.2,
+built in one ``make signoff`` from an empty build folder and judged by the
+trunk ECO's configuration, whole and at release. Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
 and the rails, the grid's vias over the pads).
@@ -54,4 +56,5 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 21   94a9898  sign-off   +0.183    0.00      +0.050     0         0    0.993 mm2  021_clean_release.rst
 22   21d53d8  trunk      n/a       n/a       n/a        n/a       0    0.993 mm2  022_release_1_1.rst
 23   214bca8  sign-off   +0.183    0.00      +0.050     0         0    0.993 mm2  022_release_1_1.rst
+24   9ebff17  sign-off   +0.183    0.00      +0.050     0         0    0.993 mm2  024_release_1_2.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

@@ -18,3 +18,22 @@ sfb_chip,setup_slack_ns,0.183307
 sfb_chip,synth_cells,45483
 sfb_chip,timed_endpoints,91197
 sfb_chip,wire_length_um,3.05632e+06
+sfb_chip_trunk_eco,bench_ack_latency_ns,213
+sfb_chip_trunk_eco,bench_lane_clocks_per_word,4
+sfb_chip_trunk_eco,bench_power_from_ns,49700
+sfb_chip_trunk_eco,bench_power_to_ns,88240
+sfb_chip_trunk_eco,bench_replay_latency_ns,216.6
+sfb_chip_trunk_eco,bench_spw_data_pct,95.05
+sfb_chip_trunk_eco,cell_area_um2,992513
+sfb_chip_trunk_eco,core_area_um2,3.51518e+06
+sfb_chip_trunk_eco,die_area_um2,6.76333e+06
+sfb_chip_trunk_eco,excepted_endpoints,48232
+sfb_chip_trunk_eco,exceptions,22
+sfb_chip_trunk_eco,hold_slack_ns,0.049926
+sfb_chip_trunk_eco,max_delays_ns,30.5
+sfb_chip_trunk_eco,period_ns,7.5
+sfb_chip_trunk_eco,power_mw,151.432
+sfb_chip_trunk_eco,setup_slack_ns,0.183307
+sfb_chip_trunk_eco,synth_cells,45483
+sfb_chip_trunk_eco,timed_endpoints,91197
+sfb_chip_trunk_eco,wire_length_um,3.05632e+06

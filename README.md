@@ -9,55 +9,64 @@ an 80-pad ring, for a 15-year mission at 125 C junction.
 
 ![Routed layout](runs/sfb_chip_routed.png)
 
-**Release 1.1 is commit 624b5c0.** It is release 1.0 (commit 94a9898) with a
-metal-only ECO of the clk_core trunk, Liberty views that carry the forwarded
-clock, and an ECO report parser that stops on a damaged check state. Its
-layout is run 23, made in a clean clone from an empty build folder by `make
-timing THREADS=8` at c800764 and then `make signoff THREADS=8` at 214bca8,
-which changes no input of the stages before the trunk stage, and judged
-again by `signoff run signoff/sfb_chip.toml --release`
-(runs/022_release_1_1.rst). The RTL, the constraints and every flow stage up
-to the timing stage are release 1.0's, and the timing stage's database is
-byte for byte release 1.0's final one. **The design is not signed off.**
-`make signoff` exited zero: its whole run ended SIGNOFF OPEN (28 passed,
-routing open only under its top_layer tool row, DRC with the kit's extra
-rules 3 of 3, LVS 24 of 24) and every own check passed. The release run
-ended SIGNOFF FAIL on routing alone, since the release bars fail an open
-item, with its record check 21 of 21 on the whole run's record. What keeps
-it open is one item, routing:top_layer, a 'tool:' row of signoff/pending.
-The command counts a padded chip's bond pads on TopMetal2 as ports above
-the top routing layer, while no routed signal lies above Metal5.
-scripts/check_floorplan.tcl stands in.
+**Release 1.2 is the commit that adds runs/024_release_1_2.rst.** Its layout is release 1.1's: the final
+database is byte for byte release 1.1's, and so is the GDS but for the time
+stamps in its records. What changed is the sign-off form of the clk_core
+trunk ECO. The ECO has its own sign-off configuration,
+signoff/sfb_chip_trunk_eco.toml, which includes the design's configuration,
+signoff/sfb_chip.toml, and adds the command's frozen check against the
+timing stage's database, 8_timed.odb, with the ECO's own targets. Release
+1.2 is run 24, made in a clean clone from an empty build folder by one `make
+signoff THREADS=8` at commit 9ebff17: every stage, the views and
+check-views, the whole run of the ECO's configuration with its record, the
+traffic load's power and IR drop and every own script. It was then judged by
+`signoff run signoff/sfb_chip_trunk_eco.toml --release` on that record
+(runs/024_release_1_2.rst). **The design is not signed off.** The whole run
+ended SIGNOFF OPEN (29 passed, the frozen check 12 of 12 with one net
+rerouted, routing open only under its top_layer tool row, DRC with the
+kit's extra rules 3 of 3, LVS 24 of 24), and every own check in it passed
+but the last, power_em.py, which stopped on the ECO's report because it
+names the frozen start as a second database, so `make signoff` exited 2.
+The script is mended in the commit after the release, and its figures
+below come from the mended script run on run 24's two reports, line for
+line run 23's. The release run ended SIGNOFF FAIL on routing alone, since
+the release bars fail an open item, with the frozen check 12 of 12, the
+goals 8 of 8 and the record 21 of 21.
+What keeps it open is one item, routing:top_layer, a 'tool:' row of
+signoff/pending. The command counts a padded chip's bond pads on TopMetal2
+as ports above the top routing layer, while no routed signal lies above
+Metal5. scripts/check_floorplan.tcl stands in.
 
-What changed from release 1.0:
+What changed from release 1.1, all in the sign-off form:
 
-- A trunk stage after the timing stage (flow/sfb_chip/trunk.py) draws the
-  pin access that the router left narrow at clk_core_trunk2's output again,
-  as a stacked via on the pin and a 0.4 um Metal4 leg to the Metal5 run,
-  clear of every other shape, and runs no router afterwards. The trunk is
-  now at twice the minimum width over all 19 pieces.
-- It is metal-only. An XOR of the two GDS files on the 20 layers below the
-  metal stack (active, poly, contact, implants, wells, their fill, seal ring
-  and texts) finds nothing, and both databases hold the same 216,946
-  instances in the same places with the same nets on all 621,686 pins
-  (`make check-metal-only REFERENCE=<release 1.0 build folder>`).
-- The hand-off Liberty models hold the arcs from clk_tx to tx_clk_fwd, and
-  `make check-views` passes at slow, typical and fast (doc/integration.rst,
-  section 10.4, also on the derates, which the models leave out).
-- The ECO's parser stops on a report line whose check state is damaged.
-- The bench's bist run, changed after release 1.0, also holds one read data
-  bit of a macro stuck and requires bist_fail (29 of 30 mutants caught, 28
-  in release 1.0). The sign-off configuration names the bench's model of the
-  two-port macro for it.
+- signoff/sfb_chip_trunk_eco.toml freezes the ports, netlist, clock tree,
+  placement, base layers, pin shapes, pin order and outline of 8_timed.odb,
+  and the wires and vias of TopMetal1, TopMetal2, TopVia1 and TopVia2. Its
+  targets are no cell added, removed, moved or resized and at most one net
+  rerouted. The whole run of `make signoff` and the release run are this
+  configuration's. The settings that every configuration shares are in
+  signoff/sfb_chip.project.toml (doc/plan.rst, section 9).
+- The command's frozen check takes the place of scripts/check_cells.py and
+  `make check-metal-only`, which are gone. scripts/check_base_layers.py
+  stays for what the frozen check does not read. The frozen check reads the
+  databases, while fill.py draws the fill into the GDS afterwards, so `make
+  check-base-layers` compares 8_final.gds with a GDS of 8_timed.odb made in
+  the same build, on every layer below the metal stack and on the frozen
+  metal layers.
+- check-views' selftest has a forwarded-clock case. The views' edit of the
+  forwarded clock's model is in flow/sfb_chip/forwarded_model.tcl, which
+  views.tcl and the case share.
+- The locked limits also hold signoff/sfb_chip_150.limits.toml, the limits
+  of the 150 MHz speed grade.
 
-After the release, trunk.py was restructured without a change of result:
-the head's stage, run on release 1.0's database, writes 8_final.odb and its
-report byte for byte as run 23's did.
-
-Release 1.0 stays buildable from its own commit: `git worktree add
-../sfb_chip-1.0 94a9898`, then `make signoff THREADS=8` in that folder. Its
-build/sfb_chip is the REFERENCE of `make check-metal-only`. Its layout, run
-21, is recorded in runs/021_clean_release.rst.
+Releases 1.0 (commit 94a9898) and 1.1 (commit 624b5c0) stay buildable from
+their commits: `git worktree add ../sfb_chip-1.1 624b5c0`, then `make
+signoff THREADS=8` in that folder, and the same with 94a9898 for release
+1.0. Both are judged by signoff/sfb_chip.toml. Their lock check now fails,
+because the locked limits gained signoff/sfb_chip_150.limits.toml after
+them, and copying that file into the worktree mends it. Release 1.0's layout
+is run 21 (runs/021_clean_release.rst), and release 1.1's is run 23
+(runs/022_release_1_1.rst).
 
 The specification is in doc/: doc/plan.rst (design, floorplan, clocking and
 budgets), doc/interface.rst (pins, formats, protocol, resets and registers),
@@ -71,10 +80,10 @@ changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure below is from run 23, release 1.1 (design inputs of commit
-214bca8): the whole sign-off run of `make signoff` (func, shift and bist at
-the slow, typical and fast corners, figures in runs/signoff.csv), its
-traffic power run and its own checks.
+Every figure below is from run 24, release 1.2 (design inputs of commit
+9ebff17): the whole run of the trunk ECO's configuration in `make signoff`
+(func, shift and bist at the slow, typical and fast corners, figures in
+runs/signoff.csv), its traffic power run and its own checks.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -107,7 +116,9 @@ traffic power run and its own checks.
 | DRC of the GDS with seal ring and fill | clean | clean, 3 of 3 items | signoff drc |
 | LVS | clean | clean, 24 of 24 items | signoff lvs |
 | Hand-off Liberty against flat timing, three corners | every arc within 1 ps | 63 setup, 20 hold, 56 clock-to-output figures a corner, within 0.001 ns | check_views_lib.tcl |
-| Release 1.1 against 1.0 below the metal stack | no difference | 20 layers equal by XOR; 216,946 instances and their pins equal | check_base_layers.py, check_cells.py |
+| Trunk ECO against the timing stage's database: ports, netlist, clock tree, placement, base layers, pins, pin order, outline, TopMetal1, TopMetal2, TopVia1, TopVia2 | unchanged | 12 of 12 items unchanged | signoff frozen |
+| Trunk ECO: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 1 | 0, 0, 0, 0; 1 | signoff goals |
+| Trunk ECO's GDS against the start's, layers below the metal stack and frozen metal layers with fill and texts | no difference | 20 and 10 layers equal by XOR | check_base_layers.py |
 
 ## Building and testing
 
@@ -172,10 +183,13 @@ Closed:
   insertion 2.499 ns.
 - Setup, hold, slew, parasitics, DRC, LVS, gate-level simulation,
   equivalence, power and IR drop of both peak loads on the release layout
-  (run 23); scan shift, four-state and memory BIST simulation of its final
+  (run 24); scan shift, four-state and memory BIST simulation of its final
   netlist; utilization.
 - The ECO's report parser stops on a line whose check state is damaged, as
   on any line it cannot read (runs/022_release_1_1.rst, section 7).
+- The trunk ECO in its own configuration, whose frozen check and targets
+  pass in the whole run (12 of 12 items, one net rerouted), with the GDS's
+  fill and texts compared by check_base_layers.py.
 - Current density at 1.25 times peak, at worst 74.7% of the 60% allowance,
   which is 44.8% of the LEF limit (a Metal1 rail among clustered clock
   buffers had reached 110.2% of the allowance on run 16's tree).
@@ -194,15 +208,18 @@ Weaknesses listed: the flow's fast-corner figures for the tx_sym ports mix
 corners on the generated clock and are left to sign-off; the bench's macro
 fault is on port B's read data of one macro only. The Liberty models leave
 out the derates and hold only late clock-to-output figures; the integrator
-applies them as doc/integration.rst, section 10.4, says. views.tcl removes
-the writer's opposite-edge tables of tx_clk_fwd by editing the Liberty text,
-and stops if it does not find exactly four. check-views times no model under
-a top, and its selftest case has no forwarded clock. The trunk stage handles
-a narrow piece only in a pin access that climbs to Metal5 from an upright
-Metal1 finger, and stops on any other.
+applies them as doc/integration.rst, section 10.4, says. The views remove
+the writer's opposite-edge tables of tx_clk_fwd by editing the Liberty text
+(flow/sfb_chip/forwarded_model.tcl), and stop if they do not find exactly
+four. check-views times no model under a top. The trunk stage handles a
+narrow piece only in a pin access that climbs to Metal5 from an upright
+Metal1 finger, and stops on any other. The frozen check's layer list names
+the layers that the trunk stage leaves alone, so the stage's changes on
+Metal1 to Metal5 and Via1 to Via4 are bounded by the nets_rerouted target
+alone, which counts nets and not shapes.
 
 Each core supply pad's current and share of its net at 1.25 times the BIST
-load (145.2 mA a net; power_em.py on run 23):
+load (145.2 mA a net; the mended power_em.py on run 24's reports):
 
 | Pad | VDD | VSS |
 |---|---|---|
