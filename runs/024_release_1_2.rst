@@ -214,10 +214,10 @@ line.
 5 Release commit
 ================
 
-The release commit adds run 24's figures to the README, signoff/pending,
-runs/ and doc/. Its design inputs equal the run's commit::
+Release 1.2 is commit 4b8a121, which adds run 24's figures to the README,
+signoff/pending, runs/ and doc/. Its design inputs equal the run's commit::
 
-    $ git diff --stat 9ebff17 <release commit> -- rtl constraints flow scripts 'signoff/*.toml' Makefile design.json
+    $ git diff --stat 9ebff17 4b8a121 -- rtl constraints flow scripts 'signoff/*.toml' Makefile design.json
     $
 
 so every pending row is true at the release commit. ``sfb_chip:routing:top_layer``

@@ -9,7 +9,7 @@ an 80-pad ring, for a 15-year mission at 125 C junction.
 
 ![Routed layout](runs/sfb_chip_routed.png)
 
-**Release 1.2 is the commit that adds runs/024_release_1_2.rst.** Its layout is release 1.1's: the final
+**Release 1.2 is commit 4b8a121.** Its layout is release 1.1's: the final
 database is byte for byte release 1.1's, and so is the GDS but for the time
 stamps in its records. What changed is the sign-off form of the clk_core
 trunk ECO. The ECO has its own sign-off configuration,
