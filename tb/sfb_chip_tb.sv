@@ -12,6 +12,7 @@ module sfb_chip_tb;
     string test_name   = "workload";
     int    seed        = 1;
     real   core_period = 7.5;
+    real   spw_bit_ns  = 22.5;
     real   tx_period   = 10.0;
     real   rx_period   = 10.0;
     real   watchdog_us = 2000.0;
@@ -193,6 +194,20 @@ module sfb_chip_tb;
     // Lane words of the code error storm, enough for 16,384 counted errors
     localparam int STORM_WORDS = 12400;
 
+    // Figures that the specification gives in time
+    localparam real START_BIT_NS    = 100.0;
+    localparam real SLOWEST_BIT_NS  = 500.0;
+    localparam real RESET_TIME_NS   = 6400.0;
+    localparam real WAIT_TIME_NS    = 12800.0;
+    localparam real DISCONNECT_NS   = 855.0;
+    localparam real ACK_TIMEOUT_NS  = 30720.0;
+    localparam real FCT_INTERVAL_NS = 15360.0;
+
+    // Registers that hold a time reset to it in whole clk_core cycles
+    function automatic logic [31:0] cycles_of(real time_ns);
+        return 32'($rtoi(time_ns / core_period + 0.5));
+    endfunction
+
     int route_vc[256];
     int dropped_expected[4] = '{0, 0, 0, 0};
 
@@ -228,6 +243,9 @@ module sfb_chip_tb;
                        u_lane.nacks_sent, u_lane.nacks_received, u_lane.restarts));
         note($sformatf("lane partner saw %0d code errors, %0d disparity errors, %0d commas at the other disparity, %0d forgiven",
                        u_lane.code_errors, u_lane.disparity_errors, u_lane.comma_disparity, u_lane.lenient_events));
+        note($sformatf("start rate checked at %0d, %0d, %0d and %0d link starts of ports 0 to 3",
+                       u_node0.start_bits_checked, u_node1.start_bits_checked,
+                       u_node2.start_bits_checked, u_node3.start_bits_checked));
         total = failures + model_errors();
         if (total == 0) begin
             $display("%t %0d checks passed in test %s", $realtime, checks, test_name);
@@ -388,8 +406,12 @@ module sfb_chip_tb;
     always @(negedge rst_n)
         u_lane.forgive_until = 1.0e18;
 
-    always @(posedge rst_n)
+    real reset_release = 0.0;
+
+    always @(posedge rst_n) begin
         u_lane.forgive_until = $realtime + 3000.0;
+        reset_release = $realtime;
+    end
 
     task automatic chip_reset(real length_ns = 200.0);
         rst_n = 0;
@@ -438,9 +460,13 @@ module sfb_chip_tb;
             reg_write(REG_ACK_TIMEOUT, ack_timeout);
     endtask
 
+    // The chip divides clk_core down to the start rate, so its start bit is
+    // 100 ns to within half a core period
     task automatic start_models(real node_period);
         for (int p = 0; p < 4; p++) begin
             `NODE_SET(p, run_period, node_period)
+            `NODE_SET(p, start_bit_ns, START_BIT_NS)
+            `NODE_SET(p, start_bit_tolerance, core_period / 2.0)
             `NODE_SET(p, enabled, 1)
         end
         u_lane.active = 1;
@@ -714,7 +740,7 @@ module sfb_chip_tb;
         // Credit for the chip's frames is withheld from the start
         u_lane.grant_credit = 0;
         u_lane.bit_offset = 3;
-        start_models(22.5);
+        start_models(spw_bit_ns);
         chip_reset();
         configure(3, 1200);
         wait_lane_up(50.0, "workload");
@@ -884,7 +910,7 @@ module sfb_chip_tb;
 
         // A level already high at reset release starts nothing
         bist_en = 1;
-        start_models(22.5);
+        start_models(spw_bit_ns);
         chip_reset();
         configure(3, 1000);
         wait_lane_up(50.0, "bist");
@@ -1066,7 +1092,7 @@ module sfb_chip_tb;
         // An SPI transfer may start as soon as rst_n is high
         reg_read(REG_ID, value);
         check(value == 32'h5FB0_0100, $sformatf("%s: ID read right after reset gives %h", name, value));
-        reg_expect(REG_ACK_TIMEOUT, 32'h0000_1000, {name, ": ACK_TIMEOUT back at its reset value"});
+        reg_expect(REG_ACK_TIMEOUT, cycles_of(ACK_TIMEOUT_NS), {name, ": ACK_TIMEOUT back at its reset value"});
         reg_expect(REG_ROUTE + ADDRESS_BASE, 32'h0000_0000, {name, ": route entry cleared"});
         configure(3, 'h300);
         wait_restart(restarts, 60.0, name);
@@ -1079,7 +1105,7 @@ module sfb_chip_tb;
         logic [31:0] value;
         int          restarts;
         u_lane.ack_timeout = 400;
-        start_models(22.5);
+        start_models(spw_bit_ns);
         chip_reset(100.0);
         configure(3, 'h300);
         wait_lane_up(50.0, "resets");
@@ -1182,7 +1208,7 @@ module sfb_chip_tb;
         u_lane.inject(CW_INIT, u_lane.FAULT_FLIP, 12);
         u_lane.ack_timeout = 500;
         u_lane.fct_interval = 400;
-        start_models(22.5);
+        start_models(spw_bit_ns);
         chip_reset();
         configure(3, 'h300);
         wait_lane_up(50.0, "errors");
@@ -1304,7 +1330,7 @@ module sfb_chip_tb;
         int          credit_before[4];
 
         u_lane.ack_timeout = 500;
-        start_models(22.5);
+        start_models(spw_bit_ns);
         chip_reset();
         configure(3, 'h300);
 
@@ -1439,6 +1465,8 @@ module sfb_chip_tb;
         at = `NODE_GET(port, rx_last_edge);
     endtask
 
+    // A run_div of 0 stands for a value above the range, which must give the
+    // slowest rate: 2 Mbit/s in whole clk_core cycles, never below it
     task automatic measure_rates(int run_div[4], string phase);
         longint bits_start;
         longint bits_end;
@@ -1446,27 +1474,46 @@ module sfb_chip_tb;
         real    time_end;
         real    rate;
         real    wanted;
+        real    slowest;
         #10000;
         for (int p = 0; p < 4; p++) begin
             next_edge(p, bits_start, time_start);
             #20000;
             next_edge(p, bits_end, time_end);
             rate = real'(bits_end - bits_start) / (time_end - time_start) * 1000.0;
-            wanted = 1000.0 / (run_div[p] * core_period);
-            check(rate > wanted * 0.995 && rate < wanted * 1.005,
-                  $sformatf("%s: port %0d sends at %0.3f Mbit/s, run_div %0d gives %0.3f", phase, p, rate, run_div[p], wanted));
+            if (run_div[p] > 0) begin
+                wanted = 1000.0 / (run_div[p] * core_period);
+                check(rate > wanted * 0.995 && rate < wanted * 1.005,
+                      $sformatf("%s: port %0d sends at %0.3f Mbit/s, run_div %0d gives %0.3f", phase, p, rate, run_div[p], wanted));
+            end else begin
+                slowest = 1000.0 / SLOWEST_BIT_NS;
+                check(rate >= slowest * 0.9999 && 1000.0 / rate > SLOWEST_BIT_NS - core_period,
+                      $sformatf("%s: port %0d sends at %0.3f Mbit/s (%0.2f ns bits), the slowest rate of %0.1f Mbit/s to within one clk_core cycle",
+                                phase, p, rate, 1000.0 / rate, slowest));
+            end
         end
     endtask
 
+    // Every port started at 10 Mbit/s in the last link start
+    function automatic void check_start_rates(string phase);
+        for (int p = 0; p < 4; p++) begin
+            real bit_time;
+            bit_time = `NODE_GET(p, start_bits.size()) > 0 ? `NODE_GET(p, start_bits[$]) : 0.0;
+            check(bit_time >= START_BIT_NS - core_period / 2.0 && bit_time <= START_BIT_NS + core_period / 2.0,
+                  $sformatf("%s: port %0d starts at %0.2f ns bits, %0.1f ns to within half a clk_core cycle (%0d starts checked)",
+                            phase, p, bit_time, START_BIT_NS, `NODE_GET(p, start_bits_checked)));
+        end
+    endfunction
+
     task automatic test_rates();
         int run_div[4];
-        start_models(22.5);
+        start_models(spw_bit_ns);
 
-        // Ports 0 and 1 at 2 Mbit/s, ports 2 and 3 at 44 Mbit/s
+        // Ports 0 and 1 at 2 Mbit/s, ports 2 and 3 at the top rate
         u_node0.run_period = 500.0;
         u_node1.run_period = 500.0;
-        u_node2.run_period = 22.5;
-        u_node3.run_period = 22.52;
+        u_node2.run_period = spw_bit_ns;
+        u_node3.run_period = spw_bit_ns * 1.0009;
         run_div = '{66, 66, 3, 3};
         chip_reset();
         for (int p = 0; p < 4; p++)
@@ -1475,7 +1522,8 @@ module sfb_chip_tb;
             set_route(ADDRESS_BASE + v, v);
         wait_lane_up(50.0, "rates");
         wait_ports_up(60.0, "rates");
-        measure_rates(run_div, "2 and 44 Mbit/s");
+        check_start_rates("rates");
+        measure_rates(run_div, "2 Mbit/s and the top rate");
         for (int p = 0; p < 4; p++) begin
             send_ingress(p, make_packet(p, ADDRESS_BASE + (p + 1) % 4, p < 2 ? 12 : 300));
             send_ingress(p, make_packet(p, ADDRESS_BASE + (p + 2) % 4, p < 2 ? 7 : 200, END_EEP));
@@ -1483,11 +1531,11 @@ module sfb_chip_tb;
         end
         u_node0.time_codes_to_send = 2;
         u_node2.time_codes_to_send = 2;
-        drain(400.0, "2 and 44 Mbit/s");
+        drain(400.0, "2 Mbit/s and the top rate");
 
         // Swap the rates while the links run
-        u_node0.run_period = 22.5;
-        u_node1.run_period = 22.47;
+        u_node0.run_period = spw_bit_ns;
+        u_node1.run_period = spw_bit_ns * 0.9987;
         u_node2.run_period = 500.0;
         u_node3.run_period = 499.0;
         run_div = '{3, 3, 66, 66};
@@ -1500,8 +1548,8 @@ module sfb_chip_tb;
         end
         drain(400.0, "rates swapped");
 
-        // Dividers outside 3 to 66 are clamped
-        run_div = '{3, 3, 66, 3};
+        // Dividers outside the range are clamped
+        run_div = '{3, 3, 0, 3};
         set_port(2, 120);
         set_port(3, 1);
         measure_rates(run_div, "run_div 120 and 1 clamped");
@@ -1541,8 +1589,8 @@ module sfb_chip_tb;
         list.push_back('{REG_CTRL, "CTRL", 32'h0000_0100, 32'h0000_0100});
         list.push_back('{REG_STATUS, "STATUS", 32'h0, 32'h0});
         list.push_back('{REG_BIST_FAIL, "BIST_FAIL", 32'h0, 32'h0});
-        list.push_back('{REG_ACK_TIMEOUT, "ACK_TIMEOUT", 32'h0000_1000, 32'h0000_FFFF});
-        list.push_back('{REG_FCT_INTERVAL, "FCT_INTERVAL", 32'h0000_0800, 32'h0000_FFFF});
+        list.push_back('{REG_ACK_TIMEOUT, "ACK_TIMEOUT", cycles_of(ACK_TIMEOUT_NS), 32'h0000_FFFF});
+        list.push_back('{REG_FCT_INTERVAL, "FCT_INTERVAL", cycles_of(FCT_INTERVAL_NS), 32'h0000_FFFF});
         list.push_back('{REG_SPW_CFG, "SPW_CFG0", 32'h0000_010D, 32'h0000_017F});
         for (int p = 0; p < 4; p++) begin
             list.push_back('{REG_SPW_ERRORS + p, $sformatf("SPW_ERRORS%0d", p), 32'h0, 32'h0});
@@ -1601,19 +1649,19 @@ module sfb_chip_tb;
             reg_write(addresses[i], 32'hFFFF_FFFF);
             reg_expect(addresses[i], 32'h0, $sformatf("unlisted address %h", addresses[i]));
         end
-        reg_expect(REG_ACK_TIMEOUT, 32'h0000_1000, "ACK_TIMEOUT untouched by writes to unlisted addresses");
+        reg_expect(REG_ACK_TIMEOUT, cycles_of(ACK_TIMEOUT_NS), "ACK_TIMEOUT untouched by writes to unlisted addresses");
         reg_expect(REG_ROUTE + 4, 32'h4, "ROUTE[4] untouched by writes to unlisted addresses");
 
         // A transfer cut short is ignored
         u_spi.transfer(1'b1, REG_FCT_INTERVAL, 32'h0000_0123, value, 40);
         u_spi.transfer(1'b1, REG_FCT_INTERVAL, 32'h0000_0123, value, 47);
-        reg_expect(REG_FCT_INTERVAL, 32'h0000_0800, "FCT_INTERVAL after two cut transfers");
+        reg_expect(REG_FCT_INTERVAL, cycles_of(FCT_INTERVAL_NS), "FCT_INTERVAL after two cut transfers");
         check(!u_spi.miso_idle_error, "spi_miso low outside the data phase of reads");
 
         // Traffic: counters, drops and a route written during lookups
         for (int a = 0; a < 256; a++)
             route_vc[a] = -1;
-        start_models(22.5);
+        start_models(spw_bit_ns);
         for (int p = 0; p < 4; p++)
             set_port(p, 3);
         for (int v = 0; v < 4; v++)
@@ -1721,7 +1769,7 @@ module sfb_chip_tb;
         real         start;
 
         u_lane.ack_timeout = 600;
-        start_models(22.5);
+        start_models(spw_bit_ns);
         chip_reset();
         configure(3);
         wait_lane_up(50.0, "protocol");
@@ -1878,7 +1926,7 @@ module sfb_chip_tb;
             #500;
         check(u_lane.replay_order_checks > nacks_before, "the NACK in the middle of the new frame started a replay");
         check(u_lane.accepted_vc[2] == checks_before + 4, "the abandoned frame went out in full on the credit it had not used");
-        reg_write(REG_ACK_TIMEOUT, 'h1000);
+        reg_write(REG_ACK_TIMEOUT, cycles_of(ACK_TIMEOUT_NS));
         u_lane.hold_slots[2] = 0;
         u_lane.release_held(2);
         drain(100.0, "abandoned frame");
@@ -1938,7 +1986,7 @@ module sfb_chip_tb;
         logic [31:0] dropped_before[4];
 
         u_lane.ack_timeout = 600;
-        start_models(22.5);
+        start_models(spw_bit_ns);
         chip_reset();
         configure(3, 'h300);
         wait_lane_up(50.0, "restarts");
@@ -2146,6 +2194,143 @@ module sfb_chip_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Test: SpaceWire link timers and disconnect at the pins
+    // ------------------------------------------------------------------------
+    // The chip's outputs stop when a port enters ErrorReset and start again
+    // when it enters Started, so the link state machine's timers show as the
+    // bursts and gaps that each node records. Every figure is judged in
+    // nanoseconds, at whatever clk_core period the run uses. A timer may be
+    // 1% off, and the first edge of a burst may lag the state change by one
+    // start bit. The chip's last edge may come one top-rate bit before it
+    // stops, and its synchronizers and registers add up to 60 ns.
+    localparam real TIMER_TOLERANCE = 0.01;
+    localparam real DISCONNECT_LOW  = DISCONNECT_NS - 25.0;
+    localparam real DISCONNECT_HIGH = DISCONNECT_NS + 60.0;
+
+    function automatic void check_span(real span, real low, real high, string text);
+        check(span >= low && span <= high, $sformatf("%s: %0.1f ns, within %0.1f to %0.1f ns", text, span, low, high));
+    endfunction
+
+    function automatic real early(real wanted);
+        return wanted * (1.0 - TIMER_TOLERANCE);
+    endfunction
+
+    function automatic real late(real wanted);
+        return wanted * (1.0 + TIMER_TOLERANCE);
+    endfunction
+
+    // Waits for every port's next burst start (or end) after the given times
+    task automatic wait_bursts(bit ends, real after[4], real limit_us, output real seen[4]);
+        real start;
+        bit  all_seen;
+        start = $realtime;
+        do begin
+            #100;
+            all_seen = 1;
+            for (int p = 0; p < 4; p++) begin
+                seen[p] = ends ? `NODE_GET(p, burst_end_after(after[p])) : `NODE_GET(p, burst_start_after(after[p]));
+                if (seen[p] < 0.0)
+                    all_seen = 0;
+            end
+        end while (!all_seen && $realtime - start < limit_us * 1000.0);
+    endtask
+
+    task automatic test_link_timing();
+        real released[4];
+        real first[4];
+        real held;
+        real after[4];
+        real stopped[4];
+        real restarted[4];
+        real gave_up[4];
+        real probed[4];
+        real again[4];
+        real deadline;
+
+        // Reset release to the first bit: ErrorReset, then ErrorWait
+        for (int p = 0; p < 4; p++)
+            released[p] = reset_release;
+        wait_bursts(0, released, 40.0, first);
+        for (int p = 0; p < 4; p++)
+            check_span(first[p] - reset_release, early(RESET_TIME_NS + WAIT_TIME_NS),
+                       late(RESET_TIME_NS + WAIT_TIME_NS) + START_BIT_NS,
+                       $sformatf("port %0d sends its first bit after the rst_n release", p));
+        wait_ports_up(60.0, "link timing");
+        #5000;
+
+        // Every node stops toggling at once, and each port must stop sending
+        // one disconnect time after the last change it saw
+        for (int p = 0; p < 4; p++) begin
+            `NODE_SET(p, errors_allowed, 1)
+            `NODE_SET(p, line_held, 1)
+            `NODE_SET(p, enabled, 0)
+        end
+        held = $realtime;
+        for (int p = 0; p < 4; p++)
+            after[p] = held;
+        wait_bursts(1, after, 5.0, stopped);
+        for (int p = 0; p < 4; p++)
+            check_span(stopped[p] - `NODE_GET(p, own_last_edge), DISCONNECT_LOW, DISCONNECT_HIGH,
+                       $sformatf("port %0d stops sending after the far end goes quiet", p));
+
+        // Lines low and NULLs up to just before ErrorReset ends, which the
+        // ports must not see
+        deadline = 1.0e18;
+        for (int p = 0; p < 4; p++)
+            if (stopped[p] + early(RESET_TIME_NS) < deadline)
+                deadline = stopped[p] + early(RESET_TIME_NS);
+        #1000;
+        fork
+            u_node0.probe_nulls(deadline);
+            u_node1.probe_nulls(deadline);
+            u_node2.probe_nulls(deadline);
+            u_node3.probe_nulls(deadline);
+        join
+
+        // Error to the first bit, then the Started timeout with no NULL back
+        for (int p = 0; p < 4; p++)
+            after[p] = stopped[p] + 100.0;
+        wait_bursts(0, after, 40.0, restarted);
+        for (int p = 0; p < 4; p++)
+            check_span(restarted[p] - stopped[p], early(RESET_TIME_NS + WAIT_TIME_NS),
+                       late(RESET_TIME_NS + WAIT_TIME_NS) + START_BIT_NS,
+                       $sformatf("port %0d sends again after the disconnect, NULLs in ErrorReset ignored", p));
+        wait_bursts(1, restarted, 20.0, gave_up);
+        for (int p = 0; p < 4; p++)
+            check_span(gave_up[p] - restarted[p], early(WAIT_TIME_NS) - START_BIT_NS, late(WAIT_TIME_NS),
+                       $sformatf("port %0d gives up in Started with no NULL back", p));
+
+        // One bit just after ErrorReset ends must be seen, as a disconnect in
+        // ErrorWait, which starts the timers again
+        deadline = 0.0;
+        for (int p = 0; p < 4; p++)
+            if (gave_up[p] + late(RESET_TIME_NS) + START_BIT_NS > deadline)
+                deadline = gave_up[p] + late(RESET_TIME_NS) + START_BIT_NS;
+        #(deadline - $realtime);
+        deadline = $realtime + 3.5 * START_BIT_NS;
+        fork
+            u_node0.probe_nulls(deadline);
+            u_node1.probe_nulls(deadline);
+            u_node2.probe_nulls(deadline);
+            u_node3.probe_nulls(deadline);
+        join
+        for (int p = 0; p < 4; p++) begin
+            probed[p] = `NODE_GET(p, own_last_edge);
+            `NODE_SET(p, line_held, 0)
+            `NODE_SET(p, enabled, 1)
+        end
+        wait_bursts(0, probed, 40.0, again);
+        for (int p = 0; p < 4; p++)
+            check_span(again[p] - probed[p], early(RESET_TIME_NS + WAIT_TIME_NS) + DISCONNECT_LOW,
+                       late(RESET_TIME_NS + WAIT_TIME_NS) + DISCONNECT_HIGH + START_BIT_NS,
+                       $sformatf("port %0d sends again after a bit that came just after ErrorReset", p));
+        wait_ports_up(60.0, "link timing");
+        for (int p = 0; p < 4; p++) begin
+            `NODE_SET(p, errors_allowed, 0)
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Test: link timers changed while they run
     // ------------------------------------------------------------------------
     // FCTs and replays must follow a new FCT_INTERVAL or ACK_TIMEOUT, whatever
@@ -2153,10 +2338,11 @@ module sfb_chip_tb;
     task automatic test_timers();
         int counted;
         int duplicates;
-        start_models(22.5);
+        start_models(spw_bit_ns);
         chip_reset();
         configure(3);
         wait_lane_up(50.0, "timers");
+        test_link_timing();
 
         // FCT_INTERVAL raised, then lowered below the running count
         reg_write(REG_FCT_INTERVAL, 3000);
@@ -2172,7 +2358,7 @@ module sfb_chip_tb;
         #20000;
         check(u_lane.fcts_received - counted >= 16,
               $sformatf("FCT_INTERVAL lowered to 500 cycles: %0d FCTs in 20 us", u_lane.fcts_received - counted));
-        reg_write(REG_FCT_INTERVAL, 'h800);
+        reg_write(REG_FCT_INTERVAL, cycles_of(FCT_INTERVAL_NS));
 
         // ACK_TIMEOUT lowered while a frame waits for its acknowledgement
         reg_write(REG_ACK_TIMEOUT, 'hFFFF);
@@ -2193,7 +2379,7 @@ module sfb_chip_tb;
         check(u_lane.frames_duplicate - duplicates >= 5,
               $sformatf("ACK_TIMEOUT of 256 cycles: %0d replays in 20 us", u_lane.frames_duplicate - duplicates));
         u_lane.release_acks();
-        reg_write(REG_ACK_TIMEOUT, 'h1000);
+        reg_write(REG_ACK_TIMEOUT, cycles_of(ACK_TIMEOUT_NS));
         drain(50.0, "timers");
     endtask
 
@@ -2241,7 +2427,7 @@ module sfb_chip_tb;
         real gap;
         rx_period = 10.05;
         u_lane.latency_watch = 1;
-        start_models(22.5);
+        start_models(spw_bit_ns);
         chip_reset();
         configure(3);
         wait_lane_up(50.0, "latency");
@@ -2309,6 +2495,7 @@ module sfb_chip_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", core_period));
+        void'($value$plusargs("spw_bit_ns=%f", spw_bit_ns));
         $timeformat(-9, 1, " ns", 12);
         random = new(longint'(seed));
         u_lane.random = new(longint'(seed) * 31 + 5);
@@ -2318,7 +2505,8 @@ module sfb_chip_tb;
         end
         for (int a = 0; a < 256; a++)
             route_vc[a] = -1;
-        note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period));
+        note($sformatf("test %s, seed %0d, clk_core period %0.3f ns, SpaceWire bits into the chip %0.3f ns",
+                       test_name, seed, core_period, spw_bit_ns));
         rst_n = 0;
         u_lane.forgive_until = 1.0e18;
         check_vectors();

@@ -42,6 +42,9 @@ module tb_spw_node #(
     int  time_codes_to_send = 0;
     int  escape_fault_in = -1;
     bit  escape_before_null = 0;
+    bit  line_held       = 0;
+    real start_bit_ns    = 0.0;
+    real start_bit_tolerance = 0.0;
 
     // ------------------------------------------------------------------------
     // Link state and counters
@@ -192,6 +195,14 @@ module tb_spw_node #(
     logic      tx_s        = 0;
     logic      tx_parity_prev = 0;
     bit        tx_broke    = 0;
+    real       own_last_edge = 0.0;
+
+    function automatic void drive_line(logic d, logic s);
+        if (d !== d_out || s !== s_out)
+            own_last_edge = $realtime;
+        d_out = d;
+        s_out = s;
+    endfunction
 
     // Sends count bits, bit 0 first, and stops early when the link leaves the
     // sending states
@@ -207,8 +218,8 @@ module tb_spw_node #(
                 tx_s = !tx_s;
             else
                 tx_d = bits[i];
-            d_out = tx_d;
-            s_out = tx_s;
+            if (!line_held)
+                drive_line(tx_d, tx_s);
             tx_bits++;
             if (data_bits)
                 tx_data_bits++;
@@ -253,8 +264,8 @@ module tb_spw_node #(
             if (state < STARTED) begin
                 tx_d = 0;
                 tx_s = 0;
-                d_out = 0;
-                s_out = 0;
+                if (!line_held)
+                    drive_line(0, 0);
                 tx_parity_prev = 0;
                 cut_current();
                 #10;
@@ -322,6 +333,101 @@ module tb_spw_node #(
             end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Line timing of the chip
+    // ------------------------------------------------------------------------
+    // A burst is what the chip sends between two gaps longer than its slowest
+    // bit. Its first eight bits are at the start rate, because the chip
+    // reaches Run only on an FCT, which this node sends no earlier than
+    // seven bits into the chip's first NULL.
+    localparam real LINE_GAP   = 1000.0;
+    localparam int  START_BITS = 8;
+
+    bit   line_active  = 0;
+    int   line_edges   = 0;
+    real  line_first   = 0.0;
+    real  line_last    = 0.0;
+    logic line_d       = 0;
+    logic line_s       = 0;
+    real  burst_starts[$];
+    real  burst_ends[$];
+    real  start_bits[$];
+    int   start_bits_checked = 0;
+
+    always @(d_in or s_in) begin
+        if (!$isunknown({d_in, s_in, line_d, line_s}) && {d_in, s_in} != {line_d, line_s}) begin
+            if (!line_active) begin
+                line_active = 1;
+                line_edges = 0;
+                line_first = $realtime;
+                burst_starts.push_back($realtime);
+            end else begin
+                line_edges++;
+                if (line_edges == START_BITS)
+                    take_start_bit(($realtime - line_first) / START_BITS);
+            end
+            line_last = $realtime;
+        end
+        line_d = d_in;
+        line_s = s_in;
+    end
+
+    initial begin
+        forever begin
+            #20;
+            if (line_active && $realtime - line_last > LINE_GAP) begin
+                line_active = 0;
+                burst_ends.push_back(line_last);
+            end
+        end
+    end
+
+    function automatic void take_start_bit(real bit_time);
+        start_bits.push_back(bit_time);
+        if (start_bit_ns <= 0.0)
+            return;
+        start_bits_checked++;
+        if (bit_time < start_bit_ns - start_bit_tolerance || bit_time > start_bit_ns + start_bit_tolerance)
+            fail($sformatf("the chip starts at %0.2f ns bits, outside %0.1f +- %0.2f ns",
+                           bit_time, start_bit_ns, start_bit_tolerance));
+    endfunction
+
+    function automatic real burst_start_after(real at);
+        foreach (burst_starts[i])
+            if (burst_starts[i] >= at)
+                return burst_starts[i];
+        return -1.0;
+    endfunction
+
+    function automatic real burst_end_after(real at);
+        foreach (burst_ends[i])
+            if (burst_ends[i] >= at)
+                return burst_ends[i];
+        return -1.0;
+    endfunction
+
+    // NULLs straight onto the held line at the start rate until the time
+    // given, then both lines low, one at a time
+    localparam logic [7:0] NULL_BITS = 8'b0010_1110;
+
+    task automatic probe_nulls(real end_time);
+        for (int i = 0; $realtime + 3.0 * start_period <= end_time; i++) begin
+            if (NULL_BITS[i % 8] == d_out)
+                drive_line(d_out, !s_out);
+            else
+                drive_line(NULL_BITS[i % 8], s_out);
+            #(start_period);
+        end
+        if (d_out) begin
+            drive_line(0, s_out);
+            #(start_period);
+        end
+        if (s_out) begin
+            drive_line(d_out, 0);
+            #(start_period);
+        end
+    endtask
 
     // ------------------------------------------------------------------------
     // Receiver
