@@ -5,7 +5,7 @@ module lane_ctrl
     import sfb_pkg::*;
     import link_pkg::*;
 #(
-    parameter int QUIET_CYCLES  = 1024,
+    parameter int QUIET_CYCLES  = LANE_QUIET_CYCLES,
     parameter int REPEAT_CYCLES = 256
 ) (
     input  logic       clk,
@@ -30,12 +30,14 @@ module lane_ctrl
         RUN     = 2'd3
     } link_state_t;
 
-    link_state_t state;
-    logic [9:0]  timer;
-    logic        timer_done;
-    logic        got_request;
-    logic        got_ack;
-    logic        got_done;
+    localparam int TIMER_BITS = $clog2(QUIET_CYCLES > REPEAT_CYCLES ? QUIET_CYCLES : REPEAT_CYCLES);
+
+    link_state_t           state;
+    logic [TIMER_BITS-1:0] timer;
+    logic                  timer_done;
+    logic                  got_request;
+    logic                  got_ack;
+    logic                  got_done;
 
     assign timer_done  = timer == '0;
     assign got_request = init_valid && (init_code == INIT_REQ);
@@ -52,7 +54,7 @@ module lane_ctrl
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= QUIET;
-            timer          <= 10'(QUIET_CYCLES - 1);
+            timer          <= TIMER_BITS'(QUIET_CYCLES - 1);
             restart        <= 1'b0;
             link_start     <= 1'b0;
             init_send      <= 1'b0;
@@ -62,7 +64,7 @@ module lane_ctrl
             link_start <= 1'b0;
             init_send  <= 1'b0;
             if (!timer_done) begin
-                timer <= timer - 10'd1;
+                timer <= timer - 1'b1;
             end
 
             if (!link_enable) begin
@@ -70,7 +72,7 @@ module lane_ctrl
                     restart <= 1'b1;
                 end
                 state <= QUIET;
-                timer <= 10'(QUIET_CYCLES - 1);
+                timer <= TIMER_BITS'(QUIET_CYCLES - 1);
             end else begin
                 case (state)
                     QUIET: begin
@@ -89,7 +91,7 @@ module lane_ctrl
                             init_send      <= 1'b1;
                             init_send_code <= INIT_DONE;
                         end else if (timer_done) begin
-                            timer          <= 10'(REPEAT_CYCLES - 1);
+                            timer          <= TIMER_BITS'(REPEAT_CYCLES - 1);
                             init_send      <= 1'b1;
                             init_send_code <= INIT_REQ;
                         end
@@ -105,7 +107,7 @@ module lane_ctrl
                             state      <= RUN;
                             link_start <= 1'b1;
                         end else if (timer_done) begin
-                            timer          <= 10'(REPEAT_CYCLES - 1);
+                            timer          <= TIMER_BITS'(REPEAT_CYCLES - 1);
                             init_send      <= 1'b1;
                             init_send_code <= INIT_ACK;
                         end

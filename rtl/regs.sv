@@ -90,8 +90,8 @@ module regs
             lane_rx_reset_req     <= 1'b0;
             bist_start_req        <= 1'b0;
             link_cfg.link_enable  <= 1'b1;
-            link_cfg.ack_timeout  <= 16'h1000;
-            link_cfg.fct_interval <= 16'h0800;
+            link_cfg.ack_timeout  <= 16'(ACK_TIMEOUT_RESET);
+            link_cfg.fct_interval <= 16'(FCT_INTERVAL_RESET);
         end else begin
             core_reset_req    <= reg_write & hit_ctrl & reg_wdata[0];
             lane_tx_reset_req <= reg_write & hit_ctrl & reg_wdata[1];
@@ -116,7 +116,7 @@ module regs
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 spw_cfg[p].enable  <= 1'b1;
-                spw_cfg[p].run_div <= 7'd13;
+                spw_cfg[p].run_div <= 7'(SPW_START_DIV);
             end else if (reg_write && hit_spw_cfg && port_index == p) begin
                 spw_cfg[p].enable  <= reg_wdata[8];
                 spw_cfg[p].run_div <= reg_wdata[6:0];

@@ -15,6 +15,28 @@ package sfb_pkg;
     localparam int CDC_DEPTH      = 8;
 
     // ------------------------------------------------------------------------
+    // Core clock and the times counted in its cycles
+    // ------------------------------------------------------------------------
+    // A speed grade sets SFB_CORE_PERIOD_PS, and without it the period is
+    // 7.5 ns. Each count is its time over the period, rounded down. Give the
+    // period rounded down to a picosecond too (6666 at 150 MHz): 100 ns is
+    // exactly 15 periods there, and 6667 would make the start divider 14.
+`ifdef SFB_CORE_PERIOD_PS
+    localparam int CORE_PERIOD_PS = `SFB_CORE_PERIOD_PS;
+`else
+    localparam int CORE_PERIOD_PS = 7500;
+`endif
+
+    localparam int SPW_START_DIV      = 100_000 / CORE_PERIOD_PS;
+    localparam int SPW_SLOWEST_DIV    = 500_000 / CORE_PERIOD_PS;
+    localparam int SPW_TIME_6U4       = 6_400_000 / CORE_PERIOD_PS;
+    localparam int SPW_TIME_12U8      = 12_800_000 / CORE_PERIOD_PS;
+    localparam int SPW_DISCONNECT     = 855_000 / CORE_PERIOD_PS;
+    localparam int LANE_QUIET_CYCLES  = 7_680_000 / CORE_PERIOD_PS;
+    localparam int ACK_TIMEOUT_RESET  = 30_720_000 / CORE_PERIOD_PS;
+    localparam int FCT_INTERVAL_RESET = 15_360_000 / CORE_PERIOD_PS;
+
+    // ------------------------------------------------------------------------
     // Packet words between the SpaceWire ports and the frame buffers
     // ------------------------------------------------------------------------
     typedef enum logic [1:0] {

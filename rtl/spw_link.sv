@@ -44,20 +44,23 @@ module spw_link
     localparam logic [2:0] CONNECTING  = 3'd4;
     localparam logic [2:0] RUN         = 3'd5;
 
-    // Last timer value of 6.4 us and 12.8 us at 133.33 MHz, rounded up
-    localparam logic [10:0] TIME_6U4  = 11'd853;
-    localparam logic [10:0] TIME_12U8 = 11'd1706;
+    // Each state leaves one cycle after its last timer value, so the 6.4 us
+    // and 12.8 us times are never cut short by the rounding
+    localparam int TIMER_BITS = $clog2(SPW_TIME_12U8 + 1);
+
+    localparam logic [TIMER_BITS-1:0] TIME_6U4  = TIMER_BITS'(SPW_TIME_6U4);
+    localparam logic [TIMER_BITS-1:0] TIME_12U8 = TIMER_BITS'(SPW_TIME_12U8);
 
     localparam logic [5:0] CREDIT_MAX = 6'd56;
 
-    logic [2:0]  state;
-    logic [2:0]  state_next;
-    logic [10:0] timer;
-    logic [5:0]  rx_credit;
-    logic [5:0]  tx_credit;
-    logic        rx_error;
-    logic        credit_error;
-    logic        early_char;
+    logic [2:0]            state;
+    logic [2:0]            state_next;
+    logic [TIMER_BITS-1:0] timer;
+    logic [5:0]            rx_credit;
+    logic [5:0]            tx_credit;
+    logic                  rx_error;
+    logic                  credit_error;
+    logic                  early_char;
 
 
     // ------------------------------------------------------------------------

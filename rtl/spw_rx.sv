@@ -23,7 +23,7 @@ module spw_rx
 );
 
     // No change on D or S for this many cycles after the first bit is a disconnect
-    localparam int DISCONNECT_CYCLES = 114;
+    localparam int DISCONNECT_CYCLES = SPW_DISCONNECT;
 
     localparam logic [1:0] PHASE_PARITY = 2'd0;
     localparam logic [1:0] PHASE_FLAG   = 2'd1;
@@ -74,7 +74,7 @@ module spw_rx
     // ------------------------------------------------------------------------
     // Disconnect timer
     // ------------------------------------------------------------------------
-    localparam int QUIET_BITS = $clog2(DISCONNECT_CYCLES + 1);
+    localparam int QUIET_BITS = $clog2(DISCONNECT_CYCLES);
 
     localparam logic [QUIET_BITS-1:0] QUIET_LIMIT = QUIET_BITS'(DISCONNECT_CYCLES - 1);
 

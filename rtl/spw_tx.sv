@@ -24,9 +24,9 @@ module spw_tx
     output logic       sout
 );
 
-    localparam logic [6:0] START_DIV = 7'd13;
+    localparam logic [6:0] START_DIV = 7'(SPW_START_DIV);
     localparam logic [6:0] MIN_DIV   = 7'd3;
-    localparam logic [6:0] MAX_DIV   = 7'd66;
+    localparam logic [6:0] MAX_DIV   = 7'(SPW_SLOWEST_DIV);
 
     // ------------------------------------------------------------------------
     // Bit-rate clock enable
