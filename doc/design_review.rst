@@ -10,7 +10,9 @@ working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans and
 the design's own hazards, with every budget computed again. The later changes
 to the protocol and the resets were reviewed the same way, and DR-13 to DR-16
-are their cases.
+are their cases. The 150 MHz speed grade (section 9) was reviewed once before
+its design work, against the requirements and the released 133 MHz part, and
+DR-17 to DR-22 are its cases.
 
 Each finding below gives its failing case, its severity, the fix and the test
 or run that covers it. Sections cited are those of the *sfb_chip design plan*
@@ -231,6 +233,83 @@ until its covering test or run has passed.
        ``CTRL.bist_start`` in mid-traffic and check that no pattern reaches
        SpaceWire or the lane, that BIST passes, and that traffic resumes.
      - closed: bench run ``bist``, 9eb6d93
+   * - DR-17
+     - The SpaceWire start divider (13), the largest divider (66), the link
+       timers (853 and 1,706 cycles) and the disconnect window (114 cycles)
+       are constants in core cycles. At 150 MHz the links start at
+       11.5 Mbit/s instead of 10, the slowest setting gives 2.27 Mbit/s, the
+       timers run 5.69 and 11.37 us instead of 6.4 and 12.8 us, and a
+       disconnect is seen after 760 ns instead of 855 ns. The testbench
+       derives the expected rate from the divider and the period, so it
+       passes anyway.
+     - Serious
+     - Every figure specified as a time, and the reset value of every
+       register that holds one, is computed from the core period, which the
+       grade's design description sets by ``SFB_CORE_PERIOD_PS``. At 150 MHz
+       this gives 15, 75, 960, 1,920 and 128. Without the define every value
+       is the 133 MHz part's (section 9.2).
+     - Testbench checks of the start rate, the timers and the disconnect time
+       in nanoseconds at both periods, and the sign-off rtl check of the head,
+       without the define, against release 1.1's final netlist.
+     - open: RTL derived from the period, 719b98f; the nanosecond checks are
+       not yet in the testbench
+   * - DR-18
+     - A cell area budget of 10% in the fixed 133 MHz die gives 55.6%
+       utilization (1.092 mm2 of cells and 0.863 mm2 of macros in
+       3.515 mm2), and only 0.7% more cell area fits within 53%, against a
+       required square core at 52%.
+     - Serious
+     - The grade's core is sized for 52% of its own design. The pads and
+       their order stay and the die follows, and the grade's outline joins
+       its limits at its freeze. The 133 MHz die goal is not carried over.
+     - The project's utilization script on the grade's final layout.
+     - open: no layout of the grade yet
+   * - DR-19
+     - Every testbench run starts the far-end nodes at 22.5 ns bits. At
+       150 MHz the chip sends at 50 Mbit/s but only ever receives at
+       44.4 Mbit/s, so ``spw_data_pct`` is judged below the grade's top rate.
+       The design description already holds twelve runs, the limit, and an
+       extra bench does not count at a release.
+     - Serious
+     - The nodes take their bit period from a plusarg, and the grade's
+       workload and rates runs send 50 Mbit/s into the chip within the twelve
+       runs. The testbench is extended before the grade's timing work and is
+       then held in the lock.
+     - The grade's workload and rates runs at 20 ns bits, and
+       ``FIGURE spw_data_pct`` at the grade.
+     - open: the testbench does not yet take the bit period
+   * - DR-20
+     - The grade's plan called the 2.25 ns gap between the route stage's own
+       timing and sign-off's on the 133 MHz part (-0.046 ns against
+       -2.297 ns) a third of the grade's SRAM read margin. It is two and a
+       half times that margin of about 0.9 ns.
+     - Minor
+     - Corrected. The grade's flow times placement, the clock tree and global
+       route with sign-off's corner scaling and limits, and shows before
+       detailed routing that its figure is within a few tenths of a
+       nanosecond of sign-off's.
+     - Stage-by-stage setup table in the grade's run records.
+     - open: no run of the grade yet
+   * - DR-21
+     - Figures counted in core cycles shrink by 11% at 150 MHz without a
+       word in the specification. The acknowledge timeout falls from 30.7 to
+       27.3 us, the FCT interval from 15.4 to 13.7 us, and the SpaceWire
+       output window of 2.0 to 9.5 ns becomes 2.0 to 8.67 ns.
+     - Minor
+     - The interface specification gives every figure counted in core cycles
+       at both grades (sections 2.2 and 3), and the reset values of
+       ``ACK_TIMEOUT`` and ``FCT_INTERVAL`` keep their times (DR-17).
+     - Specification review, and testbench checks in nanoseconds.
+     - open: both grades in the specification; the nanosecond checks are not
+       yet in the testbench
+   * - DR-22
+     - A change made for the grade in both parts alters the released 133 MHz
+       design, whose recorded figures would then no longer be the head's.
+     - Minor
+     - Every difference of the grade sits behind its define (section 9.3).
+     - The rtl check of DR-17.
+     - open: Yosys gives the head without the define the release's netlist,
+       byte for byte; the sign-off rtl check is running
 
 The review found these budgets to hold as planned: core and die size, the
 SRAM read path, ``clk_core`` insertion, the ``rx_sym`` window with capture

@@ -17,6 +17,11 @@ repository hands off.
 The design is not signed off (section 11). Each figure below names the run
 that made it, and the runs are listed in the run table of runs/.
 
+These notes are for the 133 MHz part. The 150 MHz grade sfb_chip_150 has the
+same pins and pads, and the figures that follow its core clock are given for
+both grades in the *sfb_chip interface specification*, section 2.2. It has no
+layout yet, so no figure below is the grade's.
+
 2 Pad ring
 ==========
 

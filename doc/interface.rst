@@ -10,22 +10,70 @@ gives what is seen at the chip's pins and registers, fully enough to verify the
 chip from. The internal boundaries between units are given in section 11 for
 the design team. All times are for the nominal clocks of section 2.
 
+The chip is made in two speed grades from one RTL: sfb_chip, with ``clk_core``
+at 133.33 MHz, and sfb_chip_150, with ``clk_core`` at 150 MHz. They have the
+same pins, pads, registers, protocol and lane clocks. Every figure that
+depends on the core clock is given for both grades, in section 2.2 unless the
+section that uses it gives it.
+
 2 Clocks and rates
 ==================
 
-The chip has three clocks, asynchronous to each other. The table lists them.
+2.1 Clocks
+----------
 
-=============  ===========  ===================================================
-Clock          Frequency    Use
-=============  ===========  ===================================================
-``clk_core``   133.33 MHz   Core logic, SpaceWire bit timing, SPI sampling
-``clk_tx``     100 MHz      Lane transmit symbols, one 10-bit symbol per cycle
-``clk_rx``     100 MHz      Lane receive symbols, one 10-bit symbol per cycle
-=============  ===========  ===================================================
+The chip has three clocks, asynchronous to each other. The table lists them
+for each grade.
+
+=============  ==========================  ==========================  ===================================================
+Clock          sfb_chip                    sfb_chip_150                Use
+=============  ==========================  ==========================  ===================================================
+``clk_core``   133.33 MHz (7.5 ns)         150 MHz (6.666 ns)          Core logic, SpaceWire bit timing, SPI sampling
+``clk_tx``     100 MHz                     100 MHz                     Lane transmit symbols, one 10-bit symbol per cycle
+``clk_rx``     100 MHz                     100 MHz                     Lane receive symbols, one 10-bit symbol per cycle
+=============  ==========================  ==========================  ===================================================
 
 One lane word of four symbols is sent every four ``clk_tx`` cycles and received
 every four ``clk_rx`` cycles, in each direction, whether or not it carries data.
 ``tx_clk_fwd`` is ``clk_tx`` driven out beside ``tx_sym``.
+
+2.2 Figures counted in core cycles
+----------------------------------
+
+The chip counts every time of its own in ``clk_core`` cycles. A figure that
+this specification states as a time is counted as that time over the grade's
+core period, rounded down, so it keeps its time at both grades. A timer that
+runs out at its last count ends one cycle later, so it never ends early. The
+other figures are fixed numbers of cycles, and their times shrink by 11% at
+150 MHz. The table gives each figure at both grades.
+
+=====================================  ==========================  ==========================
+Figure                                 sfb_chip                    sfb_chip_150
+=====================================  ==========================  ==========================
+*Stated as a time*
+SpaceWire start rate, 10 Mbit/s        10.26 Mbit/s (divider 13)   10.00 Mbit/s (divider 15)
+SpaceWire slowest rate, 2 Mbit/s       2.02 Mbit/s (divider 66)    2.00 Mbit/s (divider 75)
+SpaceWire 6.4 us timer                 6.405 us (854 cycles)       6.407 us (961 cycles)
+SpaceWire 12.8 us timer                12.803 us (1,707 cycles)    12.807 us (1,921 cycles)
+SpaceWire disconnect window, 855 ns    855 ns (114 cycles)         853 ns (128 cycles)
+Lane quiet time after a reset          7.68 us (1,024 cycles)      7.68 us (1,152 cycles)
+``ACK_TIMEOUT`` reset value            0x00001000, 30.72 us        0x00001200, 30.72 us
+``FCT_INTERVAL`` reset value           0x00000800, 15.36 us        0x00000900, 15.36 us
+``SPW_CFG`` reset value                0x0000010D (``run_div``     0x0000010F (``run_div``
+                                       13)                         15)
+*Fixed in cycles*
+SpaceWire top rate (``run_div`` 3)     44.4 Mbit/s                 50.0 Mbit/s
+Lane restart interval                  1.92 us (256 cycles)        1.71 us (256 cycles)
+ACK, NACK and replay bound             60 ns (8 cycles)            53.3 ns (8 cycles)
+Soft reset length                      240 ns (32 cycles)          213 ns (32 cycles)
+Memory BIST duration, at most          150 us (20,000 cycles)      133 us (20,000 cycles)
+=====================================  ==========================  ==========================
+
+``ACK_TIMEOUT`` and ``FCT_INTERVAL`` count ``clk_core`` cycles, so a value
+written through SPI gives a time that depends on the grade. The figures given
+as times elsewhere in this specification (the SPI and ``bist_en`` timing, the
+100 ns of ``rst_n`` and the 500 ns lane latencies of section 7.2) hold at both
+grades.
 
 3 Pins
 ======
@@ -33,9 +81,17 @@ every four ``clk_rx`` cycles, in each direction, whether or not it carries data.
 The signal pins are listed below. Inputs marked asynchronous are synchronized
 inside the chip. Every output is driven by a pad. Timing assumes a board load
 of 1 pF on ``tx_sym`` and ``tx_clk_fwd`` and 5 pF on every other output, and
-inputs driven by pads of the same family. The SpaceWire outputs change
-between 2.0 and 9.5 ns, and ``spi_miso``, ``bist_done`` and ``bist_fail``
-between 3.0 and 10.5 ns, after a rising edge of ``clk_core`` at its pin.
+inputs driven by pads of the same family. Outputs timed on ``clk_core``
+change within a window that opens a fixed time after a rising edge of
+``clk_core`` at its pin and closes the same time after the next edge. The
+table gives the windows.
+
+============================================  ================  ================
+Outputs                                       sfb_chip          sfb_chip_150
+============================================  ================  ================
+``spwN_dout``, ``spwN_sout``                  2.0 to 9.5 ns     2.0 to 8.67 ns
+``spi_miso``, ``bist_done``, ``bist_fail``    3.0 to 10.5 ns    3.0 to 9.67 ns
+============================================  ================  ================
 
 =================  ===  ======  ==========================================================
 Pin                Dir  Width   Function
@@ -78,18 +134,18 @@ does not assume that ``rx_sym`` is aligned to symbol boundaries (section 6.4).
 Each port is a SpaceWire link with data-strobe encoding, character parity,
 NULL and FCT characters, the link state machine (ErrorReset, ErrorWait, Ready,
 Started, Connecting, Run) and its 6.4 us and 12.8 us timers. A link whose
-``SPW_CFG.enable`` is 1 starts automatically. It sends at 10.26 Mbit/s
-(``clk_core`` / 13) until it reaches Run, and then at ``clk_core`` /
-``SPW_CFG.run_div``. ``run_div`` can be 3 to 66, which gives 44.4 Mbit/s to
-2.02 Mbit/s. A value below 3 is taken as 3 and a value above 66 as 66, so the
-bit time always stays below the far end's disconnect time. After each start
+``SPW_CFG.enable`` is 1 starts automatically. It sends at the start rate
+until it reaches Run, and then at ``clk_core`` / ``SPW_CFG.run_div``.
+``run_div`` can be 3 to the divider of the slowest rate (section 2.2). A
+value below 3 is taken as 3 and a value above that divider as the divider, so
+the bit time always stays below the far end's disconnect time. After each start
 the transmitter sends a NULL before any FCT or data, and the chip takes no FCT
 before the first NULL it receives, as SpaceWire requires.
 
 The receiver samples ``din`` and ``sin`` on ``clk_core`` and recovers a bit on
-every change of either. It accepts any incoming rate from 2 Mbit/s to 44.4
-Mbit/s. A disconnect is detected when no change is seen for 114 ``clk_core``
-cycles (855 ns) after the first bit. Parity, escape and credit errors and a
+every change of either. It accepts any incoming rate from 2 Mbit/s to the
+grade's top rate. A disconnect is detected when no change is seen for the
+disconnect window after the first bit. Parity, escape and credit errors and a
 disconnect move the link to ErrorReset, count in ``SPW_ERRORS``, and end a
 packet in progress with EEP in both directions: the packet being received is
 closed with an EEP tag, and a packet being sent on the port is completed with
@@ -301,11 +357,12 @@ sends a new frame only with credit above zero. Replays use no new credit.
 
 After ``rst_n``, a core datapath reset or memory BIST, the link restarts with an
 INIT handshake before any frame is sent, and both ends restart their sequence
-numbers, credit and retry buffers. After a reset an end stays quiet for 1,024
-``clk_core`` cycles and until its receiver is aligned, then sends restart
-request every 256 cycles. An end that receives a request while requesting or
-in run (in run it first restarts its link state) sends restart answer every
-256 cycles until it receives restart done, which puts it in run, or an answer.
+numbers, credit and retry buffers. After a reset an end stays quiet for the
+lane quiet time and until its receiver is aligned, then sends restart request
+at the restart interval. An end that receives a request while requesting or
+in run (in run it first restarts its link state) sends restart answer at the
+same interval until it receives restart done, which puts it in run, or an
+answer.
 An end that receives an answer while requesting or answering enters run and
 sends restart done, and an end in run answers a further answer with restart
 done. Requests received while quiet, and INIT words with any other value, are
@@ -398,35 +455,36 @@ Unlisted addresses read 0 and ignore writes.
 ----------------
 
 The registers are listed below. Counters are 16 bits, count up, wrap, and are
-cleared only by ``rst_n``.
+cleared only by ``rst_n``. A reset value given as 2.2 depends on the grade and
+is listed in section 2.2.
 
-==========  ==================  ====  ===========  ======================================================
-Address     Name                Type  Reset        Fields
-==========  ==================  ====  ===========  ======================================================
-0x0000      ``ID``              RO    0x5FB00100   Chip identifier
-0x0001      ``CTRL``            RW    0x00000100   0 ``core_reset``, 1 ``lane_tx_reset``, 2 ``lane_rx_reset``,
-                                                   3 ``bist_start`` (each writes a pulse and reads 0),
-                                                   8 ``link_enable``
-0x0002      ``STATUS``          RO    0            0 lane aligned, 1 link active, 2 BIST running,
-                                                   3 BIST done, 4 BIST fail
-0x0003      ``BIST_FAIL``       RO    0            8:0 fail flag of each macro (section 9.3)
-0x0004      ``ACK_TIMEOUT``     RW    0x00001000   15:0 cycles without acknowledgement before replay
-0x0005      ``FCT_INTERVAL``    RW    0x00000800   15:0 cycles between FCT repeats
-0x0010+N    ``SPW_CFG``         RW    0x0000010D   6:0 ``run_div``, 8 ``enable``
-0x0014+N    ``SPW_STATUS``      RO    0            2:0 link state (0 ErrorReset, 1 ErrorWait, 2 Ready,
-                                                   3 Started, 4 Connecting, 5 Run)
-0x0018+N    ``SPW_ERRORS``      RO    0            15:0 link errors of port N
-0x001C+N    ``SPW_DROPPED``     RO    0            15:0 packets discarded on port N
-0x0020      ``FRAMES_TX``       RO    0            15:0 new frames sent
-0x0021      ``FRAMES_RX``       RO    0            15:0 frames accepted
-0x0022      ``NACK_TX``         RO    0            15:0 NACK words sent
-0x0023      ``NACK_RX``         RO    0            15:0 NACK words received
-0x0024      ``REPLAYS``         RO    0            15:0 replays started
-0x0025      ``CRC_ERRORS``      RO    0            15:0 CRC-8 and CRC-16 failures
-0x0026      ``LANE_CODE_ERRORS`` RO   0            15:0 8B/10B code and disparity errors
-0x0027      ``LINK_RESTARTS``   RO    0            15:0 link restarts completed
-0x0100+A    ``ROUTE``           RW    0            1:0 VC, 2 valid; entry for logical address A (0 to 255)
-==========  ==================  ====  ===========  ======================================================
+==========  ====================  ====  ===========  ======================================================
+Address     Name                  Type  Reset        Fields
+==========  ====================  ====  ===========  ======================================================
+0x0000      ``ID``                RO    0x5FB00100   Chip identifier
+0x0001      ``CTRL``              RW    0x00000100   0 ``core_reset``, 1 ``lane_tx_reset``, 2 ``lane_rx_reset``,
+                                                     3 ``bist_start`` (each writes a pulse and reads 0),
+                                                     8 ``link_enable``
+0x0002      ``STATUS``            RO    0            0 lane aligned, 1 link active, 2 BIST running,
+                                                     3 BIST done, 4 BIST fail
+0x0003      ``BIST_FAIL``         RO    0            8:0 fail flag of each macro (section 9.3)
+0x0004      ``ACK_TIMEOUT``       RW    2.2          15:0 cycles without acknowledgement before replay
+0x0005      ``FCT_INTERVAL``      RW    2.2          15:0 cycles between FCT repeats
+0x0010+N    ``SPW_CFG``           RW    2.2          6:0 ``run_div``, 8 ``enable``
+0x0014+N    ``SPW_STATUS``        RO    0            2:0 link state (0 ErrorReset, 1 ErrorWait, 2 Ready,
+                                                     3 Started, 4 Connecting, 5 Run)
+0x0018+N    ``SPW_ERRORS``        RO    0            15:0 link errors of port N
+0x001C+N    ``SPW_DROPPED``       RO    0            15:0 packets discarded on port N
+0x0020      ``FRAMES_TX``         RO    0            15:0 new frames sent
+0x0021      ``FRAMES_RX``         RO    0            15:0 frames accepted
+0x0022      ``NACK_TX``           RO    0            15:0 NACK words sent
+0x0023      ``NACK_RX``           RO    0            15:0 NACK words received
+0x0024      ``REPLAYS``           RO    0            15:0 replays started
+0x0025      ``CRC_ERRORS``        RO    0            15:0 CRC-8 and CRC-16 failures
+0x0026      ``LANE_CODE_ERRORS``  RO    0            15:0 8B/10B code and disparity errors
+0x0027      ``LINK_RESTARTS``     RO    0            15:0 link restarts completed
+0x0100+A    ``ROUTE``             RW    0            1:0 VC, 2 valid; entry for logical address A (0 to 255)
+==========  ====================  ====  ===========  ======================================================
 
 When a counter's event and an SPI read meet in one cycle, the read returns
 either the old or the new value. A core datapath reset requested during an SPI

@@ -173,9 +173,11 @@ discarded.
 ---------------
 
 A reset of the core datapath (by ``rst_n``, ``CTRL.core_reset`` or memory
-BIST) puts the link in QUIET for 1024 ``clk_core`` cycles (7.7 us), after
-which it enters REQUEST as soon as its receiver is aligned. ``CTRL.link_enable`` at 0 holds the link in QUIET and
-restarts the 1024 cycles, and clearing it in any other state restarts the
+BIST) puts the link in QUIET for the quiet time of 7.68 us, counted in
+``clk_core`` cycles at each speed grade (*sfb_chip interface specification*,
+section 2.2), after which it enters REQUEST as soon as its receiver is
+aligned. ``CTRL.link_enable`` at 0 holds the link in QUIET and
+restarts the quiet time, and clearing it in any other state restarts the
 link state as a received request would. The table gives the other
 transitions on received INIT words.
 
@@ -299,7 +301,7 @@ The models were cut down to run in under five minutes each. They leave out:
   entries at any time; it delivers a word to the far end when lane_tx_cdc can
   no longer hold it. A word is lost or corrupted only on the lane.
 - The quiet time as a count. The message model ends it when both lanes are
-  empty, which is what the 1024 cycles ensure.
+  empty, which is what the quiet time ensures.
 - Words that are corrupted into other valid words. A control word that fails
   its CRC-8 and a frame that fails its CRC-16 are modelled; a corruption that
   passes a CRC is not.
@@ -330,7 +332,7 @@ testbench's far end, and "chip" the design.
      - The chip resets its core datapath while the partner, in ANSWER, keeps
        sending INIT answers. The partner's answers keep arriving during the
        chip's quiet time.
-     - The chip sends only IDLE for 1024 cycles, then a request; it enters
+     - The chip sends only IDLE for the quiet time, then a request; it enters
        RUN only on an answer sent after that request. The first frame has
        sequence number 0, no ACK names a frame never sent, no packet is
        repeated.

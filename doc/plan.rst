@@ -272,8 +272,8 @@ reset ends. A domain reset leaves its ``rst_sync`` two cycles of its clock
 after its source, and each FIFO side leaves reset two cycles of its own clock
 after that, so both sides of a lane FIFO run again at most four lane cycles
 and two ``clk_core`` cycles (55 ns) after the source ends. The 100 ns of
-``rst_n`` and the 32 ``clk_core`` cycles (240 ns) of the soft resets exceed the
-tree delay many times over. The lane domains leave reset only once their
+``rst_n`` and the 32 ``clk_core`` cycles of the soft resets (240 ns, and
+213 ns in the 150 MHz grade) exceed the tree delay many times over. The lane domains leave reset only once their
 SerDes clocks run.
 
 4.2 Reset of one domain
@@ -305,8 +305,9 @@ live in the core datapath.
 5.1 Clocks
 ----------
 
-The chip has three clocks, asynchronous to each other: ``clk_core`` at 7.5 ns,
-and ``clk_tx`` and ``clk_rx`` at 10 ns from the SerDes. SpaceWire bit rates and
+The chip has three clocks, asynchronous to each other: ``clk_core`` at 7.5 ns
+(6.666 ns in the 150 MHz grade of section 9), and ``clk_tx`` and ``clk_rx`` at
+10 ns from the SerDes. SpaceWire bit rates and
 SPI sampling are clock enables on ``clk_core``, so there are no divided
 clocks. In test mode the two lane clocks are replaced by ``clk_core`` through
 ``clk_mux`` cells at the root of each lane tree, which are static case-analysis
@@ -840,3 +841,94 @@ refill reaches the ``clk_tx`` side within about 60 ns, before the word after
 that is due at 80 ns. A frame of 66 lane words takes 2.64 us, far longer
 than the far end's acknowledgement, so the eight-frame window never stalls the
 burst and the figure is 4.0.
+
+9 Speed grade sfb_chip_150
+==========================
+
+9.1 Grade
+---------
+
+sfb_chip_150 is the same chip with ``clk_core`` at 150 MHz (6.666 ns), for
+instruments whose SpaceWire links run faster. The divider of 3 then gives
+50 Mbit/s in both directions. The pads and their order, the nine macros, the
+three modes, the lane clocks and every port budget stay those of the 133 MHz
+part, and the top module is still ``sfb_chip``. The protocol bounds are counted
+in core cycles (ACK or NACK and replay within 8 cycles, one CRC-16 word a
+cycle), so they stay as they are and are shorter in time. The released
+133 MHz part is built from its own commit. The table lists what names the
+grade.
+
+==========================  ===============================  ===============================
+Item                        sfb_chip                         sfb_chip_150
+==========================  ===============================  ===============================
+``clk_core`` period         7.5 ns                           6.666 ns
+Design description          ``design.json``                  ``designs/sfb_chip_150.json``
+Sign-off configuration      ``signoff/sfb_chip.toml``        ``signoff/sfb_chip_150.toml``
+Build folder                ``build/sfb_chip``               ``build/sfb_chip_150``
+``SFB_CORE_PERIOD_PS``      not defined (7500)               6666
+==========================  ===============================  ===============================
+
+The grade's design description is the 133 MHz one with ``clk_core`` at
+6.666 ns and the define ``SFB_CORE_PERIOD_PS`` under ``defines``, which the
+sign-off command passes to every tool that reads the RTL and the synthesis
+script passes to Yosys. The testbench takes its core period from
+``+period_ns``, which the sign-off command adds to every run from the design
+description's clock.
+
+9.2 Figures derived from the core period
+----------------------------------------
+
+One RTL serves both grades. Every figure that the *sfb_chip interface
+specification* gives as a time and the RTL counts in core cycles is computed
+in ``sfb_pkg`` from ``CORE_PERIOD_PS``, which is ``SFB_CORE_PERIOD_PS`` when it
+is defined and 7500 when it is not. Each count is the time in picoseconds
+divided by the period in integer arithmetic, so it is rounded down, as the
+133 MHz constants always were. The table gives each constant at both grades.
+
+======================  ==========  ===============================  ======  ======
+Constant                Time        Used for                         7500    6666
+======================  ==========  ===============================  ======  ======
+``SPW_START_DIV``       100 ns      Start divider (10 Mbit/s), and   13      15
+                                    the ``SPW_CFG.run_div`` reset
+``SPW_SLOWEST_DIV``     500 ns      Largest divider (2 Mbit/s)       66      75
+``SPW_TIME_6U4``        6.4 us      Last value of the link timer     853     960
+                                    in ErrorReset
+``SPW_TIME_12U8``       12.8 us     Last value of the link timer     1,706   1,920
+                                    in ErrorWait, Started and
+                                    Connecting
+``SPW_DISCONNECT``      855 ns      Disconnect window in cycles      114     128
+``LANE_QUIET_CYCLES``   7.68 us     Lane quiet time after a reset    1,024   1,152
+``ACK_TIMEOUT_RESET``   30.72 us    ``ACK_TIMEOUT`` reset value      4,096   4,608
+``FCT_INTERVAL_RESET``  15.36 us    ``FCT_INTERVAL`` reset value     2,048   2,304
+======================  ==========  ===============================  ======  ======
+
+The period must be given rounded down to a picosecond. At 150 MHz, 100 ns and
+500 ns are whole numbers of periods, and a period of 6667 ps would make the
+dividers 14 and 74. A link timer leaves its state one cycle after its last
+value, so rounding down never shortens a timer, and rounding down the
+dividers keeps both rates at or above their nominal values.
+
+Every value fits its register at both grades except the lane quiet time. The
+lane_ctrl timer is loaded with ``QUIET_CYCLES - 1``, 1,151 at 150 MHz, so its
+width is computed from the count: 10 bits without the define and 11 with it.
+The widths of the SpaceWire link timer and the disconnect counter are
+computed the same way and come to 11 and 7 bits at both grades. The 7-bit
+divider and ``run_div`` hold dividers up to 127.
+
+The smallest divider (3), the lane restart interval (256 cycles), the
+protocol bounds, the soft reset stretch (32 cycles) and the BIST length are
+fixed in cycles, and the interface specification, section 2.2, gives their
+times at both grades. No pipelining has been added for the grade. Any that
+only the grade needs will sit behind the same define.
+
+9.3 RTL without the define
+--------------------------
+
+Without the define the RTL must be the released 133 MHz RTL, with the same
+registers, next-state functions and reset values, so that the released part's
+recorded figures still hold for the head (DR-17, DR-22). Elaborated by Yosys
+(``read_slang``, ``proc``, ``flatten``, ``opt_clean``, source attributes
+removed), the head without the define and release 1.1 give the same netlist,
+byte for byte. With the define, the netlist differs only in the constants of
+the table above and in the width of the lane_ctrl timer. The sign-off rtl
+check of the head against release 1.1's final netlist is the covering run.
