@@ -251,8 +251,8 @@ until its covering test or run has passed.
      - Testbench checks of the start rate, the timers and the disconnect time
        in nanoseconds at both periods, and the sign-off rtl check of the head,
        without the define, against release 1.1's final netlist.
-     - open: RTL derived from the period, 719b98f; the nanosecond checks are
-       not yet in the testbench
+     - open: RTL derived from the period and the rtl check passed, 719b98f;
+       the nanosecond checks are not yet in the testbench
    * - DR-18
      - A cell area budget of 10% in the fixed 133 MHz die gives 55.6%
        utilization (1.092 mm2 of cells and 0.863 mm2 of macros in
@@ -308,8 +308,8 @@ until its covering test or run has passed.
      - Minor
      - Every difference of the grade sits behind its define (section 9.3).
      - The rtl check of DR-17.
-     - open: Yosys gives the head without the define the release's netlist,
-       byte for byte; the sign-off rtl check is running
+     - closed: sign-off rtl check against release 1.1's final netlist, 8,826
+       of 8,826 next states equal, 719b98f
 
 The review found these budgets to hold as planned: core and die size, the
 SRAM read path, ``clk_core`` insertion, the ``rx_sym`` window with capture

@@ -931,4 +931,6 @@ recorded figures still hold for the head (DR-17, DR-22). Elaborated by Yosys
 removed), the head without the define and release 1.1 give the same netlist,
 byte for byte. With the define, the netlist differs only in the constants of
 the table above and in the width of the lane_ctrl timer. The sign-off rtl
-check of the head against release 1.1's final netlist is the covering run.
+check of the RTL without the define against release 1.1's final netlist
+passes. It proves 8,826 of 8,826 registers' next states, 8,695 clocks and
+resets, 22 outputs and 2,746 macro inputs equal, with ``scan_en`` held at 0.
