@@ -40,12 +40,13 @@ every four ``clk_rx`` cycles, in each direction, whether or not it carries data.
 2.2 Figures counted in core cycles
 ----------------------------------
 
-The chip counts every time of its own in ``clk_core`` cycles. A figure that
-this specification states as a time is counted as that time over the grade's
-core period, rounded down, so it keeps its time at both grades. A timer that
-runs out at its last count ends one cycle later, so it never ends early. The
-other figures are fixed numbers of cycles, and their times shrink by 11% at
-150 MHz. The table gives each figure at both grades.
+The SpaceWire ports, the link layer and the registers count their times in
+``clk_core`` cycles. A figure that this specification states as a time is
+counted as that time over the grade's core period, rounded down, so it keeps
+its time at both grades. A timer that runs out at its last count ends one
+cycle later, so it never ends early. The other figures are fixed numbers of
+cycles, and their times shrink by 11% at 150 MHz. The table gives each figure
+at both grades.
 
 =====================================  ==========================  ==========================
 Figure                                 sfb_chip                    sfb_chip_150
