@@ -88,12 +88,12 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +spw_bit_ns=20",
       "+test=bist +seed=2",
       "+test=resets +seed=3",
       "+test=errors +seed=5",
       "+test=packets +seed=6",
-      "+test=rates +seed=7",
+      "+test=rates +seed=7 +spw_bit_ns=20",
       "+test=registers +seed=8",
       "+test=protocol +seed=9",
       "+test=restarts +seed=11",

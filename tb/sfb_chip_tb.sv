@@ -203,9 +203,10 @@ module sfb_chip_tb;
     localparam real ACK_TIMEOUT_NS  = 30720.0;
     localparam real FCT_INTERVAL_NS = 15360.0;
 
-    // Registers that hold a time reset to it in whole clk_core cycles
+    // Registers that hold a time reset to it in whole clk_core cycles,
+    // rounded down. SPW_CFG resets to the start rate's divider.
     function automatic logic [31:0] cycles_of(real time_ns);
-        return 32'($rtoi(time_ns / core_period + 0.5));
+        return 32'($rtoi(time_ns / core_period + 1.0e-6));
     endfunction
 
     int route_vc[256];
@@ -1591,7 +1592,7 @@ module sfb_chip_tb;
         list.push_back('{REG_BIST_FAIL, "BIST_FAIL", 32'h0, 32'h0});
         list.push_back('{REG_ACK_TIMEOUT, "ACK_TIMEOUT", cycles_of(ACK_TIMEOUT_NS), 32'h0000_FFFF});
         list.push_back('{REG_FCT_INTERVAL, "FCT_INTERVAL", cycles_of(FCT_INTERVAL_NS), 32'h0000_FFFF});
-        list.push_back('{REG_SPW_CFG, "SPW_CFG0", 32'h0000_010D, 32'h0000_017F});
+        list.push_back('{REG_SPW_CFG, "SPW_CFG0", 32'h0000_0100 | cycles_of(START_BIT_NS), 32'h0000_017F});
         for (int p = 0; p < 4; p++) begin
             list.push_back('{REG_SPW_ERRORS + p, $sformatf("SPW_ERRORS%0d", p), 32'h0, 32'h0});
             list.push_back('{REG_SPW_DROPPED + p, $sformatf("SPW_DROPPED%0d", p), 32'h0, 32'h0});
