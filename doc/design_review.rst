@@ -251,8 +251,11 @@ until its covering test or run has passed.
      - Testbench checks of the start rate, the timers and the disconnect time
        in nanoseconds at both periods, and the sign-off rtl check of the head,
        without the define, against release 1.1's final netlist.
-     - open: RTL derived from the period and the rtl check passed, 719b98f;
-       the nanosecond checks are not yet in the testbench
+     - closed: RTL derived from the period and the rtl check passed, 719b98f;
+       bench runs ``rates`` and ``timers`` judge the start and slowest bits,
+       the link timers and the disconnect time in nanoseconds, and pass at
+       7.5 ns and, with the define, at 6.666 ns, while the RTL without the
+       define fails them at 6.666 ns, 4967f53
    * - DR-18
      - A cell area budget of 10% in the fixed 133 MHz die gives 55.6%
        utilization (1.092 mm2 of cells and 0.863 mm2 of macros in
@@ -277,7 +280,8 @@ until its covering test or run has passed.
        then held in the lock.
      - The grade's workload and rates runs at 20 ns bits, and
        ``FIGURE spw_data_pct`` at the grade.
-     - open: the testbench does not yet take the bit period
+     - closed: ``+spw_bit_ns=20`` in the grade's workload and rates runs,
+       ``spw_data_pct`` 95.16 at 50 Mbit/s, 4967f53
    * - DR-20
      - The grade's plan called the 2.25 ns gap between the route stage's own
        timing and sign-off's on the 133 MHz part (-0.046 ns against
@@ -300,8 +304,10 @@ until its covering test or run has passed.
        at both grades (sections 2.2 and 3), and the reset values of
        ``ACK_TIMEOUT`` and ``FCT_INTERVAL`` keep their times (DR-17).
      - Specification review, and testbench checks in nanoseconds.
-     - open: both grades in the specification; the nanosecond checks are not
-       yet in the testbench
+     - closed: both grades in the specification; bench runs ``registers``,
+       ``resets`` and ``restarts`` hold the reset values of ``ACK_TIMEOUT``,
+       ``FCT_INTERVAL`` and ``SPW_CFG`` and the lane quiet time to their
+       times at both periods, 4967f53
    * - DR-22
      - A change made for the grade in both parts alters the released 133 MHz
        design, whose recorded figures would then no longer be the head's.

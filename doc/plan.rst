@@ -873,7 +873,9 @@ The grade's design description is the 133 MHz one with ``clk_core`` at
 sign-off command passes to every tool that reads the RTL and the synthesis
 script passes to Yosys. The testbench takes its core period from
 ``+period_ns``, which the sign-off command adds to every run from the design
-description's clock.
+description's clock. The far-end SpaceWire nodes send at the bit period of
+``+spw_bit_ns`` (22.5 ns by default), and the grade's workload and rates runs
+set it to 20 ns, so the chip receives at its own top rate.
 
 9.2 Figures derived from the core period
 ----------------------------------------
