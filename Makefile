@@ -4,10 +4,28 @@
 
 DESIGN       := sfb_chip
 THREADS      ?= 8
-BUILD        ?= build/$(DESIGN)
+
+# Speed grade: 133 is the released part, 150 the 150 MHz grade. Each grade
+# has its own design description, sign-off configuration and build folder.
+# The released part is signed off as its trunk ECO; the grade has no ECO
+# configuration of its own.
+GRADE        ?= 133
+ifeq ($(GRADE),133)
+NAME         := $(DESIGN)
 DESIGN_JSON  ?= design.json
-CONFIG       := signoff/$(DESIGN).toml
-ECO_CONFIG   := signoff/$(DESIGN)_trunk_eco.toml
+else
+NAME         := $(DESIGN)_$(GRADE)
+DESIGN_JSON  ?= designs/$(NAME).json
+endif
+BUILD        ?= build/$(NAME)
+CONFIG       := signoff/$(NAME).toml
+ECO_CONFIG   := $(if $(filter 133,$(GRADE)),signoff/$(DESIGN)_trunk_eco.toml,$(CONFIG))
+
+# The constraints take the core period from the design description.
+CORE_PERIOD_NS := $(shell jq -r '.clocks[] | select(.port == "clk_core") | .period_ns' $(DESIGN_JSON) 2>/dev/null)
+ifeq ($(CORE_PERIOD_NS),)
+$(error $(DESIGN_JSON) gives no clk_core period)
+endif
 
 STAMPS       := $(BUILD)/stamps
 LOGS         := $(BUILD)/logs
@@ -19,7 +37,7 @@ OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS        := yosys
 KLAYOUT      := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-export BUILD THREADS DESIGN_JSON
+export BUILD THREADS DESIGN_JSON CORE_PERIOD_NS GRADE
 
 .DELETE_ON_ERROR:
 .PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route eco timing trunk final gds views handoff pictures \
@@ -169,8 +187,8 @@ $(HANDOFF)/sfb_chip.gds: $(BUILD)/8_final.gds
 # Layout pictures of the placed and the routed design for the run records
 pictures: $(BUILD)/5_place.odb $(BUILD)/8_final.gds
 	DEF_STAGE=5_place $(OPENROAD) $(BLOCK)/def.tcl > $(LOGS)/def_place.log 2>&1
-	$(KLAYOUT) -rd layout=$(BUILD)/5_place.def -rd output=runs/sfb_chip_placed.png -r $(BLOCK)/picture.py
-	$(KLAYOUT) -rd layout=$(BUILD)/8_final.gds -rd output=runs/sfb_chip_routed.png -r $(BLOCK)/picture.py
+	$(KLAYOUT) -rd layout=$(BUILD)/5_place.def -rd output=runs/$(NAME)_placed.png -r $(BLOCK)/picture.py
+	$(KLAYOUT) -rd layout=$(BUILD)/8_final.gds -rd output=runs/$(NAME)_routed.png -r $(BLOCK)/picture.py
 
 views: $(HANDOFF)/sfb_chip_slow.lib $(HANDOFF)/sfb_chip_typ.lib $(HANDOFF)/sfb_chip_fast.lib $(HANDOFF)/sfb_chip.gds
 handoff: views
@@ -250,10 +268,11 @@ early: $(BUILD)/4_1_scan_chains.odb
 # power_em takes the higher of the two. The full run, which takes about two
 # hours, runs beside the traffic run and the other own checks, and its
 # console goes to signoff.log, printed when it ends.
-SIGNOFF_RUN      := build/signoff/$(DESIGN)_trunk_eco
+SIGNOFF_RUN      := build/signoff/$(basename $(notdir $(ECO_CONFIG)))
 TRAFFIC_RUN      := $(BUILD)/signoff_traffic
 TRAFFIC_WORKLOAD := test=workload,seed=1
-OWN_CHECKS       := selftest utilization clock_tree check_views base_layers scan_shift xprop_sim bist_gatesim bist_fault
+OWN_CHECKS       := selftest utilization clock_tree check_views $(if $(filter 133,$(GRADE)),base_layers) scan_shift xprop_sim \
+                    bist_gatesim bist_fault
 
 run_selftest     = bash scripts/selftest.sh
 run_utilization  = ODB=$(BUILD)/8_final.odb $(OPENROAD) scripts/utilization.tcl
@@ -280,8 +299,11 @@ signoff: gds views
 
 ci-flow: $(BUILD)/4_1_scan_chains.odb
 
+# Both grades' sources and benches; mutants and coverage on the released
+# part's configuration, which shares every RTL line but the grade's constants.
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(DESIGN)_150.toml --only lock,design,bench
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) check-floorplan

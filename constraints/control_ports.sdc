@@ -8,18 +8,18 @@
 
 # Output budgets count from the clk_core pin, as a board sees them, so the
 # clock tree's insertion delay is charged to the chip. Each SpaceWire
-# output changes between 2.0 and 9.5 ns after the pin edge. The window
-# reaches past a core period, so both delays are negative. Data and strobe
-# of a port leave registers on one tree, so their skew stays far below the
-# 22.7 ns bit.
+# output changes between 2.0 ns after one pin edge and 2.0 ns after the
+# next. The window reaches past a core period, so both delays are negative.
+# Data and strobe of a port leave registers on one tree, so their skew
+# stays far below the bit of three core periods.
 set spacewire_outputs [get_ports {spw*_dout spw*_sout}]
 set_output_delay -clock clk_core -max -2.0 $spacewire_outputs
 set_output_delay -clock clk_core -min -2.0 $spacewire_outputs
 
 # The 4 mA pads take about 6 ns into 5 pF at the slow corner, so the SPI
-# and BIST outputs change between 3.0 and 10.5 ns after the pin edge. Their
-# readers sample them far more slowly: spi_miso on the host's SCK,
-# bist_done and bist_fail as levels.
+# and BIST outputs change between 3.0 ns after one pin edge and 3.0 ns
+# after the next. Their readers sample them far more slowly: spi_miso on
+# the host's SCK, bist_done and bist_fail as levels.
 set slow_outputs [get_ports {spi_miso bist_done bist_fail}]
 set_output_delay -clock clk_core -max -3.0 $slow_outputs
 set_output_delay -clock clk_core -min -3.0 $slow_outputs
@@ -38,7 +38,7 @@ set_false_path -hold -from $spacewire_inputs
 # SPI pins are sampled through synchronizers at 10 MHz SCK at most, so one
 # core period bounds their paths and no hold applies.
 set spi_inputs [get_ports {spi_sck spi_cs_n spi_mosi}]
-set_max_delay 7.5 -ignore_clock_latency -from $spi_inputs
+set_max_delay $core_period_ns -ignore_clock_latency -from $spi_inputs
 set_false_path -hold -from $spi_inputs
 
 # rst_n asserts asynchronously and is released through reset synchronizers,

@@ -6,7 +6,10 @@
 # Clocks
 # ----------------------------------------------------------------------
 
-create_clock -name clk_core -period 7.5 [get_ports clk_core]
+# The core period is the grade's: the sign-off configuration and the flow
+# give it as CORE_PERIOD_NS, from the design description's clk_core.
+set core_period_ns $::env(CORE_PERIOD_NS)
+create_clock -name clk_core -period $core_period_ns [get_ports clk_core]
 set_clock_uncertainty -setup 0.2  [get_clocks clk_core]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
 source constraints/lane_clocks.sdc
@@ -32,7 +35,7 @@ set_case_analysis 0 [get_ports bist_en]
 source constraints/board.sdc
 source constraints/derates.sdc
 
-set reset_max_ns 7.5
+set reset_max_ns $core_period_ns
 source constraints/control_ports.sdc
 source constraints/lane_ports.sdc
 source constraints/scan_static.sdc

@@ -42,6 +42,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks tx_clk_fwd]
 source constraints/board.sdc
 source constraints/derates.sdc
 
-set reset_max_ns 20.0
+# The SPI pins keep the bound of the grade's functional core period
+# (CORE_PERIOD_NS) in shift too, and rst_n takes the scan budget.
+set core_period_ns $::env(CORE_PERIOD_NS)
+set reset_max_ns   20.0
 source constraints/control_ports.sdc
 source constraints/scan_ports.sdc

@@ -74,10 +74,21 @@ foreach cell {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 dfflibmap -liberty $cells {*}$dont_use
 opt
 
-# The area script maps against a delay target; the slow path of the plain
-# delay script missed the core period. Its buffers are removed at the floorplan.
+# The area script maps against a delay target of the core period less
+# 0.5 ns; the slow path of the plain delay script missed the period. Its
+# buffers are removed at the floorplan.
+set core_period_ns {}
+foreach clock [dict get $design clocks] {
+    if {[dict get $clock port] eq "clk_core"} {
+        set core_period_ns [dict get $clock period_ns]
+    }
+}
+if {$core_period_ns eq ""} {
+    error "$::env(DESIGN_JSON) gives no clk_core period"
+}
+set abc_target_ps [expr {round(1000.0 * $core_period_ns) - 500}]
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
-abc -liberty $cells {*}$dont_use -D 7000 -script $abc_script
+abc -liberty $cells {*}$dont_use -D $abc_target_ps -script $abc_script
 setundef -zero
 splitnets
 opt_clean -purge

@@ -6,17 +6,22 @@
 # Modes
 # ----------------------------------------------------------------------
 
+# Each grade's configuration gives its functional core period under [vars],
+# and every mode's constraints read it.
 [[mode]]
 name = "func"
 sdc  = ["constraints/sfb_chip_func.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sfb_chip_shift.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 [[mode]]
 name = "bist"
 sdc  = ["constraints/sfb_chip_bist.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period_ns" }
 
 # ----------------------------------------------------------------------
 # Pad views at each locked corner
@@ -67,9 +72,9 @@ driver = "sg13g2_IOPadOut16mA"
 name   = "rx_sym*"
 driver = "sg13g2_IOPadOut16mA"
 
-# Outputs against the clk_core pin edge: SpaceWire changes 2.0 to 9.5 ns
-# after it and the 4 mA outputs 3.0 to 10.5 ns after it (interface
-# specification, section 3)
+# Outputs against the clk_core pin edge: SpaceWire changes from 2.0 ns after
+# one edge to 2.0 ns after the next, and the 4 mA outputs from 3.0 ns after
+# one to 3.0 ns after the next (interface specification, section 3)
 [[timing.port]]
 name      = "spw*_dout"
 output_ns = [-2.0, -2.0]

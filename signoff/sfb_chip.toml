@@ -9,8 +9,9 @@ design  = "design.json"
 # macros at once; -D workload=test=workload,seed=1 gives the other, traffic
 # under replay. Each run prints its load's window.
 [vars]
-workload = "test=bist,seed=2"
-build    = "build/sfb_chip"
+workload       = "test=bist,seed=2"
+build          = "build/sfb_chip"
+core_period_ns = "7.5"
 
 [files]
 synth = "$build/1_synth.v"

@@ -229,7 +229,7 @@ for {set round 0} {1} {incr round} {
     # In shift, both sides of each clock crossing run on clk_core, and the
     # Gray pointers into the synchronizers missed hold by up to 0.03 ns.
     # Each first stage fed from another domain's register gets a delay
-    # cell, once; the crossing's bound is 7.5 ns.
+    # cell, once; the crossing's bound is one core period.
     if {$round == 0} {
         set crossing_delays 0
         foreach inst [$block getInsts] {

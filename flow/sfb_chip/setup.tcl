@@ -12,6 +12,28 @@ set sram_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 file mkdir $reports
 set_thread_count $threads
 
+# ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+# The grade sets the core side in steps of 30.24 um and whether the wire
+# estimates carry sign-off's corner capacitance. The 133 MHz part keeps the
+# estimates it was released with.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 133}]
+switch $grade {
+    133 {
+        set core_steps       62
+        set corner_estimates 0
+    }
+    150 {
+        set core_steps       63
+        set corner_estimates 1
+    }
+    default {
+        error "no speed grade $grade"
+    }
+}
+
 foreach library [glob flow/lib/*.tcl] {
     source $library
 }
