@@ -27,8 +27,11 @@ proc read_flow_constraints {sdc} {
 # long nets, so each cut layer takes its value from the kit's technology
 # LEF again.
 proc read_wire_rc {} {
-    global platform
+    global platform corner_estimates
     source $platform/setRC.tcl
+    if {[info exists corner_estimates] && $corner_estimates} {
+        scale_wire_capacitance
+    }
     set tech [ord::get_db_tech]
     set lef [open $platform/lef/sg13g2_tech.lef]
     set layer ""
@@ -56,8 +59,11 @@ proc read_wire_rc {} {
 # The kit's extraction rules are nominal. Sign-off takes 1.12 times their
 # capacitance at the slow corner and 0.88 times at the fast one, through
 # the SPEF's capacitance unit, and the flow's corner copies do the same.
+set capacitance_scales {slow 1.12 typ 1 fast 0.88}
+
 proc write_corner_spef {nominal corner copy} {
-    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    global capacitance_scales
+    set scale [dict get $capacitance_scales $corner]
     set file [open $nominal]
     set text [read $file]
     close $file
@@ -67,6 +73,40 @@ proc write_corner_spef {nominal corner copy} {
     set file [open $copy w]
     puts -nonewline $file $text
     close $file
+}
+
+# The platform's layer and wire values again at each loaded corner, with
+# that corner's capacitance scale, so that placement, the tree and global
+# route are repaired and timed on the capacitance that sign-off reads.
+proc scale_wire_capacitance {} {
+    global platform capacitance_scales
+    set commands {set_layer_rc set_wire_rc}
+    foreach command $commands {
+        rename ::$command ::nominal_$command
+    }
+    try {
+        foreach corner [sta::scenes] {
+            set scale [dict get $capacitance_scales $corner]
+            foreach command $commands {
+                proc ::$command {args} "corner_rc $command $corner $scale \$args"
+            }
+            source $platform/setRC.tcl
+        }
+    } finally {
+        foreach command $commands {
+            rename ::$command {}
+            rename ::nominal_$command ::$command
+        }
+    }
+}
+
+# One platform RC command at a corner, its capacitance scaled
+proc corner_rc {command corner scale arguments} {
+    set index [lsearch -exact $arguments -capacitance]
+    if {$index >= 0} {
+        lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $scale}]
+    }
+    nominal_$command -corner $corner {*}$arguments
 }
 
 # Figures that every stage prints, then the database

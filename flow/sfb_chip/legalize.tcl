@@ -44,6 +44,14 @@ puts "delay cells on tx_sym scan paths: $scan_delays"
 
 repair_design -slew_margin 20 -cap_margin 20
 
+# At 150 MHz weak drivers on long placed wires (descriptor writes, the
+# lane_tx_cdc word, the last register of a chain into its pad) miss by up
+# to 1.1 ns, so setup is repaired here on the placement estimate rather
+# than first after the tree.
+if {$placement_repair} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+}
+
 # ----------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------

@@ -89,6 +89,15 @@ close_stage route $build/7_route.odb
 # The ECO stage reads this SPEF back at both corners.
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/7_route.spef
+
+# With corner estimates the extraction is timed as sign-off reads it, with
+# each corner's capacitance scale.
+if {$corner_estimates} {
+    foreach corner {slow fast} {
+        write_corner_spef $build/7_route.spef $corner $build/7_route_$corner.spef
+        read_spef -corner $corner $build/7_route_$corner.spef
+    }
+}
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $reports/route_setup_rcx.txt
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end > $reports/route_hold_rcx.txt
 foreach corner {slow fast} {

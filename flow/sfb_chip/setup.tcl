@@ -16,18 +16,21 @@ set_thread_count $threads
 # Speed grade
 # ----------------------------------------------------------------------
 
-# The grade sets the core side in steps of 30.24 um and whether the wire
-# estimates carry sign-off's corner capacitance. The 133 MHz part keeps the
-# estimates it was released with.
+# The grade sets the core side in steps of 30.24 um, whether the wire
+# estimates carry sign-off's corner capacitance and whether setup is
+# repaired at placement. The 133 MHz part keeps the flow it was released
+# with.
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 133}]
 switch $grade {
     133 {
         set core_steps       62
         set corner_estimates 0
+        set placement_repair 0
     }
     150 {
         set core_steps       63
         set corner_estimates 1
+        set placement_repair 1
     }
     default {
         error "no speed grade $grade"
