@@ -100,11 +100,18 @@ proc scale_wire_capacitance {} {
     }
 }
 
-# One platform RC command at a corner, its capacitance scaled
+# One platform RC command at a corner, its capacitance scaled. A layer
+# that the grade gives its own capacitance takes that value instead.
 proc corner_rc {command corner scale arguments} {
+    global layer_capacitance
     set index [lsearch -exact $arguments -capacitance]
     if {$index >= 0} {
-        lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $scale}]
+        set capacitance [lindex $arguments [expr {$index + 1}]]
+        set layer [lsearch -exact $arguments -layer]
+        if {$layer >= 0 && [dict exists $layer_capacitance [lindex $arguments [expr {$layer + 1}]]]} {
+            set capacitance [dict get $layer_capacitance [lindex $arguments [expr {$layer + 1}]]]
+        }
+        lset arguments [expr {$index + 1}] [expr {$capacitance * $scale}]
     }
     nominal_$command -corner $corner {*}$arguments
 }

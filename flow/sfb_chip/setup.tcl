@@ -20,17 +20,30 @@ set_thread_count $threads
 # estimates carry sign-off's corner capacitance and whether setup is
 # repaired at placement. The 133 MHz part keeps the flow it was released
 # with.
+#
+# The platform's Metal5 capacitance (0.086 fF/um) is less than half what the
+# kit's extraction gives a Metal5 wire in this design, and global route puts
+# the long nets there, so the grade's estimates take layer values (pF/um,
+# before the corner scale) fitted to the extraction of its routed design.
+set fitted_capacitance {
+    Metal2 1.076e-4
+    Metal3 1.421e-4
+    Metal4 1.475e-4
+    Metal5 1.892e-4
+}
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 133}]
 switch $grade {
     133 {
-        set core_steps       62
-        set corner_estimates 0
-        set placement_repair 0
+        set core_steps        62
+        set corner_estimates  0
+        set placement_repair  0
+        set layer_capacitance {}
     }
     150 {
-        set core_steps       63
-        set corner_estimates 1
-        set placement_repair 1
+        set core_steps        63
+        set corner_estimates  1
+        set placement_repair  1
+        set layer_capacitance $fitted_capacitance
     }
     default {
         error "no speed grade $grade"
