@@ -116,9 +116,16 @@ OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, rumur
 (apt package), Python 3, and the IHP SG13G2 kit in $PDK_ROOT.
 
 The test command is `make ci`. It runs `signoff run signoff/sfb_chip.toml
---only lock,design,bench,mutants,coverage`, the flow through global
-placement, `signoff run --early` on the placed database and the floorplan
-check with its fault cases. `.ci/run` installs what it needs and calls it.
+--only lock,design,bench,mutants,coverage`, the same run of the 150 MHz grade
+with lock, design and bench, the flow through global placement, `signoff run
+--early` on the placed database and the floorplan check with its fault
+cases. `.ci/run` installs what it needs and calls it.
+
+Every flow and check target builds the 133 MHz part by default. With
+`GRADE=150` it builds the 150 MHz grade from designs/sfb_chip_150.json in
+build/sfb_chip_150 and judges it with signoff/sfb_chip_150.toml (for example
+`make place GRADE=150`, or `make signoff GRADE=150`, which has no trunk ECO
+configuration of its own).
 
 Other targets:
 
