@@ -263,7 +263,8 @@ until its covering test or run has passed.
        their order stay and the die follows, and the grade's outline joins
        its limits at its freeze. The 133 MHz die goal is not carried over.
      - The project's utilization script on the grade's final layout.
-     - open: no layout of the grade yet
+     - open: core of 63 steps, 51.2% in the second route trial (run 26); no
+       final layout of the grade yet
    * - DR-19
      - Every testbench run starts the far-end nodes at 22.5 ns bits. At
        150 MHz the chip sends at 50 Mbit/s but only ever receives at
@@ -289,7 +290,9 @@ until its covering test or run has passed.
        detailed routing that its figure is within a few tenths of a
        nanosecond of sign-off's.
      - Stage-by-stage setup table in the grade's run records.
-     - open: no run of the grade yet
+     - open: global route +0.045 ns against sign-off's -0.169 ns, and the
+       extraction equal to sign-off's (runs 25 and 26); the grade still
+       misses setup by 0.169 ns
    * - DR-21
      - Figures counted in core cycles shrink by 11% at 150 MHz without a
        word in the specification. The acknowledge timeout falls from 30.7 to

@@ -932,3 +932,118 @@ removed), the head without the define and release 1.1 give the same netlist,
 byte for byte. With the define, the netlist differs only in the constants of
 the table above and in the width of the lane_ctrl timer. The sign-off rtl
 check of the head against release 1.1's final netlist is the covering run.
+
+10 Sizes and margins at 150 MHz
+===============================
+
+The grade keeps the floorplan, the macro stacks, the clock trunk and the
+power grid of section 7, and its sizes and margins are those of section 8
+at a period of 6.666 ns. The figures below use the same Liberty views,
+5% derates and 0.2 ns setup uncertainty at the slow corner.
+
+10.1 Register to register
+-------------------------
+
+A path between two ``clk_core`` registers has 6.666 - 0.2 = 6.466 ns, less the
+scan flip-flop's setup of 0.34 to 0.42 ns at the slow corner, so about 6.1 ns
+for clock-to-output, logic, wire and skew. That is 0.83 ns less than at
+133 MHz, about three gates or a millimetre of wire behind a small driver.
+The paths that come closest are those that cross the core between units.
+On the placement estimate they are the descriptor writes of the receive
+frame buffers, whose commit comes from link_rx, and the lane_tx_cdc word,
+and both meet the grade once setup is repaired at placement. After routing
+the closest is link_tx's word select, in which ``frame_vc`` chooses
+``arrive_word`` among the read data of the four transmit buffers in the east
+stack. It is the path that the 133 MHz part missed last, and it misses the
+grade by 0.17 ns in the second route trial. The plan's answer is a select
+registered beside the multiplexer, behind the grade's define, not
+one-drive fanout buffers.
+
+10.2 SRAM read path
+-------------------
+
+A read launched by the macro clock has 6.666 - 0.2 - 5.57 = 0.90 ns for the
+capture register's setup, the wire and the clock skew, against 1.73 ns at
+133 MHz. The capture register's setup of 0.34 ns leaves 0.56 ns for wire,
+skew and slew. At the Liberty's largest clock slew and load the
+clock-to-output is 5.85 ns with derate and only 0.28 ns would remain, so the
+rules of section 8.3 bind harder here: each read data bit goes straight into
+a flip-flop at the macro's pin edge, the read data wires stay short, and the
+macro clock keeps the tree's slew of 150 ps. A macro clock that arrives
+early within the skew target of section 8.9 adds its lead, up to about
+0.3 ns, to this margin.
+
+10.3 SRAM inputs
+----------------
+
+The hold needs of section 8.4 do not depend on the period, so every switching
+macro input keeps its delay cells. Their setup room falls by 0.83 ns. With
+0.37 ns of clock-to-output, 0.90 ns of delay cells and at most 0.45 ns of
+setup, 6.466 - 1.72 = 4.7 ns remain for wire and skew, against 5.6 ns at
+133 MHz, so the delay chains need no resizing for setup.
+
+10.4 Cell area, core and die
+----------------------------
+
+The grade's RTL differs from the 133 MHz part's only in the constants of
+section 9.2, and ABC maps for area against a delay target of the period less
+0.5 ns, so both synthesize to the same size. Repair for the shorter period
+adds cells from placement on. The table gives the grade's counts at each
+stage beside the 133 MHz part's. Cells are standard cells without fill, pads
+or macros.
+
+==========================================  ==================  ==================
+Stage                                       sfb_chip_150        sfb_chip
+==========================================  ==================  ==================
+Synthesis, with ABC buffers                 45,537              45,421
+Floorplan, ABC buffers removed, ties split  43,516, 0.721 mm2   43,467, 0.721 mm2
+Placed and repaired                         50,697, 0.902 mm2
+After the clock tree and its repair         53,128, 0.985 mm2
+Routed, route trial 2                       53,589, 0.993 mm2
+Routed and repaired, release 1.1                                0.993 mm2
+==========================================  ==================  ==================
+
+The routed grade holds 0.993 mm2 of cells, and the 133 MHz part's
+post-route repair added 0.6% to its area. With 0.863 mm2 of macros, 62 steps
+of 30.24 um (1,874.88 um) would put the routed grade at 52.8% and 63 steps
+(1,905.12 um) at 51.2%. The core is 63 steps, which keeps the final design
+within a point of 52% after the post-route repair, where 62 steps would take
+it to 53%. The die is 1,905.12 + 2 x 362.88 = 2,630.88 um a side, a
+pad row between the corner cells is 2,630.88 - 640 = 1,990.88 um long, and
+the pad pitch is 99.54 um. The pads keep the order of section 7.2, and the
+macros keep their places relative to the core's corners, so the channels
+of section 7.3 are unchanged and the core's centre band is 30.24 um wider.
+The outline joins the grade's limits when its RTL is frozen.
+
+10.5 Flow timing against sign-off
+---------------------------------
+
+The 133 MHz part's route stage timed its extraction at -0.046 ns, where
+sign-off gave -2.297 ns on the same database. The route stage read the
+extraction at its nominal capacitance, where sign-off reads 1.12 times that
+at the slow corner, and its estimates before routing did the same. The
+grade's flow therefore carries sign-off's corner scale in every estimate,
+from placement on, and times its extraction as sign-off does. With the scale
+alone, the grade's global route estimate was still 0.5 ns kinder than
+sign-off, because the platform gives Metal5 less than half the capacitance
+that the kit's extraction gives it in this design, and global route puts the
+long nets on Metal5. The grade's estimates
+therefore take the layer capacitances of the table below, fitted by least
+squares to the extraction of the grade's first routed trial over its 2,679
+nets longer than 200 um.
+
+===========  ================  ===============
+Layer        Platform (fF/um)  Fitted (fF/um)
+===========  ================  ===============
+Metal2       0.169             0.108
+Metal3       0.183             0.142
+Metal4       0.166             0.148
+Metal5       0.086             0.189
+===========  ================  ===============
+
+With these values the grade's global route figure after repair was
++0.045 ns in its second route trial, where sign-off gave -0.169 ns on the
+routed database, against +0.102 ns and -0.408 ns with the platform's values.
+The route stage's extraction, read with the corner scale, gives sign-off's
+figure to the picosecond. The values hold for this floorplan and layer plan,
+and a second fit on the second trial's extraction came within 4% of them.

@@ -23,7 +23,10 @@ on run 19's placement with the trunk buffers between the power straps. Run
 by ``make signoff`` and the release run. Run 22 is the trunk stage on run
 21's final database, judged by the trunk check and by the sign-off routing
 and antenna checks. Run 23 is release 1.1, built from an empty build folder
-and judged by ``make signoff`` and the release run. Run 5 was judged before its ECO,
+and judged by ``make signoff`` and the release run. Runs 24 to 26 are the
+150 MHz grade (build/sfb_chip_150) at 4 threads: run 24 its placement with the
+flow's estimate, runs 25 and 26 two route trials judged by sign-off's slack
+check alone on the route stage's database. Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
 and the rails, the grid's vias over the pads).
@@ -54,4 +57,7 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 21   94a9898  sign-off   +0.183    0.00      +0.050     0         0    0.993 mm2  021_clean_release.rst
 22   21d53d8  trunk      n/a       n/a       n/a        n/a       0    0.993 mm2  022_release_1_1.rst
 23   214bca8  sign-off   +0.183    0.00      +0.050     0         0    0.993 mm2  022_release_1_1.rst
+24   ddf02c5  placement  -0.359    -0.62     n/a        n/a       n/a  0.902 mm2  024_grade_150_trials.rst
+25   ddf02c5  route      -0.408    -1.51     +0.027     0         0    0.992 mm2  024_grade_150_trials.rst
+26   8106c35  route      -0.169    -0.17     +0.035     0         0    0.993 mm2  024_grade_150_trials.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================
