@@ -971,7 +971,8 @@ rules of section 8.3 bind harder here: each read data bit goes straight into
 a flip-flop at the macro's pin edge, the read data wires stay short, and the
 macro clock keeps the tree's slew of 150 ps. A macro clock that arrives
 early within the skew target of section 8.9 adds its lead, up to about
-0.3 ns, to this margin.
+0.3 ns, to this margin. In the grade's second route trial the worst read
+path kept 0.41 ns of slack at sign-off.
 
 10.3 SRAM inputs
 ----------------
