@@ -947,8 +947,7 @@ at a period of 6.666 ns. The figures below use the same Liberty views,
 A path between two ``clk_core`` registers has 6.666 - 0.2 = 6.466 ns, less the
 scan flip-flop's setup of 0.34 to 0.42 ns at the slow corner, so about 6.1 ns
 for clock-to-output, logic, wire and skew. That is 0.83 ns less than at
-133 MHz, about three gates or a millimetre of wire behind a small driver.
-The paths that come closest are those that cross the core between units.
+133 MHz. The paths that come closest are those that cross the core between units.
 On the placement estimate they are the descriptor writes of the receive
 frame buffers, whose commit comes from link_rx, and the lane_tx_cdc word,
 and both meet the grade once setup is repaired at placement. After routing
@@ -972,7 +971,7 @@ a flip-flop at the macro's pin edge, the read data wires stay short, and the
 macro clock keeps the tree's slew of 150 ps. A macro clock that arrives
 early within the skew target of section 8.9 adds its lead, up to about
 0.3 ns, to this margin. In the grade's second route trial the worst read
-path kept 0.41 ns of slack at sign-off.
+path kept 0.41 ns of slack on the extraction read as sign-off reads it.
 
 10.3 SRAM inputs
 ----------------
