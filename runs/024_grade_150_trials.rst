@@ -15,6 +15,16 @@ The trials stop at the route stage. No ECO, timing or trunk stage ran, so
 the routed databases were judged through a scratch folder whose 8_final.odb
 is a link to 7_route.odb.
 
+The 133 MHz part must not change. Built at this head without a grade and
+at commit 9ebff17 of the main line, each with ``make place THREADS=2`` from
+an empty folder, it gave byte for byte the same 1_synth.v, 2_floorplan.odb,
+2_1_scan_cells.odb, 3_pdn.odb, 4_gplace.odb, 4_1_scan_chains.odb and
+5_place.odb (placed setup -0.141 ns at 7.5 ns in both). Its constraints,
+written back by OpenSTA's write_sdc on that floorplan in func, bist and
+shift, and report_checks on the SPI, reset, SpaceWire, scan and crossing
+bounds, were also the same before and after the change to the period
+variable.
+
 1 Size and outline
 ==================
 
