@@ -93,10 +93,9 @@ class Load:
             fail(f"{self.report}: no power note gives the activity window")
         self.window = "{} to {} ns of {}".format(*windows[0])
 
-        layouts = [(path, digest) for path, digest in self.content.get("inputs", {}).items() if path.endswith(".odb")]
-        if len(layouts) != 1:
-            fail(f"{self.report}: the inputs name {len(layouts)} databases, not one")
-        self.layout, self.digest = layouts[0]
+        self.layouts = {path: digest for path, digest in self.content.get("inputs", {}).items() if path.endswith(".odb")}
+        if not self.layouts:
+            fail(f"{self.report}: the inputs name no database")
 
         self.drops = {}
         items = {item.get("name"): item for item in self.checks["ir"].get("items", [])}
@@ -467,7 +466,7 @@ def named_places(block, ring, nets):
 # Report sections
 # ----------------------------------------------------------------------
 
-def show_loads(loads, peak):
+def show_loads(loads, peak, layout):
     print("1 Peak load")
     print()
     print("The two loads as the sign-off runs measured them, with the activity window of each.")
@@ -483,7 +482,7 @@ def show_loads(loads, peak):
           f"{PEAK_MARGIN * peak.total_mw:.3f} mW, {PEAK_MARGIN * peak.core_mw:.3f} mW of it on the core supplies.")
     if max(loads, key=lambda load: load.total_mw) is not peak:
         print("Note that with the pads' own power counted the other load is the higher.")
-    print(f"Both runs read {peak.layout} ({peak.digest[:12]}).")
+    print(f"Both runs read {layout[0]} ({layout[1][:12]}).")
 
 
 def show_drops(loads, nets, volts, misses):
@@ -609,15 +608,21 @@ def main():
     edges = {peak.run: {net: read_edges(f"{peak.run}/ir/{net}.current.csv") for net in nets}}
     for load in loads:
         load.describe(nets)
-    if len({load.digest for load in loads}) > 1:
-        fail("the runs read different databases: " + ", ".join(f"{load.layout} ({load.digest[:12]}) in {load.run}"
-                                                                 for load in loads))
+
+    # An ECO's whole run also reads its frozen start, so the layout is the
+    # one database that every run reads.
+    shared = set.intersection(*(set(load.layouts.items()) for load in loads))
+    if len(shared) != 1:
+        fail("the runs share no single database: " + "; ".join(
+            f"{load.run} reads " + ", ".join(f"{path} ({digest[:12]})" for path, digest in sorted(load.layouts.items()))
+            for load in loads))
+    layout = shared.pop()
     for load in loads:
         for net in nets:
             _, watts, _ = solver_summary(f"{load.run}/ir/{net}.log")
             if abs(1e3 * watts - load.core_mw) > 0.005 * load.core_mw:
                 fail(f"{load.run}: the solver loads {net} with {1e3 * watts:.1f} mW, not the core's {load.core_mw:.3f} mW")
-    show_loads(loads, peak)
+    show_loads(loads, peak, layout)
 
     # Drops, checked against the pins' voltages
     volts = solver_volts(peak.run, nets[0])
