@@ -206,9 +206,29 @@ and the buffers' capture registers stand at the macros in the east stack.
 It had 1.18 ns at the tree and lost 1.5 ns in routing, in the wires from
 the select to the multiplexers and from the stack. The plan's answer to it
 is a change in the RTL rather than one-drive buffers, and it is proposed,
-not made (section 5).
+not made (section 6).
 
-5 Not run or open
+5 Bench and RTL of the grade
+============================
+
+With the testbench merged, ``signoff run signoff/sfb_chip_150.toml --only
+lock,design,bench`` passes 17 of 17 bench items at 6.666 ns, with the
+grade's workload and rates runs at 20 ns bits (spw_data_pct 95.16). The
+testbench's nanosecond checks and their failures on the 133 MHz constants
+run at 6.666 ns are listed in tb/README.rst.
+
+The RTL without the define is release 1.2's. At the head that merges the
+grade, ``signoff run signoff/sfb_chip.toml -D build=<run 24's build> --only
+rtl`` on release 1.2's layout passed::
+
+    PASS  rtl          6 of 6 items passed, 352 s
+            pass outputs: 22 of 22 outputs proved equal to the RTL
+            pass registers: 8826 of 8826 registers' next states proved equal to the RTL
+            pass clocks: 8695 of 8695 registers' clocks and edges proved equal to the RTL
+            pass resets: 8695 of 8695 registers' resets and sets proved equal to the RTL
+            pass macros: 2746 of 2746 macro inputs proved equal to the RTL
+
+6 Not run or open
 =================
 
 - Neither trial went through the ECO, timing and trunk stages, the GDS or
@@ -234,5 +254,4 @@ not made (section 5).
   ``arrive_word`` takes ``rd_data`` and ``mem_rdata`` through an AND-OR
   whose selects are one register away. ``frame_vc`` holds through a frame,
   so no cycle is added, and without the define the RTL stays as it is.
-- The bench at the grade still expects the 133 MHz reset values and slowest
-  divider; its three runs stand in signoff/pending.
+- Coverage and mutants were run on the 133 MHz configuration only.
