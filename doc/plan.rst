@@ -272,8 +272,8 @@ reset ends. A domain reset leaves its ``rst_sync`` two cycles of its clock
 after its source, and each FIFO side leaves reset two cycles of its own clock
 after that, so both sides of a lane FIFO run again at most four lane cycles
 and two ``clk_core`` cycles (55 ns) after the source ends. The 100 ns of
-``rst_n`` and the 32 ``clk_core`` cycles (240 ns) of the soft resets exceed the
-tree delay many times over. The lane domains leave reset only once their
+``rst_n`` and the 32 ``clk_core`` cycles of the soft resets (240 ns, and
+213 ns in the 150 MHz grade) exceed the tree delay many times over. The lane domains leave reset only once their
 SerDes clocks run.
 
 4.2 Reset of one domain
@@ -305,8 +305,9 @@ live in the core datapath.
 5.1 Clocks
 ----------
 
-The chip has three clocks, asynchronous to each other: ``clk_core`` at 7.5 ns,
-and ``clk_tx`` and ``clk_rx`` at 10 ns from the SerDes. SpaceWire bit rates and
+The chip has three clocks, asynchronous to each other: ``clk_core`` at 7.5 ns
+(6.666 ns in the 150 MHz grade of section 10), and ``clk_tx`` and ``clk_rx`` at
+10 ns from the SerDes. SpaceWire bit rates and
 SPI sampling are clock enables on ``clk_core``, so there are no divided
 clocks. In test mode the two lane clocks are replaced by ``clk_core`` through
 ``clk_mux`` cells at the root of each lane tree, which are static case-analysis
@@ -885,3 +886,213 @@ GDS, since ``fill.py`` draws the fill after the stream, so
 ``scripts/check_base_layers.py`` compares ``8_final.gds`` with a GDS of
 ``8_timed.odb`` streamed and filled the same way, on every layer below the
 metal stack and on the frozen metal layers (``make check-base-layers``).
+
+10 Speed grade sfb_chip_150
+===========================
+
+10.1 Grade
+----------
+
+sfb_chip_150 is the same chip with ``clk_core`` at 150 MHz (6.666 ns), for
+instruments whose SpaceWire links run faster. The divider of 3 then gives
+50 Mbit/s in both directions. The pads and their order, the nine macros, the
+three modes, the lane clocks and every port budget stay those of the 133 MHz
+part, and the top module is still ``sfb_chip``. The protocol bounds are counted
+in core cycles (ACK or NACK and replay within 8 cycles, one CRC-16 word a
+cycle), so they stay as they are and are shorter in time. The released
+133 MHz part is built from its own commit. The table lists what names the
+grade.
+
+==========================  ===============================  ===============================
+Item                        sfb_chip                         sfb_chip_150
+==========================  ===============================  ===============================
+``clk_core`` period         7.5 ns                           6.666 ns
+Design description          ``design.json``                  ``designs/sfb_chip_150.json``
+Sign-off configuration      ``signoff/sfb_chip.toml``        ``signoff/sfb_chip_150.toml``
+Build folder                ``build/sfb_chip``               ``build/sfb_chip_150``
+``SFB_CORE_PERIOD_PS``      not defined (7500)               6666
+==========================  ===============================  ===============================
+
+The grade's design description is the 133 MHz one with ``clk_core`` at
+6.666 ns and the define ``SFB_CORE_PERIOD_PS`` under ``defines``, which the
+sign-off command passes to every tool that reads the RTL and the synthesis
+script passes to Yosys. The testbench takes its core period from
+``+period_ns``, which the sign-off command adds to every run from the design
+description's clock. The far-end SpaceWire nodes send at the bit period of
+``+spw_bit_ns`` (22.5 ns by default), and the grade's workload and rates runs
+set it to 20 ns, so the chip receives at its own top rate.
+
+10.2 Figures derived from the core period
+-----------------------------------------
+
+One RTL serves both grades. Every figure that the *sfb_chip interface
+specification* gives as a time and the RTL counts in core cycles is computed
+in ``sfb_pkg`` from ``CORE_PERIOD_PS``, which is ``SFB_CORE_PERIOD_PS`` when it
+is defined and 7500 when it is not. Each count is the time in picoseconds
+divided by the period in integer arithmetic, so it is rounded down, as the
+133 MHz constants always were. The table gives each constant at both grades.
+
+======================  ==========  ===============================  ======  ======
+Constant                Time        Used for                         7500    6666
+======================  ==========  ===============================  ======  ======
+``SPW_START_DIV``       100 ns      Start divider (10 Mbit/s), and   13      15
+                                    the ``SPW_CFG.run_div`` reset
+``SPW_SLOWEST_DIV``     500 ns      Largest divider (2 Mbit/s)       66      75
+``SPW_TIME_6U4``        6.4 us      Last value of the link timer     853     960
+                                    in ErrorReset
+``SPW_TIME_12U8``       12.8 us     Last value of the link timer     1,706   1,920
+                                    in ErrorWait, Started and
+                                    Connecting
+``SPW_DISCONNECT``      855 ns      Disconnect window in cycles      114     128
+``LANE_QUIET_CYCLES``   7.68 us     Lane quiet time after a reset    1,024   1,152
+``ACK_TIMEOUT_RESET``   30.72 us    ``ACK_TIMEOUT`` reset value      4,096   4,608
+``FCT_INTERVAL_RESET``  15.36 us    ``FCT_INTERVAL`` reset value     2,048   2,304
+======================  ==========  ===============================  ======  ======
+
+The period must be given rounded down to a picosecond. At 150 MHz, 100 ns and
+500 ns are whole numbers of periods, and a period of 6667 ps would make the
+dividers 14 and 74. A link timer leaves its state one cycle after its last
+value, so rounding down never shortens a timer, and rounding down the
+dividers keeps both rates at or above their nominal values.
+
+Every value fits its register at both grades except the lane quiet time. The
+lane_ctrl timer is loaded with ``QUIET_CYCLES - 1``, 1,151 at 150 MHz, so its
+width is computed from the count: 10 bits without the define and 11 with it.
+The widths of the SpaceWire link timer and the disconnect counter are
+computed the same way and come to 11 and 7 bits at both grades. The 7-bit
+divider and ``run_div`` hold dividers up to 127.
+
+The smallest divider (3), the lane restart interval (256 cycles), the
+protocol bounds, the soft reset stretch (32 cycles) and the BIST length are
+fixed in cycles, and the interface specification, section 2.2, gives their
+times at both grades. No pipelining has been added for the grade. Any that
+only the grade needs will sit behind the same define.
+
+10.3 RTL without the define
+---------------------------
+
+Without the define the RTL must be the released 133 MHz RTL, with the same
+registers, next-state functions and reset values, so that the released part's
+recorded figures still hold for the head (DR-17, DR-22). Elaborated by Yosys
+(``read_slang``, ``proc``, ``flatten``, ``opt_clean``, source attributes
+removed), the head without the define and release 1.1 give the same netlist,
+byte for byte. With the define, the netlist differs only in the constants of
+the table above and in the width of the lane_ctrl timer. The sign-off rtl
+check of the RTL without the define against release 1.1's final netlist
+passes. It proves 8,826 of 8,826 registers' next states, 8,695 clocks and
+resets, 22 outputs and 2,746 macro inputs equal, with ``scan_en`` held at 0.
+
+11 Sizes and margins at 150 MHz
+===============================
+
+The grade keeps the floorplan, the macro stacks, the clock trunk and the
+power grid of section 7, and its sizes and margins are those of section 8
+at a period of 6.666 ns. The figures below use the same Liberty views,
+5% derates and 0.2 ns setup uncertainty at the slow corner.
+
+11.1 Register to register
+-------------------------
+
+A path between two ``clk_core`` registers has 6.666 - 0.2 = 6.466 ns, less the
+scan flip-flop's setup of 0.34 to 0.42 ns at the slow corner, so about 6.1 ns
+for clock-to-output, logic, wire and skew. That is 0.83 ns less than at
+133 MHz. The paths that come closest are those that cross the core between units.
+On the placement estimate they are the descriptor writes of the receive
+frame buffers, whose commit comes from link_rx, and the lane_tx_cdc word,
+and both meet the grade once setup is repaired at placement. After routing
+the closest is link_tx's word select, in which ``frame_vc`` chooses
+``arrive_word`` among the read data of the four transmit buffers in the east
+stack. It is the path that the 133 MHz part missed last, and it misses the
+grade by 0.17 ns in the second route trial. The plan's answer is a select
+registered beside the multiplexer, behind the grade's define, not
+one-drive fanout buffers.
+
+11.2 SRAM read path
+-------------------
+
+A read launched by the macro clock has 6.666 - 0.2 - 5.57 = 0.90 ns for the
+capture register's setup, the wire and the clock skew, against 1.73 ns at
+133 MHz. The capture register's setup of 0.34 ns leaves 0.56 ns for wire,
+skew and slew. At the Liberty's largest clock slew and load the
+clock-to-output is 5.85 ns with derate and only 0.28 ns would remain, so the
+rules of section 8.3 bind harder here: each read data bit goes straight into
+a flip-flop at the macro's pin edge, the read data wires stay short, and the
+macro clock keeps the tree's slew of 150 ps. A macro clock that arrives
+early within the skew target of section 8.9 adds its lead, up to about
+0.3 ns, to this margin. In the grade's second route trial the worst read
+path kept 0.41 ns of slack on the extraction read as sign-off reads it.
+
+11.3 SRAM inputs
+----------------
+
+The hold needs of section 8.4 do not depend on the period, so every switching
+macro input keeps its delay cells. Their setup room falls by 0.83 ns. With
+0.37 ns of clock-to-output, 0.90 ns of delay cells and at most 0.45 ns of
+setup, 6.466 - 1.72 = 4.7 ns remain for wire and skew, against 5.6 ns at
+133 MHz, so the delay chains need no resizing for setup.
+
+11.4 Cell area, core and die
+----------------------------
+
+The grade's RTL differs from the 133 MHz part's only in the constants of
+section 10.2, and ABC maps for area against a delay target of the period less
+0.5 ns, so both synthesize to the same size. Repair for the shorter period
+adds cells from placement on. The table gives the grade's counts at each
+stage beside the 133 MHz part's. Cells are standard cells without fill, pads
+or macros.
+
+==========================================  ==================  ==================
+Stage                                       sfb_chip_150        sfb_chip
+==========================================  ==================  ==================
+Synthesis, with ABC buffers                 45,537              45,421
+Floorplan, ABC buffers removed, ties split  43,516, 0.721 mm2   43,467, 0.721 mm2
+Placed and repaired                         50,697, 0.902 mm2
+After the clock tree and its repair         53,128, 0.985 mm2
+Routed, route trial 2                       53,589, 0.993 mm2
+Routed and repaired, release 1.1                                0.993 mm2
+==========================================  ==================  ==================
+
+The routed grade holds 0.993 mm2 of cells, and the 133 MHz part's
+post-route repair added 0.6% to its area. With 0.863 mm2 of macros, 62 steps
+of 30.24 um (1,874.88 um) would put the routed grade at 52.8% and 63 steps
+(1,905.12 um) at 51.2%. The core is 63 steps, which keeps the final design
+within a point of 52% after the post-route repair, where 62 steps would take
+it to 53%. The die is 1,905.12 + 2 x 362.88 = 2,630.88 um a side, a
+pad row between the corner cells is 2,630.88 - 640 = 1,990.88 um long, and
+the pad pitch is 99.54 um. The pads keep the order of section 7.2, and the
+macros keep their places relative to the core's corners, so the channels
+of section 7.3 are unchanged and the core's centre band is 30.24 um wider.
+The outline joins the grade's limits when its RTL is frozen.
+
+11.5 Flow timing against sign-off
+---------------------------------
+
+The 133 MHz part's route stage timed its extraction at -0.046 ns, where
+sign-off gave -2.297 ns on the same database. The route stage read the
+extraction at its nominal capacitance, where sign-off reads 1.12 times that
+at the slow corner, and its estimates before routing did the same. The
+grade's flow therefore carries sign-off's corner scale in every estimate,
+from placement on, and times its extraction as sign-off does. With the scale
+alone, the grade's global route estimate was still 0.5 ns kinder than
+sign-off, because the platform gives Metal5 less than half the capacitance
+that the kit's extraction gives it in this design, and global route puts the
+long nets on Metal5. The grade's estimates
+therefore take the layer capacitances of the table below, fitted by least
+squares to the extraction of the grade's first routed trial over its 2,679
+nets longer than 200 um.
+
+===========  ================  ===============
+Layer        Platform (fF/um)  Fitted (fF/um)
+===========  ================  ===============
+Metal2       0.169             0.108
+Metal3       0.183             0.142
+Metal4       0.166             0.148
+Metal5       0.086             0.189
+===========  ================  ===============
+
+With these values the grade's global route figure after repair was
++0.045 ns in its second route trial, where sign-off gave -0.169 ns on the
+routed database, against +0.102 ns and -0.408 ns with the platform's values.
+The route stage's extraction, read with the corner scale, gives sign-off's
+figure to the picosecond. The values hold for this floorplan and layer plan,
+and a second fit on the second trial's extraction came within 4% of them.
