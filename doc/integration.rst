@@ -674,7 +674,8 @@ scan_ports.sdc) by paths from the repository root, and sets propagated clocks
 only when the Tcl variable ``::clock_tree_built`` is 1, as the flow sets it
 after the clock tree. A tool that times the final netlist with them must
 therefore run from a checkout and set that variable first, or its clocks stay
-ideal.
+ideal. The files take the core period from the environment variable
+``CORE_PERIOD_NS`` (7.5 for this part), and stop when it is not set.
 
 10.8 Sign-off figures
 ---------------------

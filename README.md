@@ -68,6 +68,17 @@ them, and copying that file into the worktree mends it. Release 1.0's layout
 is run 21 (runs/021_clean_release.rst), and release 1.1's is run 23
 (runs/022_release_1_1.rst).
 
+The head is release 1.2 with the 150 MHz speed grade beside it (section
+below) and power_em.py mended. For the 133 MHz part the head differs from
+the release only behind the grade's define and variables. Without the
+define the RTL is release 1.2's, which the rtl check proves on release
+1.2's layout, the constraints give the same values (OpenSTA's write_sdc and
+report_checks on the floorplan), and `make place` builds every database up
+to 5_place.odb byte for byte as at 9ebff17. The head's 133 MHz part was not
+rebuilt beyond placement, and its bench now holds the nanosecond checks of
+the grade (coverage 99.39% of lines and 98.77% of branches in CI, mutants
+29 of 30 and 19 of 20).
+
 The specification is in doc/: doc/plan.rst (design, floorplan, clocking and
 budgets), doc/interface.rst (pins, formats, protocol, resets and registers),
 doc/link_protocol.rst (link protocol rules and the Murphi models' cases),
@@ -119,6 +130,32 @@ runs/signoff.csv), its traffic power run and its own checks.
 | Trunk ECO against the timing stage's database: ports, netlist, clock tree, placement, base layers, pins, pin order, outline, TopMetal1, TopMetal2, TopVia1, TopVia2 | unchanged | 12 of 12 items unchanged | signoff frozen |
 | Trunk ECO: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 1 | 0, 0, 0, 0; 1 | signoff goals |
 | Trunk ECO's GDS against the start's, layers below the metal stack and frozen metal layers with fill and texts | no difference | 20 and 10 layers equal by XOR | check_base_layers.py |
+
+## 150 MHz speed grade
+
+sfb_chip_150 is the same chip with clk_core at 150 MHz (6.666 ns), so that
+the divider of 3 gives SpaceWire 50 Mbit/s in both directions. It keeps the
+pads and their order, the macros, the modes, the lane clocks and every port
+budget. Its locked limits are signoff/sfb_chip_150.limits.toml, its
+configuration signoff/sfb_chip_150.toml and its design description
+designs/sfb_chip_150.json, which sets the core period by the define
+SFB_CORE_PERIOD_PS (6666). `make <target> GRADE=150` builds it in
+build/sfb_chip_150. It is a trial netlist, not a release, and its figures
+below come from runs 25 to 27 (runs/025_grade_150_trials.rst) and from the
+bench and rtl runs named.
+
+| Item | State | Figure |
+|---|---|---|
+| Specification of the grade | closed | interface specification, sections 2 and 3, give every figure counted in core cycles at both grades; plan sections 10 and 11; DR-17 to DR-22 in the design review |
+| Figures derived from the core period | closed | start divider 15, slowest 75, link timers 960 and 1,920 cycles, disconnect window 128 cycles, lane quiet time, ACK_TIMEOUT and FCT_INTERVAL reset values |
+| RTL without the define is release 1.2's | closed | `signoff run signoff/sfb_chip.toml --only rtl` at the head on run 24's layout: 6 of 6 items, 8,826 of 8,826 next states |
+| Bench at both grades | closed | 17 of 17 items at each grade; the grade's workload and rates runs at 20 ns bits (spw_data_pct 95.16); start rate, link timers, disconnect time and time registers checked in nanoseconds, each failing on the 133 MHz constants run at 6.666 ns (tb/README.rst) |
+| Coverage and mutants | 133 MHz only | 99.39% lines, 98.77% branches; 29 of 30 and 19 of 20 (CI runs them on the 133 MHz configuration) |
+| Constraints derived from the period | closed | every bound that follows clk_core reads CORE_PERIOD_NS; the 133 MHz part's constraints and placed databases are unchanged byte for byte |
+| Size and outline | trial | 45,626 instances synthesized, 53,589 cells routed; core 63 steps (1,905.12 um), die 2,630.88 um, 51.2% routed (62 steps would give 52.8%) |
+| Placed setup at slow | within 5.4% | -0.359 ns on the static scan_out bound, every register to register path met (+0.009 ns) |
+| Flow estimate against sign-off | closed | the route stage's extraction equals sign-off's slack to the picosecond; global route after repair +0.045 ns against sign-off's -0.169 ns (0.21 ns) |
+| Routed setup at sign-off | open | -0.169 ns on one endpoint, link_tx's word select into arrive_word; the record proposes registered one-hot selects behind the define |
 
 ## Building and testing
 
@@ -204,12 +241,18 @@ Closed:
   Liberty matches the flat timing within 1 ps with the clk_tx to tx_clk_fwd
   arcs, and the views' netlist is the final netlist byte for byte.
 - Every pending row is true at the release commit.
+- The 150 MHz grade's specification, clock-derived RTL, bench at both
+  grades, configuration, derived constraints, CI and flow through two route
+  trials (section above).
 
 Open (signoff/pending lists each with its figure):
 
 - routing:top_layer, a 'tool:' row. The command counts a padded chip's bond
   pads on TopMetal2 as ports above the top routing layer, while no routed
   signal lies above Metal5. scripts/check_floorplan.tcl stands in.
+- The 150 MHz grade misses setup at sign-off by 0.169 ns on one endpoint
+  after its second route trial, has no ECO, timing, trunk or GDS stage and
+  no whole run, and is not released.
 
 Weaknesses listed: the flow's fast-corner figures for the tx_sym ports mix
 corners on the generated clock and are left to sign-off; the bench's macro
@@ -223,7 +266,13 @@ narrow piece only in a pin access that climbs to Metal5 from an upright
 Metal1 finger, and stops on any other. The frozen check's layer list names
 the layers that the trunk stage leaves alone, so the stage's changes on
 Metal1 to Metal5 and Via1 to Via4 are bounded by the nets_rerouted target
-alone, which counts nets and not shapes.
+alone, which counts nets and not shapes. power_em.py's test of a shared
+database between the two runs has no selftest case, and was seen to stop by
+hand on two runs of different layouts. The hand-off SDC copies read the core
+period from CORE_PERIOD_NS and source the shared constraint files, so a tool
+that reads them must set that variable and run from a checkout. The core
+period stands both in each configuration and in each design description,
+and nothing holds the two to the same value.
 
 Each core supply pad's current and share of its net at 1.25 times the BIST
 load (145.2 mA a net; the mended power_em.py on run 24's reports):
