@@ -2236,6 +2236,15 @@ module sfb_chip_tb;
         end while (!all_seen && $realtime - start < limit_us * 1000.0);
     endtask
 
+    task automatic probe_all_nulls(real deadline);
+        fork
+            u_node0.probe_nulls(deadline);
+            u_node1.probe_nulls(deadline);
+            u_node2.probe_nulls(deadline);
+            u_node3.probe_nulls(deadline);
+        join
+    endtask
+
     task automatic test_link_timing();
         real released[4];
         real first[4];
@@ -2281,12 +2290,7 @@ module sfb_chip_tb;
             if (stopped[p] + early(RESET_TIME_NS) < deadline)
                 deadline = stopped[p] + early(RESET_TIME_NS);
         #1000;
-        fork
-            u_node0.probe_nulls(deadline);
-            u_node1.probe_nulls(deadline);
-            u_node2.probe_nulls(deadline);
-            u_node3.probe_nulls(deadline);
-        join
+        probe_all_nulls(deadline);
 
         // Error to the first bit, then the Started timeout with no NULL back
         for (int p = 0; p < 4; p++)
@@ -2309,12 +2313,7 @@ module sfb_chip_tb;
                 deadline = gave_up[p] + late(RESET_TIME_NS) + START_BIT_NS;
         #(deadline - $realtime);
         deadline = $realtime + 3.5 * START_BIT_NS;
-        fork
-            u_node0.probe_nulls(deadline);
-            u_node1.probe_nulls(deadline);
-            u_node2.probe_nulls(deadline);
-            u_node3.probe_nulls(deadline);
-        join
+        probe_all_nulls(deadline);
         for (int p = 0; p < 4; p++) begin
             probed[p] = `NODE_GET(p, own_last_edge);
             `NODE_SET(p, line_held, 0)
