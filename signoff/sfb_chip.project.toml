@@ -3,6 +3,15 @@
 # ======================================================================
 
 # ----------------------------------------------------------------------
+# Built files, in the build folder that each grade's configuration names
+# ----------------------------------------------------------------------
+
+[files]
+synth = "$build/1_synth.v"
+odb   = "$build/8_final.odb"
+gds   = "$build/8_final.gds"
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 

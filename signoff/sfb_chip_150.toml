@@ -13,11 +13,6 @@ workload       = "test=bist,seed=2"
 build          = "build/sfb_chip_150"
 core_period_ns = "6.666"
 
-[files]
-synth = "$build/1_synth.v"
-odb   = "$build/8_final.odb"
-gds   = "$build/8_final.gds"
-
 # ----------------------------------------------------------------------
 # Power: the workload's activity, fed at the core supply pads
 # ----------------------------------------------------------------------
