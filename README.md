@@ -69,8 +69,9 @@ is run 21 (runs/021_clean_release.rst), and release 1.1's is run 23
 (runs/022_release_1_1.rst).
 
 The head is release 1.2 with the 150 MHz speed grade beside it (section
-below) and power_em.py mended. For the 133 MHz part the head differs from
-the release only behind the grade's define and variables. Without the
+below) and power_em.py mended, and its configurations name their built
+files once, in signoff/sfb_chip.project.toml. For the 133 MHz part the head
+differs from the release only behind the grade's define and variables. Without the
 define the RTL is release 1.2's, which the rtl check proves on release
 1.2's layout, the constraints give the same values (OpenSTA's write_sdc and
 report_checks on the floorplan), and `make place` builds every database up
@@ -251,7 +252,7 @@ Open (signoff/pending lists each with its figure):
   pads on TopMetal2 as ports above the top routing layer, while no routed
   signal lies above Metal5. scripts/check_floorplan.tcl stands in.
 - The 150 MHz grade misses setup at sign-off by 0.169 ns on one endpoint
-  after its second route trial, has no ECO, timing, trunk or GDS stage and
+  after its second route trial (pending row sfb_chip_150:slack), has no ECO, timing, trunk or GDS stage and
   no whole run, and is not released.
 
 Weaknesses listed: the flow's fast-corner figures for the tx_sym ports mix
