@@ -93,3 +93,10 @@ max = 4.0
 [[goal]]
 figure = "bench_spw_data_pct"
 min = 90.0
+
+# Outline of the grade: a square core sized for 52% utilization of the
+# grade's design (63 steps of 30.24 um, 1,905.12 um) inside the same pad
+# ring, 2,630.88 um a side.
+[[goal]]
+figure = "die_area_um2"
+max = 6921530
