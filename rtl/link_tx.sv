@@ -324,6 +324,14 @@ module link_tx
     logic [31:0] arrive_word;
     logic        arrive_last;
     logic [31:0] pair_low;
+`ifdef SFB_CORE_PERIOD_PS
+    localparam int SOURCES = NUM_VCS + 2;
+
+    logic [SOURCES-1:0] read_source;
+    logic [SOURCES-1:0] byte_source [4];
+    logic [31:0]        read_word;
+    logic [SOURCES-1:0] expected_source;
+`endif
 
     assign issue       = (step == DATA) && !issue_done && space && !abandon;
     assign issue_last  = issue_index == desc.words_m1;
@@ -390,14 +398,79 @@ module link_tx
             odd_q3  <= odd_q2;
             arrive  <= read_q3 && !abandon;
             if (read_q3) begin
+`ifdef SFB_CORE_PERIOD_PS
+                arrive_word <= read_word;
+`else
                 if (replaying) begin
                     arrive_word <= odd_q3 ? mem_rdata[63:32] : mem_rdata[31:0];
                 end else begin
                     arrive_word <= rd_data[frame_vc];
                 end
+`endif
             end
         end
     end
+
+`ifdef SFB_CORE_PERIOD_PS
+    // ------------------------------------------------------------------------
+    // Registered read source select
+    // ------------------------------------------------------------------------
+    // At the grade's shorter period the decode of frame_vc ahead of the
+    // word multiplexer does not fit beside the wires from the macros, so the
+    // source is decoded with read_q2 into a one-hot select, one copy for
+    // each byte of the word. frame_vc and replaying cannot change between
+    // read_q2 and read_q3: only a replay or a restart changes them while
+    // reads are in flight, and both clear read_q3.
+    always_comb begin
+        read_source = '0;
+        if (replaying) begin
+            read_source[NUM_VCS + int'(odd_q2)] = 1'b1;
+        end else begin
+            read_source[frame_vc] = 1'b1;
+        end
+    end
+
+    // The keep attribute stops synthesis from merging the equal copies.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                byte_source[lane] <= '0;
+            end
+        end else if (read_q2) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                byte_source[lane] <= read_source;
+            end
+        end
+    end
+
+    always_comb begin
+        read_word = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int v = 0; v < NUM_VCS; v++) begin
+                read_word[8*lane +: 8] |= {8{byte_source[lane][v]}} & rd_data[v][8*lane +: 8];
+            end
+            read_word[8*lane +: 8] |= {8{byte_source[lane][NUM_VCS]}} & mem_rdata[8*lane +: 8];
+            read_word[8*lane +: 8] |= {8{byte_source[lane][NUM_VCS + 1]}} & mem_rdata[32 + 8*lane +: 8];
+        end
+    end
+
+    // Simulation only: each byte's select is the decode of the frame state
+    // whenever arrive_word loads.
+    always_comb begin
+        expected_source = '0;
+        if (replaying) begin
+            expected_source[NUM_VCS + int'(odd_q3)] = 1'b1;
+        end else begin
+            expected_source[frame_vc] = 1'b1;
+        end
+    end
+
+    a_read_source : assert property (@(posedge clk) !read_q3
+        || ((byte_source[0] == expected_source) && (byte_source[1] == expected_source)
+            && (byte_source[2] == expected_source) && (byte_source[3] == expected_source)))
+        else $error("read source select differs from frame_vc and replaying");
+`endif
 
     // ------------------------------------------------------------------------
     // Framing
