@@ -6,9 +6,8 @@ DESIGN       := sfb_chip
 THREADS      ?= 8
 
 # Speed grade: 133 is the released part, 150 the 150 MHz grade. Each grade
-# has its own design description, sign-off configuration and build folder.
-# The released part is signed off as its trunk ECO; the grade has no ECO
-# configuration of its own.
+# has its own design description, sign-off configuration and build folder,
+# and each is signed off as its trunk ECO.
 GRADE        ?= 133
 ifeq ($(GRADE),133)
 NAME         := $(DESIGN)
@@ -19,7 +18,7 @@ DESIGN_JSON  ?= designs/$(NAME).json
 endif
 BUILD        ?= build/$(NAME)
 CONFIG       := signoff/$(NAME).toml
-ECO_CONFIG   := $(if $(filter 133,$(GRADE)),signoff/$(DESIGN)_trunk_eco.toml,$(CONFIG))
+ECO_CONFIG   := signoff/$(NAME)_trunk_eco.toml
 
 # The constraints take the core period from the design description.
 CORE_PERIOD_NS := $(shell jq -r '.clocks[] | select(.port == "clk_core") | .period_ns' $(DESIGN_JSON) 2>/dev/null)
@@ -271,7 +270,7 @@ early: $(BUILD)/4_1_scan_chains.odb
 SIGNOFF_RUN      := build/signoff/$(basename $(notdir $(ECO_CONFIG)))
 TRAFFIC_RUN      := $(BUILD)/signoff_traffic
 TRAFFIC_WORKLOAD := test=workload,seed=1
-OWN_CHECKS       := selftest utilization clock_tree check_views $(if $(filter 133,$(GRADE)),base_layers) scan_shift xprop_sim \
+OWN_CHECKS       := selftest utilization clock_tree check_views base_layers scan_shift xprop_sim \
                     bist_gatesim bist_fault
 
 run_selftest     = bash scripts/selftest.sh
