@@ -897,7 +897,7 @@ sfb_chip_150 is the same chip with ``clk_core`` at 150 MHz (6.666 ns), for
 instruments whose SpaceWire links run faster. The divider of 3 then gives
 50 Mbit/s in both directions. The pads and their order, the nine macros, the
 three modes, the lane clocks and every port budget stay those of the 133 MHz
-part, and the top module is still ``sfb_chip``. The protocol bounds are counted
+part, except that the six ``scan_out`` pads are 16 mA pads (section 11.6), and the top module is still ``sfb_chip``. The protocol bounds are counted
 in core cycles (ACK or NACK and replay within 8 cycles, one CRC-16 word a
 cycle), so they stay as they are and are shorter in time. The released
 133 MHz part is built from its own commit. The table lists what names the
@@ -1000,12 +1000,20 @@ for clock-to-output, logic, wire and skew. That is 0.83 ns less than at
 On the placement estimate they are the descriptor writes of the receive
 frame buffers, whose commit comes from link_rx, and the lane_tx_cdc word,
 and both meet the grade once setup is repaired at placement. After routing
-the closest is link_tx's word select, in which ``frame_vc`` chooses
+the closest was link_tx's word select, in which ``frame_vc`` chooses
 ``arrive_word`` among the read data of the four transmit buffers in the east
-stack. It is the path that the 133 MHz part missed last, and it misses the
-grade by 0.17 ns in the second route trial. The plan's answer is a select
-registered beside the multiplexer, behind the grade's define, not
-one-drive fanout buffers.
+stack. It is the path that the 133 MHz part missed last, and it missed the
+grade by 0.17 ns in the second route trial, with the decode of ``frame_vc``
+and ``replaying`` ahead of a 32-bit multiplexer. With the grade's define,
+link_tx decodes the read source one cycle early, with ``read_q2``, into a
+one-hot select of six bits (four transmit buffers and the two halves of the
+retry buffer's word) held in four registered copies, one for each byte, so
+that ``arrive_word`` loads through an AND-OR whose selects come straight from
+registers with a fanout of eight. ``frame_vc`` and ``replaying`` cannot
+change between ``read_q2`` and ``read_q3``, because only a replay or a
+restart changes them while reads are in flight and both clear ``read_q3``.
+A simulation-only assertion in link_tx holds every copy equal to the decode
+whenever ``arrive_word`` loads.
 
 11.2 SRAM read path
 -------------------
@@ -1096,3 +1104,20 @@ routed database, against +0.102 ns and -0.408 ns with the platform's values.
 The route stage's extraction, read with the corner scale, gives sign-off's
 figure to the picosecond. The values hold for this floorplan and layer plan,
 and a second fit on the second trial's extraction came within 4% of them.
+
+
+11.6 Scan outputs
+-----------------
+
+Outside shift, each ``scan_out`` path from its chain's last register is
+bounded by one core period, since the tester reads the pin only in shift.
+A 4 mA pad takes 5.31 ns into the tester's 5 pF at the slow corner (section
+8.5), which at 6.666 ns leaves 1.36 ns for the register's clock-to-output,
+the wire and the slew at the pad's input, and the pad's delay grows by
+0.6 ns when that slew reaches 1.26 ns. In the grade's trials the bound missed
+by 0.36 ns at placement and was met only after global route repair had
+buffered the wires, and with each chain's last register moved beside its pad
+it read 0.00 ns on the placement estimate. The grade therefore drives
+``scan_out`` through 16 mA pads, which take 3.40 ns into 5 pF and leave
+3.27 ns, enough for a last register up to the core's far side. The pads keep
+their slots and footprint, and the 133 MHz part keeps its 4 mA pads.
