@@ -180,6 +180,11 @@ $(HANDOFF)/sfb_chip_%.lib: $(BUILD)/8_final.odb $(BLOCK)/setup.tcl $(BLOCK)/view
 	@mkdir -p $(LOGS) $(HANDOFF)
 	VIEW_CORNER=$* $(OPENROAD) $(BLOCK)/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
+# One session a mode, each writing that mode's constraints as read
+$(HANDOFF)/sfb_chip_%.sdc: $(BUILD)/8_final.odb $(BLOCK)/setup.tcl $(BLOCK)/sdc.tcl $(LIBRARY) $(SDC)
+	@mkdir -p $(LOGS) $(HANDOFF)
+	VIEW_MODE=$* $(OPENROAD) $(BLOCK)/sdc.tcl > $(LOGS)/sdc_$*.log 2>&1 || { tail -20 $(LOGS)/sdc_$*.log; exit 1; }
+
 $(HANDOFF)/sfb_chip.gds: $(BUILD)/8_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
@@ -190,7 +195,8 @@ pictures: $(BUILD)/5_place.odb $(BUILD)/8_final.gds
 	$(KLAYOUT) -rd layout=$(BUILD)/5_place.def -rd output=runs/$(NAME)_placed.png -r $(BLOCK)/picture.py
 	$(KLAYOUT) -rd layout=$(BUILD)/8_final.gds -rd output=runs/$(NAME)_routed.png -r $(BLOCK)/picture.py
 
-views: $(HANDOFF)/sfb_chip_slow.lib $(HANDOFF)/sfb_chip_typ.lib $(HANDOFF)/sfb_chip_fast.lib $(HANDOFF)/sfb_chip.gds
+views: $(HANDOFF)/sfb_chip_slow.lib $(HANDOFF)/sfb_chip_typ.lib $(HANDOFF)/sfb_chip_fast.lib \
+	$(HANDOFF)/sfb_chip_func.sdc $(HANDOFF)/sfb_chip_bist.sdc $(HANDOFF)/sfb_chip_shift.sdc $(HANDOFF)/sfb_chip.gds
 handoff: views
 
 synth:       $(BUILD)/1_synth.v

@@ -35,7 +35,4 @@ write_forwarded_model tx_clk_fwd sfb_chip_$corner sfb_chip $model
 if {$corner eq "slow"} {
     write_abstract_lef $views/sfb_chip.lef
     write_verilog $views/sfb_chip.v
-    foreach mode {func bist shift} {
-        file copy -force constraints/sfb_chip_$mode.sdc $views/sfb_chip_$mode.sdc
-    }
 }
