@@ -234,7 +234,9 @@ check-floorplan-faults: $(BUILD)/4_1_scan_chains.odb
 
 # The LEF against the GDS and the netlist's ports, then each corner's
 # Liberty against the flat timing of the netlist and that corner's SPEF,
-# one session a corner. Every check runs, and any failure fails the target.
+# one session a corner, then each mode's SDC against the mode's constraints
+# on the final database at slow and fast. Every check runs, and any failure
+# fails the target.
 PYTHON_EXE ?= python3
 
 check-views: views
@@ -245,6 +247,13 @@ check-views: views
 	for corner in slow typ fast; do \
 		echo; CORNER=$$corner $(OPENROAD) scripts/check_views_lib.tcl > $(LOGS)/check_views_lib_$$corner.log 2>&1 || status=1; \
 		grep -v '^\[' $(LOGS)/check_views_lib_$$corner.log; \
+	done; \
+	for mode in func bist shift; do \
+		for corner in slow fast; do \
+			echo; MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/check_views_sdc.tcl \
+				> $(LOGS)/check_views_sdc_$${mode}_$$corner.log 2>&1 || status=1; \
+			grep -v '^\[' $(LOGS)/check_views_sdc_$${mode}_$$corner.log; \
+		done; \
 	done; \
 	exit $$status
 

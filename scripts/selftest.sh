@@ -168,6 +168,34 @@ expect_success lib_forwarded_good "LIBERTY PASS typ: 4 pins" check_forwarded
 expect_failure lib_forwarded_arc_missing "FAIL clk_fwd has no rising_edge arc from clk in the model" \
     check_forwarded LIBERTY="$work/views/kept/forwarded_case_typ.lib"
 
+# The case's hand-off SDC, written from its database as the chip's is,
+# passes against its source. A changed period, a flipped case value, a
+# file that sources the source and one that reads CORE_PERIOD_NS all fail.
+env BUILD="$work" VIEW_CORNER=typ $openroad $views/views_case_sdc.tcl > "$work/views_case_sdc.log" 2>&1 < /dev/null \
+    || { echo "cannot write the views case SDC, see $work/views_case_sdc.log"; exit 1; }
+sed 's/-period 10.0000/-period 12.0000/' "$work/views_case_func.sdc" > "$work/sdc_period.sdc"
+sed 's/^set_case_analysis 0 \[get_ports {mode}\]$/set_case_analysis 1 [get_ports {mode}]/' \
+    "$work/views_case_func.sdc" > "$work/sdc_case.sdc"
+echo "source $views/views_case.sdc" > "$work/sdc_sourcing.sdc"
+sed 's/-period 10.0 /-period $::env(CORE_PERIOD_NS) /' $views/views_case.sdc > "$work/sdc_environment.sdc"
+
+check_sdc() {
+    env BUILD="$work" TOP=views_case MODE=func CORNER=typ ODB="$work/views_case.odb" \
+        SPEF="$work/views/views_case_typ.spef" SOURCE=$views/views_case.sdc THREADS=1 "$@" \
+        $openroad scripts/check_views_sdc.tcl < /dev/null
+}
+expect_success sdc_good "SDC PASS func typ: 8 endpoints" check_sdc SDC="$work/views_case_func.sdc"
+expect_failure sdc_period "FAIL u_launch/D setup 9.2622 and hold 0.3129 ns, 11.2622" \
+    check_sdc SDC="$work/sdc_period.sdc"
+expect_failure sdc_case_value "FAIL case value of mode is 0 with the source and 1 with the hand-off SDC" \
+    check_sdc SDC="$work/sdc_case.sdc"
+expect_failure sdc_sourcing "does not read on its own" check_sdc SDC="$work/sdc_sourcing.sdc"
+expect_failure sdc_environment "no such variable" \
+    check_sdc SDC="$work/sdc_environment.sdc" CORE_PERIOD_NS=10.0
+expect_failure sdc_no_file "FAIL cannot read $work/absent.sdc" check_sdc SDC="$work/absent.sdc"
+expect_failure sdc_spef_corner "the typ corner's is 1 pF" \
+    check_sdc SDC="$work/views_case_func.sdc" SPEF="$work/views/views_case_fast.spef"
+
 # ----------------------------------------------------------------------
 # Metal-only ECO
 # ----------------------------------------------------------------------
