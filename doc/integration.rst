@@ -459,8 +459,9 @@ final database, ``$(BUILD)/8_final.odb``, into ``$(BUILD)/handoff/``.
 corner's Liberty is written by flow/sfb_chip/views.tcl in an OpenROAD session
 with only that corner loaded, because a session with several corners writes
 the slow clock-to-output into every view. The slow session also writes the
-LEF, the netlist and the SDC copies, and ``make views`` copies the GDS that
-``make gds`` made. The table lists the files.
+LEF and the netlist. Each mode's SDC is written by flow/sfb_chip/sdc.tcl in a
+session of its own, and ``make views`` copies the GDS that ``make gds``
+made. The table lists the files.
 
 ===========  =========================  ===============================================================
 View         Files                      Content
@@ -474,15 +475,17 @@ Netlist      ``sfb_chip.v``             Final netlist, flat
 SPEF         ``sfb_chip_slow.spef``,    Extracted parasitics at the three corners
              ``sfb_chip_typ.spef``,
              ``sfb_chip_fast.spef``
-SDC          ``sfb_chip_func.sdc``,     The mode files of constraints/ as committed
+SDC          ``sfb_chip_func.sdc``,     Constraints of each mode as read on the final database
              ``sfb_chip_bist.sdc``,
              ``sfb_chip_shift.sdc``
 ===========  =========================  ===============================================================
 
-Only the three Liberty files and the GDS copy are targets of make. A corner's
-Liberty and SPEF, and with the slow one the LEF, netlist and SDC copies, are
-rebuilt when 8_final.odb, views.tcl, flow/sfb_chip/setup.tcl, flow/lib or
-the constraints are newer than that corner's Liberty.
+The three Liberty files, the three SDC files and the GDS copy are targets of
+make. A corner's Liberty and SPEF, and with the slow one the LEF and netlist,
+are rebuilt when 8_final.odb, views.tcl, flow/sfb_chip/setup.tcl, flow/lib or
+the constraints are newer than that corner's Liberty. A mode's SDC is
+rebuilt when 8_final.odb, sdc.tcl, setup.tcl, flow/lib or the constraints
+are newer than it.
 
 10.2 GDS
 --------
@@ -661,21 +664,55 @@ same rules and scales, and not on these files.
 10.7 SDC
 --------
 
-The slow session copies constraints/sfb_chip_func.sdc,
-constraints/sfb_chip_bist.sdc and constraints/sfb_chip_shift.sdc unchanged.
-These are the files that sign-off reads for its three modes, and run 23's
-slack, electrical, clock and constraint checks (sdc, constrained and
-exceptions) passed with them in every mode and corner.
+Sign-off reads the mode files of constraints/ (sfb_chip_func.sdc,
+sfb_chip_bist.sdc and sfb_chip_shift.sdc), and run 23's slack, electrical,
+clock and constraint checks (sdc, constrained and exceptions) passed with
+them in every mode and corner. These files read the common files of
+constraints/ by paths from the repository root, take the core period from
+the environment variable ``CORE_PERIOD_NS`` and set propagated clocks only
+when the flow's Tcl variable ``::clock_tree_built`` is 1.
 
-The copies are not complete on their own. Each mode file reads the common
-files of constraints/ (board.sdc, derates.sdc, lane_clocks.sdc,
-control_ports.sdc, lane_ports.sdc, scan_static.sdc, crossings.sdc and
-scan_ports.sdc) by paths from the repository root, and sets propagated clocks
-only when the Tcl variable ``::clock_tree_built`` is 1, as the flow sets it
-after the clock tree. A tool that times the final netlist with them must
-therefore run from a checkout and set that variable first, or its clocks stay
-ideal. The files take the core period from the environment variable
-``CORE_PERIOD_NS`` (7.5 for this part), and stop when it is not set.
+The hand-off SDC of each mode is written from them by flow/sfb_chip/sdc.tcl.
+The session reads the final database and the mode file as the views are
+timed, with the grade's ``CORE_PERIOD_NS`` (7.5 ns for this part, 6.666 ns
+for the 150 MHz grade) and ``::clock_tree_built`` set, and writes the
+constraints back with OpenSTA's ``write_sdc -no_timestamp``. The written file
+holds plain commands on the design's ports and clocks, with the core
+period, the shared files and the propagated clocks resolved, so a tool reads
+it without a checkout and without any environment variable. Its first line
+names the script and the mode, and it carries no date. Buses are written bit
+by bit, the derates as one early and one late factor for cell and net delay,
+and each board driver with the input transition of 0 that the mode files
+leave at its default.
+
+``make check-views`` (scripts/check_views_sdc.tcl) times each mode at the
+slow and the fast corner twice, on the final database with that corner's
+hand-off SPEF. The first session reads the mode file as sign-off does. The
+second reads the hand-off SDC from an empty folder, without
+``CORE_PERIOD_NS`` and without ``::clock_tree_built``, so any shared file or
+variable that it still needed would stop it. The check fails unless the
+worst setup and hold slack, the counts of endpoints timed for setup, timed
+for hold and left unconstrained (as ``check_setup`` counts them), the setup
+and hold slack of every endpoint, the clocks and the case values of the
+ports are equal. The case values are compared on their own because a wrong
+one need not move any slack. On release 1.2's database a func SDC edited to
+hold ``bist_en`` at 1 leaves every endpoint's slack at slow unchanged, and
+only the case values tell it from the mode file.
+
+On release 1.2's database the check passes in all six runs. The table gives
+the figures, which are the same from both files.
+
+=====  ======  ===========  ===========  ============  ============  ===============
+Mode   Corner  Worst setup  Worst hold   Setup         Hold          Unconstrained
+                                         endpoints     endpoints     endpoints
+=====  ======  ===========  ===========  ============  ============  ===============
+func   slow    +0.1833 ns   +0.1056 ns   33,242        24,647        8,524
+func   fast    +2.4089 ns   +0.0499 ns   33,242        24,647        8,524
+bist   slow    +0.1833 ns   +0.1056 ns   33,242        24,647        8,524
+bist   fast    +2.4089 ns   +0.0499 ns   33,242        24,647        8,524
+shift  slow    +1.5744 ns   +0.1056 ns   24,713        17,953        12
+shift  fast    +2.4089 ns   +0.0499 ns   24,713        17,953        12
+=====  ======  ===========  ===========  ============  ============  ===============
 
 10.8 Sign-off figures
 ---------------------

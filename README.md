@@ -269,11 +269,11 @@ the layers that the trunk stage leaves alone, so the stage's changes on
 Metal1 to Metal5 and Via1 to Via4 are bounded by the nets_rerouted target
 alone, which counts nets and not shapes. power_em.py's test of a shared
 database between the two runs has no selftest case, and was seen to stop by
-hand on two runs of different layouts. The hand-off SDC copies read the core
-period from CORE_PERIOD_NS and source the shared constraint files, so a tool
-that reads them must set that variable and run from a checkout. The core
-period stands both in each configuration and in each design description,
-and nothing holds the two to the same value.
+hand on two runs of different layouts. check-views holds each hand-off SDC
+to its mode file by slack, clocks and case values, so a design rule limit
+(set_max_fanout) or an exception that moves no endpoint's worst slack is not
+compared. The core period stands both in each configuration and in each
+design description, and nothing holds the two to the same value.
 
 Each core supply pad's current and share of its net at 1.25 times the BIST
 load (145.2 mA a net; the mended power_em.py on run 24's reports):
