@@ -179,6 +179,11 @@ $(HANDOFF)/sfb_chip_%.lib: $(BUILD)/8_final.odb $(BLOCK)/setup.tcl $(BLOCK)/view
 	@mkdir -p $(LOGS) $(HANDOFF)
 	VIEW_CORNER=$* $(OPENROAD) $(BLOCK)/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
+# One session a mode, each writing that mode's constraints as read
+$(HANDOFF)/sfb_chip_%.sdc: $(BUILD)/8_final.odb $(BLOCK)/setup.tcl $(BLOCK)/sdc.tcl $(LIBRARY) $(SDC)
+	@mkdir -p $(LOGS) $(HANDOFF)
+	VIEW_MODE=$* $(OPENROAD) $(BLOCK)/sdc.tcl > $(LOGS)/sdc_$*.log 2>&1 || { tail -20 $(LOGS)/sdc_$*.log; exit 1; }
+
 $(HANDOFF)/sfb_chip.gds: $(BUILD)/8_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
@@ -189,7 +194,8 @@ pictures: $(BUILD)/5_place.odb $(BUILD)/8_final.gds
 	$(KLAYOUT) -rd layout=$(BUILD)/5_place.def -rd output=runs/$(NAME)_placed.png -r $(BLOCK)/picture.py
 	$(KLAYOUT) -rd layout=$(BUILD)/8_final.gds -rd output=runs/$(NAME)_routed.png -r $(BLOCK)/picture.py
 
-views: $(HANDOFF)/sfb_chip_slow.lib $(HANDOFF)/sfb_chip_typ.lib $(HANDOFF)/sfb_chip_fast.lib $(HANDOFF)/sfb_chip.gds
+views: $(HANDOFF)/sfb_chip_slow.lib $(HANDOFF)/sfb_chip_typ.lib $(HANDOFF)/sfb_chip_fast.lib \
+	$(HANDOFF)/sfb_chip_func.sdc $(HANDOFF)/sfb_chip_bist.sdc $(HANDOFF)/sfb_chip_shift.sdc $(HANDOFF)/sfb_chip.gds
 handoff: views
 
 synth:       $(BUILD)/1_synth.v
@@ -227,7 +233,9 @@ check-floorplan-faults: $(BUILD)/4_1_scan_chains.odb
 
 # The LEF against the GDS and the netlist's ports, then each corner's
 # Liberty against the flat timing of the netlist and that corner's SPEF,
-# one session a corner. Every check runs, and any failure fails the target.
+# one session a corner, then each mode's SDC against the mode's constraints
+# on the final database at slow and fast. Every check runs, and any failure
+# fails the target.
 PYTHON_EXE ?= python3
 
 check-views: views
@@ -238,6 +246,13 @@ check-views: views
 	for corner in slow typ fast; do \
 		echo; CORNER=$$corner $(OPENROAD) scripts/check_views_lib.tcl > $(LOGS)/check_views_lib_$$corner.log 2>&1 || status=1; \
 		grep -v '^\[' $(LOGS)/check_views_lib_$$corner.log; \
+	done; \
+	for mode in func bist shift; do \
+		for corner in slow fast; do \
+			echo; MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/check_views_sdc.tcl \
+				> $(LOGS)/check_views_sdc_$${mode}_$$corner.log 2>&1 || status=1; \
+			grep -v '^\[' $(LOGS)/check_views_sdc_$${mode}_$$corner.log; \
+		done; \
 	done; \
 	exit $$status
 
