@@ -252,7 +252,7 @@ check-base-layers: $(BUILD)/8_timed.gds $(BUILD)/8_final.gds
 	@cat $(LOGS)/check_base_layers.log
 
 early: $(BUILD)/4_1_scan_chains.odb
-	signoff run $(CONFIG) --early $(BUILD)/4_1_scan_chains.odb
+	signoff run $(CONFIG) --early $(BUILD)/4_1_scan_chains.odb -j $(THREADS)
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -299,11 +299,10 @@ signoff: gds views
 
 ci-flow: $(BUILD)/4_1_scan_chains.odb
 
-# Both grades' sources and benches; mutants and coverage on the released
-# part's configuration, which shares every RTL line but the grade's constants.
+# Both grades' sources, benches, mutants and coverage
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
-	signoff run signoff/$(DESIGN)_150.toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(THREADS)
+	signoff run signoff/$(DESIGN)_150.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) check-floorplan
