@@ -299,8 +299,9 @@ signoff: gds views
 
 ci-flow: $(BUILD)/4_1_scan_chains.odb
 
-# Both grades' sources, benches, mutants and coverage
+# Core periods, then both grades' sources, benches, mutants and coverage
 ci:
+	python3 scripts/check_core_period.py
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 	signoff run signoff/$(DESIGN)_150.toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 	$(MAKE) ci-flow

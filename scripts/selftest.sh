@@ -74,6 +74,19 @@ expect_failure power_em_one_load "FAIL give the sign-off run of each peak load" 
     python3 scripts/power_em.py $cases/power_em
 
 # ----------------------------------------------------------------------
+# Core period
+# ----------------------------------------------------------------------
+
+expect_success core_period_configurations "CORE PERIOD PASS" \
+    python3 scripts/check_core_period.py
+expect_failure core_period_stale "core_period_ns is 7.5 ns, but clk_core in $cases/core_period/grade.json is 6.666 ns" \
+    python3 scripts/check_core_period.py $cases/core_period/stale_period.toml
+expect_failure core_period_missing "sets no core_period_ns under \[vars\]" \
+    python3 scripts/check_core_period.py $cases/core_period/no_period.toml
+expect_failure core_period_unparsed "grade.json cannot be parsed" \
+    python3 scripts/check_core_period.py $cases/core_period/grade.json
+
+# ----------------------------------------------------------------------
 # Databases
 # ----------------------------------------------------------------------
 
