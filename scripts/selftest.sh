@@ -73,6 +73,15 @@ expect_failure power_em_short_row "VDD.current.csv:4 cannot be parsed" \
 expect_failure power_em_one_load "FAIL give the sign-off run of each peak load" \
     python3 scripts/power_em.py $cases/power_em
 
+# The BIST run reads the ECO's start beside 8_final.odb. A traffic run on
+# another 8_final.odb must stop power_em, and one on the same must pass the
+# test and stop later, at its solver log, which the case leaves out.
+layout=$cases/power_em_layout
+expect_failure power_em_other_database "FAIL the runs share no single database" \
+    python3 scripts/power_em.py $layout/other $layout/bist
+expect_failure power_em_same_database "FAIL cannot read $layout/same/ir/VDD.log" \
+    python3 scripts/power_em.py $layout/same $layout/bist
+
 # ----------------------------------------------------------------------
 # Core period
 # ----------------------------------------------------------------------
