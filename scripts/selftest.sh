@@ -73,6 +73,28 @@ expect_failure power_em_short_row "VDD.current.csv:4 cannot be parsed" \
 expect_failure power_em_one_load "FAIL give the sign-off run of each peak load" \
     python3 scripts/power_em.py $cases/power_em
 
+# The BIST run reads the ECO's start beside 8_final.odb. A traffic run on
+# another 8_final.odb must stop power_em, and one on the same must pass the
+# test and stop later, at its solver log, which the case leaves out.
+layout=$cases/power_em_layout
+expect_failure power_em_other_database "FAIL the runs share no single database" \
+    python3 scripts/power_em.py $layout/other $layout/bist
+expect_failure power_em_same_database "FAIL cannot read $layout/same/ir/VDD.log" \
+    python3 scripts/power_em.py $layout/same $layout/bist
+
+# ----------------------------------------------------------------------
+# Core period
+# ----------------------------------------------------------------------
+
+expect_success core_period_configurations "CORE PERIOD PASS" \
+    python3 scripts/check_core_period.py
+expect_failure core_period_stale "core_period_ns is 7.5 ns, but clk_core in $cases/core_period/grade.json is 6.666 ns" \
+    python3 scripts/check_core_period.py $cases/core_period/stale_period.toml
+expect_failure core_period_missing "sets no core_period_ns under \[vars\]" \
+    python3 scripts/check_core_period.py $cases/core_period/no_period.toml
+expect_failure core_period_unparsed "grade.json cannot be parsed" \
+    python3 scripts/check_core_period.py $cases/core_period/grade.json
+
 # ----------------------------------------------------------------------
 # Databases
 # ----------------------------------------------------------------------
