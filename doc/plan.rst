@@ -982,6 +982,18 @@ check of the RTL without the define against release 1.1's final netlist
 passes. It proves 8,826 of 8,826 registers' next states, 8,695 clocks and
 resets, 22 outputs and 2,746 macro inputs equal, with ``scan_en`` held at 0.
 
+10.4 RTL freeze
+---------------
+
+The grade's RTL is frozen at commit 24bf03c. Its last two changes, the
+registered read source select of section 11.1 and the 16 mA ``scan_out``
+pads of section 11.6, sit behind the grade's define. At that commit the
+sign-off rtl check of the RTL without the define against release 1.2's final
+netlist passes 6 of 6 items (8,826 of 8,826 next states), the 133 MHz
+synthesis gives release 1.2's netlist byte for byte, and the bench passes
+17 of 17 at both grades. Any later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and the run record that gives it.
+
 11 Sizes and margins at 150 MHz
 ===============================
 

@@ -184,7 +184,24 @@ Floorplan check and its two fault cases                 9 s
 Whole ``make ci``                                       1,716 s
 ======================================================  ========
 
-7 Not run or open
+7 The frozen RTL
+================
+
+Sections 2 to 6 ran at commit a7eb6d3. The grade's last RTL change came
+after it, at commit 24bf03c: the six ``scan_out`` pads become 16 mA pads
+behind the same define (plan, section 11.6). At 24bf03c the rtl check
+without the define on run 24's layout, the 133 MHz synthesis and the
+grade's bench were run again, with the same results::
+
+    PASS  rtl          6 of 6 items passed, 349 s
+    PASS  bench        17 of 17 items passed, 125 s
+    figures: bench_lane_clocks_per_word=4 bench_spw_data_pct=95.16 ...
+
+``cmp`` of the 133 MHz ``1_synth.v`` (``make synth THREADS=2``) with run 24's
+found no difference. Coverage and mutants at the grade were not run again
+at 24bf03c outside CI.
+
+8 Not run or open
 =================
 
 - The grade was not synthesized, placed or routed with the change, so
