@@ -6,8 +6,11 @@ DESIGN       := sfb_chip
 THREADS      ?= 8
 
 # Speed grade: 133 is the released part, 150 the 150 MHz grade. Each grade
-# has its own design description, sign-off configuration and build folder,
-# and each is signed off as its trunk ECO.
+# has its own design description, sign-off configuration and build folder.
+# The released part is signed off as its trunk ECO. The grade's clock tree
+# stage already draws its trunk at full width, so its trunk stage leaves the
+# timing stage's database byte for byte as it was, and the grade is signed
+# off in its own configuration.
 GRADE        ?= 133
 ifeq ($(GRADE),133)
 NAME         := $(DESIGN)
@@ -18,7 +21,7 @@ DESIGN_JSON  ?= designs/$(NAME).json
 endif
 BUILD        ?= build/$(NAME)
 CONFIG       := signoff/$(NAME).toml
-ECO_CONFIG   := signoff/$(NAME)_trunk_eco.toml
+ECO_CONFIG   := $(if $(filter 133,$(GRADE)),signoff/$(DESIGN)_trunk_eco.toml,$(CONFIG))
 
 # The constraints take the core period from the design description.
 CORE_PERIOD_NS := $(shell jq -r '.clocks[] | select(.port == "clk_core") | .period_ns' $(DESIGN_JSON) 2>/dev/null)
@@ -285,7 +288,7 @@ early: $(BUILD)/4_1_scan_chains.odb
 SIGNOFF_RUN      := build/signoff/$(basename $(notdir $(ECO_CONFIG)))
 TRAFFIC_RUN      := $(BUILD)/signoff_traffic
 TRAFFIC_WORKLOAD := test=workload,seed=1
-OWN_CHECKS       := selftest utilization clock_tree check_views base_layers scan_shift xprop_sim \
+OWN_CHECKS       := selftest utilization clock_tree check_views $(if $(filter 133,$(GRADE)),base_layers,trunk_unchanged) scan_shift xprop_sim \
                     bist_gatesim bist_fault
 
 run_selftest     = bash scripts/selftest.sh
@@ -294,6 +297,8 @@ run_clock_tree   = (status=0; for corner in slow typ fast; do CORNER=$$corner OD
                    SPEF=$(HANDOFF)/sfb_chip_$$corner.spef $(OPENROAD) scripts/clock_tree.tcl || status=1; done; exit $$status)
 run_check_views  = $(MAKE) --no-print-directory check-views
 run_base_layers  = $(MAKE) --no-print-directory check-base-layers
+# The grade's trunk stage must leave the timing stage's database unchanged.
+run_trunk_unchanged = cmp $(BUILD)/8_timed.odb $(BUILD)/8_final.odb
 run_scan_shift   = bash scripts/scan_shift.sh $(BUILD)/8_final.v
 run_xprop_sim    = bash scripts/xprop_sim.sh $(BUILD)/8_final.v
 run_bist_gatesim = bash scripts/bist_gatesim.sh $(BUILD)/8_final.v
