@@ -287,7 +287,12 @@ early: $(BUILD)/4_1_scan_chains.odb
 # console goes to signoff.log, printed when it ends.
 SIGNOFF_RUN      := build/signoff/$(basename $(notdir $(ECO_CONFIG)))
 TRAFFIC_RUN      := $(BUILD)/signoff_traffic
+# The grade's traffic load runs every port at 50 Mbit/s, as its bench does.
+ifeq ($(GRADE),133)
 TRAFFIC_WORKLOAD := test=workload,seed=1
+else
+TRAFFIC_WORKLOAD := test=workload,seed=1,spw_bit_ns=20
+endif
 OWN_CHECKS       := selftest utilization clock_tree check_views $(if $(filter 133,$(GRADE)),base_layers,trunk_unchanged) scan_shift xprop_sim \
                     bist_gatesim bist_fault
 

@@ -1054,35 +1054,35 @@ setup, 6.466 - 1.72 = 4.7 ns remain for wire and skew, against 5.6 ns at
 11.4 Cell area, core and die
 ----------------------------
 
-The grade's RTL differs from the 133 MHz part's only in the constants of
-section 10.2, and ABC maps for area against a delay target of the period less
-0.5 ns, so both synthesize to the same size. Repair for the shorter period
-adds cells from placement on. The table gives the grade's counts at each
-stage beside the 133 MHz part's. Cells are standard cells without fill, pads
-or macros.
+The grade's RTL differs from the 133 MHz part's in the constants of section
+10.2, the 24 select registers of section 11.1 and the ``scan_out`` pads of
+section 11.6, and ABC maps for area against a delay target of the period less
+0.5 ns, so both synthesize to about the same size. Repair for the shorter
+period adds cells from placement on. The table gives the frozen grade's
+counts at each stage in run 30 beside the 133 MHz part's. Cells are standard
+cells without fill, pads or macros.
 
 ==========================================  ==================  ==================
 Stage                                       sfb_chip_150        sfb_chip
 ==========================================  ==================  ==================
-Synthesis, with ABC buffers                 45,537              45,421
-Floorplan, ABC buffers removed, ties split  43,516, 0.721 mm2   43,467, 0.721 mm2
-Placed and repaired                         50,697, 0.902 mm2
-After the clock tree and its repair         53,128, 0.985 mm2
-Routed, route trial 2                       53,589, 0.993 mm2
-Routed and repaired, release 1.1                                0.993 mm2
+Synthesis, with ABC buffers                 45,734              45,421
+Floorplan, ABC buffers removed, ties split  43,754, 0.724 mm2   43,467, 0.721 mm2
+Placed and repaired                         50,827, 0.903 mm2
+After the clock tree and its repair         53,298, 0.987 mm2
+Routed                                      53,847, 0.997 mm2
+Routed and repaired                         54,019, 0.999 mm2   53,348, 0.993 mm2
 ==========================================  ==================  ==================
 
-The routed grade holds 0.993 mm2 of cells, and the 133 MHz part's
-post-route repair added 0.6% to its area. With 0.863 mm2 of macros, 62 steps
-of 30.24 um (1,874.88 um) would put the routed grade at 52.8% and 63 steps
-(1,905.12 um) at 51.2%. The core is 63 steps, which keeps the final design
-within a point of 52% after the post-route repair, where 62 steps would take
-it to 53%. The die is 1,905.12 + 2 x 362.88 = 2,630.88 um a side, a
-pad row between the corner cells is 2,630.88 - 640 = 1,990.88 um long, and
-the pad pitch is 99.54 um. The pads keep the order of section 7.2, and the
-macros keep their places relative to the core's corners, so the channels
-of section 7.3 are unchanged and the core's centre band is 30.24 um wider.
-The outline joins the grade's limits when its RTL is frozen.
+With 0.863 mm2 of macros, the frozen grade's 0.999 mm2 of cells fill 51.3%
+of a core of 63 steps of 30.24 um (1,905.12 um) and would fill 53.0% of one
+of 62 steps (1,874.88 um). The core is 63 steps, the nearer of the two to
+52%. The die is 1,905.12 + 2 x 362.88 = 2,630.88 um a side, a pad row
+between the corner cells is 2,630.88 - 640 = 1,990.88 um long, and the pad
+pitch is 99.54 um. The pads keep the order of section 7.2, and the macros
+keep their places relative to the core's corners, so the channels of
+section 7.3 are unchanged and the core's centre band is 30.24 um wider. The
+outline stands in the grade's limits as ``die_area_um2`` of at most
+6,921,530 um2.
 
 11.5 Flow timing against sign-off
 ---------------------------------

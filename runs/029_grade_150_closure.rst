@@ -1,0 +1,127 @@
+=====================================================================
+Runs 29 and 30: the 150 MHz grade's scan outputs and its frozen layout
+=====================================================================
+
+Run 29 is two placement trials of the grade with each scan chain's last
+register moved beside its ``scan_out`` pad, a flow change that was tried
+and taken back. Run 30 is the grade's frozen RTL (commit 24bf03c) through
+every stage of the flow, ``make place``, ``make route``, ``make timing``
+and ``make trunk`` with ``GRADE=150 THREADS=6``, from an empty build folder,
+followed by ``make signoff GRADE=150 THREADS=8`` on that build at commit
+afbd26e. The design inputs of afbd26e equal those of 24bf03c but for the
+Makefile's choice of the grade's configuration and the hand-off SDC writer.
+
+1 Scan outputs (run 29)
+=======================
+
+The static bound of one core period on ``scan_out`` in func and bist missed by
+0.36 ns at placement in the grade's trials (run 25) and was met only after
+global route repair had buffered the wires into the 4 mA pads. In run 29 the
+legalization stage moved each chain's last register beside its pad. The
+placement estimate then gave::
+
+    scan_out[1]   6.67   6.66   0.00 (MET)
+      stage2/Q (sg13g2_sdfrbpq_2)  3 loads  0.18 pF  slew 0.77  delay 0.74
+      u_pad_scan_out_1.u_cell/pad (sg13g2_IOPadOut4mA)  5 pF  delay 5.91
+
+The register was a synchronizer's second stage, and its functional loads
+still hung on the pad's net, so the slew at the pad's input added 0.6 ns to
+the pad. In the second trial no synchronizer stage could end a chain, and
+each end drove only its pad and one buffer for its functional loads. The
+chain ends then had to travel up to 1.9 mm, since few registers lie near
+the north and east pads, and the moved ones missed on their own paths::
+
+    -1.91  u_core.g_port[0].u_spw_port.u_link.rx_credit[4]$_DFF_PN0_/D
+    -0.67  u_core.g_port[0].u_spw_port.u_link.rx_credit[4]$_DFF_PN0_/RESET_B
+
+The pad itself takes 5.3 ns of the 6.666 ns at the slow corner, so no
+placement of the chain ends leaves a margin worth the name. The grade's
+``scan_out`` pads became 16 mA pads (3.4 ns into 5 pF) behind the grade's
+define, and the chain ends stay where the placer puts them (plan, section
+11.6). In run 30 the bound kept 0.70 ns at placement and 1.84 ns on the
+extracted timing stage, with no flow change.
+
+2 Flow (run 30)
+===============
+
+The table gives the flow's own figures at each stage: setup at the slow
+corner over func and bist, and utilization as cells and macros over the
+core. The placement and tree figures are estimates with sign-off's corner
+capacitance. The routed and later figures are the extraction read with each
+corner's scale, which matched sign-off's slack in runs 26 and 27.
+
+==================================  =======  ===========  ==========================================
+Stage                               Cells    Setup (ns)   Worst endpoint
+==================================  =======  ===========  ==========================================
+Synthesis, with pads and macros     45,823
+Floorplan, ABC buffers removed      43,754
+Placed and repaired                 50,827   -0.014       ``u_retry_ctrl.timer[5]``
+Clock tree and its repair           53,298   -0.004
+Global route, before repair                  -0.528       ``u_vc_arbiter.out_data[26]``
+Global route, after repair                   +0.201       ``u_retry_ctrl.timer[12]``
+Routed, extracted                   53,847   -0.311       ``u_retrybuf.u_collar.fail``
+ECO round 1, extracted                       +0.062
+ECO round 2, extracted                       +0.170
+ECO round 3 and timing stage        54,019   +0.170       ``u_vc_arbiter.out_data[28]``
+==================================  =======  ===========  ==========================================
+
+Global route repair found 218 slew and 125 capacitance violations and
+inserted 376 buffers, and hold repair 58 buffers. The router ended with no
+violation. The one routed miss was the retry buffer's BIST compare, whose
+start is a read data capture register (``sg13g2_sdfrbpq_1``) driving
+0.29 pF at a 1.81 ns slew::
+
+    3  0.29  1.81  1.59  3.90 ^ u_retrybuf.rdata[49]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+    ...
+                          8.55   data arrival time
+                         -0.31   slack (VIOLATED)
+
+The ECO stage's first round put a ``sg13g2_buf_8`` beside each of the 36
+drivers over its 1.5 ns slew bound and a buffer ahead of 11 SRAM inputs
+over 0.45 ns, and rerouted 1,494 nets. Three rounds left no slow driver, no
+slow SRAM input, no open net and no hold miss, with 38 drive buffers, 18
+SRAM input buffers and 20 delay cells ahead of crossing synchronizers in
+all. The timing stage found +0.170 ns, above its 0.05 ns margin, and
+repaired nothing. Routed utilization is 51.3% (999,299 um2 of cells and
+863,314 um2 of macros in a 3,629,482 um2 core). At 62 steps the same cells
+would fill 53.0%, so 63 steps is the nearer to 52%.
+
+The table gives the worst setup slack of the classes named in run 25's
+record on the timing stage's extraction, at the slow corner.
+
+============================  =============  ============
+Class (ns)                    Run 27         Run 30
+============================  =============  ============
+link_tx word select           -0.169         +2.373
+link_tx byte selects                         +3.446
+scan_out static bound         +0.168         +1.843
+Retry buffer BIST compare                    +0.535
+tx_sym against tx_clk_fwd                    +0.495
+Whole design                  -0.169         +0.170
+============================  =============  ============
+
+3 Trunk stage
+=============
+
+The grade's clock tree stage drew the whole trunk at twice minimum width,
+so the trunk stage found nothing to rewrite::
+
+    clk_core_trunk025471: 10 edges walked from u_pad_clk_core.u_cell/p2c, 0 narrow
+    clk_core_trunk125472: 15 edges walked from clk_core_trunk025472/X, 0 narrow
+    clk_core_trunk225473: 14 edges walked from clk_core_trunk125473/X, 0 narrow
+    clk_core_trunk325474: 15 edges walked from clk_core_trunk225474/X, 0 narrow
+    core_clk_core: 3 edges walked from clk_core_trunk325475/X, 0 narrow
+    nets rewritten: 0, no router run, no other net touched
+
+Its 8_final.odb equals 8_timed.odb byte for byte. A probe configuration that
+froze every metal and via layer from 8_timed.odb, as the 133 MHz part's
+trunk ECO configuration does for four, could not run::
+
+    ERROR frozen       0 of 1 items passed, 8 s
+            error run: frozen.start is the final layout itself
+
+With no change to judge, the grade has no trunk ECO configuration. Its
+whole run is its own configuration, signoff/sfb_chip_150.toml, and in place
+of the base layer check ``make signoff GRADE=150`` holds 8_final.odb equal
+to 8_timed.odb with ``cmp``, which fails on the 133 MHz part's pair from
+run 24 (``differ: byte 94521135``).
