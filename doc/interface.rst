@@ -118,7 +118,7 @@ Pin                Dir  Width   Function
 ``test_mode``      in   1       Scan test mode, 0 in operation
 ``scan_en``        in   1       Scan shift enable, 0 in operation
 ``scan_in``        in   6       Scan chain inputs
-``scan_out``       out  6       Scan chain outputs, 4 mA pad
+``scan_out``       out  6       Scan chain outputs, 4 mA pad (16 mA in sfb_chip_150)
 =================  ===  ======  ==========================================================
 
 ``tx_sym[9]`` is the first bit of a symbol on the line and ``tx_sym[0]`` the

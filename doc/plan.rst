@@ -897,7 +897,8 @@ sfb_chip_150 is the same chip with ``clk_core`` at 150 MHz (6.666 ns), for
 instruments whose SpaceWire links run faster. The divider of 3 then gives
 50 Mbit/s in both directions. The pads and their order, the nine macros, the
 three modes, the lane clocks and every port budget stay those of the 133 MHz
-part, except that the six ``scan_out`` pads are 16 mA pads (section 11.6), and the top module is still ``sfb_chip``. The protocol bounds are counted
+part, except that the six ``scan_out`` pads are 16 mA pads (section 11.6),
+and the top module is still ``sfb_chip``. The protocol bounds are counted
 in core cycles (ACK or NACK and replay within 8 cycles, one CRC-16 word a
 cycle), so they stay as they are and are shorter in time. The released
 133 MHz part is built from its own commit. The table lists what names the
