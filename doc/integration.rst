@@ -18,9 +18,10 @@ The design is not signed off (section 11). Each figure below names the run
 that made it, and the runs are listed in the run table of runs/.
 
 These notes are for the 133 MHz part. The 150 MHz grade sfb_chip_150 has the
-same pins and pads, and the figures that follow its core clock are given for
-both grades in the *sfb_chip interface specification*, section 2.2. It has no
-layout yet, so no figure below is the grade's.
+same pins and pad slots, and the figures that follow its core clock are given
+for both grades in the *sfb_chip interface specification*, section 2.2.
+Section 12 gives what differs for the grade, from its layout of run 30. No
+other figure below is the grade's.
 
 2 Pad ring
 ==========
@@ -779,3 +780,59 @@ the ``clk_tx`` to ``tx_clk_fwd`` arcs (section 10.4). The pending list
 - ``routing:top_layer``, a tool row. The sign-off command counts a padded
   chip's bond pads on TopMetal2 toward the top routing layer and reports 62
   nets above Metal5, while no routed signal lies above Metal5.
+
+
+12 Speed grade sfb_chip_150
+===========================
+
+sfb_chip_150 runs ``clk_core`` at 150 MHz (6.666 ns). Its pins, pad slots
+and order, modes, lane clocks, board loads and port budgets are those of
+the sections above, and the SpaceWire ports reach 50 Mbit/s at the divider
+of 3. The table gives what differs, from the grade's layout of run 30
+(runs/029_grade_150_closure.rst). The grade is not released, and the run's
+routing check found four Metal2 shorts at the ``clk_core`` pad's pin, which
+the route stage now avoids (run 31).
+
+=========================================  ==============================  ==============================
+Figure                                     sfb_chip                        sfb_chip_150
+=========================================  ==============================  ==============================
+``clk_core`` period                        7.5 ns                          6.666 ns
+Die, a side                                2,600.64 um                     2,630.88 um
+Core, a side                               1,874.88 um                     1,905.12 um
+Pad slot pitch                             98.03 um                        99.54 um
+Cells, routed                              53,348                          54,019
+``scan_out`` pads                          ``sg13g2_IOPadOut4mA``          ``sg13g2_IOPadOut16mA``
+SpaceWire start rate                       10.26 Mbit/s                    10.00 Mbit/s
+SpaceWire top rate (``run_div`` 3)         44.4 Mbit/s                     50.0 Mbit/s
+``clk_core`` insertion, slow / typ / fast  2.499 / 1.619 / 1.120 ns        2.511 / 1.621 / 1.122 ns
+``clk_core`` skew, slow / typ / fast       0.472 / 0.312 / 0.215 ns        0.487 / 0.313 / 0.213 ns
+Setup and hold slack, every mode           +0.183 ns, +0.050 ns            +0.170 ns, +0.066 ns
+Peak power, BIST on all nine macros        151.4 mW                        168.2 mW
+Power under traffic and replay             109.4 mW                        119.8 mW
+Static IR drop at 1.25 times peak          0.92% VDD, 1.00% VSS            1.05% VDD, 1.18% VSS
+Current density at 1.25 times peak         74.7% of the allowance          98.2% of the allowance
+Current of each core net at 1.25 x peak    145.2 mA                        162.6 mA
+=========================================  ==============================  ==============================
+
+The centre of slot n lies 320 + 99.544 (n + 0.5) um from the west die edge
+on the north and south sides, and from the south die edge on the east and
+west sides. The allowance for current density is 60% of the LEF DC limit,
+and the grade's worst place is again the Metal1 VSS rail beside the south
+VSS pad, at 0.590 mA/um against 0.600 mA/um. The table gives each core
+supply pad's current and share of its net at 1.25 times the BIST load.
+
+=========================  ================  ================
+Pads (slots)               VDD               VSS
+=========================  ================  ================
+South (8, 7)               47.1 mA, 28.9%    45.2 mA, 27.8%
+East (14, 15)              34.6 mA, 21.2%    32.2 mA, 19.8%
+West (9, 10)               30.7 mA, 18.9%    38.0 mA, 23.3%
+North, vdd_n1 and vss_n1   28.5 mA, 17.5%    24.2 mA, 14.9%
+(14, 15)
+North, vdd_n0 and vss_n0   21.8 mA, 13.4%    23.1 mA, 14.2%
+(1, 2)
+=========================  ================  ================
+
+The grade's hand-off views are built as in section 10, under
+build/sfb_chip_150/handoff, with the same names. They passed check-views in
+run 30 at the three corners, and its SDC views carry the 6.666 ns period.

@@ -1134,3 +1134,14 @@ it read 0.00 ns on the placement estimate. The grade therefore drives
 ``scan_out`` through 16 mA pads, which take 3.40 ns into 5 pF and leave
 3.27 ns, enough for a last register up to the core's far side. The pads keep
 their slots and footprint, and the 133 MHz part keeps its 4 mA pads.
+11.7 ``clk_core`` pad pin
+-------------------------
+
+The ``clk_core`` pad's ``p2c`` pin is 0.29 um wide on Metal2 and 0.5 um wide on
+Metal3, at the pad's lower edge, and the pad is a Metal2 obstruction from that
+edge up and a Metal3 obstruction from 2 um above it. The trunk's wide rule
+is 0.4 um, so only the Metal3 shape can take it without touching the pad's
+obstruction. In the grade's run 30 the router entered on Metal2 and the
+sign-off routing check counted four shorts there. The grade's route stage
+therefore keeps Metal2 clear for 1.5 um below the pin while it routes, and
+the router enters through Metal3, as it did unaided in the 133 MHz part.

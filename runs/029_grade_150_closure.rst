@@ -125,3 +125,95 @@ whole run is its own configuration, signoff/sfb_chip_150.toml, and in place
 of the base layer check ``make signoff GRADE=150`` holds 8_final.odb equal
 to 8_timed.odb with ``cmp``, which fails on the 133 MHz part's pair from
 run 24 (``differ: byte 94521135``).
+
+4 Whole sign-off run (run 30)
+=============================
+
+``make signoff GRADE=150 THREADS=8`` on run 30's build wrote the GDS with
+seal ring and fill, the views, and ran ``signoff run
+signoff/sfb_chip_150.toml --record -j 8`` beside the traffic load's power
+run and the own checks. Its traffic run stopped at once, since the Makefile
+still named the 133 MHz part's bench run (``test=workload,seed=1``), and the
+grade's bench runs its workload at 20 ns bits::
+
+    ERROR power        0 of 1 items passed, 126 s
+            error run: power.workload is plusargs, or one of the bench's runs:
+            test=workload,seed=1,spw_bit_ns=20, test=bist,seed=2, ...
+
+so power_em.py failed at the end and ``make signoff`` exited 2. The Makefile
+now names the grade's run (commit de46d51), and the traffic load was run by
+hand with it, ``signoff run signoff/sfb_chip_150.toml -D build=build/g150 -D
+workload=test=workload,seed=1,spw_bit_ns=20 --only power,ir`` (power 5 of 5,
+IR 2 of 2, 119.83 mW). The whole run ended::
+
+    SIGNOFF FAIL sfb_chip_150 (not signed off): 27 passed; failed: routing, slack;
+    not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... synth_cells=45796 die_area_um2=6.9215e+06 ... power_mw=168.17
+    period_ns=6.666 setup_slack_ns=0.17007 hold_slack_ns=0.065888 ...
+
+The slack check failed only on the pending row of route trial 2's miss::
+
+    FAIL  slack        60 of 61 items passed, 496 s
+            fail pending/*: nothing fails under the pending row sfb_chip_150:slack: remove the row
+
+and the routing check on four Metal2 shorts and the top_layer tool row::
+
+    FAIL  routing      4 of 6 items passed, 1137 s
+            fail rules/Short/Metal2: 4 in .../routing/violations.txt: clk_core_trunk025471 and
+            inst:u_pad_clk_core.u_cell at 369.803 2310.000 um, ...
+            fail top_layer: 62 nets above Metal5: bist_done on TopMetal2 at 768.000 105.000 um, ...
+
+Every other check passed: DRC with the kit's extra rules 3 of 3 (6,257 s),
+LVS 24 of 24, equivalence 6 of 6, rtl 6 of 6, gatesim 24 of 24, electrical
+28 of 28, clocks 27 of 27, crossings 16 of 16, the goals 3 of 3 (with
+``die_area_um2`` 6,921,530 um2). The table gives the grade's figures by
+class from the whole run and the own checks.
+
+=========================================  ===============================================
+Class                                      Run 30
+=========================================  ===============================================
+Setup, func, shift and bist, three corners +0.170 ns
+Hold, func, shift and bist, three corners  +0.066 ns
+Slew, capacitance and fanout               28 of 28 items
+Routing                                    4 Metal2 shorts; top_layer tool row
+DRC with seal ring and fill; LVS           3 of 3; 24 of 24
+Equivalence, rtl, gate-level bench         6 of 6, 6 of 6, 24 of 24
+Bench, coverage, mutants                   17 of 17; 3 of 3; 2 of 2
+Goals                                      3 of 3 (4 lane clocks a word, 95.16%, die)
+clk_core insertion, slow / typ / fast      2.511 / 1.621 / 1.122 ns
+clk_core skew, slow / typ / fast           0.487 / 0.313 / 0.213 ns
+clk_core trunk at twice minimum width      0 of 17 pieces narrow at every corner
+Utilization                                51.32%, square
+=========================================  ===============================================
+
+The shorts lie where the trunk's first net enters the clk_core pad's p2c
+pin. The pin is 0.29 um wide on Metal2 (369.83 to 370.12 um) and the pad is
+a Metal2 obstruction from its lower edge at 2,310.00 um up. The router came
+up on Metal2 at the pin's centre with the trunk's 0.4 um wide rule and ended
+on the pad's edge, so the wire overhung the pin by 0.055 um each side and
+touched the obstruction. The 133 MHz part's router had entered the same pin
+through its Metal3 shape, 0.5 um wide, where the pad's Metal3 obstruction
+starts 2 um higher. The route stage now puts a Metal2 keep-out below the
+pin while it routes (commit 6721cfd, grade only), and run 31 judges it.
+
+5 Power, IR drop and current density (run 30)
+=============================================
+
+power_em.py on the whole run and the hand-run traffic load::
+
+    BIST on all nine macros  test=bist,seed=2       49700 to 83940 ns     168.167   12.063  156.103  (peak)
+    traffic under replay     test=workload,...      306150 to 346150 ns   119.826   18.452  101.374
+    The peak is test=bist,seed=2, the higher core load. At 1.25 times it the chip draws
+    210.208 mW, 195.129 mW of it on the core supplies.
+
+    test=bist,seed=2       VDD    10.065  0.8387    12.581  1.0484    24.00   PASS
+    test=bist,seed=2       VSS    11.304  0.9420    14.130  1.1775    24.00   PASS
+
+    Metal1             VSS     0.5895 mA/um     0.600   98.2%  (1042.93, 370.44)      PASS
+    PASS IR drop under 2% and current density under 60% of the LEF limit at 1.25 times each load
+
+The peak, 168.2 mW, is the plan's estimate of 170 mW. Current density is
+98.2% of the 60% allowance (58.9% of the LEF limit) on the Metal1 VSS rail
+beside the south VSS pad, against the plan's estimate of about 84%, so the
+grade has under 2% of margin there. Each core supply pad's current at 1.25
+times the BIST load is given in the integration notes, section 12.

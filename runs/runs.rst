@@ -28,7 +28,13 @@ built in one ``make signoff`` from an empty build folder and judged by the
 trunk ECO's configuration, whole and at release. Runs 25 to 27 are the
 150 MHz grade (build/sfb_chip_150) at 4 threads: run 25 its placement with the
 flow's estimate, runs 26 and 27 two route trials judged by sign-off's slack
-check alone on the route stage's database. Run 5 was judged before its ECO,
+check alone on the route stage's database. Run 28 is the grade's RTL checks
+without a layout. Run 29 is two placement trials of the grade with the chain
+ends moved to their pads, a change that was not committed. Run 30 is the
+grade's frozen RTL through every stage at 6 threads and the whole sign-off
+run of ``make signoff GRADE=150``. Run 31 is run 30's tree routed again with
+the keep-out at the clk_core pad's pin, through the ECO, timing and trunk
+stages, judged by the sign-off checks named in its record. Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
 and the rails, the grid's vias over the pads).
@@ -63,4 +69,8 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 25   ddf02c5  placement  -0.359    -0.62     n/a        n/a       n/a  0.902 mm2  025_grade_150_trials.rst
 26   ddf02c5  route      -0.408    -1.51     +0.027     0         0    0.992 mm2  025_grade_150_trials.rst
 27   8106c35  route      -0.169    -0.17     +0.035     0         0    0.993 mm2  025_grade_150_trials.rst
+28   a7eb6d3  rtl        n/a       n/a       n/a        n/a       n/a  n/a        028_grade_150_rtl.rst
+29   a7eb6d3  placement  -1.909    -2.60     n/a        n/a       n/a  0.903 mm2  029_grade_150_closure.rst
+30   24bf03c  sign-off   +0.170    0.00      +0.066     0         0    0.999 mm2  029_grade_150_closure.rst
+31   6721cfd  route      RUN31_WNS    0.00      RUN31_HOLD     0         0    RUN31_AREA  029_grade_150_closure.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

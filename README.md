@@ -9,76 +9,64 @@ an 80-pad ring, for a 15-year mission at 125 C junction.
 
 ![Routed layout](runs/sfb_chip_routed.png)
 
-**Release 1.2 is commit 4b8a121.** Its layout is release 1.1's: the final
-database is byte for byte release 1.1's, and so is the GDS but for the time
-stamps in its records. What changed is the sign-off form of the clk_core
-trunk ECO. The ECO has its own sign-off configuration,
-signoff/sfb_chip_trunk_eco.toml, which includes the design's configuration,
-signoff/sfb_chip.toml, and adds the command's frozen check against the
-timing stage's database, 8_timed.odb, with the ECO's own targets. Release
-1.2 is run 24, made in a clean clone from an empty build folder by one `make
-signoff THREADS=8` at commit 9ebff17: every stage, the views and
-check-views, the whole run of the ECO's configuration with its record, the
-traffic load's power and IR drop and every own script. It was then judged by
-`signoff run signoff/sfb_chip_trunk_eco.toml --release` on that record
+**Release 1.2 is commit 4b8a121**, and it is the latest release. Its layout
+is release 1.1's, judged in the clk_core trunk ECO's own sign-off
+configuration, signoff/sfb_chip_trunk_eco.toml, which includes the design's
+configuration, signoff/sfb_chip.toml, and adds the command's frozen check
+against the timing stage's database with the ECO's own targets. Release 1.2
+is run 24, made in a clean clone from an empty build folder by one `make
+signoff THREADS=8` at commit 9ebff17 and judged by `signoff run
+signoff/sfb_chip_trunk_eco.toml --release` on its record
 (runs/024_release_1_2.rst). **The design is not signed off.** The whole run
 ended SIGNOFF OPEN (29 passed, the frozen check 12 of 12 with one net
-rerouted, routing open only under its top_layer tool row, DRC with the
-kit's extra rules 3 of 3, LVS 24 of 24), and every own check in it passed
-but the last, power_em.py, which stopped on the ECO's report because it
-names the frozen start as a second database, so `make signoff` exited 2.
-The script is mended in the commit after the release, and its figures
-below come from the mended script run on run 24's two reports, line for
-line run 23's. The release run ended SIGNOFF FAIL on routing alone, since
-the release bars fail an open item, with the frozen check 12 of 12, the
-goals 8 of 8 and the record 21 of 21.
-What keeps it open is one item, routing:top_layer, a 'tool:' row of
-signoff/pending. The command counts a padded chip's bond pads on TopMetal2
-as ports above the top routing layer, while no routed signal lies above
-Metal5. scripts/check_floorplan.tcl stands in.
+rerouted, DRC 3 of 3, LVS 24 of 24), open only under the routing:top_layer
+'tool:' row of signoff/pending: the command counts a padded chip's bond pads
+on TopMetal2 as ports above the top routing layer, while no routed signal
+lies above Metal5, and scripts/check_floorplan.tcl stands in. Every own
+check in it passed but power_em.py, which stopped on the ECO's report, so
+`make signoff` exited 2. power_em.py was mended after the release, and the
+133 MHz figures below come from the mended script on run 24's reports. The
+release run ended SIGNOFF FAIL on routing alone, since the release bars fail
+an open item.
 
-What changed from release 1.1, all in the sign-off form:
+**Release 2.0 is prepared, not made.** It is to release the 150 MHz speed
+grade beside the 133 MHz part, both built by `make signoff` at one commit
+from empty build folders in a clean clone. The grade's RTL is frozen at
+24bf03c, and its whole flow ran in run 30 (runs/029_grade_150_closure.rst),
+whose whole sign-off run found four Metal2 shorts at the clk_core pad's pin
+that the route stage now avoids (section below). The head's figures for the
+grade come from run 30 and the route of run 31, and the two release builds
+have not been run.
 
-- signoff/sfb_chip_trunk_eco.toml freezes the ports, netlist, clock tree,
-  placement, base layers, pin shapes, pin order and outline of 8_timed.odb,
-  and the wires and vias of TopMetal1, TopMetal2, TopVia1 and TopVia2. Its
-  targets are no cell added, removed, moved or resized and at most one net
-  rerouted. The whole run of `make signoff` and the release run are this
-  configuration's. The settings that every configuration shares are in
-  signoff/sfb_chip.project.toml (doc/plan.rst, section 9).
-- The command's frozen check takes the place of scripts/check_cells.py and
-  `make check-metal-only`, which are gone. scripts/check_base_layers.py
-  stays for what the frozen check does not read. The frozen check reads the
-  databases, while fill.py draws the fill into the GDS afterwards, so `make
-  check-base-layers` compares 8_final.gds with a GDS of 8_timed.odb made in
-  the same build, on every layer below the metal stack and on the frozen
-  metal layers.
-- check-views' selftest has a forwarded-clock case. The views' edit of the
-  forwarded clock's model is in flow/sfb_chip/forwarded_model.tcl, which
-  views.tcl and the case share.
-- The locked limits also hold signoff/sfb_chip_150.limits.toml, the limits
-  of the 150 MHz speed grade.
+The head differs from release 1.2 as follows:
+
+- The 150 MHz grade (section below): its RTL behind the define
+  SFB_CORE_PERIOD_PS, its flow settings, configuration and runs 25 to 31.
+- The hand-off SDCs are written from the final database by
+  flow/sfb_chip/sdc.tcl, one session a mode, and read without a checkout or
+  CORE_PERIOD_NS. `make check-views` holds each to its mode file at the slow
+  and fast corners, endpoint by endpoint. On release 1.2's database every
+  other view comes out byte for byte as released but for the date line of
+  each SPEF (doc/integration.rst, section 10.7).
+- `make ci` runs coverage and mutants at both grades and
+  scripts/check_core_period.py, which holds each configuration's core period
+  to its design description's clk_core.
+- power_em.py reads the one layout database that both runs share, with
+  selftest cases for a shared and a different database.
+
+For the 133 MHz part the head differs from the release only behind the
+grade's define and variables. Without the define the RTL is release 1.2's,
+which the rtl check proves on release 1.2's layout at the grade's frozen RTL
+(6 of 6 items, 8,826 of 8,826 next states), and its synthesis gives release
+1.2's netlist byte for byte (run 28, runs/028_grade_150_rtl.rst). The head's
+133 MHz part was not rebuilt beyond synthesis.
 
 Releases 1.0 (commit 94a9898) and 1.1 (commit 624b5c0) stay buildable from
 their commits: `git worktree add ../sfb_chip-1.1 624b5c0`, then `make
 signoff THREADS=8` in that folder, and the same with 94a9898 for release
 1.0. Both are judged by signoff/sfb_chip.toml. Their lock check now fails,
 because the locked limits gained signoff/sfb_chip_150.limits.toml after
-them, and copying that file into the worktree mends it. Release 1.0's layout
-is run 21 (runs/021_clean_release.rst), and release 1.1's is run 23
-(runs/022_release_1_1.rst).
-
-The head is release 1.2 with the 150 MHz speed grade beside it (section
-below) and power_em.py mended, and its configurations name their built
-files once, in signoff/sfb_chip.project.toml. For the 133 MHz part the head
-differs from the release only behind the grade's define and variables. Without the
-define the RTL is release 1.2's, which the rtl check proves on release
-1.2's layout, the constraints give the same values (OpenSTA's write_sdc and
-report_checks on the floorplan), and `make place` builds every database up
-to 5_place.odb byte for byte as at 9ebff17. The head's 133 MHz part was not
-rebuilt beyond placement, and its bench now holds the nanosecond checks of
-the grade (coverage 99.39% of lines and 98.77% of branches in CI, mutants
-29 of 30 and 19 of 20).
+them, and copying that file into the worktree mends it.
 
 The specification is in doc/: doc/plan.rst (design, floorplan, clocking and
 budgets), doc/interface.rst (pins, formats, protocol, resets and registers),
@@ -87,8 +75,9 @@ doc/design_review.rst and doc/integration.rst (notes for the chip and board
 team, hand-off views). The run table and run records are in runs/, the bench
 notes in tb/README.rst.
 
-The RTL is frozen at commit bcea780 (doc/plan.rst, section 8.1). Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit bcea780 (doc/plan.rst, section 8.1), and the
+grade's at 24bf03c (section 10.4). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
@@ -134,29 +123,42 @@ runs/signoff.csv), its traffic power run and its own checks.
 
 ## 150 MHz speed grade
 
+![Routed layout of the grade](runs/sfb_chip_150_routed.png)
+
 sfb_chip_150 is the same chip with clk_core at 150 MHz (6.666 ns), so that
 the divider of 3 gives SpaceWire 50 Mbit/s in both directions. It keeps the
-pads and their order, the macros, the modes, the lane clocks and every port
-budget. Its locked limits are signoff/sfb_chip_150.limits.toml, its
-configuration signoff/sfb_chip_150.toml and its design description
+pads, their order and slots, the macros, the modes, the lane clocks and
+every port budget, and its scan_out pads are 16 mA pads. Its locked limits
+are signoff/sfb_chip_150.limits.toml, its configuration
+signoff/sfb_chip_150.toml and its design description
 designs/sfb_chip_150.json, which sets the core period by the define
 SFB_CORE_PERIOD_PS (6666). `make <target> GRADE=150` builds it in
-build/sfb_chip_150. It is a trial netlist, not a release, and its figures
-below come from runs 25 to 27 (runs/025_grade_150_trials.rst) and from the
-bench and rtl runs named.
+build/sfb_chip_150, and its release build is to be `make signoff GRADE=150
+THREADS=6`. The grade's RTL is frozen at 24bf03c (doc/plan.rst, section
+10.4). It is not released. Its figures below come from run 30, the frozen
+RTL through every stage with `THREADS=6` and the whole sign-off run of
+`make signoff GRADE=150` on that build, and from run 31, the route stage and
+the stages after it again with the Metal2 keep-out at the clk_core pad's
+pin (runs/029_grade_150_closure.rst).
 
 | Item | State | Figure |
 |---|---|---|
-| Specification of the grade | closed | interface specification, sections 2 and 3, give every figure counted in core cycles at both grades; plan sections 10 and 11; DR-17 to DR-22 in the design review |
-| Figures derived from the core period | closed | start divider 15, slowest 75, link timers 960 and 1,920 cycles, disconnect window 128 cycles, lane quiet time, ACK_TIMEOUT and FCT_INTERVAL reset values |
-| RTL without the define is release 1.2's | closed | `signoff run signoff/sfb_chip.toml --only rtl` at the head on run 24's layout: 6 of 6 items, 8,826 of 8,826 next states |
-| Bench at both grades | closed | 17 of 17 items at each grade; the grade's workload and rates runs at 20 ns bits (spw_data_pct 95.16); start rate, link timers, disconnect time and time registers checked in nanoseconds, each failing on the 133 MHz constants run at 6.666 ns (tb/README.rst) |
-| Coverage and mutants | 133 MHz only | 99.39% lines, 98.77% branches; 29 of 30 and 19 of 20 (CI runs them on the 133 MHz configuration) |
-| Constraints derived from the period | closed | every bound that follows clk_core reads CORE_PERIOD_NS; the 133 MHz part's constraints and placed databases are unchanged byte for byte |
-| Size and outline | trial | 45,626 instances synthesized, 53,589 cells routed; core 63 steps (1,905.12 um), die 2,630.88 um, 51.2% routed (62 steps would give 52.8%) |
-| Placed setup at slow | within 5.4% | -0.359 ns on the static scan_out bound, every register to register path met (+0.009 ns) |
-| Flow estimate against sign-off | closed | the route stage's extraction equals sign-off's slack to the picosecond; global route after repair +0.045 ns against sign-off's -0.169 ns (0.21 ns) |
-| Routed setup at sign-off | open | -0.169 ns on one endpoint, link_tx's word select into arrive_word; the record proposes registered one-hot selects behind the define |
+| RTL changes for the grade | closed | registered one-hot read source select in link_tx, assertion seen to fail on a wrong select (run 28); 16 mA scan_out pads; without the define the RTL is release 1.2's (rtl check 6 of 6 on run 24's layout) |
+| Bench, coverage, mutants | closed | 17 of 17 at both grades; at the grade 99.40% of lines, 98.76% of branches, mutants 29 of 30 and 19 of 20 (run 28, CI) |
+| Size and outline | closed | 54,019 cells routed and repaired; core 63 steps (1,905.12 um), die 2,630.88 um, under the die_area_um2 goal; utilization 51.32%, square (62 steps would give 53.0%) |
+| Setup and hold, func, shift and bist, three corners | closed | the whole run's slack check passed every item (run 30); flow figure +0.170 ns at slow |
+| Word select that missed in the trials | closed | +2.373 ns on run 30's timing stage, against -0.169 ns in run 27 |
+| Static scan_out bound | closed | +1.843 ns with 16 mA pads, against +0.168 ns after chance repair in run 27 |
+| Slew, capacitance and fanout | closed | 28 of 28 (run 30) |
+| Routing | open | run 30: 4 Metal2 shorts of clk_core_trunk0 with the clk_core pad's obstruction at its pin, and the top_layer tool row; the route stage's keep-out is run 31 |
+| LVS | closed | 24 of 24 (run 30) |
+| Equivalence, rtl, gate-level bench | closed | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 (run 30) |
+| clk_core insertion and skew, slow / typ / fast | closed | 2.511 / 1.621 / 1.122 ns and 0.487 / 0.313 / 0.213 ns (run 30) |
+| clk_core trunk at twice minimum width | closed | 17 of 17 pieces at every corner, drawn by the clock tree stage; the trunk stage leaves the database unchanged (run 30) |
+| Memory BIST at 6.666 ns on the final netlist | closed | March C- passes on all nine macros; a stuck bit on u_rxbuf2 raises bist_fail (run 30) |
+| Scan shift, four-state reset | closed | six chains shift; no output unknown after reset (run 30) |
+| Hand-off views | closed | LEF, Liberty at three corners with the clk_tx to tx_clk_fwd arcs, SDC of each mode, all passing check-views (run 30) |
+| Release build at one commit | open | not run |
 
 ## Building and testing
 
@@ -164,26 +166,32 @@ Tools: the installed `signoff` command, which is the project's sign-off,
 OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, rumur
 (apt package), Python 3, and the IHP SG13G2 kit in $PDK_ROOT.
 
-The test command is `make ci`. It runs `signoff run signoff/sfb_chip.toml
---only lock,design,bench,mutants,coverage`, the same run of the 150 MHz grade
-with lock, design and bench, the flow through global placement, `signoff run
---early` on the placed database and the floorplan check with its fault
-cases. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. It runs scripts/check_core_period.py,
+`signoff run signoff/sfb_chip.toml --only
+lock,design,bench,mutants,coverage`, the same run of the 150 MHz grade, the
+flow through global placement, `signoff run --early` on the placed database
+and the floorplan check with its fault cases. `.ci/run` installs what it
+needs and calls it. On a clean clone under an empty HOME it took about 37
+minutes at THREADS=4 beside a sign-off run, over the 20-minute aim; the
+grade's coverage and mutants add about eight of them.
 
 Every flow and check target builds the 133 MHz part by default. With
 `GRADE=150` it builds the 150 MHz grade from designs/sfb_chip_150.json in
 build/sfb_chip_150 and judges it with signoff/sfb_chip_150.toml (for example
-`make place GRADE=150`, or `make signoff GRADE=150`, which has no trunk ECO
-configuration of its own).
+`make place GRADE=150`, or `make signoff GRADE=150`). The grade's clock
+tree stage draws the trunk at full width, so its trunk stage changes
+nothing and the grade has no trunk ECO configuration: signoff refuses a
+frozen start equal to the final layout. In place of the base layer check,
+`make signoff GRADE=150` holds 8_final.odb equal to 8_timed.odb.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place`, `make route`, `make eco`, `make timing`, `make trunk`, `make gds` | the flow to each stage, one database a stage under build/sfb_chip; `timing` is the last setup repair after the ECO, and `trunk` (also `make final`) the trunk's pin accesses drawn on its database |
-| `make views` | hand-off views: GDS, Liberty per corner, netlist, SPEF, SDC, LEF |
+| `make views` | hand-off views: GDS, Liberty per corner, netlist, SPEF, LEF, and each mode's SDC written from the final database |
 | `make signoff` | every stage to GDS and views, then the whole sign-off run (BIST load, about two hours) beside the traffic load's power and IR and the own scripts, then power_em.py |
-| `make check-views` | the LEF against the GDS and the netlist, and each corner's Liberty against the flat timing, one session a corner |
+| `make check-views` | the LEF against the GDS and the netlist, each corner's Liberty against the flat timing, and each mode's hand-off SDC against its mode file at the slow and fast corners, one session each |
 | `make check-base-layers` | the final GDS against a GDS of the timing stage's database, streamed and filled the same way, on every layer below the metal stack and on the trunk ECO's frozen metal layers |
 | `make pictures` | the layout pictures in runs/ |
 | `make model` | the Murphi models of the link protocol (outside CI) |
@@ -242,18 +250,27 @@ Closed:
   Liberty matches the flat timing within 1 ps with the clk_tx to tx_clk_fwd
   arcs, and the views' netlist is the final netlist byte for byte.
 - Every pending row is true at the release commit.
-- The 150 MHz grade's specification, clock-derived RTL, bench at both
-  grades, configuration, derived constraints, CI and flow through two route
-  trials (section above).
+- The 150 MHz grade's specification, RTL (frozen at 24bf03c), bench,
+  coverage and mutants at both grades, configuration, constraints, CI, and
+  its whole flow with every sign-off check but routing passing in run 30
+  (section above).
+- The hand-off SDCs written from the final database and checked against
+  the mode files; the core period check in CI; power_em.py's shared-database
+  selftest cases.
 
 Open (signoff/pending lists each with its figure):
 
-- routing:top_layer, a 'tool:' row. The command counts a padded chip's bond
-  pads on TopMetal2 as ports above the top routing layer, while no routed
-  signal lies above Metal5. scripts/check_floorplan.tcl stands in.
-- The 150 MHz grade misses setup at sign-off by 0.169 ns on one endpoint
-  after its second route trial (pending row sfb_chip_150:slack), has no ECO, timing, trunk or GDS stage and
-  no whole run, and is not released.
+- routing:top_layer, a 'tool:' row for sfb_chip, sfb_chip_trunk_eco and
+  sfb_chip_150. The command counts a padded chip's bond pads on TopMetal2 as
+  ports above the top routing layer, while no routed signal lies above
+  Metal5. scripts/check_floorplan.tcl stands in. Tried again on the grade
+  in run 30 with signoff 1.6d, with the same result.
+- The grade's routing: 4 Metal2 shorts at the clk_core pad's pin in run 30
+  (pending row sfb_chip_150:routing:rules/Short/Metal2). The route stage's
+  keep-out below the pin is judged in run 31.
+- Release 2.0: neither `make signoff GRADE=150 THREADS=6` nor `make signoff
+  THREADS=8` has been run at one commit, so the 133 MHz part's rebuild at
+  the head and release 1.2's mended stop are not shown.
 
 Weaknesses listed: the flow's fast-corner figures for the tx_sym ports mix
 corners on the generated clock and are left to sign-off; the bench's macro
@@ -264,16 +281,21 @@ the writer's opposite-edge tables of tx_clk_fwd by editing the Liberty text
 (flow/sfb_chip/forwarded_model.tcl), and stop if they do not find exactly
 four. check-views times no model under a top. The trunk stage handles a
 narrow piece only in a pin access that climbs to Metal5 from an upright
-Metal1 finger, and stops on any other. The frozen check's layer list names
-the layers that the trunk stage leaves alone, so the stage's changes on
-Metal1 to Metal5 and Via1 to Via4 are bounded by the nets_rerouted target
-alone, which counts nets and not shapes. power_em.py's test of a shared
-database between the two runs has no selftest case, and was seen to stop by
-hand on two runs of different layouts. check-views holds each hand-off SDC
-to its mode file by slack, clocks and case values, so a design rule limit
-(set_max_fanout) or an exception that moves no endpoint's worst slack is not
-compared. The core period stands both in each configuration and in each
-design description, and nothing holds the two to the same value.
+Metal1 finger, and stops on any other. The 133 MHz trunk ECO's frozen layer
+list names the layers that the trunk stage leaves alone, so the stage's
+changes on Metal1 to Metal5 and Via1 to Via4 are bounded by the
+nets_rerouted target alone, which counts nets and not shapes. The grade has
+no frozen check at all, since its trunk stage changes nothing; a change
+there would fail `make signoff GRADE=150` at its cmp of the two databases.
+check-views holds each hand-off SDC to its mode file by slack, clocks and
+case values, so a design rule limit (set_max_fanout) or an exception that
+moves no endpoint's worst slack is not compared. Each SPEF view carries the
+date of its build, so SPEF views of the same layout differ in that line. No
+mutant lies in the grade's new read source select, which only its assertion
+and the bench's data checks test. The survivors 19 and 104 have no test,
+and the locked bench cannot gain one in this job. The grade's Metal2
+keep-out is written for a clk_core pad on the north side and stops the
+route stage on any other.
 
 Each core supply pad's current and share of its net at 1.25 times the BIST
 load (145.2 mA a net; the mended power_em.py on run 24's reports):
