@@ -217,3 +217,48 @@ The peak, 168.2 mW, is the plan's estimate of 170 mW. Current density is
 beside the south VSS pad, against the plan's estimate of about 84%, so the
 grade has under 2% of margin there. Each core supply pad's current at 1.25
 times the BIST load is given in the integration notes, section 12.
+
+6 Route with the pad pin keep-out (run 31)
+==========================================
+
+Run 31 repeated the route, ECO, timing and trunk stages on run 30's tree at
+commit 6721cfd, with ``THREADS=6`` in a build folder of its own. The trunk
+now enters the pad's pin through Metal3::
+
+    Metal2  (371.52, 2308.32) to (371.52, 2309.58)
+    Metal3  (370.08, 2309.58) to (371.52, 2309.58)
+    Metal3  (370.08, 2309.58) to (370.08, 2310.145), into the pin's 0.5 um Metal3 shape
+
+The ECO stage needed three rounds again (36 drive buffers, 18 SRAM input
+buffers, 20 crossing delay cells) and ended at +0.107 ns, which the timing
+stage kept, and the trunk stage again found no narrow piece and left the
+database unchanged. ``signoff run signoff/sfb_chip_150.toml --only
+routing,antenna,slack,electrical,parasitics`` on it gave::
+
+    PASS  antenna      1 of 1 items passed, 75 s
+    PASS  parasitics   3 of 3 items passed, 189 s
+    PASS  electrical   28 of 28 items passed, 190 s
+    PASS  slack        60 of 60 items passed, 190 s
+    FAIL  routing      5 of 7 items passed, 355 s
+            fail pending/rules/Short/Metal2: nothing fails under the pending row
+            sfb_chip_150:routing:rules/Short/Metal2: remove the row
+            fail top_layer: 62 nets above Metal5: ... [open: tool: ...]
+    figures: wire_length_um=3.1144e+06 period_ns=6.666 setup_slack_ns=0.1071 hold_slack_ns=0.065764
+
+The shorts are gone and the row is removed, which leaves routing open only
+under its tool row. Setup is +0.107 ns and hold +0.066 ns.
+
+7 Not run or open
+=================
+
+- Run 31's layout was judged only by the checks named in section 6. Its
+  DRC, LVS, power, IR drop, own checks and views were not run, and the
+  release build of the grade will be the first whole run of this route.
+- Neither release build of release 2.0 was run: ``make signoff GRADE=150
+  THREADS=6`` and ``make signoff THREADS=8`` at one commit.
+- Run 30's ``make signoff`` exited 2 on the traffic load's bench run name,
+  and its record was not written (the whole run failed). The traffic load
+  ran by hand, and power_em.py by hand on the two runs.
+- The current density at 1.25 times the BIST load is 98.2% of the
+  allowance, within 2% of the limit.
+- The routing check's top_layer item stays open under its tool row.

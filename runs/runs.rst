@@ -72,5 +72,5 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 28   a7eb6d3  rtl        n/a       n/a       n/a        n/a       n/a  n/a        028_grade_150_rtl.rst
 29   a7eb6d3  placement  -1.909    -2.60     n/a        n/a       n/a  0.903 mm2  029_grade_150_closure.rst
 30   24bf03c  sign-off   +0.170    0.00      +0.066     0         0    0.999 mm2  029_grade_150_closure.rst
-31   6721cfd  route      RUN31_WNS    0.00      RUN31_HOLD     0         0    RUN31_AREA  029_grade_150_closure.rst
+31   6721cfd  route      +0.107    0.00      +0.066     0         0    0.999 mm2  029_grade_150_closure.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

@@ -33,10 +33,11 @@ an open item.
 grade beside the 133 MHz part, both built by `make signoff` at one commit
 from empty build folders in a clean clone. The grade's RTL is frozen at
 24bf03c, and its whole flow ran in run 30 (runs/029_grade_150_closure.rst),
-whose whole sign-off run found four Metal2 shorts at the clk_core pad's pin
-that the route stage now avoids (section below). The head's figures for the
-grade come from run 30 and the route of run 31, and the two release builds
-have not been run.
+whose whole sign-off run found four Metal2 shorts at the clk_core pad's pin.
+The route stage now keeps Metal2 clear below that pin, and run 31's route
+of the same tree has no short, with setup +0.107 ns and hold +0.066 ns. The
+head's figures for the grade come from runs 30 and 31, and the two release
+builds have not been run.
 
 The head differs from release 1.2 as follows:
 
@@ -150,8 +151,13 @@ pin (runs/029_grade_150_closure.rst).
 | Word select that missed in the trials | closed | +2.373 ns on run 30's timing stage, against -0.169 ns in run 27 |
 | Static scan_out bound | closed | +1.843 ns with 16 mA pads, against +0.168 ns after chance repair in run 27 |
 | Slew, capacitance and fanout | closed | 28 of 28 (run 30) |
-| Routing | open | run 30: 4 Metal2 shorts of clk_core_trunk0 with the clk_core pad's obstruction at its pin, and the top_layer tool row; the route stage's keep-out is run 31 |
+| Routing: opens, shorts, rules | closed | run 30 had 4 Metal2 shorts of clk_core_trunk0 with the clk_core pad's obstruction at its pin; with the route stage's keep-out below that pin, run 31 has none (routing open only under the top_layer tool row, setup +0.107 ns, hold +0.066 ns) |
+| DRC with seal ring and fill | closed | 3 of 3 items with the kit's extra rules (run 30) |
 | LVS | closed | 24 of 24 (run 30) |
+| Peak power, the higher of the two loads | measured | BIST on all nine macros 168.2 mW; traffic under replay at 50 Mbit/s 119.8 mW (run 30) |
+| Static IR drop at 1.25 times peak | closed | 1.05% VDD, 1.18% VSS, limit 2% (power_em.py, run 30) |
+| Supply current density at 1.25 times peak | closed | 98.2% of the 60% allowance at worst, 58.9% of the LEF limit (Metal1 VSS beside the south VSS pad, power_em.py, run 30) |
+| Each core supply pad's current | measured | 162.6 mA a net at 1.25 times peak, south pads 28.9% and 27.8% of their nets (doc/integration.rst, section 12) |
 | Equivalence, rtl, gate-level bench | closed | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 (run 30) |
 | clk_core insertion and skew, slow / typ / fast | closed | 2.511 / 1.621 / 1.122 ns and 0.487 / 0.313 / 0.213 ns (run 30) |
 | clk_core trunk at twice minimum width | closed | 17 of 17 pieces at every corner, drawn by the clock tree stage; the trunk stage leaves the database unchanged (run 30) |
@@ -265,9 +271,9 @@ Open (signoff/pending lists each with its figure):
   ports above the top routing layer, while no routed signal lies above
   Metal5. scripts/check_floorplan.tcl stands in. Tried again on the grade
   in run 30 with signoff 1.6d, with the same result.
-- The grade's routing: 4 Metal2 shorts at the clk_core pad's pin in run 30
-  (pending row sfb_chip_150:routing:rules/Short/Metal2). The route stage's
-  keep-out below the pin is judged in run 31.
+- The grade's layout at the head (run 31's route) was judged by the
+  routing, antenna, slack, electrical and parasitics checks only; its DRC,
+  LVS, power and own checks come with the release build.
 - Release 2.0: neither `make signoff GRADE=150 THREADS=6` nor `make signoff
   THREADS=8` has been run at one commit, so the 133 MHz part's rebuild at
   the head and release 1.2's mended stop are not shown.
