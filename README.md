@@ -137,10 +137,10 @@ SFB_CORE_PERIOD_PS (6666). `make <target> GRADE=150` builds it in
 build/sfb_chip_150, and its release build is to be `make signoff GRADE=150
 THREADS=6`. The grade's RTL is frozen at 24bf03c (doc/plan.rst, section
 10.4). It is not released. Its figures below come from run 30, the frozen
-RTL through every stage with `THREADS=6` and the whole sign-off run of
-`make signoff GRADE=150` on that build, and from run 31, the route stage and
-the stages after it again with the Metal2 keep-out at the clk_core pad's
-pin (runs/029_grade_150_closure.rst).
+RTL (design inputs of 24bf03c) through every stage with `THREADS=6` and the
+whole sign-off run of `make signoff GRADE=150` on that build, and from run
+31 (commit 6721cfd), the route stage and the stages after it again with the
+Metal2 keep-out at the clk_core pad's pin (runs/029_grade_150_closure.rst).
 
 | Item | State | Figure |
 |---|---|---|
@@ -177,9 +177,9 @@ The test command is `make ci`. It runs scripts/check_core_period.py,
 lock,design,bench,mutants,coverage`, the same run of the 150 MHz grade, the
 flow through global placement, `signoff run --early` on the placed database
 and the floorplan check with its fault cases. `.ci/run` installs what it
-needs and calls it. On a clean clone under an empty HOME it took about 37
-minutes at THREADS=4 beside a sign-off run, over the 20-minute aim; the
-grade's coverage and mutants add about eight of them.
+needs and calls it. On a clean clone of commit d6498fe under an empty HOME
+it passed in 29 minutes at its default THREADS=8 beside other runs, over the
+20-minute aim; the grade's coverage and mutants take about eight of them.
 
 Every flow and check target builds the 133 MHz part by default. With
 `GRADE=150` it builds the 150 MHz grade from designs/sfb_chip_150.json in
