@@ -246,13 +246,16 @@ routing,antenna,slack,electrical,parasitics`` on it gave::
     figures: wire_length_um=3.1144e+06 period_ns=6.666 setup_slack_ns=0.1071 hold_slack_ns=0.065764
 
 The shorts are gone and the row is removed, which leaves routing open only
-under its tool row. Setup is +0.107 ns and hold +0.066 ns.
+under its tool row. Setup is +0.107 ns and hold +0.066 ns. Its GDS, streamed
+and filled as ``make gds`` does, then passed LVS::
+
+    PASS  lvs          24 of 24 items passed, 1857 s
 
 7 Not run or open
 =================
 
-- Run 31's layout was judged only by the checks named in section 6. Its
-  DRC, LVS, power, IR drop, own checks and views were not run, and the
+- Run 31's layout was judged only by the checks named in section 6 and
+  LVS. Its DRC, power, IR drop, own checks and views were not run, and the
   release build of the grade will be the first whole run of this route.
 - Neither release build of release 2.0 was run: ``make signoff GRADE=150
   THREADS=6`` and ``make signoff THREADS=8`` at one commit.

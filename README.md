@@ -151,7 +151,7 @@ Metal2 keep-out at the clk_core pad's pin (runs/029_grade_150_closure.rst).
 | Word select that missed in the trials | closed | +2.373 ns on run 30's timing stage, against -0.169 ns in run 27 |
 | Static scan_out bound | closed | +1.843 ns with 16 mA pads, against +0.168 ns after chance repair in run 27 |
 | Slew, capacitance and fanout | closed | 28 of 28 (run 30) |
-| Routing: opens, shorts, rules | closed | run 30 had 4 Metal2 shorts of clk_core_trunk0 with the clk_core pad's obstruction at its pin; with the route stage's keep-out below that pin, run 31 has none (routing open only under the top_layer tool row, setup +0.107 ns, hold +0.066 ns) |
+| Routing: opens, shorts, rules | closed | run 30 had 4 Metal2 shorts of clk_core_trunk0 with the clk_core pad's obstruction at its pin; with the route stage's keep-out below that pin, run 31 has none (routing open only under the top_layer tool row, setup +0.107 ns, hold +0.066 ns, LVS 24 of 24) |
 | DRC with seal ring and fill | closed | 3 of 3 items with the kit's extra rules (run 30) |
 | LVS | closed | 24 of 24 (run 30) |
 | Peak power, the higher of the two loads | measured | BIST on all nine macros 168.2 mW; traffic under replay at 50 Mbit/s 119.8 mW (run 30) |
@@ -272,8 +272,8 @@ Open (signoff/pending lists each with its figure):
   Metal5. scripts/check_floorplan.tcl stands in. Tried again on the grade
   in run 30 with signoff 1.6d, with the same result.
 - The grade's layout at the head (run 31's route) was judged by the
-  routing, antenna, slack, electrical and parasitics checks only; its DRC,
-  LVS, power and own checks come with the release build.
+  routing, antenna, slack, electrical, parasitics and LVS checks only; its
+  DRC, power and own checks come with the release build.
 - Release 2.0: neither `make signoff GRADE=150 THREADS=6` nor `make signoff
   THREADS=8` has been run at one commit, so the 133 MHz part's rebuild at
   the head and release 1.2's mended stop are not shown.
