@@ -33,7 +33,8 @@ The grade synthesizes to 45,626 instances (5,318 ABC buffers, 80 pads and
 same head: only the constants of the period differ, and ABC's delay target
 follows the period (6,166 ps against 7,000 ps). The core is 63 steps of
 30.24 um (1,905.12 um), and the die 2,630.88 um (plan, section 11.4). The
-picture shows run 25's placement.
+picture was drawn from run 25's placement and has since been redrawn from run
+30's, with the grade's frozen RTL (runs/029_grade_150_closure.rst).
 
 .. image:: sfb_chip_150_placed.png
    :width: 400

@@ -163,6 +163,13 @@ and the routing check on four Metal2 shorts and the top_layer tool row::
             inst:u_pad_clk_core.u_cell at 369.803 2310.000 um, ...
             fail top_layer: 62 nets above Metal5: bist_done on TopMetal2 at 768.000 105.000 um, ...
 
+The run's ``--record`` wrote its figures into runs/signoff.csv as the
+``sfb_chip_150`` rows, which therefore give run 30's layout, not run 31's.
+The picture shows run 30's routed GDS.
+
+.. image:: sfb_chip_150_routed.png
+   :width: 400
+
 Every other check passed: DRC with the kit's extra rules 3 of 3 (6,257 s),
 LVS 24 of 24, equivalence 6 of 6, rtl 6 of 6, gatesim 24 of 24, electrical
 28 of 28, clocks 27 of 27, crossings 16 of 16, the goals 3 of 3 (with
