@@ -20,8 +20,8 @@ that made it, and the runs are listed in the run table of runs/.
 These notes are for the 133 MHz part. The 150 MHz grade sfb_chip_150 has the
 same pins and pad slots, and the figures that follow its core clock are given
 for both grades in the *sfb_chip interface specification*, section 2.2.
-Section 12 gives what differs for the grade, from its layout of run 30. No
-other figure below is the grade's.
+Section 12 gives what differs for the grade, from its release 2.0 layout
+(run 33). No other figure below is the grade's.
 
 2 Pad ring
 ==========
@@ -723,10 +723,15 @@ to one net of the ``clk_core`` trunk, Liberty views that carry the forwarded
 clock, and a fix to the ECO's report parser. Release 1.2 (run 24, design
 inputs of commit 9ebff17) has release 1.1's layout and views byte for byte,
 and is judged in the trunk ECO's own sign-off configuration, which adds the
-frozen check against the timing stage's database. The figures of this
-document come from release 1.1 (run 23), except where a section names run
-21, and run 24 measured every one of them again with the same result. The
-table lists the sign-off figures of the whole run.
+frozen check against the timing stage's database. Release 2.0's 133 MHz
+part (run 32, design inputs of commit 86c3aa2) was built again from an
+empty build folder: its final database, netlist, Liberty, LEF and GDS are
+release 1.2's byte for byte (the GDS but for its record dates, the SPEF but
+for its date line), and its hand-off SDCs are the new ones of section 10.7.
+The figures of this document come from release 1.1 (run 23), except where a
+section names run 21, and runs 24 and 32 measured every one of them again
+with the same result. The table lists the sign-off figures of the whole
+run.
 
 ===========================================  =====================================  ====================
 Figure                                       Runs 23 and 24                         Check
@@ -765,12 +770,13 @@ database (run 24)                            rerouted
 =====================
 
 The design is not signed off. The whole sign-off run of ``make signoff`` on
-release 1.2 (run 24, design inputs of commit 9ebff17), in the trunk ECO's
-configuration, ended SIGNOFF OPEN, with routing open only under its tool
-row, and the project's own checks in it all passed but power_em.py, which
-stopped on the ECO's report and was mended after the release. The release
-run ended SIGNOFF FAIL on routing alone, since the release bars fail an open
-item, with the frozen check 12 of 12.
+release 2.0's 133 MHz part (run 32, design inputs of commit 86c3aa2), in the
+trunk ECO's configuration, ended SIGNOFF OPEN, with routing open only under
+its tool row, the frozen check 12 of 12, and every one of the project's own
+checks passing, power_em.py included; ``make signoff`` exited 0. Release
+1.2's (run 24) had stopped on power_em.py, mended after that release. The
+release run ended SIGNOFF FAIL on routing alone, since the release bars fail
+an open item.
 Release 1.1 closes the two other
 items of release 1.0. The ``clk_core`` trunk is now at twice the minimum
 width over all 19 pieces at all three corners, and the Liberty views carry
@@ -788,10 +794,10 @@ the ``clk_tx`` to ``tx_clk_fwd`` arcs (section 10.4). The pending list
 sfb_chip_150 runs ``clk_core`` at 150 MHz (6.666 ns). Its pins, pad slots
 and order, modes, lane clocks, board loads and port budgets are those of
 the sections above, and the SpaceWire ports reach 50 Mbit/s at the divider
-of 3. The table gives what differs, from the grade's layout of run 30
-(runs/029_grade_150_closure.rst). The grade is not released, and the run's
-routing check found four Metal2 shorts at the ``clk_core`` pad's pin, which
-the route stage now avoids (run 31).
+of 3. The table gives what differs, from the grade's release 2.0 layout,
+run 33 (runs/032_release_2_0.rst), whose whole sign-off run ended SIGNOFF
+OPEN under the routing check's top_layer tool row alone, as the 133 MHz
+part's does. The grade is not signed off either.
 
 =========================================  ==============================  ==============================
 Figure                                     sfb_chip                        sfb_chip_150
@@ -800,13 +806,13 @@ Figure                                     sfb_chip                        sfb_c
 Die, a side                                2,600.64 um                     2,630.88 um
 Core, a side                               1,874.88 um                     1,905.12 um
 Pad slot pitch                             98.03 um                        99.54 um
-Cells, routed                              53,348                          54,019
+Cells, routed                              53,348                          54,017
 ``scan_out`` pads                          ``sg13g2_IOPadOut4mA``          ``sg13g2_IOPadOut16mA``
 SpaceWire start rate                       10.26 Mbit/s                    10.00 Mbit/s
 SpaceWire top rate (``run_div`` 3)         44.4 Mbit/s                     50.0 Mbit/s
-``clk_core`` insertion, slow / typ / fast  2.499 / 1.619 / 1.120 ns        2.511 / 1.621 / 1.122 ns
-``clk_core`` skew, slow / typ / fast       0.472 / 0.312 / 0.215 ns        0.487 / 0.313 / 0.213 ns
-Setup and hold slack, every mode           +0.183 ns, +0.050 ns            +0.170 ns, +0.066 ns
+``clk_core`` insertion, slow / typ / fast  2.499 / 1.619 / 1.120 ns        2.511 / 1.622 / 1.122 ns
+``clk_core`` skew, slow / typ / fast       0.472 / 0.312 / 0.215 ns        0.488 / 0.313 / 0.214 ns
+Setup and hold slack, every mode           +0.183 ns, +0.050 ns            +0.107 ns, +0.066 ns
 Peak power, BIST on all nine macros        151.4 mW                        168.2 mW
 Power under traffic and replay             109.4 mW                        119.8 mW
 Static IR drop at 1.25 times peak          0.92% VDD, 1.00% VSS            1.05% VDD, 1.18% VSS
@@ -824,10 +830,10 @@ supply pad's current and share of its net at 1.25 times the BIST load.
 =========================  ================  ================
 Pads (slots)               VDD               VSS
 =========================  ================  ================
-South (8, 7)               47.1 mA, 28.9%    45.2 mA, 27.8%
-East (14, 15)              34.6 mA, 21.2%    32.2 mA, 19.8%
+South (8, 7)               47.0 mA, 28.9%    45.2 mA, 27.8%
+East (14, 15)              34.5 mA, 21.2%    32.2 mA, 19.8%
 West (9, 10)               30.7 mA, 18.9%    38.0 mA, 23.3%
-North, vdd_n1 and vss_n1   28.5 mA, 17.5%    24.2 mA, 14.9%
+North, vdd_n1 and vss_n1   28.5 mA, 17.6%    24.2 mA, 14.9%
 (14, 15)
 North, vdd_n0 and vss_n0   21.8 mA, 13.4%    23.1 mA, 14.2%
 (1, 2)
@@ -835,4 +841,4 @@ North, vdd_n0 and vss_n0   21.8 mA, 13.4%    23.1 mA, 14.2%
 
 The grade's hand-off views are built as in section 10, under
 build/sfb_chip_150/handoff, with the same names. They passed check-views in
-run 30 at the three corners, and its SDC views carry the 6.666 ns period.
+run 33 at the three corners, and its SDC views carry the 6.666 ns period.

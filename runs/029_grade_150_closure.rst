@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Runs 29 and 30: the 150 MHz grade's scan outputs and its frozen layout
-=====================================================================
+=======================================================================
 
 Run 29 is two placement trials of the grade with each scan chain's last
 register moved beside its ``scan_out`` pad, a flow change that was tried
@@ -164,11 +164,10 @@ and the routing check on four Metal2 shorts and the top_layer tool row::
             fail top_layer: 62 nets above Metal5: bist_done on TopMetal2 at 768.000 105.000 um, ...
 
 The run's ``--record`` wrote its figures into runs/signoff.csv as the
-``sfb_chip_150`` rows, which therefore give run 30's layout, not run 31's.
-The picture shows run 30's routed GDS.
-
-.. image:: sfb_chip_150_routed.png
-   :width: 400
+``sfb_chip_150`` rows. Run 33's record (run record 032) has since replaced
+five of them with the figures of run 31's route, which run 33 built again.
+The routed picture in runs/ is now run 33's GDS, routed with the keep-out
+at the clk_core pad's pin, and shown in run record 032.
 
 Every other check passed: DRC with the kit's extra rules 3 of 3 (6,257 s),
 LVS 24 of 24, equivalence 6 of 6, rtl 6 of 6, gatesim 24 of 24, electrical
@@ -176,22 +175,22 @@ LVS 24 of 24, equivalence 6 of 6, rtl 6 of 6, gatesim 24 of 24, electrical
 ``die_area_um2`` 6,921,530 um2). The table gives the grade's figures by
 class from the whole run and the own checks.
 
-=========================================  ===============================================
-Class                                      Run 30
-=========================================  ===============================================
-Setup, func, shift and bist, three corners +0.170 ns
-Hold, func, shift and bist, three corners  +0.066 ns
-Slew, capacitance and fanout               28 of 28 items
-Routing                                    4 Metal2 shorts; top_layer tool row
-DRC with seal ring and fill; LVS           3 of 3; 24 of 24
-Equivalence, rtl, gate-level bench         6 of 6, 6 of 6, 24 of 24
-Bench, coverage, mutants                   17 of 17; 3 of 3; 2 of 2
-Goals                                      3 of 3 (4 lane clocks a word, 95.16%, die)
-clk_core insertion, slow / typ / fast      2.511 / 1.621 / 1.122 ns
-clk_core skew, slow / typ / fast           0.487 / 0.313 / 0.213 ns
-clk_core trunk at twice minimum width      0 of 17 pieces narrow at every corner
-Utilization                                51.32%, square
-=========================================  ===============================================
+==========================================  ===============================================
+Class                                       Run 30
+==========================================  ===============================================
+Setup, func, shift and bist, three corners  +0.170 ns
+Hold, func, shift and bist, three corners   +0.066 ns
+Slew, capacitance and fanout                28 of 28 items
+Routing                                     4 Metal2 shorts; top_layer tool row
+DRC with seal ring and fill; LVS            3 of 3; 24 of 24
+Equivalence, rtl, gate-level bench          6 of 6, 6 of 6, 24 of 24
+Bench, coverage, mutants                    17 of 17; 3 of 3; 2 of 2
+Goals                                       3 of 3 (4 lane clocks a word, 95.16%, die)
+clk_core insertion, slow / typ / fast       2.511 / 1.621 / 1.122 ns
+clk_core skew, slow / typ / fast            0.487 / 0.313 / 0.213 ns
+clk_core trunk at twice minimum width       0 of 17 pieces narrow at every corner
+Utilization                                 51.32%, square
+==========================================  ===============================================
 
 The shorts lie where the trunk's first net enters the clk_core pad's p2c
 pin. The pin is 0.29 um wide on Metal2 (369.83 to 370.12 um) and the pad is

@@ -34,7 +34,11 @@ ends moved to their pads, a change that was not committed. Run 30 is the
 grade's frozen RTL through every stage at 6 threads and the whole sign-off
 run of ``make signoff GRADE=150``. Run 31 is run 30's tree routed again with
 the keep-out at the clk_core pad's pin, through the ECO, timing and trunk
-stages, judged by the sign-off checks named in its record. Run 5 was judged before its ECO,
+stages, judged by the sign-off checks named in its record. Runs 32 and 33
+are release 2.0 at one commit, each in a clean clone from an empty build
+folder, side by side: run 32 the 133 MHz part by ``make signoff
+THREADS=8``, run 33 the grade by ``make signoff GRADE=150 THREADS=6``, each
+judged whole and at release. Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
 and the rails, the grid's vias over the pads).
@@ -73,4 +77,6 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 29   a7eb6d3  placement  -1.909    -2.60     n/a        n/a       n/a  0.903 mm2  029_grade_150_closure.rst
 30   24bf03c  sign-off   +0.170    0.00      +0.066     0         0    0.999 mm2  029_grade_150_closure.rst
 31   6721cfd  route      +0.107    0.00      +0.066     0         0    0.999 mm2  029_grade_150_closure.rst
+32   86c3aa2  sign-off   +0.183    0.00      +0.050     0         0    0.993 mm2  032_release_2_0.rst
+33   86c3aa2  sign-off   +0.107    0.00      +0.066     0         0    0.999 mm2  032_release_2_0.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

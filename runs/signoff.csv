@@ -24,19 +24,19 @@ sfb_chip_150,bench_power_from_ns,49700
 sfb_chip_150,bench_power_to_ns,83940
 sfb_chip_150,bench_replay_latency_ns,215.2
 sfb_chip_150,bench_spw_data_pct,95.16
-sfb_chip_150,cell_area_um2,999299
+sfb_chip_150,cell_area_um2,999245
 sfb_chip_150,core_area_um2,3.62948e+06
 sfb_chip_150,die_area_um2,6.92153e+06
 sfb_chip_150,excepted_endpoints,48366
 sfb_chip_150,exceptions,22
-sfb_chip_150,hold_slack_ns,0.065888
+sfb_chip_150,hold_slack_ns,0.065764
 sfb_chip_150,max_delays_ns,29.666
 sfb_chip_150,period_ns,6.666
-sfb_chip_150,power_mw,168.167
-sfb_chip_150,setup_slack_ns,0.170067
+sfb_chip_150,power_mw,168.159
+sfb_chip_150,setup_slack_ns,0.107102
 sfb_chip_150,synth_cells,45796
 sfb_chip_150,timed_endpoints,91456
-sfb_chip_150,wire_length_um,3.11506e+06
+sfb_chip_150,wire_length_um,3.11437e+06
 sfb_chip_trunk_eco,bench_ack_latency_ns,213
 sfb_chip_trunk_eco,bench_lane_clocks_per_word,4
 sfb_chip_trunk_eco,bench_power_from_ns,49700

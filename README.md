@@ -9,58 +9,58 @@ an 80-pad ring, for a 15-year mission at 125 C junction.
 
 ![Routed layout](runs/sfb_chip_routed.png)
 
-**Release 1.2 is commit 4b8a121**, and it is the latest release. Its layout
-is release 1.1's, judged in the clk_core trunk ECO's own sign-off
-configuration, signoff/sfb_chip_trunk_eco.toml, which includes the design's
-configuration, signoff/sfb_chip.toml, and adds the command's frozen check
-against the timing stage's database with the ECO's own targets. Release 1.2
-is run 24, made in a clean clone from an empty build folder by one `make
-signoff THREADS=8` at commit 9ebff17 and judged by `signoff run
-signoff/sfb_chip_trunk_eco.toml --release` on its record
-(runs/024_release_1_2.rst). **The design is not signed off.** The whole run
-ended SIGNOFF OPEN (29 passed, the frozen check 12 of 12 with one net
-rerouted, DRC 3 of 3, LVS 24 of 24), open only under the routing:top_layer
-'tool:' row of signoff/pending: the command counts a padded chip's bond pads
-on TopMetal2 as ports above the top routing layer, while no routed signal
-lies above Metal5, and scripts/check_floorplan.tcl stands in. Every own
-check in it passed but power_em.py, which stopped on the ECO's report, so
-`make signoff` exited 2. power_em.py was mended after the release, and the
-133 MHz figures below come from the mended script on run 24's reports. The
-release run ended SIGNOFF FAIL on routing alone, since the release bars fail
-an open item.
+**Release 2.0 is the commit that adds runs/032_release_2_0.rst**, and it
+is the latest release. It
+releases the 150 MHz speed grade, sfb_chip_150, beside the 133 MHz part.
+Both were built at commit 86c3aa2, each in a clean clone from an empty
+build folder, side by side (runs/032_release_2_0.rst):
 
-**Release 2.0 is prepared, not made.** It is to release the 150 MHz speed
-grade beside the 133 MHz part, both built by `make signoff` at one commit
-from empty build folders in a clean clone. The grade's RTL is frozen at
-24bf03c, and its whole flow ran in run 30 (runs/029_grade_150_closure.rst),
-whose whole sign-off run found four Metal2 shorts at the clk_core pad's pin.
-The route stage now keeps Metal2 clear below that pin, and run 31's route
-of the same tree has no short, with setup +0.107 ns and hold +0.066 ns. The
-head's figures for the grade come from runs 30 and 31, and the two release
-builds have not been run.
+- Run 32, the 133 MHz part: `make signoff THREADS=8` exited 0. Every stage's
+  database, the final netlist and the Liberty, LEF and netlist views are
+  release 1.2's byte for byte, the GDS record for record but for its dates
+  and each SPEF but for its date line. The hand-off SDCs are new (written
+  from the final database). So release 1.2's layout is rebuilt unchanged,
+  and its stop in power_em.py is mended. The whole run of the trunk ECO's
+  configuration ended SIGNOFF OPEN (29 passed, frozen 12 of 12, DRC 3 of 3,
+  LVS 24 of 24), and `signoff run signoff/sfb_chip_trunk_eco.toml
+  --release` on its record ended SIGNOFF FAIL on the routing check's
+  top_layer item alone (30 passed).
+- Run 33, the grade: `make signoff GRADE=150 THREADS=6` exited 0. Its
+  whole run of signoff/sfb_chip_150.toml ended SIGNOFF OPEN (28 passed,
+  setup +0.107 ns, hold +0.066 ns, DRC 3 of 3, LVS 24 of 24), and
+  `signoff run signoff/sfb_chip_150.toml --release` on its record ended
+  SIGNOFF FAIL on the top_layer item alone (29 passed).
 
-The head differs from release 1.2 as follows:
+**Neither part is signed off.** Each whole run is open only under the
+routing:top_layer 'tool:' row of signoff/pending: the command counts a
+padded chip's bond pads on TopMetal2 as ports above the top routing layer,
+while no routed signal lies above Metal5, and scripts/check_floorplan.tcl
+stands in. The release bars fail an open item, so each release run fails
+on that row. Every own check passed in both builds.
 
-- The 150 MHz grade (section below): its RTL behind the define
-  SFB_CORE_PERIOD_PS, its flow settings, configuration and runs 25 to 31.
+The release commit differs from 86c3aa2 only in README.md, doc/, runs/ and
+signoff/pending (`git diff --stat 86c3aa2 HEAD -- rtl constraints flow
+scripts designs 'signoff/*.toml' Makefile design.json tb tests .ci` is
+empty), and every pending row is true at it.
+
+For the 133 MHz part release 2.0 differs from release 1.2 only behind the
+grade's define and variables, and in three things around the layout:
+
 - The hand-off SDCs are written from the final database by
   flow/sfb_chip/sdc.tcl, one session a mode, and read without a checkout or
   CORE_PERIOD_NS. `make check-views` holds each to its mode file at the slow
-  and fast corners, endpoint by endpoint. On release 1.2's database every
-  other view comes out byte for byte as released but for the date line of
-  each SPEF (doc/integration.rst, section 10.7).
+  and fast corners, endpoint by endpoint (doc/integration.rst, section
+  10.7).
 - `make ci` runs coverage and mutants at both grades and
   scripts/check_core_period.py, which holds each configuration's core period
   to its design description's clk_core.
 - power_em.py reads the one layout database that both runs share, with
   selftest cases for a shared and a different database.
 
-For the 133 MHz part the head differs from the release only behind the
-grade's define and variables. Without the define the RTL is release 1.2's,
-which the rtl check proves on release 1.2's layout at the grade's frozen RTL
-(6 of 6 items, 8,826 of 8,826 next states), and its synthesis gives release
-1.2's netlist byte for byte (run 28, runs/028_grade_150_rtl.rst). The head's
-133 MHz part was not rebuilt beyond synthesis.
+Without the define the RTL is release 1.2's, which the rtl check proves on
+release 1.2's layout at the grade's frozen RTL (6 of 6 items, 8,826 of
+8,826 next states, run 28, runs/028_grade_150_rtl.rst), and run 32 rebuilt
+release 1.2's layout from it byte for byte.
 
 Releases 1.0 (commit 94a9898) and 1.1 (commit 624b5c0) stay buildable from
 their commits: `git worktree add ../sfb_chip-1.1 624b5c0`, then `make
@@ -82,10 +82,14 @@ report, a review or a failing test.
 
 ## Targets and results
 
-Every figure below is from run 24, release 1.2 (design inputs of commit
-9ebff17): the whole run of the trunk ECO's configuration in `make signoff`
-(func, shift and bist at the slow, typical and fast corners, figures in
-runs/signoff.csv), its traffic power run and its own checks.
+Every figure below is from run 32, release 2.0's 133 MHz part (design
+inputs of commit 86c3aa2): the whole run of the trunk ECO's configuration in
+`make signoff` (func, shift and bist at the slow, typical and fast corners,
+figures in runs/signoff.csv), its traffic power run and its own checks. Its
+layout is release 1.2's (run 24) byte for byte, and every figure but
+coverage equals run 24's. Coverage, from the bench as it stands since the
+grade's runs were added to it, reaches two more lines and one more branch
+than in run 24 (1,638 of 1,648 lines, 643 of 651 branches).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -94,7 +98,7 @@ runs/signoff.csv), its traffic power run and its own checks.
 | spw_data_pct (lowest port and direction) | at least 90 | 95.05 | signoff goals |
 | ACK latency at the pins | under 500 ns | 213 ns | bench figure |
 | Replay latency at the pins | under 500 ns | 216.6 ns | bench figure |
-| Coverage of lines and branches | 90% | 99.27% and 98.62% | signoff coverage |
+| Coverage of lines and branches | 90% | 99.39% and 98.77% | signoff coverage |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants |
 | Gate-level bench, synthesized and final netlist, BIST included | all pass | 24 of 24 | signoff gatesim |
 | Equivalence, final to synthesized netlist | proved | proved | signoff equiv |
@@ -134,37 +138,40 @@ are signoff/sfb_chip_150.limits.toml, its configuration
 signoff/sfb_chip_150.toml and its design description
 designs/sfb_chip_150.json, which sets the core period by the define
 SFB_CORE_PERIOD_PS (6666). `make <target> GRADE=150` builds it in
-build/sfb_chip_150, and its release build is to be `make signoff GRADE=150
+build/sfb_chip_150, and its release build is `make signoff GRADE=150
 THREADS=6`. The grade's RTL is frozen at 24bf03c (doc/plan.rst, section
-10.4). It is not released. Its figures below come from run 30, the frozen
-RTL (design inputs of 24bf03c) through every stage with `THREADS=6` and the
-whole sign-off run of `make signoff GRADE=150` on that build, and from run
-31 (commit 6721cfd), the route stage and the stages after it again with the
-Metal2 keep-out at the clk_core pad's pin (runs/029_grade_150_closure.rst).
+10.4). It is released in release 2.0 and not signed off. Every figure below
+is from run 33, release 2.0's build of the grade (design inputs of commit
+86c3aa2, runs/032_release_2_0.rst): the whole run of
+signoff/sfb_chip_150.toml in `make signoff GRADE=150 THREADS=6`, its
+traffic power run and its own checks. Its route, ECO, timing and final
+databases are run 31's byte for byte, and the rounds of closure that led
+to them are in runs/029_grade_150_closure.rst (runs 29 to 31).
 
 | Item | State | Figure |
 |---|---|---|
-| RTL changes for the grade | closed | registered one-hot read source select in link_tx, assertion seen to fail on a wrong select (run 28); 16 mA scan_out pads; without the define the RTL is release 1.2's (rtl check 6 of 6 on run 24's layout) |
-| Bench, coverage, mutants | closed | 17 of 17 at both grades; at the grade 99.40% of lines, 98.76% of branches, mutants 29 of 30 and 19 of 20 (run 28, CI) |
-| Size and outline | closed | 54,019 cells routed and repaired; core 63 steps (1,905.12 um), die 2,630.88 um, under the die_area_um2 goal; utilization 51.32%, square (62 steps would give 53.0%) |
-| Setup and hold, func, shift and bist, three corners | closed | the whole run's slack check passed every item (run 30); flow figure +0.170 ns at slow |
-| Word select that missed in the trials | closed | +2.373 ns on run 30's timing stage, against -0.169 ns in run 27 |
-| Static scan_out bound | closed | +1.843 ns with 16 mA pads, against +0.168 ns after chance repair in run 27 |
-| Slew, capacitance and fanout | closed | 28 of 28 (run 30) |
-| Routing: opens, shorts, rules | closed | run 30 had 4 Metal2 shorts of clk_core_trunk0 with the clk_core pad's obstruction at its pin; with the route stage's keep-out below that pin, run 31 has none (routing open only under the top_layer tool row, setup +0.107 ns, hold +0.066 ns, LVS 24 of 24) |
-| DRC with seal ring and fill | closed | 3 of 3 items with the kit's extra rules (run 30) |
-| LVS | closed | 24 of 24 (run 30) |
-| Peak power, the higher of the two loads | measured | BIST on all nine macros 168.2 mW; traffic under replay at 50 Mbit/s 119.8 mW (run 30) |
-| Static IR drop at 1.25 times peak | closed | 1.05% VDD, 1.18% VSS, limit 2% (power_em.py, run 30) |
-| Supply current density at 1.25 times peak | closed | 98.2% of the 60% allowance at worst, 58.9% of the LEF limit (Metal1 VSS beside the south VSS pad, power_em.py, run 30) |
+| RTL changes for the grade | closed | registered one-hot read source select in link_tx, assertion seen to fail on a wrong select (run 28); 16 mA scan_out pads; without the define the RTL is release 1.2's (rtl check 6 of 6 on run 24's layout, and run 32 rebuilt that layout byte for byte) |
+| Bench, coverage, mutants | closed | 17 of 17; 99.40% of lines, 98.76% of branches; mutants 29 of 30 and 19 of 20 |
+| lane_clocks_per_word, spw_data_pct | closed | 4 (at most 4), 95.16 (at least 90) |
+| Size and outline | closed | 54,017 cells routed and repaired; core 63 steps (1,905.12 um), die 2,630.88 um, at the die_area_um2 goal (6,921,530 um2); utilization 51.32%, square (62 steps would give 53.0%, run 30) |
+| Setup and hold, func, shift and bist, three corners | closed | slack 60 of 60 items; setup +0.107 ns, hold +0.066 ns |
+| Word select that missed in the trials | closed | +2.373 ns on run 30's timing stage, against -0.169 ns in run 27 (runs/029_grade_150_closure.rst) |
+| Static scan_out bound | closed | +1.843 ns with 16 mA pads on run 30's timing stage, against +0.168 ns after chance repair in run 27 |
+| Slew, capacitance and fanout | closed | 28 of 28 |
+| Routing: opens, shorts, rules | open (tool row) | no open, short or rule violation; the four Metal2 shorts of run 30 at the clk_core pad's pin are gone with the route stage's keep-out; open only under the top_layer tool row |
+| DRC with seal ring and fill | closed | 3 of 3 items with the kit's extra rules |
+| LVS | closed | 24 of 24 |
+| Peak power, the higher of the two loads | measured | BIST on all nine macros 168.2 mW; traffic under replay at 50 Mbit/s 119.8 mW |
+| Static IR drop at 1.25 times peak | closed | 1.05% VDD, 1.18% VSS, limit 2% (power_em.py) |
+| Supply current density at 1.25 times peak | closed | 98.2% of the 60% allowance at worst, 58.9% of the LEF limit (Metal1 VSS beside the south VSS pad, power_em.py) |
 | Each core supply pad's current | measured | 162.6 mA a net at 1.25 times peak, south pads 28.9% and 27.8% of their nets (doc/integration.rst, section 12) |
-| Equivalence, rtl, gate-level bench | closed | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 (run 30) |
-| clk_core insertion and skew, slow / typ / fast | closed | 2.511 / 1.621 / 1.122 ns and 0.487 / 0.313 / 0.213 ns (run 30) |
-| clk_core trunk at twice minimum width | closed | 17 of 17 pieces at every corner, drawn by the clock tree stage; the trunk stage leaves the database unchanged (run 30) |
-| Memory BIST at 6.666 ns on the final netlist | closed | March C- passes on all nine macros; a stuck bit on u_rxbuf2 raises bist_fail (run 30) |
-| Scan shift, four-state reset | closed | six chains shift; no output unknown after reset (run 30) |
-| Hand-off views | closed | LEF, Liberty at three corners with the clk_tx to tx_clk_fwd arcs, SDC of each mode, all passing check-views (run 30) |
-| Release build at one commit | open | not run |
+| Equivalence, rtl, gate-level bench | closed | equiv 6 of 6, rtl 6 of 6 (8,850 of 8,850 next states), gatesim 24 of 24 |
+| clk_core insertion and skew, slow / typ / fast | closed | 2.511 / 1.622 / 1.122 ns and 0.488 / 0.313 / 0.214 ns |
+| clk_core trunk at twice minimum width | closed | 17 of 17 pieces at every corner, drawn by the clock tree stage; the trunk stage leaves the database unchanged (8_final.odb equals 8_timed.odb) |
+| Memory BIST at 6.666 ns on the final netlist | closed | March C- passes on all nine macros; a stuck bit on u_rxbuf2 raises bist_fail |
+| Scan shift, four-state reset | closed | six chains shift; no output unknown after reset |
+| Hand-off views | closed | LEF, Liberty at three corners with the clk_tx to tx_clk_fwd arcs, SDC of each mode, all passing check-views |
+| Release build at one commit | closed | `make signoff GRADE=150 THREADS=6` exited 0 at 86c3aa2 beside the 133 MHz part's; whole run SIGNOFF OPEN on the tool row alone; release run SIGNOFF FAIL on the same row alone (29 passed) |
 
 ## Building and testing
 
@@ -178,8 +185,9 @@ lock,design,bench,mutants,coverage`, the same run of the 150 MHz grade, the
 flow through global placement, `signoff run --early` on the placed database
 and the floorplan check with its fault cases. `.ci/run` installs what it
 needs and calls it. On a clean clone of commit d6498fe under an empty HOME
-it passed in 29 minutes at its default THREADS=8 beside other runs, over the
-20-minute aim; the grade's coverage and mutants take about eight of them.
+it passed in 29 minutes at its default THREADS=8 beside other runs, and on
+commit 86c3aa2 in 23 minutes, over the 20-minute aim; the grade's coverage
+and mutants take about eight of them.
 
 Every flow and check target builds the 133 MHz part by default. With
 `GRADE=150` it builds the 150 MHz grade from designs/sfb_chip_150.json in
@@ -242,8 +250,13 @@ Closed:
   insertion 2.499 ns.
 - Setup, hold, slew, parasitics, DRC, LVS, gate-level simulation,
   equivalence, power and IR drop of both peak loads on the release layout
-  (run 24); scan shift, four-state and memory BIST simulation of its final
-  netlist; utilization.
+  (runs 24 and 32); scan shift, four-state and memory BIST simulation of its
+  final netlist; utilization.
+- Release 2.0 at one commit (86c3aa2), each part from an empty build folder
+  in a clean clone: `make signoff THREADS=8` and `make signoff GRADE=150
+  THREADS=6` both exited 0, the 133 MHz part's layout and views came out as
+  release 1.2's, and both whole runs ended SIGNOFF OPEN on the tool row
+  alone (runs 32 and 33, runs/032_release_2_0.rst).
 - The ECO's report parser stops on a line whose check state is damaged, as
   on any line it cannot read (runs/022_release_1_1.rst, section 7).
 - The trunk ECO in its own configuration, whose frozen check and targets
@@ -258,8 +271,8 @@ Closed:
 - Every pending row is true at the release commit.
 - The 150 MHz grade's specification, RTL (frozen at 24bf03c), bench,
   coverage and mutants at both grades, configuration, constraints, CI, and
-  its whole flow with every sign-off check but routing passing in run 30
-  (section above).
+  its whole flow, with every sign-off check passing in run 33 but routing,
+  which is open only under its tool row (section above).
 - The hand-off SDCs written from the final database and checked against
   the mode files; the core period check in CI; power_em.py's shared-database
   selftest cases.
@@ -269,14 +282,9 @@ Open (signoff/pending lists each with its figure):
 - routing:top_layer, a 'tool:' row for sfb_chip, sfb_chip_trunk_eco and
   sfb_chip_150. The command counts a padded chip's bond pads on TopMetal2 as
   ports above the top routing layer, while no routed signal lies above
-  Metal5. scripts/check_floorplan.tcl stands in. Tried again on the grade
-  in run 30 with signoff 1.6d, with the same result.
-- The grade's layout at the head (run 31's route) was judged by the
-  routing, antenna, slack, electrical, parasitics and LVS checks only; its
-  DRC, power and own checks come with the release build.
-- Release 2.0: neither `make signoff GRADE=150 THREADS=6` nor `make signoff
-  THREADS=8` has been run at one commit, so the 133 MHz part's rebuild at
-  the head and release 1.2's mended stop are not shown.
+  Metal5. scripts/check_floorplan.tcl stands in. Tried again with signoff
+  1.6d in both release 2.0 builds (runs 32 and 33), with the same result.
+  So neither part is signed off, and each release run fails on this row.
 
 Weaknesses listed: the flow's fast-corner figures for the tx_sym ports mix
 corners on the generated clock and are left to sign-off; the bench's macro
@@ -299,12 +307,15 @@ moves no endpoint's worst slack is not compared. Each SPEF view carries the
 date of its build, so SPEF views of the same layout differ in that line. No
 mutant lies in the grade's new read source select, which only its assertion
 and the bench's data checks test. The survivors 19 and 104 have no test,
-and the locked bench cannot gain one in this job. The grade's Metal2
+and the bench, held in the locked limits, cannot gain one. At the grade the
+supply current density at 1.25 times peak is 98.2% of its allowance, a
+margin of under 2%. The grade's Metal2
 keep-out is written for a clk_core pad on the north side and stops the
 route stage on any other.
 
 Each core supply pad's current and share of its net at 1.25 times the BIST
-load (145.2 mA a net; the mended power_em.py on run 24's reports):
+load of the 133 MHz part (145.2 mA a net; power_em.py in run 32, the same
+as the mended script on run 24's reports):
 
 | Pad | VDD | VSS |
 |---|---|---|
