@@ -211,12 +211,12 @@ cells does; the whole run's DRC held them.
 3 Release commit
 ================
 
-Release 2.0 is the commit that adds this record, the run table's rows 32
-and 33, run 33's figures in runs/signoff.csv, its routed picture, the
+Release 2.0 is commit 6d2a2a1, which adds this record, the run table's
+rows 32 and 33, run 33's figures in runs/signoff.csv, its routed picture, the
 pending rows naming runs 32 and 33, and the README and integration notes'
 figures. Its design inputs equal the runs' commit::
 
-    $ git diff --stat 86c3aa2 <release> -- rtl constraints flow scripts designs 'signoff/*.toml' Makefile design.json tb tests .ci
+    $ git diff --stat 86c3aa2 6d2a2a1 -- rtl constraints flow scripts designs 'signoff/*.toml' Makefile design.json tb tests .ci
     $
 
 so every pending row is true at the release commit: each of the three

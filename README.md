@@ -9,8 +9,7 @@ an 80-pad ring, for a 15-year mission at 125 C junction.
 
 ![Routed layout](runs/sfb_chip_routed.png)
 
-**Release 2.0 is the commit that adds runs/032_release_2_0.rst**, and it
-is the latest release. It
+**Release 2.0 is commit 6d2a2a1**, and it is the latest release. It
 releases the 150 MHz speed grade, sfb_chip_150, beside the 133 MHz part.
 Both were built at commit 86c3aa2, each in a clean clone from an empty
 build folder, side by side (runs/032_release_2_0.rst):
@@ -39,9 +38,10 @@ stands in. The release bars fail an open item, so each release run fails
 on that row. Every own check passed in both builds.
 
 The release commit differs from 86c3aa2 only in README.md, doc/, runs/ and
-signoff/pending (`git diff --stat 86c3aa2 HEAD -- rtl constraints flow
+signoff/pending (`git diff --stat 86c3aa2 6d2a2a1 -- rtl constraints flow
 scripts designs 'signoff/*.toml' Makefile design.json tb tests .ci` is
-empty), and every pending row is true at it.
+empty), and every pending row is true at it. The commit after it names it
+in README.md and runs/032_release_2_0.rst.
 
 For the 133 MHz part release 2.0 differs from release 1.2 only behind the
 grade's define and variables, and in three things around the layout:
