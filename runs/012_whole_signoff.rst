@@ -22,39 +22,39 @@ change.
 
 The table gives every check's verdict.
 
-===========  =======  ==============================================================
-Check        Verdict  Figure or cause
-===========  =======  ==============================================================
+===========  ==========  ==============================================================
+Check        Verdict     Figure or cause
+===========  ==========  ==============================================================
 lock         pass
 design       pass
-bench        pass     17 of 17 items
-coverage     pass     98.97% of lines, 98.16% of branches
-mutants      pass     three survivors named in the report
-gatesim      pass     24 of 24, synthesized and final netlist, BIST run included
-size         pass     45,483 synthesized cells
-equiv        pass     compared with scan_en = 0
+bench        pass        17 of 17 items
+coverage     pass        98.97% of lines, 98.16% of branches
+mutants      pass        three survivors named in the report
+gatesim      pass        24 of 24, synthesized and final netlist, BIST run included
+size         pass        45,483 synthesized cells
+equiv        pass        compared with scan_en = 0
 rtl          pass
-structure    pass     the two lockup latches listed
-crossings    pass     603 crossings, each with its scheme
+structure    pass        the two lockup latches listed
+crossings    pass        603 crossings, each with its scheme
 placement    pass
 macros       pass
-grid         fail     IOVDD and IOVSS had no feed point; passes since in a run of
-                      its own (``--only grid``) with their north pads as sources
-routing      fail     top_layer only, a 'tool:' row
+grid         fail        IOVDD and IOVSS had no feed point; passes since in a run of
+                         its own (``--only grid``) with their north pads as sources
+routing      fail        top_layer only, a 'tool:' row
 antenna      pass
-power        pass     151.8 mW at the BIST load (49.7 to 88.2 us of its run)
-ir           pass     0.77% on VDD, 0.79% on VSS
+power        pass        151.8 mW at the BIST load (49.7 to 88.2 us of its run)
+ir           pass        0.77% on VDD, 0.79% on VSS
 corners      pass
 parasitics   pass
-slack        fail     setup -0.058 ns (2 endpoints), hold -0.018 ns (1 endpoint)
+slack        fail        setup -0.058 ns (2 endpoints), hold -0.018 ns (1 endpoint)
 clocks       pass
-electrical   open     18 SRAM input pins over slew at slow, 10 at typical
+electrical   open        18 SRAM input pins over slew at slow, 10 at typical
 sdc          pass
 constrained  pass
 exceptions   pass
 lvs          pass
-drc          not ended  the deck run had not ended when this record was written
-===========  =======  ==============================================================
+drc          not ended     the deck run had not ended when this record was written
+===========  ==========  ==============================================================
 
 The run read the pending list of run 4, whose rows for fixed items no longer
 fail. The command fails each such row, so structure, crossings, antenna,

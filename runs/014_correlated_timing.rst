@@ -155,20 +155,20 @@ was broken by round 0's route once more and routed whole in round 1.
 ``signoff run --only parasitics,slack,electrical,routing,antenna,clocks,
 placement,grid,macros,corners`` and ``--only lvs`` judged the result:
 
-===========  =======  ===================================================
-Check        Verdict  Figure
-===========  =======  ===================================================
-slack        pass     60 of 60 items; setup +0.113 ns, hold +0.060 ns
-electrical   pass     28 of 28 items
-parasitics   pass     every loaded net annotated
-routing      open     top_layer only, the 'tool:' row
-antenna      pass
-clocks       pass     27 of 27 items
-placement,   pass
+==============  =======  ===================================================
+Check           Verdict  Figure
+==============  =======  ===================================================
+slack           pass     60 of 60 items; setup +0.113 ns, hold +0.060 ns
+electrical      pass     28 of 28 items
+parasitics      pass     every loaded net annotated
+routing         open     top_layer only, the 'tool:' row
+antenna         pass
+clocks          pass     27 of 27 items
+placement,      pass
 grid, macros,
 corners
-lvs          pass     24 of 24 items
-===========  =======  ===================================================
+lvs             pass     24 of 24 items
+==============  =======  ===================================================
 
 The flow's last setup figure, +0.113 ns, is sign-off's to the picosecond.
 The project's scripts on run 16: scan shift and four-state simulation pass,

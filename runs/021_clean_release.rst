@@ -275,20 +275,20 @@ judged.
 The table gives each core supply pad's current and share at 1.25 times the
 BIST load.
 
-===========  =====  ====  ==========  =====
-Pad          Side   Net   Current     Share
-===========  =====  ====  ==========  =====
-u_pad_vdd_s  south  VDD   40.98 mA    28.2%
-u_pad_vdd_w  west   VDD   32.33 mA    22.3%
-u_pad_vdd_e  east   VDD   31.53 mA    21.7%
-u_pad_vdd_n1 north  VDD   23.06 mA    15.9%
-u_pad_vdd_n0 north  VDD   17.28 mA    11.9%
-u_pad_vss_s  south  VSS   42.81 mA    29.5%
-u_pad_vss_w  west   VSS   32.33 mA    22.3%
-u_pad_vss_e  east   VSS   27.84 mA    19.2%
-u_pad_vss_n1 north  VSS   22.96 mA    15.8%
-u_pad_vss_n0 north  VSS   19.24 mA    13.3%
-===========  =====  ====  ==========  =====
+=============  =====  ====  ==========  =====
+Pad            Side   Net   Current     Share
+=============  =====  ====  ==========  =====
+u_pad_vdd_s    south  VDD   40.98 mA    28.2%
+u_pad_vdd_w    west   VDD   32.33 mA    22.3%
+u_pad_vdd_e    east   VDD   31.53 mA    21.7%
+u_pad_vdd_n1   north  VDD   23.06 mA    15.9%
+u_pad_vdd_n0   north  VDD   17.28 mA    11.9%
+u_pad_vss_s    south  VSS   42.81 mA    29.5%
+u_pad_vss_w    west   VSS   32.33 mA    22.3%
+u_pad_vss_e    east   VSS   27.84 mA    19.2%
+u_pad_vss_n1   north  VSS   22.96 mA    15.8%
+u_pad_vss_n0   north  VSS   19.24 mA    13.3%
+=============  =====  ====  ==========  =====
 
 7 Memory BIST on the final netlist
 ==================================
