@@ -184,10 +184,10 @@ The test command is `make ci`. It runs scripts/check_core_period.py,
 lock,design,bench,mutants,coverage`, the same run of the 150 MHz grade, the
 flow through global placement, `signoff run --early` on the placed database
 and the floorplan check with its fault cases. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit d6498fe under an empty HOME
-it passed in 29 minutes at its default THREADS=8 beside other runs, and on
-commit 86c3aa2 in 23 minutes, over the 20-minute aim; the grade's coverage
-and mutants take about eight of them.
+needs and calls it. On a clean clone of commit 78e0f42 under `env -i` with
+an empty HOME it passed in 22 minutes at its default THREADS=8 with the
+machine otherwise idle (29 minutes on d6498fe beside other runs), over the
+20-minute aim; the grade's coverage and mutants take about eight of them.
 
 Every flow and check target builds the 133 MHz part by default. With
 `GRADE=150` it builds the 150 MHz grade from designs/sfb_chip_150.json in
