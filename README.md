@@ -40,8 +40,8 @@ on that row. Every own check passed in both builds.
 The release commit differs from 86c3aa2 only in README.md, doc/, runs/ and
 signoff/pending (`git diff --stat 86c3aa2 6d2a2a1 -- rtl constraints flow
 scripts designs 'signoff/*.toml' Makefile design.json tb tests .ci` is
-empty), and every pending row is true at it. The commit after it names it
-in README.md and runs/032_release_2_0.rst.
+empty), and every pending row is true at it. The commits after it change
+only README.md and run records in runs/.
 
 For the 133 MHz part release 2.0 differs from release 1.2 only behind the
 grade's define and variables, and in three things around the layout:
