@@ -725,9 +725,10 @@ inputs of commit 9ebff17) has release 1.1's layout and views byte for byte,
 and is judged in the trunk ECO's own sign-off configuration, which adds the
 frozen check against the timing stage's database. Release 2.0's 133 MHz
 part (run 32, design inputs of commit 86c3aa2) was built again from an
-empty build folder: its final database, netlist, Liberty, LEF and GDS are
-release 1.2's byte for byte (the GDS but for its record dates, the SPEF but
-for its date line), and its hand-off SDCs are the new ones of section 10.7.
+empty build folder: its final database, netlist, Liberty, LEF, SPEF and
+GDS views are release 1.2's byte for byte (the SPEF but for its date line,
+the GDS but for its record dates), and its hand-off SDCs are the new ones
+of section 10.7.
 The figures of this document come from release 1.1 (run 23), except where a
 section names run 21, and runs 24 and 32 measured every one of them again
 with the same result. The table lists the sign-off figures of the whole

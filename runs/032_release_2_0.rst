@@ -220,7 +220,15 @@ figures. Its design inputs equal the runs' commit::
     $
 
 so every pending row is true at the release commit: each of the three
-top_layer rows names runs that show it, and no other row is listed.
+top_layer rows names runs that show it, and no other row is listed. Run
+32's whole and release runs judge the trunk ECO's configuration. The
+design's own row, ``sfb_chip:routing:top_layer``, was shown on run 32's
+layout after the release commit by ``signoff run signoff/sfb_chip.toml
+--only routing --out build/signoff/routing_sfb_chip -j 4``::
+
+    OPEN  routing      5 of 6 items passed, 327 s
+            fail top_layer: 62 nets above Metal5: bist_done on TopMetal2 at 761.000 105.000 um, ... [open: tool: ...]
+    SIGNOFF PARTIAL sfb_chip (not signed off): 0 passed; open: routing; not run: ...
 
 4 Not run or open
 =================
