@@ -802,19 +802,36 @@ foreach inst [$block getInsts] {
         lappend leaves $inst
     }
 }
+#
+# Each leaf is balanced against the latest leaf of its own clock. Run 39
+# took one latest leaf over all clocks, so the elastic buffer's word gates
+# on clk_rx, whose tree is about 1 ns shorter than clk_core's, took four
+# delay cells each: clk_rx's mean arrival moved late, the rx_sym capture
+# registers fell 0.77 ns ahead of it, and in shift, where clk_rx hangs on a
+# clk_core leaf behind its test multiplexer, one of these words came
+# 1.523 ns after clk_core's mean.
+set leaf_clock [dict create]
+foreach leaf $leaves {
+    dict set leaf_clock $leaf [clock_port [$leaf findITerm [clock_input $leaf]]]
+}
 set balance_window 0.40
 set delays 0
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set latest {}
+    set top [dict create]
     foreach leaf $leaves {
-        lappend latest [list $leaf [latest_behind $leaf]]
+        set arrival [latest_behind $leaf]
+        set clock [dict get $leaf_clock $leaf]
+        lappend latest [list $leaf $arrival]
+        if {![dict exists $top $clock] || [dict get $top $clock] < $arrival} {
+            dict set top $clock $arrival
+        }
     }
-    set top [tcl::mathfunc::max {*}[lmap entry $latest {lindex $entry 1}]]
     set early 0
     foreach entry $latest {
         lassign $entry leaf arrival
-        set gap [expr {$top - $balance_window - $arrival}]
+        set gap [expr {[dict get $top [dict get $leaf_clock $leaf]] - $balance_window - $arrival}]
         if {$gap <= 0.0} continue
         set cell [expr {$gap > 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
         set input [clock_input $leaf]
@@ -824,7 +841,8 @@ for {set round 0} {$round < 4} {incr round} {
         incr delays
         incr early
     }
-    puts [format "balance round %d: latest %.3f ns, %d leaves delayed" $round $top $early]
+    set tops [join [lmap {clock arrival} $top {format "%s %.3f" $clock $arrival}] ", "]
+    puts [format "balance round %d: latest %s ns, %d leaves delayed" $round $tops $early]
     if {!$early} break
 }
 
