@@ -15,6 +15,9 @@ CLOCK_PADS = {"clk_core": "clk_core", "clk_tx": "clk_tx", "clk_rx": "clk_rx"}
 TOLERANCE_MW = 0.005
 
 # Register banks whose load rate is measured
+# Release 2.0's names first, then release 2.1's, which keep each entry in
+# a generate block of its own (g_word, g_entry, g_slot, g_spw_cfg); a
+# bank's entries are shown as one bank, the index written [*].
 BANKS = [
     r"u_core\.g_port\[\d\]\.u_spw_port\.u_(?:ingress|egress)_fifo\.(?:data_mem|tag_mem)",
     r"u_core\.u_spw_switch\.u_route_table\.entry",
@@ -22,8 +25,15 @@ BANKS = [
     r"u_core\.u_link_layer\.u_(?:tx|rx)buf\d\.desc",
     r"u_core\.u_link_layer\.u_retry_ctrl\.slot_desc",
     r"u_core\.u_regs\.(?:link_cfg|spw_cfg)",
+    r"u_core\.g_port\[\d\]\.u_spw_port\.u_(?:ingress|egress)_fifo\.g_word\[\d+\]\.(?:data|tag)",
+    r"u_core\.u_spw_switch\.u_route_table\.g_entry\[\d+\]\.value",
+    r"u_core\.u_lane\.u_tx_cdc\.g_word\[\d+\]\.word",
+    r"u_core\.u_link_layer\.u_(?:tx|rx)buf\d\.g_slot\[\d+\]\.slot_desc",
+    r"u_core\.u_link_layer\.u_retry_ctrl\.g_slot\[\d+\]\.desc",
+    r"u_core\.u_regs\.g_spw_cfg\[\d+\]\.cfg",
 ]
 BANK_PATTERN = re.compile(r"^(" + "|".join(BANKS) + r")\[")
+ENTRY_INDEX = re.compile(r"\.(g_\w+)\[\d+\]\.")
 CONE_DEPTH = 4
 CONE_LEAVES = 14
 
@@ -187,6 +197,12 @@ def is_buffer(master):
     return re.fullmatch(r"sg13g2_(buf|inv)_\d+", master) is not None
 
 
+# The clock tree stage and the later balances put delay gates ahead of
+# early leaves (release 2.1); on a clock net they pass the clock on.
+def is_clock_buffer(master):
+    return is_buffer(master) or re.fullmatch(r"sg13g2_dlygate4sd\d_\d+", master) is not None
+
+
 # Forward from each clock pad in the functional mode: the test clock
 # multiplexers are followed on A0 only, since test_mode is low there.
 class ClockTrees:
@@ -213,7 +229,7 @@ class ClockTrees:
                 master, pins = netlist.instances[name]
                 cell = cells.get(master)
                 output = None
-                if is_buffer(master) and pin == "A":
+                if is_clock_buffer(master) and pin == "A":
                     output = pins.get("X") or pins.get("Y")
                 elif cell and cell.clock_gate and pin == "CLK":
                     output = pins.get("GCLK")
@@ -236,7 +252,7 @@ class ClockTrees:
                     self.children[parent].append(name)
                 if output:
                     stack.append((name, output))
-                elif not is_buffer(master):
+                elif not is_clock_buffer(master):
                     fail(f"clock cell {name} ({master}) has no output net")
 
     # Sinks below each clock cell, by unit
@@ -575,18 +591,38 @@ def root_of(netlist, net):
     return net
 
 
+# A register behind a clock gate loads when the gate's enable is high.
+def gate_enable(netlist, cells, flop):
+    net = netlist.instances[flop][1].get("CLK")
+    while (found := netlist.driver.get(net)):
+        master, pins = netlist.instances[found[0]]
+        cell = cells.get(master)
+        if cell and cell.clock_gate:
+            return root_of(netlist, pins["GATE"]), 0
+        if not is_clock_buffer(master):
+            return None
+        net = pins.get("A")
+    return None
+
+
 def bank_enables(netlist, cells):
     banks = defaultdict(list)
     for name, (master, _) in netlist.instances.items():
         cell = cells.get(master)
         if cell and cell.sequential and (match := BANK_PATTERN.match(name)):
-            banks[match.group(1)].append(name)
+            banks[ENTRY_INDEX.sub(r".\1[*].", match.group(1))].append(name)
     if not banks:
         fail(f"{netlist.path}: no register bank found")
     enables = {}
+    gated = set()
     for bank, flops in banks.items():
-        enables[bank] = {flop: find_enable(netlist, cells, flop) for flop in flops}
-    return enables
+        enables[bank] = {}
+        for flop in flops:
+            found = find_enable(netlist, cells, flop)
+            if found is None and (found := gate_enable(netlist, cells, flop)):
+                gated.add(flop)
+            enables[bank][flop] = found
+    return enables, gated
 
 
 def net_activity(netlist, activity, net):
@@ -599,13 +635,14 @@ def net_activity(netlist, activity, net):
     return None
 
 
-def bank_table(label, run, netlist, activity, enables):
+def bank_table(label, run, netlist, activity, enables, gated):
     clock_hz = activity["clk_core"][0] / 2
     print(f"Bank loads, {label}, {run.workload}: the share of clk_core cycles in which a bit loads (the")
     print("duty of its enable at the load value, mean over the bits and highest entry), the bank's writes")
-    print("per cycle (sum over its enables) and Q toggles per bit and cycle.")
+    print("per cycle (sum over its enables) and Q toggles per bit and cycle. 'gated' counts the bits")
+    print("whose enable is their clock gate's.")
     print()
-    print(f"{'bank':<52} {'bits':>5} {'enables':>7} {'no en':>5} {'load/bit':>9} {'max':>7} {'writes':>7} {'Q tgl':>8}")
+    print(f"{'bank':<52} {'bits':>5} {'enables':>7} {'gated':>5} {'no en':>5} {'load/bit':>9} {'max':>7} {'writes':>7} {'Q tgl':>8}")
     merged = defaultdict(list)
     for bank, flops in enables.items():
         merged[re.sub(r"u_(tx|rx)buf\d", r"u_\1buf*", bank)].append(bank)
@@ -629,7 +666,8 @@ def bank_table(label, run, netlist, activity, enables):
                 groups[net] = share
         bits = len(toggles)
         mean = sum(loads) / len(loads) if loads else float("nan")
-        print(f"{shown:<52} {bits:>5} {len(groups):>7} {missing:>5} {mean:>9.5f} "
+        behind = sum(1 for bank in merged[shown] for flop in enables[bank] if flop in gated)
+        print(f"{shown:<52} {bits:>5} {len(groups):>7} {behind:>5} {missing:>5} {mean:>9.5f} "
               f"{max(groups.values(), default=float('nan')):>7.4f} {sum(groups.values()):>7.4f} "
               f"{sum(toggles) / bits:>8.5f}")
     print()
@@ -660,9 +698,9 @@ def main():
         activity = power_tables(args.label, run, netlist, cells, trees, clock_share)
         run.activity = activity
     sink_table(args.label, netlist, cells, trees)
-    enables = bank_enables(netlist, cells)
+    enables, gated = bank_enables(netlist, cells)
     for run in runs:
-        bank_table(args.label, run, netlist, run.activity, enables)
+        bank_table(args.label, run, netlist, run.activity, enables, gated)
     print(f"PASS {args.label}: groups sum to each run's total")
 
 
