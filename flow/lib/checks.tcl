@@ -50,6 +50,27 @@ proc gate_macros {} {
 
 # Every supply pin on a net, each core supply pad joined by the ring's
 # straps, and every instance reached by its grid
+# No net may share its name with an instance: a SPEF reader takes an
+# internal node "name:N" of such a net for a pin of the instance, leaves
+# the net partly unannotated and times its pins on estimates.
+proc gate_names {} {
+    set block [ord::get_db_block]
+    set insts [dict create]
+    foreach inst [$block getInsts] {
+        dict set insts [$inst getName] 1
+    }
+    set same {}
+    foreach net [$block getNets] {
+        if {[dict exists $insts [$net getName]]} {
+            lappend same [$net getName]
+        }
+    }
+    if {[llength $same]} {
+        error "[llength $same] nets named like an instance, e.g. [lrange $same 0 4]"
+    }
+    puts "net names: none is an instance's"
+}
+
 proc gate_supplies {{placed 1}} {
     set block [ord::get_db_block]
     set open 0

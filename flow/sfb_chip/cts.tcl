@@ -287,7 +287,10 @@ foreach gate $leaf_gates {
         }
     }
     set buffer [odb::dbInst_create $block $gate_buffer_master clk_gate_buffer$index]
-    set net [odb::dbNet_create $block clk_gate_buffer$index]
+    # The net's name differs from its driver's: a SPEF reader takes a
+    # node "name:N" of a net named like an instance for a pin of that
+    # instance, and left these nets partly unannotated.
+    set net [odb::dbNet_create $block clk_gate_buffered$index]
     $net setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
@@ -916,6 +919,7 @@ estimate_parasitics -placement
 gate_constrained $reports/cts_unconstrained.txt
 gate_macros
 gate_supplies
+gate_names
 
 report_clock_skew > $reports/cts_skew.txt
 foreach corner {slow fast} {

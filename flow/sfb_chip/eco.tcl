@@ -370,6 +370,7 @@ for {set bit 0} {$bit < 10} {incr bit} {
 check_placement -verbose
 gate_macros
 gate_supplies
+gate_names
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $reports/eco_setup.txt
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -format end > $reports/eco_hold.txt
 close_stage final $build/8_final.odb

@@ -115,6 +115,7 @@ odb::dbObstruction_destroy $keepout
 gate_constrained $reports/route_unconstrained.txt
 gate_macros
 gate_supplies
+gate_names
 check_antennas -report_file $reports/route_antennas.txt
 close_stage route $build/7_route.odb
 

@@ -143,4 +143,5 @@ if {$setup < 0} {
 check_placement -verbose
 gate_macros
 gate_supplies
+gate_names
 close_stage timing $build/8_timed.odb

@@ -60,6 +60,8 @@ metal_spacing = {"Metal1": 180, "Metal2": 240, "Metal3": 240, "Metal4": 240, "Me
 cut_spacing = {"Via1": 290, "Via2": 290, "Via3": 290, "Via4": 290}
 trunk_spacing = 420
 grid = 5
+# The most that a widened piece's end may stop short of its full extension
+end_cut = 100
 
 stacks = [
     ("Via1_XY_s", "Via2_YX_s", "Via3_XY"),
@@ -616,29 +618,51 @@ for net, driver, loads in trunk:
         if rule is None:
             fail("%s has no trunk rule on %s" % (net.getName(), path["layer"].getName()))
         half = rule.getWidth() // 2
-        (_, x0, y0, ext0), (_, x1, y1, ext1) = points
-        ext0 = half if ext0 is None else ext0
-        ext1 = half if ext1 is None else ext1
-        if y0 == y1:
-            left, right = (x0 - ext0, x1 + ext1) if x0 <= x1 else (x1 - ext1, x0 + ext0)
-            box = (left, y0 - half, right, y0 + half)
-        else:
+        (_, x0, y0, old0), (_, x1, y1, old1) = points
+
+        def box_of(ext0, ext1):
+            if y0 == y1:
+                left, right = (x0 - ext0, x1 + ext1) if x0 <= x1 else (x1 - ext1, x0 + ext0)
+                return (left, y0 - half, right, y0 + half)
             low, high = (y0 - ext0, y1 + ext1) if y0 <= y1 else (y1 - ext1, y0 + ext0)
-            box = (x0 - half, low, x0 + half, high)
+            return (x0 - half, low, x0 + half, high)
+
+        # The wide shape ends half its width past each end point. Where that
+        # end comes too near another shape, as the grade's pad obstruction
+        # 0.22 um beyond the via at the clk_core pad's pin (run 41), an end
+        # may stop up to end_cut short, on the manufacturing grid, since the
+        # via's own enclosure there still joins the pieces.
         layer = path["layer"].getName()
-        shapes = foreign_shapes(net, expanded(box, 5 * units))
-        spacing = None
-        for value in (trunk_spacing, metal_spacing[layer]):
-            if clear(shapes, [(layer, box)], lambda layer, box: value) is None:
-                spacing = value
+        shapes = foreign_shapes(net, expanded(box_of(half if old0 is None else old0, half if old1 is None else old1),
+                                              5 * units))
+        base0 = half if old0 is None else old0
+        base1 = half if old1 is None else old1
+        choice = None
+        for cut in range(0, end_cut + 1, grid):
+            for ext0, ext1 in ((max(0, base0 - cut), base1), (base0, max(0, base1 - cut)),
+                               (max(0, base0 - cut), max(0, base1 - cut))):
+                for value in (trunk_spacing, metal_spacing[layer]):
+                    if clear(shapes, [(layer, box_of(ext0, ext1))], lambda layer, box: value) is None:
+                        choice = (value, ext0, ext1)
+                        break
+                if choice:
+                    break
+            if choice:
                 break
-        if spacing is None:
+        if choice is None:
             fail("%s: the %s piece at %s cannot widen: %s stands within %.3f um" % (
-                net.getName(), layer, where, clear(shapes, [(layer, box)], lambda layer, box: metal_spacing[layer]),
+                net.getName(), layer, where,
+                clear(shapes, [(layer, box_of(max(0, base0 - end_cut), max(0, base1 - end_cut)))],
+                      lambda layer, box: metal_spacing[layer]),
                 um(metal_spacing[layer])))
+        spacing, ext0, ext1 = choice
         path["rule"] = rule
-        report("  narrow %s piece at %s, %.2f um long: widened to %.3f um in place, %s spacing" % (
-            layer, where, um(length), um(rule.getWidth()), "the trunk rule's" if spacing == trunk_spacing else "the LEF's"))
+        if (ext0, ext1) != (base0, base1):
+            path["items"] = [("point", x0, y0, ext0), ("point", x1, y1, ext1)]
+        ends = "" if (ext0, ext1) == (base0, base1) else ", ends %.3f and %.3f um past its points" % (um(ext0), um(ext1))
+        report("  narrow %s piece at %s, %.2f um long: widened to %.3f um in place, %s spacing%s" % (
+            layer, where, um(length), um(rule.getWidth()), "the trunk rule's" if spacing == trunk_spacing else "the LEF's",
+            ends))
         encode(net.getWire(), paths)
         if signature(decode(net.getWire())) != signature(paths):
             fail("the rewritten wire of %s does not read back as written" % net.getName())
