@@ -1335,7 +1335,15 @@ about 0.5 ns after a free register on a leaf buffer, so each leaf's free
 registers take one more buffer. The gate's delay still varies with its loads
 by about 0.2 ns and the builder's leaves by about 0.5 ns, so once every tree
 is joined, a leaf whose registers come out more than 0.4 ns before the
-latest takes a delay cell ahead of it, a round at a time. The SRAM port
+latest of its own clock takes a delay cell ahead of it, a round at a time.
+Runs 39 and 40 took the latest over all clocks, so the elastic buffer's
+word gates, on clk_rx's tree of about 1.6 ns, took four delay cells each to
+meet clk_core's 3.2 ns: clk_rx's mean arrival moved about 0.45 ns late, and
+in shift, where clk_rx hangs on a clk_core leaf behind its test
+multiplexer, one such word came 1.523 ns after clk_core's mean (limit
+1.5 ns). Balanced within its own clock, clk_rx takes about 290 fewer delay
+cells and its mean arrival comes 0.45 ns earlier (clock tree stage, 133
+MHz, placement estimate). The SRAM port
 gates and the channel trees beside the macros keep release 2.0's taps by
 timing. In run 36 the gates at the leaves met setup at the clock tree stage
 in both parts, and the balance brought the gated registers of the 133 MHz
@@ -1359,6 +1367,11 @@ whose parasitics it needs:
   that is longer than a pin stub at the trunk's width, in place, with the
   trunk's spacing or the LEF's to every other shape; the trunk stage after
   timing then finds nothing narrow and leaves the database as it was.
+  Where the wide shape's end would come within spacing of another shape,
+  that end may stop up to 0.1 um short of its full extension, the via's
+  own enclosure still joining the pieces: on the grade's 63-step core the
+  clk_core pad's obstruction stands within the LEF's 0.24 um of the full end of the
+  piece at its pin.
 
 A buffer amid the far loads of each long branch net was tried as well and
 taken out: it moved the long wire in front of the new buffer and left
@@ -1374,4 +1387,8 @@ buffer behind a gate toggles only while the gate is open. The elastic
 buffer's words sit behind bank gates in clk_rx, so the rx_sym capture
 registers lie further ahead of the domain's mean arrival than the port
 skew limit allows; delay cells ahead of their group's buffer bring them
-within 0.2 ns of it.
+within 0.2 ns of it. Each buffer's net is named apart from the buffer
+itself (``clk_gate_buffered*``): a SPEF reader takes a node ``name:N`` of a
+net named like an instance for a pin of that instance, and the first
+build with these buffers left 1,747 of their nets partly unannotated. Every
+stage from the clock tree on stops on a net named like an instance.
