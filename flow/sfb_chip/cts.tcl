@@ -231,6 +231,43 @@ proc neighbour_groups {loads} {
                    [neighbour_groups [lrange $loads $half end]]]
 }
 
+# A gate stands at the mean place of its registers. Where that place lies
+# on a macro (or its halo), as for a pair of registers on either side of
+# the grade's retry buffer (run 43), the legalizer pushed the gate to one
+# side and its buffer to the other, 132 um apart, and the gate's single
+# drive put its registers 0.6 ns after every other sink. Such a gate
+# stands at its register nearest the mean place instead.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / double($units) - 10.0}] [expr {[$box yMin] / double($units) - 10.0}] \
+                                  [expr {[$box xMax] / double($units) + 10.0}] [expr {[$box yMax] / double($units) + 10.0}]]
+    }
+}
+set gates_off_macros 0
+proc gate_place {insts} {
+    global macro_boxes gates_off_macros
+    lassign [mean_place $insts] x y
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set best 1e30
+            foreach inst $insts {
+                lassign [center $inst] ix iy
+                set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set place [list $ix $iy]
+                }
+            }
+            incr gates_off_macros
+            return $place
+        }
+    }
+    return [list $x $y]
+}
+
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set clones 0
 set leaf_gates {}
@@ -246,7 +283,7 @@ foreach inst [$block getInsts] {
         }
     }
     set groups [neighbour_groups $loads]
-    lassign [mean_place [lmap load [lindex $groups 0] {[lindex $load 0] getInst}]] x y
+    lassign [gate_place [lmap load [lindex $groups 0] {[lindex $load 0] getInst}]] x y
     place_inst -name [$inst getName] -location [list $x $y] -status PLACED
     foreach group [lrange $groups 1 end] {
         set name "[$inst getName]_clone$clones"
@@ -262,13 +299,13 @@ foreach inst [$block getInsts] {
             $iterm disconnect
             $iterm connect $net
         }
-        lassign [mean_place [lmap load $group {[lindex $load 0] getInst}]] x y
+        lassign [gate_place [lmap load $group {[lindex $load 0] getInst}]] x y
         place_inst -name $name -location [list $x $y] -status PLACED
         lappend leaf_gates $clone
         incr clones
     }
 }
-puts "leaf gates: [llength $leaf_gates], of them clones: $clones"
+puts "leaf gates: [llength $leaf_gates], of them clones: $clones, placed at a register off a macro: $gates_off_macros"
 
 # The kit's clock gate has one drive strength. Behind a gate or clone, its
 # registers' clock pins reached 150 to 250 ps of slew at the typical
