@@ -1326,7 +1326,13 @@ up to eight neighbouring registers, the kit's fanout limit, halving a group
 across its longer side until its registers lie within 100 um (200 um for
 four or fewer). Every gate or clone is then a sink of the register tree, as
 a register would be, and drives its registers through one buffer (see the
-end of this section). A clone keeps its
+end of this section). A gate or clone stands at the mean place of its
+registers, or, where that place lies on a macro or within 10 um of one,
+at its register nearest the mean place: at the grade a pair of registers
+on either side of the retry buffer once left their gate below the macro and
+its buffer above it, 132 um apart, and the gate's single drive clocked
+them 0.6 ns after every other sink, so that the route stage's balance
+delayed 1,998 of the 1,999 leaves (run 43). A clone keeps its
 original's enable, test enable and clock, so the clock gate check counts it
 as its original's kind, and the proofs take it as the same enable.
 
