@@ -1387,8 +1387,14 @@ MHz part's routed skew rose from 0.505 to 1.140 ns (run 38).
 The kit's clock gate has a single drive strength, and behind a gate or its
 clone of up to eight registers the clock pins reached 150 to 250 ps of
 slew at the typical corner, over sign-off's 150 ps (runs 39 and 40). Each
-leaf gate therefore drives one ``sg13g2_buf_4``, which drives its
-registers, and the free leaves' buffer is a ``sg13g2_buf_4`` too. The
+leaf gate therefore drives one buffer, which drives its registers, and the
+free leaves' buffer is a ``sg13g2_buf_4``. With a ``sg13g2_buf_4`` behind
+every gate the worst such pin came to 67 ps routed (typical corner), but
+the 1,775 buffers' 25,764 um2 took the 133 MHz part to 53.10% of its core
+(run 42), over the point around 52%, and its die goal keeps it at 62
+steps. A gate of up to four registers, 1,527 of the 1,775 gates, now
+takes a ``sg13g2_buf_2`` (half the drive, 63% of the area), which saves
+about 8,300 um2, 0.24 points. The
 buffer behind a gate toggles only while the gate is open. The elastic
 buffer's words sit behind bank gates in clk_rx, so the rx_sym capture
 registers lie further ahead of the domain's mean arrival than the port

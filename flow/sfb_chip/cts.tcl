@@ -311,8 +311,14 @@ puts "leaf gates: [llength $leaf_gates], of them clones: $clones, placed at a re
 # registers' clock pins reached 150 to 250 ps of slew at the typical
 # corner, over sign-off's 150 ps (runs 39 and 40: 2,432 of 7,507 pins at
 # 133 MHz). Each gate therefore drives one buffer, which drives its
-# registers.
+# registers. With a sg13g2_buf_4 behind every gate the worst of these pins
+# came to 67 ps routed, at the typical corner, and the buffers' 25,764 um2
+# took the 133 MHz part to 53.10% of its core (run 42), over the point
+# around 52%. A gate of up to four registers, 1,527 of the 1,775 gates,
+# therefore takes a sg13g2_buf_2, of half the drive and 63% of the area;
+# its pins came to at most 63 ps behind a sg13g2_buf_4.
 set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set small_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set gate_outputs {}
 set index 0
 foreach gate $leaf_gates {
@@ -323,7 +329,8 @@ foreach gate $leaf_gates {
             lappend loads $iterm
         }
     }
-    set buffer [odb::dbInst_create $block $gate_buffer_master clk_gate_buffer$index]
+    set master [expr {[llength $loads] <= 4 ? $small_buffer_master : $gate_buffer_master}]
+    set buffer [odb::dbInst_create $block $master clk_gate_buffer$index]
     # The net's name differs from its driver's: a SPEF reader takes a
     # node "name:N" of a net named like an instance for a pin of that
     # instance, and left these nets partly unannotated.
