@@ -135,6 +135,10 @@ set pad_buffers 0
 set hold_delays 0
 set clock_window_ns 0.45
 set clock_delays 0
+# Four repairing rounds and a last one that only times: in run 42 three
+# repairing rounds left two slow drivers to the timing stage, which does
+# not mend them.
+set last_round 4
 for {set round 0} {1} {incr round} {
     if {$round > 0} {
         set spef $build/8_eco$round.spef
@@ -225,7 +229,7 @@ for {set round 0} {1} {incr round} {
             && ![llength $early_leaves]} {
         break
     }
-    if {$round == 3} {
+    if {$round == $last_round} {
         if {[llength $opens]} {
             error "nets still open after $round rounds: $opens"
         }
@@ -263,7 +267,13 @@ for {set round 0} {1} {incr round} {
     # The clock's delay cells go in ahead of timing repair, which then
     # sees the clock that they make.
     incr clock_delays [delay_leaves $early_leaves clock_leaf_delay$round]
+    # In run 42 the last repairing round's repair_design put a
+    # sg13g2_buf_1 before 20 loads spread over 750 um (2.891 ns of slew,
+    # 439 fF against its 300 fF), which no round was left to see. Its
+    # buffers and sizes are therefore kept off sg13g2_buf_1.
+    set_dont_use sg13g2_buf_1
     repair_design -slew_margin 30 -cap_margin 30
+    unset_dont_use sg13g2_buf_1
 
     # In shift, both sides of each clock crossing run on clk_core, the lane's
     # side behind its test multiplexer and its own tree, and hold missed by
