@@ -54,6 +54,15 @@ folder, side by side: run 39 the 133 MHz part by ``make signoff
 THREADS=8``, run 40 the grade by ``make signoff GRADE=150 THREADS=6``;
 their hold figure is sign-off's worst, in shift at the slow corner, and
 run 40's setup figures were not yet read when its record was written.
+Run 41 is both parts at 52a59d5 from empty build folders in clean clones,
+stopped in the 133 MHz part's ECO and in the grade's route stage. Run 42
+is the 133 MHz part at 92bfdd7 from an empty build folder in a clean clone
+by ``make signoff THREADS=8``, its timing stage started again once from
+the ECO's database; its hold figure is sign-off's worst, in shift at the
+fast corner. Run 43 is the grade at 92bfdd7 the same way, stopped in its
+ECO. Run 44 is run 43's clone with the clock tree stage script of 01ad328,
+from the clock tree stage on, at 6 threads, with the timing stage's own
+figures; its whole run had not ended when its record was written.
 Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
@@ -102,4 +111,8 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 38   75a8fbd  route      -0.155    -1.73     -1.978     n/a       n/a  0.969 mm2  038_clock_tree_closure.rst
 39   49a6ea4  sign-off   +0.151    0.00      -0.324     0         0    0.978 mm2  039_release_2_1.rst
 40   49a6ea4  sign-off   n/a       n/a       -0.223     0         n/a  n/a        039_release_2_1.rst
+41   52a59d5  stopped    n/a       n/a       n/a        n/a       n/a  n/a        041_clock_balance_fixes.rst
+42   92bfdd7  sign-off   +0.006    0.00      +0.017     0         0    1.003 mm2  041_clock_balance_fixes.rst
+43   92bfdd7  stopped    n/a       n/a       n/a        0         n/a  n/a        041_clock_balance_fixes.rst
+44   92bfdd7  timing     +0.146    0.00      n/a        n/a       n/a  1.024 mm2  041_clock_balance_fixes.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

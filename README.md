@@ -42,8 +42,8 @@ doc/design_review.rst). Closed so far:
   passing on both parts' scan chains stage and failing on both faults).
 - The grid fix at the supply pads' feeds (plan 12.4), the 62-step core for
   the 133 MHz part and the 63-step core for the grade (plan 12.5, from the
-  routed designs of runs 39 and 40; the grade's 63-step layout is not yet
-  built), and
+  routed designs of runs 39 and 40; the grade's 63-step layout of run 44
+  fills 52.01%), and
   power_em.py judging both loads' maps scaled to 1.25 times the peak against
   80% of the allowance. On release 2.0's grade it fails: 98.2% on the BIST
   map, 98.9% on the traffic map.
@@ -73,55 +73,70 @@ doc/design_review.rst). Closed so far:
   0.458 ns and 0.505 ns in the ECO's last round; the trunk stage found
   nothing narrow and left the timing stage's database unchanged.
 
-Open for release 2.1, from runs 39 and 40 at commit 49a6ea4 (neither
-`make signoff` exited 0, and neither whole run passed; the fixes below
-have not been through a full run):
+- Runs 41 to 44 (runs/041_clock_balance_fixes.rst) found and mended three
+  faults of the flow on the way: the clock tree balance now works within
+  each clock, so clk_rx's word gates no longer take delay cells to match
+  clk_core (the cause of run 39's clk_rx and shift port skew misses); the
+  nets behind the gate buffers are named apart from the buffers, which a
+  SPEF reader had left partly unannotated, and every stage from the clock
+  tree on stops on a net named like an instance; trunk.py may stop a
+  widened piece's end up to 0.1 um short beside a foreign shape (the
+  grade's clk_core pad).
+- Run 42, the 133 MHz part at 92bfdd7 from an empty build folder in a
+  clean clone, showed mended every sign-off miss of run 39: crossings 16
+  of 16, hold in shift (slack passes every mode and corner), clock pin
+  slew, the rx_sym capture group's and the shift port skew. clk_core
+  insertion 2.798 / 1.838 / 1.328 ns and skew 0.484 / 0.317 / 0.261 ns at
+  slow / typical / fast, the trunk at full width (0 of 26 pieces narrow),
+  scan shift, four-state, memory BIST with its fault and the clock gate
+  check pass. Power: BIST 102.91 mW (release 2.0: 151.43 mW, -32.0%, goal
+  128.7 mW), traffic 84.97 mW.
 
-- Sign-off's crossings check failed in both parts: the RTL revision renamed
-  the lane FIFOs' entries (`g_word[*].word`), which the configuration's
-  qualified crossings did not match. Mended in signoff/sfb_chip.project.toml;
-  `--only crossings` on run 39's build passes 16 of 16.
-- Sign-off's clocks check failed in both parts: clock pin slew up to
-  248.6 ps at the typical corner against 150 ps (2,618 pins behind the
-  kit's single-strength clock gates and weak free leaf buffers), and the
-  rx_sym capture registers 0.766 ns ahead of clk_rx's mean (limit 0.5 ns).
-  The clock tree stage now puts a buffer behind each gate and clone and
-  lags the capture group; on that stage's database the worst slew is
-  98.3 ps (placement estimate, typical corner). In shift one elastic
-  buffer word ending a scan chain is 1.523 ns after clk_core's mean (limit
-  1.5 ns), not yet mended.
-- Sign-off's slack check failed on hold in shift at every corner (worst
-  -0.324 ns at 133 MHz, -0.223 ns at the grade) into the transmit FIFO's
-  synchronizers and `u_tx.word`, which the flow, timing func alone, does
-  not see. The ECO now puts two delay gates (about 0.65 and 0.23 ns at slow)
-  ahead of each of the 89 registers with another domain's register in
-  their data fan-in; with the first alone, an ECO round on run 39's route
-  took the worst such path from -0.379 to -0.02 ns (own timing). Not yet
-  timed after a whole ECO.
-- The grade's routed design filled 53.17% of the 62-step core, over the
-  one point around 52% (make signoff GRADE=150 failed on it). The grade
-  goes back to release 2.0's 63-step core, about 51.5% to 51.9%; its grid
-  stage draws four feed straps there and writes release 2.0's grade feed
-  points, which its configuration lists again.
-- Power of run 39's final layout (a layout that failed sign-off): BIST
-  102.85 mW (release 2.0: 151.43 mW, -32.1%, goal 128.7 mW), traffic
-  81.59 mW; power_em.py on both maps at 1.25 times the peak passes (drop
-  at most 0.75%, Metal1 density 52.7% and 71.4% of the allowance).
-  scripts/power_groups.py stops on the revision (283 instances, the lane's
-  clock gates among them, fit none of its groups) and has to learn them.
-- The grade's power and density on a final layout, the integration
-  notes' power and pad tables, and both release runs.
+Open for release 2.1. No build at head has run to its end, no `make
+signoff` of the revision has exited 0, and no release run was made. Head's
+flow differs from run 42's by three fixes that no whole build has been
+through:
 
-signoff/pending lists each sign-off miss of runs 39 and 40 that no build
-has yet shown mended (hold in shift, clock pin slew, the rx_sym and the
-shift port skew), with its figure; the crossings miss is mended on run
-39's own build and has no row.
+- Run 42's routed design filled 53.10% of the 62-step core (own check
+  fails; the 133 MHz die goal keeps it at 62 steps): the 1,775 buffers
+  behind the gates took 25,764 um2. A gate of up to four registers now
+  drives them through a `sg13g2_buf_2` (9bbe0dd); the clock tree stage
+  trial gives 52.3% against 52.6% and a worst clock pin slew of 107 ps by
+  placement estimate at typical (routed with `sg13g2_buf_4`: 67 ps).
+- Sign-off's electrical check failed in run 42 on one net: a
+  `sg13g2_buf_1` that the ECO's last repairing round's repair_design put
+  before 20 loads over 750 um (2.891 ns against 2.507 ns, 439 fF against
+  300 fF). The ECO now has a fourth repairing round and keeps repair_design
+  off `sg13g2_buf_1` (02f1773); signoff/pending lists the miss.
+- The grade: at 92bfdd7 (run 43) a datapath gate clone whose pair of
+  registers straddles the retry buffer SRAM stood below the macro and its
+  buffer above it, 132 um apart, and the route stage delayed 1,998 of
+  1,999 leaves to meet that pair; the run was stopped. Such a gate now
+  stands at its register nearest the pair's mean (01ad328, 8 gates at the
+  grade, 4 at 133 MHz). Run 44 rebuilt the grade from its clock tree stage
+  with that fix: the clock tree stage's latest leaf came to 3.366 ns,
+  the global route sinks to 2.543 to
+  3.104 ns with 186 leaves early, the ECO's last round to a 0.514 ns
+  spread, setup +0.146 ns, and the final layout fills 52.01% of the
+  63-step core (own check passes). Its whole run had not ended at this
+  stop.
+- Power by group and power_em on both maps for both parts' release
+  layouts (on run 42's layout power_em passes, worst Metal1 density 50.1%
+  and 68.0% of the allowance on the BIST and traffic maps, drop at most
+  0.73%, and power_groups.py's groups equal sign-off's; the grade's of run
+  44 were not read), the integration notes' power and pad tables, the
+  README's tables for both parts, and both release runs.
 
-What passed in runs 39 and 40 is listed in runs/039_release_2_1.rst: at
-133 MHz every own check (clk_core skew 0.467, 0.321 and 0.272 ns at slow,
-typical and fast, insertion at most 2.763 ns, the trunk at full width,
-utilization 52.37%, scan shift, four-state, memory BIST with its fault,
-views) and every sign-off check but those three and the tool row.
+signoff/pending lists each sign-off miss that no build has yet shown
+mended, with its figure: the 133 MHz part's electrical miss of run 42,
+and the grade's hold in shift, clock pin slew and clk_rx port skew of run
+40. Run 42 shows the 133 MHz part's rows for these mended, and they are
+off the list; with the list as it stands, `signoff run
+signoff/sfb_chip.toml --only slack,clocks,electrical` on run 42's build
+reads slack and clocks PASS and electrical OPEN.
+
+The figures above come from runs 39 to 44 at the commits named; run
+42's are from commit 92bfdd7.
 
 Releases 1.2 (commit 4b8a121) and 2.0 (commit 6d2a2a1) stay buildable from
 their commits: `git worktree add ../sfb_chip-2.0 6d2a2a1`, then `make
@@ -314,15 +329,28 @@ at the top of this file, and its weaknesses so far are these:
   frame buffers, whose cause in synthesis was not traced.
 - The 62-step core was chosen from the clock tree stage's utilization on
   the 61-step core (run 36), not from a routed design of the revision; the
-  grade's routed design then filled 53.17% of it (run 40).
-- The ECO's repair_design puts in `sg13g2_buf_1` fanout buffers that drove
-  0.21 to 0.25 pF with slews up to 1.58 ns, and its later rounds missed
-  setup behind them (-0.717 ns at 133 MHz, -1.311 ns at the grade); the
-  rounds and the timing stage's sizing mended both in runs 39 and 40.
-- The clock tree stage's own balance still puts in about 2,650 delay
-  cells on placement estimates, much of which the later balances on global
-  route and extracted parasitics make redundant; the grade's late leaves
-  behind long branch wires were not made earlier (run 38, section 8).
+  grade's routed design then filled 53.17% of it (run 40), and the 133 MHz
+  part's 53.10% once the gate buffers were in (run 42). The 133 MHz die
+  goal is the 62-step die, so that part keeps 62 steps, and its margin
+  rests on the smaller gate buffers, which no whole build has shown.
+- The ECO's repair_design put in `sg13g2_buf_1` fanout buffers that drove
+  0.21 to 0.25 pF with slews up to 1.58 ns (runs 39 and 40), and in run 42
+  one before 20 loads over 750 um that no round was left to repair, which
+  failed sign-off's electrical check. repair_design is now kept off
+  `sg13g2_buf_1` and the ECO has a fourth repairing round; not yet built.
+- The clock tree stage's own balance still puts in about 2,380 delay
+  cells on placement estimates (2,650 before it balanced within each
+  clock), much of which the later balances on global route and extracted
+  parasitics make redundant; the grade's late leaves behind long branch
+  wires were not made earlier (run 38, section 8).
+- Run 42's setup slack is +0.006 ns at the slow corner, the ECO's margin
+  alone.
+- The ECO's crossing rule puts its two delay gates ahead of every register
+  with another domain's register in its fan-in, both ways, though only the
+  lane side's capture registers missed hold in shift (run 39); erx_word and
+  the core's synchronizers take 0.9 ns of cells too, which their hold in
+  shift, launched from the later lane clocks, should not need (reasoned,
+  not measured).
 - In the ECO's first round one group of leaves came about 0.1 ns earlier
   (run 39: the transmit buffers' read capture registers); the next round
   delayed them again, and the cause was not traced.
