@@ -171,6 +171,18 @@ clock network 38.52, registers 7.95, logic 2.30, macros 42.08 and pads
 12.06 mW; traffic 84.97 mW (release 2.0: 109.44 mW, -22.4%), of which
 clock network 44.20 and registers 21.45 mW. Sign-off's IR drop is 0.54%.
 
+power_em.py on run 42's two runs, excerpt at 1.25 times the BIST peak (the
+worst Metal1 line of the BIST map, then of the traffic map)::
+
+    Metal1             VDD     0.3006 mA/um     0.600   50.1%  (1246.17, 903.42)      PASS
+    Metal1             VDD     0.4078 mA/um     0.600   68.0%  (1246.17, 903.42)      PASS
+    PASS IR drop under 2% and current density at most 80% of 60% of the LEF limit on every load's map at 1.25 times the peak
+
+The picture shows run 42's final GDS, drawn by flow/sfb_chip/picture.py.
+
+.. image:: sfb_chip_2_1_run42.png
+   :width: 400
+
 With signoff/pending as it stands after this run, ``signoff run
 signoff/sfb_chip.toml --only slack,clocks,electrical`` on run 42's build
 reads slack PASS (60 of 60 items), clocks PASS (27 of 27) and electrical
@@ -219,9 +231,13 @@ The ECO's rounds::
 
 The timing stage then gave setup +0.146 ns and hold +0.064 ns at the slow
 corner (own timing), and the final layout fills **52.01%** of the 63-step
-core (own utilization check passed). The whole run and the project's other
-checks were still running when this record was written; their results are
-not given here.
+core (own utilization check passed). Of its whole run, the checks that
+had ended when this record was written passed (lock, design, size,
+structure, placement, antenna, equiv, bench 17 of 17, crossings 16 of 16,
+parasitics, electrical 28 of 28, corners, grid, coverage) but slack, which
+failed only on the pending row for hold in shift: nothing failed under it,
+so hold in shift is mended at the grade too and the row is off
+signoff/pending. The other checks' results are not given here.
 
 5 State
 =======

@@ -119,7 +119,9 @@ through:
   3.104 ns with 186 leaves early, the ECO's last round to a 0.514 ns
   spread, setup +0.146 ns, and the final layout fills 52.01% of the
   63-step core (own check passes). Its whole run had not ended at this
-  stop.
+  stop; of the checks that had, all passed (electrical 28 of 28 among
+  them) but slack, which failed only on the stale pending row for hold in
+  shift, now removed.
 - Power by group and power_em on both maps for both parts' release
   layouts (on run 42's layout power_em passes, worst Metal1 density 50.1%
   and 68.0% of the allowance on the BIST and traffic maps, drop at most
@@ -129,14 +131,15 @@ through:
 
 signoff/pending lists each sign-off miss that no build has yet shown
 mended, with its figure: the 133 MHz part's electrical miss of run 42,
-and the grade's hold in shift, clock pin slew and clk_rx port skew of run
-40. Run 42 shows the 133 MHz part's rows for these mended, and they are
+and the grade's clock pin slew and clk_rx port skew of run 40. Run 42 shows the 133 MHz part's rows for these mended, and they are
 off the list; with the list as it stands, `signoff run
 signoff/sfb_chip.toml --only slack,clocks,electrical` on run 42's build
 reads slack and clocks PASS and electrical OPEN.
 
-The figures above come from runs 39 to 44 at the commits named; run
-42's are from commit 92bfdd7.
+The figures above come from runs 39 to 44 at the commits named: run 42's
+from commit 92bfdd7, run 44's from 92bfdd7 with the clock tree stage
+script of 01ad328. runs/sfb_chip_2_1_run42.png shows run 42's final
+layout.
 
 Releases 1.2 (commit 4b8a121) and 2.0 (commit 6d2a2a1) stay buildable from
 their commits: `git worktree add ../sfb_chip-2.0 6d2a2a1`, then `make
