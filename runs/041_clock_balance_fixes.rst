@@ -234,9 +234,10 @@ corner (own timing), and the final layout fills **52.01%** of the 63-step
 core (own utilization check passed). Of its whole run, the checks that
 had ended when this record was written passed (lock, design, size,
 structure, placement, antenna, equiv, bench 17 of 17, crossings 16 of 16,
-parasitics, electrical 28 of 28, corners, grid, coverage) but slack, which
-failed only on the pending row for hold in shift: nothing failed under it,
-so hold in shift is mended at the grade too and the row is off
+parasitics, electrical 28 of 28, corners, grid, coverage, sdc) but slack
+and clocks, which failed only on their pending rows for hold in shift,
+clock pin slew and clk_rx port skew: nothing failed under them, so these
+misses of run 40 are mended at the grade too and the rows are off
 signoff/pending. The other checks' results are not given here.
 
 5 State

@@ -120,8 +120,9 @@ through:
   spread, setup +0.146 ns, and the final layout fills 52.01% of the
   63-step core (own check passes). Its whole run had not ended at this
   stop; of the checks that had, all passed (electrical 28 of 28 among
-  them) but slack, which failed only on the stale pending row for hold in
-  shift, now removed.
+  them) but slack and clocks, which failed only on their stale pending
+  rows for hold in shift, clock pin slew and clk_rx port skew, now
+  removed.
 - Power by group and power_em on both maps for both parts' release
   layouts (on run 42's layout power_em passes, worst Metal1 density 50.1%
   and 68.0% of the allowance on the BIST and traffic maps, drop at most
@@ -130,8 +131,8 @@ through:
   README's tables for both parts, and both release runs.
 
 signoff/pending lists each sign-off miss that no build has yet shown
-mended, with its figure: the 133 MHz part's electrical miss of run 42,
-and the grade's clock pin slew and clk_rx port skew of run 40. Run 42 shows the 133 MHz part's rows for these mended, and they are
+mended, with its figure: the 133 MHz part's electrical miss of run 42.
+The grade's rows of run 40 are off it, since run 44 shows them mended. Run 42 shows the 133 MHz part's rows for these mended, and they are
 off the list; with the list as it stands, `signoff run
 signoff/sfb_chip.toml --only slack,clocks,electrical` on run 42's build
 reads slack and clocks PASS and electrical OPEN.
