@@ -132,8 +132,9 @@ through:
 
 signoff/pending lists each sign-off miss that no build has yet shown
 mended, with its figure: the 133 MHz part's electrical miss of run 42.
-The grade's rows of run 40 are off it, since run 44 shows them mended. Run 42 shows the 133 MHz part's rows for these mended, and they are
-off the list; with the list as it stands, `signoff run
+The rows for hold in shift, clock pin slew and the port skews are off it:
+run 42 shows them mended at 133 MHz and run 44 at the grade. With the
+list as it stands, `signoff run
 signoff/sfb_chip.toml --only slack,clocks,electrical` on run 42's build
 reads slack and clocks PASS and electrical OPEN.
 
