@@ -130,13 +130,14 @@ through:
   44 were not read), the integration notes' power and pad tables, the
   README's tables for both parts, and both release runs.
 
-signoff/pending lists each sign-off miss that no build has yet shown
-mended, with its figure: the 133 MHz part's electrical miss of run 42.
-The rows for hold in shift, clock pin slew and the port skews are off it:
-run 42 shows them mended at 133 MHz and run 44 at the grade. With the
-list as it stands, `signoff run
-signoff/sfb_chip.toml --only slack,clocks,electrical` on run 42's build
-reads slack and clocks PASS and electrical OPEN.
+signoff/pending holds only the three routing:top_layer 'tool:' rows.
+The 133 MHz part's electrical row of run 42 is off it: the 133 MHz build
+at c86d023 (run 45, under way) passed electrical 28 of 28, and sign-off
+then failed that check on the row alone ("nothing fails under the pending
+row"), so that build's whole run was stopped and is made again at the
+commit that drops the row, whose design inputs equal c86d023's. The rows
+for hold in shift, clock pin slew and the port skews went earlier: run 42
+shows them mended at 133 MHz and run 44 at the grade.
 
 The figures above come from runs 39 to 44 at the commits named: run 42's
 from commit 92bfdd7, run 44's from 92bfdd7 with the clock tree stage
