@@ -283,7 +283,11 @@ foreach inst [$block getInsts] {
         }
     }
     set groups [neighbour_groups $loads]
+    set placed_off $gates_off_macros
     lassign [gate_place [lmap load [lindex $groups 0] {[lindex $load 0] getInst}]] x y
+    if {$gates_off_macros > $placed_off} {
+        set off_macro([$inst getName]) 1
+    }
     place_inst -name [$inst getName] -location [list $x $y] -status PLACED
     foreach group [lrange $groups 1 end] {
         set name "[$inst getName]_clone$clones"
@@ -299,7 +303,11 @@ foreach inst [$block getInsts] {
             $iterm disconnect
             $iterm connect $net
         }
+        set placed_off $gates_off_macros
         lassign [gate_place [lmap load $group {[lindex $load 0] getInst}]] x y
+        if {$gates_off_macros > $placed_off} {
+            set off_macro($name) 1
+        }
         place_inst -name $name -location [list $x $y] -status PLACED
         lappend leaf_gates $clone
         incr clones
@@ -316,11 +324,16 @@ puts "leaf gates: [llength $leaf_gates], of them clones: $clones, placed at a re
 # took the 133 MHz part to 53.10% of its core (run 42), over the point
 # around 52%. A gate of up to four registers, 1,527 of the 1,775 gates,
 # therefore takes a sg13g2_buf_2, of half the drive and 63% of the area;
-# its pins came to at most 63 ps behind a sg13g2_buf_4.
+# its pins came to at most 63 ps behind a sg13g2_buf_4. A gate placed off
+# a macro keeps the sg13g2_buf_4 whatever its loads: its registers lie on
+# either side of the macro, and at the grade a sg13g2_buf_2 before such a
+# pair (y 990 and 1,142 um, beside the retry buffer) gave 213.7 ps at the
+# typical corner (run 46).
 set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set small_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set gate_outputs {}
 set index 0
+set small_buffers 0
 foreach gate $leaf_gates {
     set output [[$gate findITerm GCLK] getNet]
     set loads {}
@@ -329,7 +342,11 @@ foreach gate $leaf_gates {
             lappend loads $iterm
         }
     }
-    set master [expr {[llength $loads] <= 4 ? $small_buffer_master : $gate_buffer_master}]
+    set master [expr {[llength $loads] <= 4 && ![info exists off_macro([$gate getName])] \
+                          ? $small_buffer_master : $gate_buffer_master}]
+    if {$master eq $small_buffer_master} {
+        incr small_buffers
+    }
     set buffer [odb::dbInst_create $block $master clk_gate_buffer$index]
     # The net's name differs from its driver's: a SPEF reader takes a
     # node "name:N" of a net named like an instance for a pin of that
@@ -347,7 +364,7 @@ foreach gate $leaf_gates {
     lappend gate_outputs $net
     incr index
 }
-puts "buffers behind leaf gates: $index"
+puts "buffers behind leaf gates: $index, of them sg13g2_buf_2: $small_buffers"
 global_connect
 
 foreach gate $leaf_gates {
