@@ -448,6 +448,57 @@ North, vdd_n0 and vss_n0   17.3 mA, 11.9%    19.2 mA, 13.3%
 (1, 2)
 =========================  ================  ================
 
+9.1 Clock gating: release 2.0 against the release 2.1 builds
+------------------------------------------------------------
+
+Release 2.1 gates the clocks of registers that do not load (doc/plan.rst,
+section 12). It is not yet released: the table gives release 2.0's
+figures (runs 32 to 34) against the layouts of runs 45 and 46, the
+release 2.1 builds at commit e2e5a08, at 1.25 times each part's peak,
+which is the BIST load in both. Run 46 (the grade) missed one sign-off
+item, clock pin slew on two registers, and the 80% density target, so its
+layout will change before release.
+
+==================================  ==============  ==============  ==============  ==============
+Figure                              133 MHz, 2.0    133 MHz, run    Grade, 2.0      Grade, run 46
+                                                    45
+==================================  ==============  ==============  ==============  ==============
+Peak power, BIST load               151.4 mW        102.8 mW        168.2 mW        118.8 mW
+Power at the traffic load           109.4 mW        84.1 mW         119.8 mW        96.6 mW
+Current of each core net            145.2 mA        94.6 mA         162.6 mA        111.1 mA
+Static IR drop, worst net           1.02%           0.73%           1.24%           0.84%
+Current density, BIST map           74.7%           49.7%           98.2%           80.7%
+Current density, traffic map        77.0%           70.0%           98.9%           76.9%
+==================================  ==============  ==============  ==============  ==============
+
+Current density is the worst Metal1 rail's share of the allowance (60%
+of the LEF DC limit), with each load's map scaled to 1.25 times the peak;
+the drop is the worst of both maps (release 2.0's from power_em.py on
+its layouts, which then judged the peak load's map alone). Each core
+supply pad's current and share of its net at 1.25 times the BIST load:
+
+==========================  ==============  ==============  ==============  ==============
+Pad                         133 MHz, 2.0    133 MHz, run    Grade, 2.0      Grade, run 46
+                                            45
+==========================  ==============  ==============  ==============  ==============
+VDD south                   41.0 mA, 28.2%  28.1 mA, 29.7%  47.0 mA, 28.9%  32.4 mA, 29.2%
+VDD east                    31.5 mA, 21.7%  21.6 mA, 22.8%  34.5 mA, 21.2%  24.1 mA, 21.7%
+VDD west                    32.3 mA, 22.3%  21.5 mA, 22.8%  30.7 mA, 18.9%  24.9 mA, 22.4%
+VDD north, vdd_n1           23.1 mA, 15.9%  13.3 mA, 14.1%  28.5 mA, 17.6%  16.9 mA, 15.2%
+VDD north, vdd_n0           17.3 mA, 11.9%  10.0 mA, 10.6%  21.8 mA, 13.4%  12.9 mA, 11.6%
+VSS south                   42.8 mA, 29.5%  29.9 mA, 31.6%  45.2 mA, 27.8%  34.1 mA, 30.7%
+VSS east                    27.8 mA, 19.2%  19.3 mA, 20.4%  32.2 mA, 19.8%  24.2 mA, 21.8%
+VSS west                    32.3 mA, 22.3%  20.9 mA, 22.1%  38.0 mA, 23.3%  24.1 mA, 21.7%
+VSS north, vss_n1           23.0 mA, 15.8%  13.4 mA, 14.2%  24.2 mA, 14.9%  15.1 mA, 13.6%
+VSS north, vss_n0           19.2 mA, 13.3%  11.1 mA, 11.8%  23.1 mA, 14.2%  13.6 mA, 12.3%
+==========================  ==============  ==============  ==============  ==============
+
+In both parts the south pads carry a larger share of their net than in
+release 2.0, and about a third less current. The grade's
+80.7% on the BIST map is over the 80% target, on a Metal1 VDD rail among
+the upper clock tree's buffers beside the rxbuf3 SRAM, not at a pad;
+it is not yet mended.
+
 10 Hand-off views
 =================
 

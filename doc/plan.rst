@@ -1305,6 +1305,10 @@ comes to about 51.5% to 51.9%, nearer 52% than at 62 steps; there the
 grid stage draws four feed straps of section 12.4, one on VDD and three on
 VSS, and the feed points it writes are those of release 2.0's grade.
 
+The release 2.1 builds at e2e5a08 (runs 45 and 46) then filled 52.86% of
+the 133 MHz part's 62-step core and 51.76% of the grade's 63-step core,
+both square, with the ``sg13g2_buf_2`` of section 12.7 behind most gates.
+
 12.6 RTL freeze
 ---------------
 
@@ -1394,7 +1398,10 @@ the 1,775 buffers' 25,764 um2 took the 133 MHz part to 53.10% of its core
 (run 42), over the point around 52%, and its die goal keeps it at 62
 steps. A gate of up to four registers, 1,527 of the 1,775 gates, now
 takes a ``sg13g2_buf_2`` (half the drive, 63% of the area), which saves
-about 8,300 um2, 0.24 points. The
+about 8,300 um2, 0.24 points. A gate placed off a macro keeps the
+``sg13g2_buf_4`` whatever its loads, since its buffer drives the wire
+round the macro: at the grade a ``sg13g2_buf_2`` before such a pair of
+registers gave 213.7 ps at the typical corner (run 46). The
 buffer behind a gate toggles only while the gate is open. The elastic
 buffer's words sit behind bank gates in clk_rx, so the rx_sym capture
 registers lie further ahead of the domain's mean arrival than the port

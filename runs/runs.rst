@@ -63,6 +63,13 @@ fast corner. Run 43 is the grade at 92bfdd7 the same way, stopped in its
 ECO. Run 44 is run 43's clone with the clock tree stage script of 01ad328,
 from the clock tree stage on, at 6 threads, with the timing stage's own
 figures; its whole run had not ended when its record was written.
+Runs 45 and 46 are both parts at e2e5a08 (design inputs of c86d023), each
+in a clean clone from an empty build folder, side by side: run 45 the
+133 MHz part by ``make signoff THREADS=8``, whose first whole run, at
+c86d023, was stopped on a stale pending row and made again at e2e5a08 on
+the same databases, and run 46 the grade by ``make signoff GRADE=150
+THREADS=6``; their figures are sign-off's, hold in shift at the fast
+corner.
 Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
@@ -115,4 +122,6 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 42   92bfdd7  sign-off   +0.006    0.00      +0.017     0         0    1.003 mm2  041_clock_balance_fixes.rst
 43   92bfdd7  stopped    n/a       n/a       n/a        0         n/a  n/a        041_clock_balance_fixes.rst
 44   92bfdd7  timing     +0.146    0.00      n/a        n/a       n/a  1.024 mm2  041_clock_balance_fixes.rst
+45   e2e5a08  sign-off   +0.126    0.00      +0.022     0         0    0.995 mm2  045_release_2_1.rst
+46   e2e5a08  sign-off   +0.171    0.00      +0.008     0         0    1.015 mm2  045_release_2_1.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

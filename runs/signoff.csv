@@ -5,38 +5,38 @@ sfb_chip,bench_power_from_ns,49700
 sfb_chip,bench_power_to_ns,88240
 sfb_chip,bench_replay_latency_ns,216.6
 sfb_chip,bench_spw_data_pct,95.05
-sfb_chip,cell_area_um2,992513
+sfb_chip,cell_area_um2,994812
 sfb_chip,core_area_um2,3.51518e+06
 sfb_chip,die_area_um2,6.76333e+06
-sfb_chip,excepted_endpoints,48232
+sfb_chip,excepted_endpoints,59568
 sfb_chip,exceptions,22
-sfb_chip,hold_slack_ns,0.049926
+sfb_chip,hold_slack_ns,0.022363
 sfb_chip,max_delays_ns,30.5
 sfb_chip,period_ns,7.5
-sfb_chip,power_mw,151.432
-sfb_chip,setup_slack_ns,0.183307
-sfb_chip,synth_cells,45483
-sfb_chip,timed_endpoints,91197
-sfb_chip,wire_length_um,3.05632e+06
+sfb_chip,power_mw,102.832
+sfb_chip,setup_slack_ns,0.126064
+sfb_chip,synth_cells,34815
+sfb_chip,timed_endpoints,101434
+sfb_chip,wire_length_um,3.01401e+06
 sfb_chip_150,bench_ack_latency_ns,210
 sfb_chip_150,bench_lane_clocks_per_word,4
 sfb_chip_150,bench_power_from_ns,49700
 sfb_chip_150,bench_power_to_ns,83940
 sfb_chip_150,bench_replay_latency_ns,215.2
 sfb_chip_150,bench_spw_data_pct,95.16
-sfb_chip_150,cell_area_um2,999245
+sfb_chip_150,cell_area_um2,1.0152e+06
 sfb_chip_150,core_area_um2,3.62948e+06
 sfb_chip_150,die_area_um2,6.92153e+06
-sfb_chip_150,excepted_endpoints,48366
+sfb_chip_150,excepted_endpoints,59766
 sfb_chip_150,exceptions,22
-sfb_chip_150,hold_slack_ns,0.065764
+sfb_chip_150,hold_slack_ns,0.007612
 sfb_chip_150,max_delays_ns,29.666
 sfb_chip_150,period_ns,6.666
-sfb_chip_150,power_mw,168.159
-sfb_chip_150,setup_slack_ns,0.107102
-sfb_chip_150,synth_cells,45796
-sfb_chip_150,timed_endpoints,91456
-sfb_chip_150,wire_length_um,3.11437e+06
+sfb_chip_150,power_mw,118.766
+sfb_chip_150,setup_slack_ns,0.170519
+sfb_chip_150,synth_cells,34937
+sfb_chip_150,timed_endpoints,101737
+sfb_chip_150,wire_length_um,3.12144e+06
 sfb_chip_trunk_eco,bench_ack_latency_ns,213
 sfb_chip_trunk_eco,bench_lane_clocks_per_word,4
 sfb_chip_trunk_eco,bench_power_from_ns,49700

@@ -15,134 +15,104 @@ Both were built at commit 86c3aa2, each in a clean clone from an empty
 build folder, side by side (runs/032_release_2_0.rst, runs 32 and 33).
 Both `make signoff` runs exited 0, and each whole run ended SIGNOFF OPEN on
 the routing:top_layer 'tool:' row alone, so neither part is signed off.
-The tables below give release 2.0's figures.
+The tables under 'Targets and results' and '150 MHz speed grade' give
+release 2.0's figures; the one before them gives release 2.1's builds.
 
 **Release 2.1 is in progress on this branch and is not released.** It
 recovers the clock power of registers that do not load, in one RTL
 revision for both parts (doc/plan.rst, section 12, DR-23 to DR-27 in
-doc/design_review.rst). Closed so far:
+doc/design_review.rst). The release builds of runs 45 and 46
+(runs/045_release_2_1.rst) ran both parts at commit e2e5a08, each in a
+clean clone from an empty build folder: the 133 MHz part closed, and the
+grade missed one sign-off item (clock pin slew on two pins) and the 80%
+current density target (80.7%), so no release commit was made.
+
+Closed:
 
 - Release 2.0's power by group, clock sinks by unit, bank load rates and
-  the cause of the grade's density hotspot, measured on its layouts
-  (run 34, runs/034_power_baseline.rst). The clock network and the
-  registers' clock pins are 94.9 of the 151.4 mW BIST load at 133 MHz. The
-  grade's south VSS feed lies 8.43 um beside its strap.
-- The clock-gated RTL, frozen for both parts at 4272240 (plan 12.6, run 35,
-  runs/035_clock_gated_rtl.rst): 12 datapath gates that shut while the
-  datapath alone is held in reset, 399 bank gates in place of load
-  multiplexers, 90.8% of clk_core registers behind a gate, 35,117 cells
-  against 45,510 at 133 MHz. The bench passes 17 of 17 at both parts,
-  coverage is 99.39%/98.75% (99.40%/98.74% at the grade) and mutants 28 of
-  30 and 18 of 20 at both, with the new survivors answered by an assertion.
-- Assertions that keep datapath and datapath bank gates shut while the
-  datapath is held, each seen to fire on a broken copy of the RTL; the
-  route table write during BIST (DR-24, `make route-bist`), seen to fail
-  with the table below the datapath gate (`make route-bist-fault`); the
-  clock gate check of DR-23 and DR-26 (scripts/check_clock_gates.tcl,
-  passing on both parts' scan chains stage and failing on both faults).
-- The grid fix at the supply pads' feeds (plan 12.4), the 62-step core for
-  the 133 MHz part and the 63-step core for the grade (plan 12.5, from the
-  routed designs of runs 39 and 40; the grade's 63-step layout of run 44
-  fills 52.01%), and
-  power_em.py judging both loads' maps scaled to 1.25 times the peak against
-  80% of the allowance. On release 2.0's grade it fails: 98.2% on the BIST
-  map, 98.9% on the traffic map.
-- Power goals of 128.7 mW (133 MHz) and 142.9 mW (grade) in each part's
-  configuration, and `make signoff` judging each part by its own
-  configuration.
-- The clock tree through the gates (run 36, plan 12.7) and a first route of
-  the 133 MHz part (run 37): no overflow, no router violation, 52.1%
-  utilization on the 62-step core, setup -0.053 ns before ECO. Sign-off's
-  power check on that route stage's database gives the BIST load 102.78 mW
-  (release 2.0: 151.43 mW, -32%) and the traffic load 81.58 mW (109.44 mW,
-  -25%), so the BIST load stays the peak and lies under the 128.7 mW goal.
-  power_em.py on both maps at 1.25 times that peak passes: worst Metal1
-  density 49.3% of the allowance on the BIST map and 68.6% on the traffic
-  map (release 2.0: 74.7%), static drop at most 0.74%, 94.5 mA a net.
-  runs/sfb_chip_2_1_route.png shows that routed layout.
+  the cause of the grade's density hotspot (run 34,
+  runs/034_power_baseline.rst): the clock network and the registers' clock
+  pins were 94.9 of the 151.4 mW BIST load at 133 MHz, and the grade's
+  south VSS feed lay 8.43 um beside its strap.
+- The clock-gated RTL, frozen for both parts at 4272240 (plan 12.6, run
+  35): 12 datapath gates that shut while the datapath alone is held in
+  reset, 399 bank gates in place of load multiplexers, 90.8% of clk_core
+  registers behind a gate. The bench passes 17 of 17 at both parts;
+  assertions keep the gates shut while the datapath is held, each seen to
+  fire on a broken copy; the route table write during BIST (DR-24, `make
+  route-bist`) fails with the table below the datapath gate (`make
+  route-bist-fault`); the clock gate check of DR-23 and DR-26
+  (scripts/check_clock_gates.tcl) passes on both layouts and fails on both
+  faults.
+- The grid fix at the supply pads' feeds (plan 12.4), the 62-step core at
+  133 MHz and the 63-step core at the grade (plan 12.5), power goals of
+  128.7 mW and 142.9 mW in each part's configuration, and power_em.py
+  judging both loads' maps at 1.25 times the peak against 80% of the
+  allowance.
+- The clock tree through the gates and its closure (plan 12.7, runs 36 to
+  44): gates cloned at the leaves, each driving its registers through one
+  buffer, balanced within each clock at the clock tree stage, again on
+  global route parasitics and in each ECO round; the trunk drawn at full
+  width by the route stage, so the trunk stage leaves the timing stage's
+  database unchanged.
+- **Run 45, the 133 MHz part at e2e5a08.** `make signoff THREADS=8`
+  exited 0, and its whole run ended SIGNOFF OPEN on the routing:top_layer
+  tool row alone (28 passed), so the part is not signed off. No release
+  run was made, since 4679565 changes its clock tree. Setup +0.126 ns and hold +0.022 ns over func,
+  shift and bist at three corners, electrical 28 of 28, crossings 16 of 16,
+  clocks 27 of 27, drc 3 of 3, lvs 24 of 24. Utilization 52.86% (square),
+  clk_core insertion 2.793 / 1.892 / 1.371 ns and skew 0.496 / 0.392 /
+  0.315 ns at slow / typical / fast, the trunk at full width; scan shift,
+  four-state, memory BIST with its fault and the clock gate check pass.
+  Power: BIST 102.83 mW (release 2.0: 151.43 mW, -32.1%;
+  goal 128.7 mW), traffic 84.14 mW. power_em.py passes: Metal1 at
+  worst 49.7% / 70.0% of the allowance on the BIST / traffic
+  maps (release 2.0: 74.7% / 77.0%), drop at most 0.73%.
+- Run 46, the grade at e2e5a08, passed every sign-off check but clocks and
+  the top_layer tool row: setup +0.171 ns, hold +0.008 ns (shift, fast),
+  electrical 28 of 28, drc 3 of 3, lvs 24 of 24, goals 4 of 4,
+  utilization 51.76% of the 63-step core. Power: BIST 118.77 mW (release
+  2.0: 168.16 mW, -29.4%; goal 142.9 mW), traffic 96.58 mW (-19.4%).
+  Its worst Metal1 density at 1.25 times the peak fell from release 2.0's
+  98.2% and 98.9% to 80.7% and 76.9% of the allowance on the BIST and
+  traffic maps, drop at most 0.84%; but 80.7% is over the 80% target (see
+  below).
 
-- Clock tree closure (run 38, runs/038_clock_tree_closure.rst, plan
-  12.7): leaf gates that the tree builder hung far from their leaf buffer
-  move to a nearer one; the route stage balances the leaves again on
-  global route parasitics and the ECO stage on extracted ones; the route
-  stage draws the router's tapers on the trunk's first net at full width
-  in place, so the trunk stage after timing leaves the database as it was.
-- Both parts built at commit 49a6ea4 in clean clones from empty build
-  folders (runs 39 and 40, runs/039_release_2_1.rst). Routed skew at the
-  slow corner 0.510 ns (133 MHz) and 0.566 ns (grade) before the ECO, and
-  0.458 ns and 0.505 ns in the ECO's last round; the trunk stage found
-  nothing narrow and left the timing stage's database unchanged.
+Open for release 2.1:
 
-- Runs 41 to 44 (runs/041_clock_balance_fixes.rst) found and mended three
-  faults of the flow on the way: the clock tree balance now works within
-  each clock, so clk_rx's word gates no longer take delay cells to match
-  clk_core (the cause of run 39's clk_rx and shift port skew misses); the
-  nets behind the gate buffers are named apart from the buffers, which a
-  SPEF reader had left partly unannotated, and every stage from the clock
-  tree on stops on a net named like an instance; trunk.py may stop a
-  widened piece's end up to 0.1 um short beside a foreign shape (the
-  grade's clk_core pad).
-- Run 42, the 133 MHz part at 92bfdd7 from an empty build folder in a
-  clean clone, showed mended every sign-off miss of run 39: crossings 16
-  of 16, hold in shift (slack passes every mode and corner), clock pin
-  slew, the rx_sym capture group's and the shift port skew. clk_core
-  insertion 2.798 / 1.838 / 1.328 ns and skew 0.484 / 0.317 / 0.261 ns at
-  slow / typical / fast, the trunk at full width (0 of 26 pieces narrow),
-  scan shift, four-state, memory BIST with its fault and the clock gate
-  check pass. Power: BIST 102.91 mW (release 2.0: 151.43 mW, -32.0%, goal
-  128.7 mW), traffic 84.97 mW.
+- **The grade's clock pin slew** (run 46): 213.68 ps at the typical
+  corner against 150 ps on the two registers behind one datapath gate
+  clone, a pair on either side of the retry buffer SRAM (y 990 and
+  1,142 um). The clone stands at one register, since the pair's mean lies
+  on the macro, and its `sg13g2_buf_2` drives the wire round the macro;
+  in run 44 a `sg13g2_buf_4` drove the same pair within the limit. A gate
+  placed off a macro now keeps the `sg13g2_buf_4` whatever its loads
+  (4679565); on each part's clock tree stage this turns 8 buffers at
+  the grade and 4 at 133 MHz into `sg13g2_buf_4`, so both parts must be
+  built again at that commit. Not yet built; signoff/pending lists the
+  miss.
+- **The grade's current density** (run 46, power_em.py): 80.7% of the
+  allowance on the BIST map at 1.25 times the peak, over the 80% target,
+  on the Metal1 VDD rail at (891.71, 1107.54) um; the traffic map reads
+  76.9%. The two rows that share that rail, between x 700 and 1,000 um,
+  hold twelve `sg13g2_buf_16` of the upper clk_core tree and of the
+  rxbuf3 SRAM's port trees, six `sg13g2_buf_8` (four gate feeds, two
+  wire buffers) and two SRAM port gates, beside the rxbuf3 macro. Not mended; the grade's
+  `make signoff` failed on it and on the slew miss.
+- Release 2.1 itself: both parts built at one commit from empty build
+  folders, both `make signoff` runs exiting 0, and both release runs.
 
-Open for release 2.1. No build at head has run to its end, no `make
-signoff` of the revision has exited 0, and no release run was made. Head's
-flow differs from run 42's by three fixes that no whole build has been
-through:
+signoff/pending holds the three routing:top_layer 'tool:' rows and the
+grade's clock pin slew row. The 133 MHz part's electrical row of run 42
+went at e2e5a08: run 45's first whole run, at c86d023, passed electrical
+28 of 28 and then failed the check on that row alone ("nothing fails under
+the pending row"), so it was stopped, the row removed, and the whole run
+made again at e2e5a08, whose design inputs equal c86d023's.
 
-- Run 42's routed design filled 53.10% of the 62-step core (own check
-  fails; the 133 MHz die goal keeps it at 62 steps): the 1,775 buffers
-  behind the gates took 25,764 um2. A gate of up to four registers now
-  drives them through a `sg13g2_buf_2` (9bbe0dd); the clock tree stage
-  trial gives 52.3% against 52.6% and a worst clock pin slew of 107 ps by
-  placement estimate at typical (routed with `sg13g2_buf_4`: 67 ps).
-- Sign-off's electrical check failed in run 42 on one net: a
-  `sg13g2_buf_1` that the ECO's last repairing round's repair_design put
-  before 20 loads over 750 um (2.891 ns against 2.507 ns, 439 fF against
-  300 fF). The ECO now has a fourth repairing round and keeps repair_design
-  off `sg13g2_buf_1` (02f1773); signoff/pending lists the miss.
-- The grade: at 92bfdd7 (run 43) a datapath gate clone whose pair of
-  registers straddles the retry buffer SRAM stood below the macro and its
-  buffer above it, 132 um apart, and the route stage delayed 1,998 of
-  1,999 leaves to meet that pair; the run was stopped. Such a gate now
-  stands at its register nearest the pair's mean (01ad328, 8 gates at the
-  grade, 4 at 133 MHz). Run 44 rebuilt the grade from its clock tree stage
-  with that fix: the clock tree stage's latest leaf came to 3.366 ns,
-  the global route sinks to 2.543 to
-  3.104 ns with 186 leaves early, the ECO's last round to a 0.514 ns
-  spread, setup +0.146 ns, and the final layout fills 52.01% of the
-  63-step core (own check passes). Its whole run had not ended at this
-  stop; of the checks that had, all passed (electrical 28 of 28 among
-  them) but slack and clocks, which failed only on their stale pending
-  rows for hold in shift, clock pin slew and clk_rx port skew, now
-  removed.
-- Power by group and power_em on both maps for both parts' release
-  layouts (on run 42's layout power_em passes, worst Metal1 density 50.1%
-  and 68.0% of the allowance on the BIST and traffic maps, drop at most
-  0.73%, and power_groups.py's groups equal sign-off's; the grade's of run
-  44 were not read), the integration notes' power and pad tables, the
-  README's tables for both parts, and both release runs.
-
-signoff/pending holds only the three routing:top_layer 'tool:' rows.
-The 133 MHz part's electrical row of run 42 is off it: the 133 MHz build
-at c86d023 (run 45, under way) passed electrical 28 of 28, and sign-off
-then failed that check on the row alone ("nothing fails under the pending
-row"), so that build's whole run was stopped and is made again at the
-commit that drops the row, whose design inputs equal c86d023's. The rows
-for hold in shift, clock pin slew and the port skews went earlier: run 42
-shows them mended at 133 MHz and run 44 at the grade.
-
-The figures above come from runs 39 to 44 at the commits named: run 42's
-from commit 92bfdd7, run 44's from 92bfdd7 with the clock tree stage
-script of 01ad328. runs/sfb_chip_2_1_run42.png shows run 42's final
-layout.
+The figures above come from runs 45 and 46 at commit e2e5a08 (design
+inputs of c86d023). runs/sfb_chip_2_1_run45.png and
+runs/sfb_chip_150_2_1_run46.png show their final layouts; the pictures
+in this file show release 2.0's.
 
 Releases 1.2 (commit 4b8a121) and 2.0 (commit 6d2a2a1) stay buildable from
 their commits: `git worktree add ../sfb_chip-2.0 6d2a2a1`, then `make
@@ -160,12 +130,49 @@ doc/design_review.rst and doc/integration.rst (notes for the chip and board
 team, hand-off views). The run table and run records are in runs/, the bench
 notes in tb/README.rst.
 
+## Release 2.1 builds (runs 45 and 46)
+
+Both parts at commit e2e5a08 (design inputs of c86d023), each in a clean
+clone from an empty build folder: `make signoff THREADS=8` (run 45) and
+`make signoff GRADE=150 THREADS=6` (run 46), judged by signoff/sfb_chip.toml
+and signoff/sfb_chip_150.toml, func, shift and bist at the slow, typical
+and fast corners (runs/045_release_2_1.rst). Release 2.0's figures are in
+the tables below this one.
+
+| Target | Limit | 133 MHz, run 45 | Grade, run 46 | Check |
+|---|---|---|---|---|
+| `make signoff` | exit 0 | exit 0 | exit 2 (clocks and power_em failed) | make |
+| Whole sign-off run | SIGNOFF PASS | OPEN on the top_layer tool row alone, 28 passed | **FAIL on clocks** (27 passed; routing open on the tool row) | signoff run |
+| Bench | all pass | 17 of 17 | 17 of 17 | signoff bench |
+| Coverage of lines and branches | 90% | 99.39% and 98.75% | 99.40% and 98.74% | signoff coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | signoff mutants |
+| Gate-level bench, equivalence, rtl | pass | 24 of 24, 6 of 6, 6 of 6 | 24 of 24, 6 of 6, 6 of 6 | signoff gatesim, equiv, rtl |
+| Routed cells, utilization | 52%, square | 50,343; 52.86% of 62 steps | 52,335; 51.76% of 63 steps | signoff size; utilization.tcl |
+| Setup, every mode and corner | 0 | +0.126 ns | +0.171 ns | signoff slack |
+| Hold, every mode and corner | 0 | +0.022 ns (shift, fast) | +0.008 ns (shift, fast) | signoff slack |
+| Slew, capacitance and fanout | Liberty and SDC limits | 28 of 28 | 28 of 28 | signoff electrical |
+| Clock pin slew, port skew | 150 ps; per port | 27 of 27; worst pin 114.5 ps | **24 of 27: 213.68 ps on 2 pins** | signoff clocks |
+| Crossings | every scheme | 16 of 16 | 16 of 16 | signoff crossings |
+| clk_core insertion, slow / typ / fast | under 3.5 ns | 2.793 / 1.892 / 1.371 ns | 3.021 / 1.964 / 1.362 ns | clock_tree.tcl |
+| clk_core skew, slow / typ / fast | under 0.6 ns | 0.496 / 0.392 / 0.315 ns | 0.505 / 0.341 / 0.243 ns | clock_tree.tcl |
+| clk_core trunk at 2x minimum width | every piece | 19 of 19 | 17 of 17 | clock_tree.tcl |
+| Gates on any clock path, macro clocks behind a datapath or bank gate | at most 1; none | pass | pass | check_clock_gates.tcl |
+| Peak power (BIST load) | 128.7 mW (133), 142.9 mW (grade) | 102.83 mW (-32.1%) | 118.77 mW (-29.4%) | signoff power, goals |
+| Traffic load | | 84.14 mW (-23.1%) | 96.58 mW (-19.4%) | signoff power |
+| Static IR drop at 1.25 x peak, both maps | under 2% | 0.73% | 0.84% | power_em.py |
+| Current density at 1.25 x peak, BIST / traffic map | at most 80% of the allowance | 49.7% / 70.0% | **80.7%** / 76.9% | power_em.py |
+| DRC with seal ring, fill and the kit's extra rules | clean | 3 of 3 | 3 of 3 | signoff drc |
+| LVS | clean | 24 of 24 | 24 of 24 | signoff lvs |
+| Memory BIST with forced fault, scan shift, four-state | pass | pass | pass | bist_gatesim.sh, scan_shift.sh, xprop_sim.sh |
+| Hand-off views at three corners | within 1 ps | pass | pass | check-views |
+
 ## Targets and results
 
 Every figure below is from run 32, release 2.0's 133 MHz part (design
 inputs of commit 86c3aa2): the whole run of the trunk ECO's configuration in
-`make signoff` (func, shift and bist at the slow, typical and fast corners,
-figures in runs/signoff.csv), its traffic power run and its own checks. Its
+`make signoff` (func, shift and bist at the slow, typical and fast
+corners), its traffic power run and its own checks. runs/signoff.csv,
+which each whole run's record rewrites, now holds run 45's figures. Its
 layout is release 1.2's (run 24) byte for byte, and every figure but
 coverage equals run 24's. Coverage, from the bench as it stands since the
 grade's runs were added to it, reaches two more lines and one more branch
@@ -333,24 +340,19 @@ at the top of this file, and its weaknesses so far are these:
   simulation runs at 133 MHz with one write time in the BIST window.
 - The revision has 121 more flip-flops than release 2.0 in three receive
   frame buffers, whose cause in synthesis was not traced.
-- The 62-step core was chosen from the clock tree stage's utilization on
-  the 61-step core (run 36), not from a routed design of the revision; the
-  grade's routed design then filled 53.17% of it (run 40), and the 133 MHz
-  part's 53.10% once the gate buffers were in (run 42). The 133 MHz die
-  goal is the 62-step die, so that part keeps 62 steps, and its margin
-  rests on the smaller gate buffers, which no whole build has shown.
-- The ECO's repair_design put in `sg13g2_buf_1` fanout buffers that drove
-  0.21 to 0.25 pF with slews up to 1.58 ns (runs 39 and 40), and in run 42
-  one before 20 loads over 750 um that no round was left to repair, which
-  failed sign-off's electrical check. repair_design is now kept off
-  `sg13g2_buf_1` and the ECO has a fourth repairing round; not yet built.
+- The 133 MHz part fills 52.86% of its 62-step core (run 45), 0.14 points
+  inside the 52% +/- 1 point band; its die goal is the 62-step die, so it
+  cannot grow, and 4679565 adds four `sg13g2_buf_4` in place of
+  `sg13g2_buf_2` (about 30 um2).
+- The smaller gate buffers widened clk_core's skew at the typical and
+  fast corners at 133 MHz: 0.392 and 0.315 ns in run 45 against 0.317 and
+  0.261 ns in run 42 (limit 0.6 ns).
+- Run 45's hold slack is +0.022 ns, in shift at the fast corner.
 - The clock tree stage's own balance still puts in about 2,380 delay
   cells on placement estimates (2,650 before it balanced within each
   clock), much of which the later balances on global route and extracted
   parasitics make redundant; the grade's late leaves behind long branch
   wires were not made earlier (run 38, section 8).
-- Run 42's setup slack is +0.006 ns at the slow corner, the ECO's margin
-  alone.
 - The ECO's crossing rule puts its two delay gates ahead of every register
   with another domain's register in its fan-in, both ways, though only the
   lane side's capture registers missed hold in shift (run 39); erx_word and
