@@ -245,9 +245,10 @@ foreach inst [$block getInsts] {
                                   [expr {[$box xMax] / double($units) + 10.0}] [expr {[$box yMax] / double($units) + 10.0}]]
     }
 }
-set gates_off_macros 0
-proc gate_place {insts} {
-    global macro_boxes gates_off_macros
+# The gates so placed are marked by name in off_macro.
+array set off_macro {}
+proc gate_place {name insts} {
+    global macro_boxes off_macro
     lassign [mean_place $insts] x y
     foreach box $macro_boxes {
         lassign $box x0 y0 x1 y1
@@ -261,7 +262,7 @@ proc gate_place {insts} {
                     set place [list $ix $iy]
                 }
             }
-            incr gates_off_macros
+            set off_macro($name) 1
             return $place
         }
     }
@@ -283,11 +284,7 @@ foreach inst [$block getInsts] {
         }
     }
     set groups [neighbour_groups $loads]
-    set placed_off $gates_off_macros
-    lassign [gate_place [lmap load [lindex $groups 0] {[lindex $load 0] getInst}]] x y
-    if {$gates_off_macros > $placed_off} {
-        set off_macro([$inst getName]) 1
-    }
+    lassign [gate_place [$inst getName] [lmap load [lindex $groups 0] {[lindex $load 0] getInst}]] x y
     place_inst -name [$inst getName] -location [list $x $y] -status PLACED
     foreach group [lrange $groups 1 end] {
         set name "[$inst getName]_clone$clones"
@@ -303,17 +300,13 @@ foreach inst [$block getInsts] {
             $iterm disconnect
             $iterm connect $net
         }
-        set placed_off $gates_off_macros
-        lassign [gate_place [lmap load $group {[lindex $load 0] getInst}]] x y
-        if {$gates_off_macros > $placed_off} {
-            set off_macro($name) 1
-        }
+        lassign [gate_place $name [lmap load $group {[lindex $load 0] getInst}]] x y
         place_inst -name $name -location [list $x $y] -status PLACED
         lappend leaf_gates $clone
         incr clones
     }
 }
-puts "leaf gates: [llength $leaf_gates], of them clones: $clones, placed at a register off a macro: $gates_off_macros"
+puts "leaf gates: [llength $leaf_gates], of them clones: $clones, placed at a register off a macro: [array size off_macro]"
 
 # The kit's clock gate has one drive strength. Behind a gate or clone, its
 # registers' clock pins reached 150 to 250 ps of slew at the typical
