@@ -367,6 +367,15 @@ parts and both must be built again at 4679565 or later; neither has been.
 signoff/pending lists the grade's slew miss until a build shows it
 mended.
 
+The stage was then run again with gate_place marking the gates itself
+(same behaviour, less state). The grade's 6_cts.odb came out byte for
+byte as before. The 133 MHz part's did not, and neither did a third run
+of the same script: the three differ only in the stage's last detailed
+placement (HPWL after 2,327,404.2, 2,327,405.9 and 2,327,404.9 um), every
+other logged figure equal. So at 4 threads the 133 MHz clock tree stage is
+not repeatable to the byte in a hand-run trial; whether ``make`` builds
+at 8 threads repeat it was not checked.
+
 4 State
 =======
 

@@ -97,13 +97,17 @@ Open for release 2.1:
   76.9%. The two rows that share that rail, between x 700 and 1,000 um,
   hold twelve `sg13g2_buf_16` of the upper clk_core tree and of the
   rxbuf3 SRAM's port trees, six `sg13g2_buf_8` (four gate feeds, two
-  wire buffers) and two SRAM port gates, beside the rxbuf3 macro. Not mended; the grade's
-  `make signoff` failed on it and on the slew miss.
+  wire buffers) and two SRAM port gates, beside the rxbuf3 macro. Not
+  mended; the grade's `make signoff` failed on it and on the slew miss.
 - Release 2.1 itself: both parts built at one commit from empty build
   folders, both `make signoff` runs exiting 0, and both release runs.
 
 signoff/pending holds the three routing:top_layer 'tool:' rows and the
-grade's clock pin slew row. The 133 MHz part's electrical row of run 42
+grade's clock pin slew row. The grade's current density miss is a miss
+of power_em.py, a project check, and stands here and in the run record
+only: signoff refuses a pending row that names no check of its
+configuration (SIGNOFF ERROR on `sfb_chip_150:power_em:current_density`).
+The 133 MHz part's electrical row of run 42
 went at e2e5a08: run 45's first whole run, at c86d023, passed electrical
 28 of 28 and then failed the check on that row alone ("nothing fails under
 the pending row"), so it was stopped, the row removed, and the whole run
