@@ -40,6 +40,9 @@ $VERILATOR -Mdir "$OUT/codec" --top-module tb_codec $RTL tb/unit/lane/tb_codec.s
 $VERILATOR -Mdir "$OUT/lane" --top-module tb_lane $RTL tb/unit/lane/tb_lane.sv \
     "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" \
     > "$OUT/build_lane.log" 2>&1 || { tail -20 "$OUT/build_lane.log"; echo "0 passed, 1 failed"; exit 1; }
+$VERILATOR -Mdir "$OUT/tx_fetch" --top-module tb_tx_fetch $RTL tb/unit/lane/tb_tx_fetch.sv \
+    "$CELLS/sg13g2_udp.v" "$CELLS/sg13g2_stdcell.v" \
+    > "$OUT/build_tx_fetch.log" 2>&1 || { tail -20 "$OUT/build_tx_fetch.log"; echo "0 passed, 1 failed"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Coders against the reference vectors, and against one wrong vector
@@ -58,6 +61,14 @@ for seed in $SEEDS; do
     expect pass "lane_seed$seed" "$OUT/lane/Vtb_lane" +seed="$seed" +events=150
 done
 expect fail lane_bit_error "$OUT/lane/Vtb_lane" +seed=1 +events=150 +inject_error
+
+# ----------------------------------------------------------------------------
+# Transmit fetch during core datapath resets at both core periods, and with
+# read_valid forced low once between clk_tx edges
+# ----------------------------------------------------------------------------
+expect pass tx_fetch_7500 "$OUT/tx_fetch/Vtb_tx_fetch" +seed=1 +core_ps=7500
+expect pass tx_fetch_6666 "$OUT/tx_fetch/Vtb_tx_fetch" +seed=2 +core_ps=6666
+expect fail tx_fetch_glitch "$OUT/tx_fetch/Vtb_tx_fetch" +seed=1 +core_ps=7500 +glitch
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
