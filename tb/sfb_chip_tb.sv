@@ -194,6 +194,13 @@ module sfb_chip_tb;
     // Lane words of the code error storm, enough for 16,384 counted errors
     localparam int STORM_WORDS = 12400;
 
+    // FCT_INTERVAL values that leave fewer cycles than a frame takes
+    localparam int SHORT_FCT_INTERVALS[3] = '{1, 2, 8};
+
+    // ACK_TIMEOUT of the ACK sweep, and its steps at the timeout
+    localparam int ACK_TIMEOUT_SHORT = 600;
+    localparam int ACK_SWEEP_STEPS   = 40;
+
     // Figures that the specification gives in time
     localparam real START_BIT_NS    = 100.0;
     localparam real SLOWEST_BIT_NS  = 500.0;
@@ -2360,6 +2367,19 @@ module sfb_chip_tb;
               $sformatf("FCT_INTERVAL lowered to 500 cycles: %0d FCTs in 20 us", u_lane.fcts_received - counted));
         reg_write(REG_FCT_INTERVAL, cycles_of(FCT_INTERVAL_NS));
 
+        // FCT_INTERVAL of a few cycles while every port sends a 100-byte
+        // packet on a VC of its own. FCTs repeat only while no frame is being
+        // sent, so each frame's EDF still goes out (link protocol, section 4)
+        u_lane.frame_fct_limit = 8;
+        foreach (SHORT_FCT_INTERVALS[i]) begin
+            reg_write(REG_FCT_INTERVAL, SHORT_FCT_INTERVALS[i]);
+            for (int p = 0; p < 4; p++)
+                send_ingress(p, make_packet(p, ADDRESS_BASE + p, 100));
+            drain(40.0, $sformatf("FCT_INTERVAL of %0d, each frame ends with its EDF (link protocol, section 4)", SHORT_FCT_INTERVALS[i]));
+        end
+        u_lane.frame_fct_limit = 0;
+        reg_write(REG_FCT_INTERVAL, cycles_of(FCT_INTERVAL_NS));
+
         // ACK_TIMEOUT lowered while a frame waits for its acknowledgement
         reg_write(REG_ACK_TIMEOUT, 'hFFFF);
         u_lane.hold_acks = 1;
@@ -2485,6 +2505,87 @@ module sfb_chip_tb;
               $sformatf("back to back: ACK after %0.1f ns, replay after %0.1f ns, both within 500 ns",
                         u_lane.ack_latency_max, u_lane.replay_latency_max));
         drain(100.0, "EDF and NACK back to back");
+
+        ack_at_timeout();
+    endtask
+
+    // One 8-byte frame at a time, its ACK sent after the delay given from the
+    // EDF's end. Held long enough, the ACK comes after the chip's timer has
+    // replayed the frame, which the partner then takes as a duplicate
+    task automatic ack_step(real delay, output bit replayed);
+        int  duplicates;
+        int  accepted;
+        int  port;
+        real start;
+        duplicates = u_lane.frames_duplicate;
+        accepted = u_lane.frames_accepted;
+        port = ack_steps % 4;
+        ack_steps++;
+        u_lane.ack_delay = delay;
+
+        // Start at a random character of the port
+        #(45.0 * real'(random.below(12)));
+        send_ingress(port, make_packet(port, ADDRESS_BASE + port, 8));
+        start = $realtime;
+        while (u_lane.frames_accepted == accepted && $realtime - start < 20000.0)
+            #100;
+        #(delay + 1000.0);
+        replayed = u_lane.frames_duplicate > duplicates;
+    endtask
+
+    int ack_steps = 0;
+
+    // An ACK that reaches the chip in the cycle in which ACK_TIMEOUT runs out
+    // releases the only frame, so no replay may start (link protocol,
+    // sections 3.1 and 3.2). The ACK's delay is first narrowed down to where
+    // the timer's replay begins, then held there by a staircase: half a
+    // clk_core cycle shorter after a step that replayed, longer after one
+    // that did not. Lane words arrive five or six clk_core cycles apart,
+    // clk_rx runs 0.5% slow and each frame starts at a random character of
+    // its port, so the ACK reaches the chip a few cycles either side of the
+    // timeout and in its last cycle at about one step in eight.
+    task automatic ack_at_timeout();
+        real early_delay;
+        real late_delay;
+        real middle;
+        real delay;
+        bit  replayed;
+        int  replays;
+        int  stale_before;
+
+        reg_write(REG_ACK_TIMEOUT, ACK_TIMEOUT_SHORT);
+        u_lane.stale_watch = 1;
+        stale_before = u_lane.stale_frames;
+        early_delay = real'(ACK_TIMEOUT_SHORT - 100) * core_period;
+        late_delay = real'(ACK_TIMEOUT_SHORT) * core_period;
+        ack_step(early_delay, replayed);
+        check(!replayed, $sformatf("an ACK held for %0.1f ns stops the acknowledge timer", early_delay));
+        ack_step(late_delay, replayed);
+        check(replayed, $sformatf("an ACK held for %0.1f ns comes after the timer's replay", late_delay));
+        for (int n = 0; n < 4; n++) begin
+            middle = (early_delay + late_delay) / 2.0;
+            ack_step(middle, replayed);
+            if (replayed)
+                late_delay = middle;
+            else
+                early_delay = middle;
+        end
+        note($sformatf("the timer's replay begins with the ACK held between %0.1f and %0.1f ns", early_delay, late_delay));
+        replays = 0;
+        delay = late_delay;
+        for (int n = 0; n < ACK_SWEEP_STEPS; n++) begin
+            ack_step(delay, replayed);
+            replays += replayed;
+            delay += replayed ? -core_period / 2.0 : core_period / 2.0;
+        end
+        u_lane.ack_delay = 0.0;
+        check(replays > 0 && replays < ACK_SWEEP_STEPS,
+              $sformatf("the ACK's delay stays at the timeout (%0d of %0d steps replayed)", replays, ACK_SWEEP_STEPS));
+        check(u_lane.stale_frames == stale_before,
+              "no ACK in the timer's last cycle replays a retry slot as a new frame (link protocol, section 3.2)");
+        u_lane.stale_watch = 0;
+        reg_write(REG_ACK_TIMEOUT, cycles_of(ACK_TIMEOUT_NS));
+        drain(50.0, "ACK at the timeout");
     endtask
 
     // ------------------------------------------------------------------------

@@ -34,6 +34,9 @@ module tb_lane_partner (
     int  storm_words     = 0;
     real idle_until      = 0.0;
     bit  log_seqs        = 0;
+    real ack_delay       = 0.0;
+    bit  stale_watch     = 0;
+    int  frame_fct_limit = 0;
     bit  answer_watch    = 0;
     bit  request_pending = 0;
     real request_end     = 0.0;
@@ -88,6 +91,8 @@ module tb_lane_partner (
     // ------------------------------------------------------------------------
     logic [35:0] forced[$];
     logic [35:0] control_queue[$];
+    logic [35:0] delayed_words[$];
+    real         delayed_due[$];
     logic [35:0] frame_queue[$];
     logic [15:0] tx_scrambler   = 16'hFFFF;
     int          fct_timer      = 0;
@@ -197,6 +202,12 @@ module tb_lane_partner (
     int       frames_bad      = 0;
     int       frames_ahead    = 0;
     int       frames_cut      = 0;
+    int       stale_frames    = 0;
+    int       fcts_in_frame   = 0;
+    int       fct_floods      = 0;
+    logic [31:0] accepted_words[16][$];
+    int       accepted_vc_of[16];
+    bit       accepted_valid[16] = '{default: 0};
     int       acks_sent       = 0;
     int       acks_held       = 0;
     int       nacks_sent      = 0;
@@ -316,6 +327,10 @@ module tb_lane_partner (
         last = 4'(rx_expect - 1);
         if ((good || rx_nacked) && hold_acks) begin
             acks_held++;
+        end else if ((good || rx_nacked) && ack_delay > 0.0) begin
+            delayed_words.push_back(control_word(CW_ACK, last, 8'd0));
+            delayed_due.push_back($realtime + ack_delay);
+            acks_sent++;
         end else if (good || rx_nacked) begin
             control_queue.push_back(control_word(CW_ACK, last, 8'd0));
             acks_sent++;
@@ -521,6 +536,10 @@ module tb_lane_partner (
             void'(release_at.pop_front());
             free_slot(release_vc.pop_front());
         end
+        while (delayed_due.size() > 0 && delayed_due[0] <= $realtime) begin
+            void'(delayed_due.pop_front());
+            forced.push_back(delayed_words.pop_front());
+        end
         if (!active)
             return;
         if (link_state == QUIET) begin
@@ -602,6 +621,10 @@ module tb_lane_partner (
         end
         frame_queue.delete();
         control_queue.delete();
+        delayed_words.delete();
+        delayed_due.delete();
+        for (int s = 0; s < 16; s++)
+            accepted_valid[s] = 0;
         tx_next_seq = 0;
         tx_base_seq = 0;
         replaying = 0;
@@ -820,6 +843,7 @@ module tb_lane_partner (
         if (rx_in_frame)
             frames_cut++;
         rx_in_frame = 1;
+        fcts_in_frame = 0;
         rx_sdf_time = word_start_time;
         rx_sdf_first = word[15:8];
         rx_sdf_second = word[23:16];
@@ -924,6 +948,8 @@ module tb_lane_partner (
                 fail($sformatf("frame seq %0d closed at %0d words without a packet end", seq, words));
             if (rx_filled[vc] >= 4 && !ignore_credit)
                 fail($sformatf("frame seq %0d on VC %0d with no free slot: credit overrun", seq, vc));
+            if (stale_watch)
+                check_stale(seq, vc);
             deliver(vc, end_mark, last_bytes);
             rx_expect = (rx_expect + 1) & 15;
             rx_nacked = 0;
@@ -936,6 +962,28 @@ module tb_lane_partner (
             frames_ahead++;
             frame_rejected();
         end
+    endfunction
+
+    // Every frame of the bench's packets differs, so a new frame equal to the
+    // one accepted eight numbers earlier is that retry slot sent again
+    function automatic void check_stale(int seq, int vc);
+        int  older;
+        bit  same;
+        older = (seq - 8) & 15;
+        same = accepted_valid[older] && accepted_vc_of[older] == vc
+               && accepted_words[older].size() == rx_words.size();
+        if (same)
+            foreach (rx_words[i])
+                if (rx_words[i] != accepted_words[older][i])
+                    same = 0;
+        if (same) begin
+            stale_frames++;
+            fail($sformatf("new frame %0d carries the data of frame %0d from its retry slot: a new frame takes its own transmit slot and the next number (link protocol, sections 2.1 and 3.2)",
+                           seq, older));
+        end
+        accepted_words[seq] = rx_words;
+        accepted_vc_of[seq] = vc;
+        accepted_valid[seq] = 1;
     endfunction
 
     function automatic void deliver(int vc, int end_mark, int last_bytes);
@@ -1012,6 +1060,14 @@ module tb_lane_partner (
             return;
         end
         fcts_received++;
+        if (rx_in_frame) begin
+            fcts_in_frame++;
+            if (frame_fct_limit > 0 && fcts_in_frame == frame_fct_limit + 1) begin
+                fct_floods++;
+                fail($sformatf("%0d FCTs inside one frame since its SDF, so its EDF waits: FCTs repeat only while no frame is being sent (link protocol, section 4)",
+                               fcts_in_frame));
+            end
+        end
         vc = int'(word[11:10]);
         chip_count[vc] = int'(word[18:16]);
         if (verbose)
