@@ -2380,6 +2380,8 @@ module sfb_chip_tb;
         u_lane.frame_fct_limit = 0;
         reg_write(REG_FCT_INTERVAL, cycles_of(FCT_INTERVAL_NS));
 
+        restart_with_full_fifo();
+
         // ACK_TIMEOUT lowered while a frame waits for its acknowledgement
         reg_write(REG_ACK_TIMEOUT, 'hFFFF);
         u_lane.hold_acks = 1;
@@ -2401,6 +2403,61 @@ module sfb_chip_tb;
         u_lane.release_acks();
         reg_write(REG_ACK_TIMEOUT, cycles_of(ACK_TIMEOUT_NS));
         drain(50.0, "timers");
+    endtask
+
+    // A port whose link restarts with its staging FIFO full sends its first
+    // FCT only once the FIFO has room, and until then stays in Connecting and
+    // sends no N-character (interface specification, section 4.2). Port 1's
+    // packets for VC 2 fill VC 2's transmit slots and port 1's staging FIFO
+    // while the partner holds every VC 2 slot. Port 1's node then goes quiet
+    // and three packets for port 1 arrive on the lane while the link is down.
+    // Both ends restart, and the node, which has room, sends its FCT in
+    // Connecting
+    task automatic restart_with_full_fifo();
+        int  cuts_before;
+        int  nchars_before;
+        real start;
+
+        u_lane.hold_slots[2] = 1;
+        for (int n = 0; n < 24; n++)
+            send_ingress(1, make_packet(1, ADDRESS_BASE + 2, 4));
+        start = $realtime;
+        while (!(u_node1.tx_credit == 0 && u_node1.pending() > 0 && u_lane.held[2] == 4)
+                && $realtime - start < 60000.0)
+            #500;
+        #5000;
+        check(u_node1.tx_credit == 0 && u_node1.pending() > 0 && u_lane.held[2] == 4,
+              $sformatf("port 1 holds its node back with VC 2's slots full (%0d packets wait)", u_node1.pending()));
+
+        // Port 1's far end goes quiet and packets for port 1 wait on VC 1
+        cuts_before = u_sb.egress_cut;
+        nchars_before = u_node1.connecting_nchars;
+        foreach (u_sb.ingress[1][i])
+            if (u_sb.ingress[1][i].sent_start >= 0.0 && u_sb.ingress[1][i].sent_end < 0.0)
+                u_sb.ingress[1][i].may_lose = 1;
+        u_node1.errors_allowed = 1;
+        u_node1.enabled = 0;
+        #3000;
+        for (int n = 0; n < 3; n++)
+            send_egress(1, make_packet(4, ADDRESS_BASE + 1, 40));
+        #2000;
+        u_node1.enabled = 1;
+
+        // Both ends in Connecting, the chip without room for its FCT
+        start = $realtime;
+        while (u_node1.state != 4 && $realtime - start < 40000.0)
+            #100;
+        #5000;
+        check(u_node1.connecting_nchars == nchars_before,
+              "port 1 sent no N-character before its own FCT while its staging FIFO was full (interface specification, section 4.2)");
+        u_lane.hold_slots[2] = 0;
+        u_lane.release_held(2);
+        wait_ports_up(60.0, "port 1 restarted with its staging FIFO full");
+        u_node1.errors_allowed = 0;
+        drain(60.0, "port 1 restarted with its staging FIFO full");
+        check(u_node1.connecting_nchars == nchars_before && u_sb.egress_cut == cuts_before,
+              $sformatf("port 1 lost no packet for its far end in the restart (%0d cut, %0d N-characters in Connecting)",
+                        u_sb.egress_cut - cuts_before, u_node1.connecting_nchars - nchars_before));
     endtask
 
     // ------------------------------------------------------------------------

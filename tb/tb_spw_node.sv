@@ -60,6 +60,7 @@ module tb_spw_node #(
     int  rx_granted       = 0;
     int  rx_outstanding   = 0;
     int  credit_errors    = 0;
+    int  connecting_nchars = 0;
 
     longint tx_bits       = 0;
     longint tx_data_bits  = 0;
@@ -446,7 +447,17 @@ module tb_spw_node #(
         rx_pending = 0;
     endfunction
 
+    // An N-character before the chip's FCT means the chip entered Run without
+    // sending one. It fails the run even where link errors are allowed
     function automatic void take_nchar(int value);
+        if (state == CONNECTING && !got_fct) begin
+            connecting_nchars++;
+            if (!error_seen)
+                fail($sformatf("N-character %0d received in Connecting, before the chip's first FCT: the chip must send its FCT before it enters Run (interface specification, section 4.2)",
+                               value));
+            link_error("N-character in Connecting");
+            return;
+        end
         if (state != RUN) begin
             link_error($sformatf("N-character %0d before Run", value));
             return;
