@@ -1983,6 +1983,82 @@ module sfb_chip_tb;
         end_disruption();
     endtask
 
+    // A far-end restart in the middle of a packet in each direction. On
+    // receive, a 600-byte packet for VC 3 goes in frames of 256, 256 and 88
+    // bytes while port 3 stalls. The first is accepted, the second fails its
+    // CRC-16 and the chip's NACK is lost, and the third is ahead of the
+    // expected number. After the restart a 40-byte packet follows on VC 3.
+    // Port 3 must end the first 256 bytes with EEP and give the 40 bytes as a
+    // packet of their own (interface specification, section 7.4). On
+    // transmit, port 1 sends a 300-byte packet on VC 2, which has one frame
+    // of credit. The partner takes the first frame but sends no ACK, and the
+    // second waits for credit until the restart. Nothing of that packet may
+    // then arrive as a good packet (link protocol, section 5.3), which the
+    // scoreboard checks.
+    task automatic restart_mid_packet();
+        tb_packet packet;
+        int       accepted;
+        int       sent;
+        int       faults_before;
+        int       cuts_before;
+        int       tails_before;
+        real      start;
+
+        reg_write(REG_ACK_TIMEOUT, 'hFFFF);
+        u_lane.ack_timeout = 1000000;
+        u_node3.credit_limit = 0;
+        cuts_before = u_sb.egress_cut;
+        tails_before = u_sb.ingress_tails;
+
+        // VC 2 left with one frame of credit
+        u_lane.hold_slots[2] = 1;
+        for (int n = 0; n < 3; n++)
+            send_ingress(0, make_packet(0, ADDRESS_BASE + 2, 8 + n));
+        start = $realtime;
+        while (u_lane.held[2] < 3 && $realtime - start < 20000.0)
+            #200;
+        check(u_lane.held[2] == 3, "three of VC 2's slots held at the partner");
+
+        // Transmit: the first frame taken, its ACK never sent
+        u_lane.hold_acks = 1;
+        accepted = u_lane.accepted_vc[2];
+        packet = make_packet(1, ADDRESS_BASE + 2, 300);
+        packet.may_lose = 1;
+        send_ingress(1, packet);
+
+        // Receive: the second frame damaged, the NACK lost
+        sent = u_lane.frames_sent;
+        faults_before = u_lane.faults_done;
+        u_lane.rx_lose_nacks = 1;
+        u_lane.inject(CW_EDF, u_lane.FAULT_FLIP, 24, 1);
+        send_egress(3, make_packet(4, ADDRESS_BASE + 3, 600));
+        start = $realtime;
+        while (!(u_lane.accepted_vc[2] > accepted && packet.sent_end >= 0.0) && $realtime - start < 100000.0)
+            #500;
+        #3000;
+        check(u_lane.frames_sent == sent + 3 && u_lane.faults_done == faults_before + 1 && u_lane.rx_lose_nacks == 0,
+              "the partner sent three frames on VC 3, the second with a bad CRC-16, and lost the chip's NACK");
+        check(u_lane.accepted_vc[2] == accepted + 1 && u_lane.held[2] == 4,
+              $sformatf("port 1's packet: %0d frame accepted without an ACK, the rest waiting for credit", u_lane.accepted_vc[2] - accepted));
+
+        // Far-end restart, then a packet of its own on VC 3
+        u_lane.answer_watch = 1;
+        u_lane.request_pending = 0;
+        u_lane.far_end_reset();
+        u_lane.hold_slots[2] = 0;
+        wait_lane_up(60.0, "restart in the middle of a packet");
+        send_egress(3, make_packet(4, ADDRESS_BASE + 3, 40));
+        u_node3.credit_limit = 56;
+        drain(150.0, "restart in the middle of a packet");
+        check(u_sb.egress_cut == cuts_before + 1,
+              $sformatf("port 3 ended the packet open at the restart with EEP, apart from the next packet (%0d cut, interface specification, section 7.4)",
+                        u_sb.egress_cut - cuts_before));
+        check(u_sb.headless == 0, "no part of port 1's packet arrived as a good packet after the restart (link protocol, section 5.3)");
+        note($sformatf("port 1's packet after the restart: %0d tails closed by EEP", u_sb.ingress_tails - tails_before));
+        reg_write(REG_ACK_TIMEOUT, 'h300);
+        u_lane.ack_timeout = 600;
+    endtask
+
     task automatic test_restarts();
         logic [31:0] value;
         int          restarts_before;
@@ -2105,6 +2181,8 @@ module sfb_chip_tb;
         traffic_on = 0;
         drain(300.0, "far-end reset");
         reg_expect(REG_RESTARTS, value + 1, "LINK_RESTARTS counts the far-end restart");
+
+        restart_mid_packet();
 
         // After a restart the chip uses its four frames of credit, no more
         restarts_before = u_lane.restarts;

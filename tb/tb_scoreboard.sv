@@ -20,6 +20,8 @@ module tb_scoreboard;
     int ingress_lost    = 0;
     int egress_lost     = 0;
     int ingress_cut     = 0;
+    int ingress_tails   = 0;
+    int headless        = 0;
     int egress_cut      = 0;
     int ingress_bytes   = 0;
     int egress_bytes    = 0;
@@ -92,6 +94,8 @@ module tb_scoreboard;
                     break;
             end
         end
+        if (tail_of_packet(vc, seen))
+            return;
         fail($sformatf("packet on VC %0d matches no port's next packet: %s", vc, seen.describe()));
         for (int p = 0; p < 4; p++) begin
             foreach (ingress[p][i]) begin
@@ -101,6 +105,43 @@ module tb_scoreboard;
                 end
             end
         end
+    endfunction
+
+    // The rest of a packet whose first frames a link restart discarded. It
+    // may arrive closed by EEP, but never as a good packet
+    function automatic bit tail_of_packet(int vc, tb_packet seen);
+        for (int p = 0; p < 4; p++) begin
+            foreach (ingress[p][i]) begin
+                tb_packet wanted;
+                wanted = ingress[p][i];
+                if ((wanted.vc_mask & (1 << vc)) == 0)
+                    continue;
+                for (int offset = 4; offset + seen.data.size() <= wanted.data.size(); offset += 4) begin
+                    bit same;
+                    same = 1;
+                    foreach (seen.data[b])
+                        if (seen.data[b] != wanted.data[offset + b]) begin
+                            same = 0;
+                            break;
+                        end
+                    if (!same)
+                        continue;
+                    if (seen.end_mark == END_EOP) begin
+                        headless++;
+                        fail($sformatf("VC %0d delivered bytes %0d to %0d of a packet from port %0d as a good packet with EOP, without its first frames (link protocol, section 5.3): %s",
+                                       vc, offset, offset + seen.data.size() - 1, p, wanted.describe()));
+                        return 1;
+                    end
+                    if (seen.end_mark == END_EEP && losable(wanted)) begin
+                        ingress_tails++;
+                        if (verbose)
+                            $display("%t scoreboard: VC %0d took the rest of %s from byte %0d, closed by EEP", $realtime, vc, wanted.describe(), offset);
+                        return 1;
+                    end
+                end
+            end
+        end
+        return 0;
     endfunction
 
     // Removes entry index and the losable entries for vc ahead of it
