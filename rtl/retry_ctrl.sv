@@ -79,7 +79,9 @@ module retry_ctrl
     logic        timer_expired;
     logic        nack_replay;
 
-    assign timer_expired = link_active && (out_count != 4'd0) && (timer >= ack_timeout);
+    // The timer replays only frames that the release of the same cycle
+    // leaves unacknowledged, since the replay starts from the new base
+    assign timer_expired = link_active && (out_count != released) && (timer >= ack_timeout);
     assign nack_replay   = nack_valid && release_ok && (out_next != 4'd0);
 
     always_ff @(posedge datapath_clk or negedge rst_n) begin
