@@ -195,12 +195,16 @@ module link_tx
     // ------------------------------------------------------------------------
     logic [NUM_VCS-1:0] fct_due;
     logic [15:0]        fct_timer;
+    logic               frame_busy;
     logic               fct_repeat;
     logic               fct_load;
     logic [1:0]         fct_vc;
     logic               fct_found;
 
-    assign fct_repeat = link_active && (step == IDLE) && (fct_timer >= fct_interval);
+    // A frame counts as sent until its EDF has left the queue, since FCTs
+    // overtake queued frame words and a short interval would starve them
+    assign frame_busy = (step != IDLE) || (queue_count != 3'd0);
+    assign fct_repeat = link_active && !frame_busy && (fct_timer >= fct_interval);
     assign fct_load   = (!fct_pending || take_fct) && fct_found;
 
     always_comb begin
@@ -240,7 +244,7 @@ module link_tx
                 end
             end
 
-            if ((step != IDLE) || fct_repeat) begin
+            if (frame_busy || fct_repeat) begin
                 fct_timer <= '0;
             end else begin
                 fct_timer <= fct_timer + 16'd1;
