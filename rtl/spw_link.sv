@@ -116,10 +116,12 @@ module spw_link
                 end
             end
 
+            // Run waits for both FCTs, the far end's held in tx_credit, since
+            // a full staging FIFO can hold back this side's own
             CONNECTING: begin
                 if (rx_error || rx_got_char || rx_got_time || (timer == TIME_12U8)) begin
                     state_next = ERROR_RESET;
-                end else if (rx_got_fct) begin
+                end else if ((rx_credit != '0) && (tx_credit != '0)) begin
                     state_next = RUN;
                 end
             end
