@@ -395,9 +395,13 @@ Lane receive           ``CTRL.lane_rx_reset``                 All ``clk_rx`` log
 through its own reset synchronizer. The soft resets are pulses of 32
 ``clk_core`` cycles made inside the chip from a register write, so they always
 meet their minimum length. That length covers the two crossing FIFOs'
-handshake: a reset of either side of lane_tx_cdc or of the elastic buffer is
-passed to the other side through a reset synchronizer and held until both sides
-have seen it, so both pointers restart together.
+handshakes. A lane transmit reset of lane_tx_cdc, and any reset of either side
+of the elastic buffer, is passed to the other side through a reset synchronizer
+and held until both sides have seen it, so both pointers restart together. The
+core datapath reset clears no pointer of lane_tx_cdc. Its ``clk_tx`` side sees
+the reset through a synchronizer and drops the words held, so the lane sends
+only whole words or IDLE, and the core side reads the FIFO as full until that
+side is empty again.
 
 8.2 What each reset does to traffic
 -----------------------------------
@@ -560,7 +564,7 @@ Signal                 Direction   Meaning
 ``ltx_write``          to lane     Write ``ltx_word`` into lane_tx_cdc
 ``ltx_word``           to lane     ``lane_word_t``
 ``ltx_used``           from lane   Entries in use as seen by the core side, 0 to 8;
-                                   8 while either side is in reset
+                                   8 while either side is in reset or drains
 ``erx_valid``          from lane   A received word is presented this cycle
 ``erx_word``           from lane   ``lane_word_t``, descrambled, IDLE included
 ``lane_aligned``       from lane   Receiver aligned, synchronized to ``clk_core``

@@ -35,28 +35,26 @@ module lane_tx_cdc
     endfunction
 
     // ------------------------------------------------------------------------
-    // Two-sided reset
+    // Reset
     // ------------------------------------------------------------------------
 
-    // A reset of either side clears both pointers at once and each side
-    // leaves it on its own clock, so neither side can see the other's
-    // pointer step back
-    logic both_n;
+    // A transmit reset clears both pointers at once, and each side leaves it
+    // on its own clock. The core datapath reset clears neither pointer,
+    // since lane_tx keeps fetching through it: the clk_tx side drains the
+    // words instead (see below).
     logic core_side_n;
     logic tx_side_n;
 
-    assign both_n = rst_core_n && rst_tx_n;
-
     rst_sync u_core_rst_sync (
         .clk       (clk_core),
-        .rst_n     (both_n),
+        .rst_n     (rst_tx_n),
         .test_mode (test_mode),
         .rst_out_n (core_side_n)
     );
 
     rst_sync u_tx_rst_sync (
         .clk       (clk_tx),
-        .rst_n     (both_n),
+        .rst_n     (rst_tx_n),
         .test_mode (test_mode),
         .rst_out_n (tx_side_n)
     );
@@ -71,7 +69,8 @@ module lane_tx_cdc
     logic [3:0] read_gray;
     logic       accept;
 
-    // used reads 8 both when full and while either side is in reset
+    // used reads 8 when full, while either side is in reset and while the
+    // clk_tx side drains
     assign accept = write && (used != 4'(DEPTH));
 
     // Each word takes its own gated clock. The flow ties the gates' test
@@ -100,6 +99,8 @@ module lane_tx_cdc
     logic [3:0] read_gray_sync;
     logic [3:0] read_seen;
     logic [3:0] write_bin_inc;
+    logic       drained;
+    logic       tx_ready;
 
     for (genvar i = 0; i < 4; i++) begin : g_read_sync
         sync u_sync (
@@ -110,6 +111,13 @@ module lane_tx_cdc
         );
     end
 
+    sync u_ready_sync (
+        .clk   (clk_core),
+        .rst_n (core_side_n),
+        .d     (drained),
+        .q     (tx_ready)
+    );
+
     assign read_seen     = from_gray(read_gray_sync);
     assign write_bin_inc = write_bin + 1'b1;
 
@@ -119,6 +127,8 @@ module lane_tx_cdc
         if (!core_side_n) begin
             write_bin  <= '0;
             write_gray <= '0;
+            used       <= 4'(DEPTH);
+        end else if (!tx_ready) begin
             used       <= 4'(DEPTH);
         end else if (accept) begin
             write_bin  <= write_bin_inc;
@@ -134,6 +144,8 @@ module lane_tx_cdc
     // ------------------------------------------------------------------------
     logic [3:0] write_gray_sync;
     logic [3:0] read_bin_next;
+    logic       core_running;
+    logic       held_words;
 
     for (genvar i = 0; i < 4; i++) begin : g_write_sync
         sync u_sync (
@@ -144,17 +156,35 @@ module lane_tx_cdc
         );
     end
 
-    assign read_valid    = (read_gray != write_gray_sync);
+    sync u_core_sync (
+        .clk   (clk_tx),
+        .rst_n (tx_side_n),
+        .d     (rst_core_n),
+        .q     (core_running)
+    );
+
+    // The core datapath reset reaches this side through a synchronizer, so
+    // read_valid and read_word change on clk_tx alone. While it is seen, and
+    // after it until the FIFO is empty, the words are read out and dropped,
+    // and the core side reads used as 8 until this side reports drained.
+    assign held_words    = (read_gray != write_gray_sync);
+    assign read_valid    = held_words && drained;
     assign read_word     = mem[read_bin[2:0]];
-    assign read_bin_next = read_bin + 4'(read && read_valid);
+    assign read_bin_next = read_bin + 4'(held_words && (read || !drained));
 
     always_ff @(posedge clk_tx or negedge tx_side_n) begin
         if (!tx_side_n) begin
             read_bin  <= '0;
             read_gray <= '0;
+            drained   <= 1'b0;
         end else begin
             read_bin  <= read_bin_next;
             read_gray <= to_gray(read_bin_next);
+            if (!core_running) begin
+                drained <= 1'b0;
+            end else if (!held_words) begin
+                drained <= 1'b1;
+            end
         end
     end
 

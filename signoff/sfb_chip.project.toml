@@ -185,11 +185,24 @@ scheme = "reset"
 from   = ["u_core.u_clk_rst.g_stretch[1].hold", "u_core.u_clk_rst.g_stretch[2].hold"]
 reason = "the lane soft resets are stretched on clk_core and released through rst_sync on clk_tx and clk_rx (interface specification, section 8.1)"
 
+# The core datapath reset is data to lane_tx_cdc's clk_tx side, which drops
+# the held words on it, and that side's drained flag returns to clk_core.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_clk_rst.u_core_rst_sync.stage2"]
+to     = ["u_core.u_lane.u_tx_cdc.u_core_sync.stage1"]
+reason = "the clk_tx side of lane_tx_cdc samples the core datapath reset through the two-stage synchronizer u_core_sync and drains on it, so lane_tx sees read_valid and read_word change on clk_tx alone (interface specification, section 8.1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_lane.u_tx_cdc.drained"]
+reason = "the drained flag reaches clk_core through the two-stage synchronizer u_ready_sync, and ltx_used reads 8 until it is seen"
+
 [[crossing]]
 scheme = "reset"
 from   = ["u_core.u_clk_rst.u_core_rst_sync.stage2", "u_core.u_clk_rst.u_tx_rst_sync.stage2",
           "u_core.u_clk_rst.u_rx_rst_sync.stage2"]
-reason = "each side of lane_tx_cdc and elastic_buf takes both domain resets through an rst_sync of its own clock, so both pointers restart together (interface specification, section 8.1)"
+reason = "the lane transmit reset reaches both sides of lane_tx_cdc, and the core datapath and lane receive resets both sides of the elastic buffer, each through an rst_sync of that side's own clock, so both pointers restart together (interface specification, section 8.1)"
 
 # Lane transmit FIFO, clk_core to clk_tx. A pointer's top bit is the same
 # in binary and Gray, and synthesis keeps either register for it.
