@@ -10,10 +10,11 @@ proc open_stage {odb} {
     read_wire_rc
 }
 
-# The functional mode, with the BIST mode timed alongside it. The two differ
-# only in bist_en, so leaving it free lets repair see the BIST paths into
-# the SRAMs, which the functional case value holds constant. A hand-off
-# view (VIEW_CORNER) keeps the functional mode alone.
+# The functional mode with bist_en left free, as the BIST mode has it. The
+# case value changes no timed path: bist_en reaches only the D pin of its
+# synchronizer in mbist_ctrl, and the macros' BIST pins come from the
+# registered BIST command, so the func and bist modes time the same paths.
+# A hand-off view (VIEW_CORNER) keeps the functional case value.
 proc read_flow_constraints {sdc} {
     read_constraints $sdc
     if {![info exists ::env(VIEW_CORNER)]} {
