@@ -135,7 +135,8 @@ does not assume that ``rx_sym`` is aligned to symbol boundaries (section 6.4).
 Each port is a SpaceWire link with data-strobe encoding, character parity,
 NULL and FCT characters, the link state machine (ErrorReset, ErrorWait, Ready,
 Started, Connecting, Run) and its 6.4 us and 12.8 us timers. A link whose
-``SPW_CFG.enable`` is 1 starts automatically. It sends at the start rate
+``SPW_CFG.enable`` is 1 starts automatically, and leaves Ready without waiting
+for a NULL (LinkStart). It sends at the start rate
 until it reaches Run, and then at ``clk_core`` / ``SPW_CFG.run_div``.
 ``run_div`` can be 3 to the divider of the slowest rate (section 2.2). A
 value below 3 is taken as 3 and a value above that divider as the divider, so
@@ -148,9 +149,11 @@ every change of either. It accepts any incoming rate from 2 Mbit/s to the
 grade's top rate. A disconnect is detected when no change is seen for the
 disconnect window after the first bit. Parity, escape and credit errors and a
 disconnect move the link to ErrorReset, count in ``SPW_ERRORS``, and end a
-packet in progress with EEP in both directions: the packet being received is
-closed with an EEP tag, and a packet being sent on the port is completed with
-EEP after the link restarts. Time codes are received and discarded.
+packet in progress with EEP in both directions. A received character is passed
+on only once the parity bit of the next token has checked it, so a packet cut
+by an error keeps the characters checked before the error, then its EEP tag. A
+packet being sent on the port is completed with EEP after the link restarts.
+Time codes are received and discarded.
 
 4.2 Flow control on the port
 ----------------------------
@@ -174,7 +177,8 @@ therefore held until the next character arrives, and an end marker that
 follows it is carried by that word. Each word carries a tag with the number of
 data bytes (1 to 4) and its end marker (none, EOP or EEP). An end marker that arrives with no data
 character since the previous one (an empty packet) is discarded and counted in
-``SPW_DROPPED``.
+``SPW_DROPPED``. A link error with no data character since the last end marker
+ends no packet and is not counted in ``SPW_DROPPED``.
 
 4.4 Routing
 -----------
@@ -188,7 +192,8 @@ counted in ``SPW_DROPPED``. The address character stays in the packet.
 Each VC takes packets from the four ports in round-robin order, one whole
 packet at a time. Packets from one port to one VC keep their order. Packets
 from different ports to one VC are interleaved only at packet boundaries, in an
-order that is free.
+order that is free. Each port has one staging FIFO, so a packet whose VC has no
+free transmit slot holds the port's later packets to every VC.
 
 The route entry is read once, when the packet starts. A write to the table
 through SPI in the same cycle as a lookup of the same entry gives the lookup
@@ -265,9 +270,9 @@ Byte n of a word is held in bits 8n+7 to 8n of its data and flagged by K bit
 n. A word whose K flags are neither all clear nor set only for byte 0 is
 discarded by the receiver. Data words are scrambled and control words are
 not. The scrambler is a 16-bit
-register ``s`` stepped once per data bit: the key bit is ``s[15]``, and the
-step is ``s <= {s[14:0], s[15]^s[4]^s[3]^s[2]}``. Each data byte is taken bit 7
-first and XORed with eight successive key bits, bytes 0 to 3 in order. Both the
+register ``s``. Each data bit is XORed with ``s[15]``, and ``s`` then steps as
+``s <= {s[14:0], s[15]^s[4]^s[3]^s[2]}``. The bits are taken bytes 0 to 3 in
+order, each byte bit 7 first. Both the
 scrambler and the descrambler are loaded with 0xFFFF at reset and by every
 SDF, sent or replayed, and only data words step them. The descrambler takes
 any word with K28.5 in byte 0 and type 0x3 in byte 1 as an SDF, whatever its
@@ -283,8 +288,9 @@ offset of the incoming 10-bit stream and takes a K28.5 symbol as byte 0 of a
 word. It reports alignment after two commas at the same offset four symbols
 apart or a multiple of four apart, and loses it after four code or disparity
 errors within 64 symbols. Each code or disparity error while aligned counts in
-``LANE_CODE_ERRORS``. While not aligned the receiver passes no word to the
-link layer.
+``LANE_CODE_ERRORS``. A word with a code or disparity error is passed on as
+decoded, for the CRCs to judge. While not aligned the receiver passes no word
+to the link layer.
 
 The transmitter sends IDLE whenever it has no other word at a word boundary.
 The receive elastic buffer holds eight words. It drops IDLE words when six or
@@ -481,11 +487,15 @@ Address     Name                  Type  Reset        Fields
 0x0022      ``NACK_TX``           RO    0            15:0 NACK words sent
 0x0023      ``NACK_RX``           RO    0            15:0 NACK words received
 0x0024      ``REPLAYS``           RO    0            15:0 replays started
-0x0025      ``CRC_ERRORS``        RO    0            15:0 CRC-8 and CRC-16 failures
+0x0025      ``CRC_ERRORS``        RO    0            15:0 CRC-8 and CRC-16 failures and control
+                                                     words of unlisted types
 0x0026      ``LANE_CODE_ERRORS``  RO    0            15:0 8B/10B code and disparity errors
 0x0027      ``LINK_RESTARTS``     RO    0            15:0 link restarts completed
 0x0100+A    ``ROUTE``             RW    0            1:0 VC, 2 valid; entry for logical address A (0 to 255)
 ==========  ====================  ====  ===========  ======================================================
+
+Bits outside the listed fields read 0 and ignore writes, and ``run_div`` reads
+back as written.
 
 When a counter's event and an SPI read meet in one cycle, the read returns
 either the old or the new value. A core datapath reset requested during an SPI
