@@ -68,14 +68,17 @@ outstanding, which makes one outstanding, and with ACK E-1 otherwise. An
 accepted frame clears the outstanding NACK. Every EDF received while the link
 runs is therefore answered with exactly one ACK or NACK. An SDF that arrives
 while a frame is open discards that frame without an answer. Data words
-outside a frame, and words beyond the 64th of a frame, are discarded.
+outside a frame are discarded. Words beyond the 64th of a frame are not
+stored, and the frame is bad because its word count differs from its SDF.
 
-A frame that found no free slot can still carry the expected number:
-when a replayed SDF arrives while the VC's slots are full and the words after
-it are lost up to the data of the next new frame of the same VC, the data and
-EDF of that frame complete the replayed SDF. The CRC-16 passes when the two
-SDFs have equal fields, but nothing was written, so the frame is answered as
-bad and replayed (case 10 of section 8).
+A frame can pass its CRC-16 with the expected number although its SDF belongs
+to another frame. When a replayed SDF arrives while the VC's slots are full
+and the words after it are lost up to the data of the next new frame of the
+same VC, the data and EDF of that frame complete the replayed SDF, and the
+CRC-16 passes when the two SDFs have equal fields. When the slots stay full
+while the data arrive, nothing is written and the frame is answered as bad
+and replayed (case 10 of section 8). Words that find a slot freed are
+written, and a frame whose every word was written is accepted.
 
 3 Acknowledgement and replay
 ============================
@@ -387,8 +390,9 @@ testbench's far end, and "chip" the design.
    * - 10
      - spliced_frame_no_slot
      - With VC 0's slots full, the partner replays a frame of VC 0; the
-       replay's data and EDF and the next SDF are dropped. Port 0 then reads
-       a slot out, and the partner's next new VC 0 frame follows.
+       replay's data and EDF and the next SDF are dropped. The partner's next
+       new VC 0 frame follows, and port 0 reads a slot out only after that
+       frame's data has arrived.
      - The frame is not committed although its CRC-16 and sequence number
        pass; the chip answers it as bad, and the replayed frame is stored
        once.
