@@ -833,6 +833,7 @@ Figure                          Goal        Measurement
                                 90          directions, of the share of SpaceWire bit
                                             times that carry data characters and end
                                             markers, with every port at 44.4 Mbit/s
+                                            and routed to a VC of its own
 ==============================  ==========  ==========================================
 
 IDLE words are not counted, because counting them would make the figure 4 by
