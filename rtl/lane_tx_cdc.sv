@@ -127,15 +127,25 @@ module lane_tx_cdc
         if (!core_side_n) begin
             write_bin  <= '0;
             write_gray <= '0;
-            used       <= 4'(DEPTH);
-        end else if (!tx_ready) begin
-            used       <= 4'(DEPTH);
         end else if (accept) begin
             write_bin  <= write_bin_inc;
             write_gray <= to_gray(write_bin_inc);
-            used       <= write_bin_inc - read_seen;
+        end
+    end
+
+    logic used_n;
+
+    assign used_n = core_side_n && rst_core_n;
+
+    always_ff @(posedge clk_core or negedge used_n) begin
+        if (!used_n) begin
+            used <= 4'(DEPTH);
+        end else if (!tx_ready) begin
+            used <= 4'(DEPTH);
+        end else if (accept) begin
+            used <= write_bin_inc - read_seen;
         end else begin
-            used       <= write_bin - read_seen;
+            used <= write_bin - read_seen;
         end
     end
 
