@@ -279,8 +279,9 @@ module tb_lane;
         end
     end
 
-    // Words caught in the FIFO by a reset must never come out
-    always @(negedge u_lane.u_tx_cdc.tx_side_n or negedge u_lane.u_tx_cdc.core_side_n) begin
+    // Words caught in the FIFO by a reset must never come out. A core
+    // datapath reset drops them once the clk_tx side has seen it.
+    always @(negedge u_lane.u_tx_cdc.tx_side_n or negedge u_lane.u_tx_cdc.drained) begin
         foreach (in_fifo[i]) flushed[in_fifo[i]] = 1'b1;
         in_fifo.delete();
     end
