@@ -11,7 +11,7 @@ SEEDS=${SEEDS:-"1 2 3 4"}
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$OUT"
 
-RTL="rtl/sfb_pkg.sv rtl/lane_pkg.sv rtl/sync.sv rtl/rst_sync.sv rtl/clk_mux.sv
+RTL="rtl/sfb_pkg.sv rtl/lane_pkg.sv rtl/icg.sv rtl/sync.sv rtl/rst_sync.sv rtl/clk_mux.sv
      rtl/scrambler.sv rtl/enc_8b10b.sv rtl/dec_8b10b.sv rtl/lane_tx_cdc.sv
      rtl/lane_tx.sv rtl/lane_rx.sv rtl/elastic_buf.sv rtl/lane.sv rtl/clk_rst.sv"
 VERILATOR="verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j $JOBS"

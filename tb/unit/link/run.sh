@@ -7,7 +7,7 @@ OUT=build/unit_link
 mkdir -p $OUT
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL \
     --assert --Mdir $OUT --top-module link_loop_tb -o link_loop_tb \
-    rtl/sfb_pkg.sv rtl/link_pkg.sv rtl/icg.sv rtl/mbist_collar.sv rtl/sram_2p.sv rtl/sram_1p.sv \
+    rtl/sfb_pkg.sv rtl/link_pkg.sv rtl/icg.sv rtl/datapath_gate.sv rtl/mbist_collar.sv rtl/sram_2p.sv rtl/sram_1p.sv \
     rtl/vc_txbuf.sv rtl/vc_rxbuf.sv rtl/lane_ctrl.sv rtl/link_rx.sv rtl/link_tx.sv rtl/retry_ctrl.sv rtl/link_layer.sv \
     $K/sg13g2_stdcell/verilog/sg13g2_stdcell.v $K/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $K/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \

@@ -10,9 +10,11 @@ BUILD=${BUILD_DIR:-$ROOT/build/unit_spw}
 THREADS=${THREADS:-2}
 mkdir -p "$BUILD"
 
-PORT_RTL="$RTL/sfb_pkg.sv $RTL/sync.sv $RTL/stage_fifo.sv $RTL/spw_rx.sv \
+CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+GATE_RTL="$RTL/icg.sv $RTL/datapath_gate.sv $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v"
+PORT_RTL="$GATE_RTL $RTL/sfb_pkg.sv $RTL/sync.sv $RTL/stage_fifo.sv $RTL/spw_rx.sv \
 $RTL/spw_tx.sv $RTL/spw_link.sv $RTL/spw_pack.sv $RTL/spw_unpack.sv $RTL/spw_port.sv"
-SWITCH_RTL="$RTL/sfb_pkg.sv $RTL/route_table.sv $RTL/vc_arbiter.sv $RTL/spw_switch.sv"
+SWITCH_RTL="$GATE_RTL $RTL/sfb_pkg.sv $RTL/route_table.sv $RTL/vc_arbiter.sv $RTL/spw_switch.sv"
 VERILATOR="verilator --binary --timing --assert --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j $THREADS"
 
 status=0

@@ -59,7 +59,9 @@ module vcbuf_tb;
     int          received = 0;
     int          freed = 0;
 
-    // Source: packets of random length, random valid
+    // Source: packets of random length, random valid. Inputs change 1 ns
+    // after the edge, because the gated datapath clocks rise later in the
+    // same time step and would otherwise take the new values.
     initial begin
         int length;
         txw_valid = 1'b0;
@@ -73,15 +75,17 @@ module vcbuf_tb;
                 n = (length - b) > 4 ? 4 : (length - b);
                 @(posedge clk);
                 while ($urandom_range(0, 3) == 0) @(posedge clk);
-                txw_valid <= 1'b1;
-                txw_data  <= $urandom;
-                txw_tag   <= '{end_mark: ((b + 4) >= length) ? (($urandom_range(0, 5) == 0) ? END_EEP : END_EOP) : END_NONE,
-                              bytes_m1: 2'(n - 1)};
+                #1;
+                txw_valid = 1'b1;
+                txw_data  = $urandom;
+                txw_tag   = '{end_mark: ((b + 4) >= length) ? (($urandom_range(0, 5) == 0) ? END_EEP : END_EOP) : END_NONE,
+                             bytes_m1: 2'(n - 1)};
                 @(negedge clk);
                 while (!txw_ready) @(negedge clk);
                 expect_q.push_back({txw_tag, txw_data});
                 @(posedge clk);
-                txw_valid <= 1'b0;
+                #1;
+                txw_valid = 1'b0;
             end
         end
     end
@@ -128,8 +132,9 @@ module vcbuf_tb;
     end
 
     // Sink with random ready
+    initial rxw_ready = 1'b0;
+
     always @(posedge clk) begin
-        rxw_ready <= ($urandom_range(0, 2) != 0);
         if (slot_freed) freed++;
         if (rst_n && rxw_valid && rxw_ready) begin
             logic [35:0] want;
@@ -140,6 +145,8 @@ module vcbuf_tb;
                 if (errors < 10) $display("mismatch %0d: got %h want %h", received, {rxw_tag, rxw_data}, want);
             end
         end
+        #1;
+        rxw_ready = ($urandom_range(0, 2) != 0);
     end
 
     initial begin
