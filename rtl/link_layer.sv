@@ -146,6 +146,7 @@ module link_layer
     logic [NUM_VCS-1:0] rx_commit;
     frame_desc_t        rx_commit_desc;
     logic [NUM_VCS-1:0] slot_freed;
+    logic               restart;
 
     vc_rxbuf u_rxbuf0 (
         .clk         (clk),
@@ -159,6 +160,7 @@ module link_layer
         .commit      (rx_commit[0]),
         .commit_desc (rx_commit_desc),
         .slot_freed  (slot_freed[0]),
+        .restart     (restart),
         .rxw_valid   (rxw_valid[0]),
         .rxw_ready   (rxw_ready[0]),
         .rxw_data    (rxw_data[0]),
@@ -179,6 +181,7 @@ module link_layer
         .commit      (rx_commit[1]),
         .commit_desc (rx_commit_desc),
         .slot_freed  (slot_freed[1]),
+        .restart     (restart),
         .rxw_valid   (rxw_valid[1]),
         .rxw_ready   (rxw_ready[1]),
         .rxw_data    (rxw_data[1]),
@@ -199,6 +202,7 @@ module link_layer
         .commit      (rx_commit[2]),
         .commit_desc (rx_commit_desc),
         .slot_freed  (slot_freed[2]),
+        .restart     (restart),
         .rxw_valid   (rxw_valid[2]),
         .rxw_ready   (rxw_ready[2]),
         .rxw_data    (rxw_data[2]),
@@ -219,6 +223,7 @@ module link_layer
         .commit      (rx_commit[3]),
         .commit_desc (rx_commit_desc),
         .slot_freed  (slot_freed[3]),
+        .restart     (restart),
         .rxw_valid   (rxw_valid[3]),
         .rxw_ready   (rxw_ready[3]),
         .rxw_data    (rxw_data[3]),
@@ -231,7 +236,6 @@ module link_layer
     // Link state
     // ------------------------------------------------------------------------
     logic       link_active;
-    logic       restart;
     logic       link_start;
     logic       init_send;
     logic [3:0] init_send_code;

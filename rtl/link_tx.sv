@@ -277,6 +277,39 @@ module link_tx
     end
 
     // ------------------------------------------------------------------------
+    // Packets cut by a restart
+    // ------------------------------------------------------------------------
+    // The far end ends an open packet with EEP when the link restarts, so
+    // the frames that remain of a packet already begun on the lane are
+    // released unsent, one a cycle, up to the one that carries its end.
+    logic [NUM_VCS-1:0] packet_open;
+    logic [NUM_VCS-1:0] dropping;
+    logic [NUM_VCS-1:0] drop;
+
+    for (genvar v = 0; v < NUM_VCS; v++) begin : g_drop
+        assign drop[v] = dropping[v] && frame_ready[v];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                packet_open[v] <= 1'b0;
+                dropping[v]    <= 1'b0;
+            end else begin
+                if (restart) begin
+                    packet_open[v] <= 1'b0;
+                end else if (commit && (frame_vc == v)) begin
+                    packet_open[v] <= desc.end_mark == END_NONE;
+                end
+
+                if (restart && packet_open[v]) begin
+                    dropping[v] <= 1'b1;
+                end else if (drop[v] && (frame_desc[v].end_mark != END_NONE)) begin
+                    dropping[v] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Scheduler: round robin over VCs with a frame, credit and a retry slot
     // ------------------------------------------------------------------------
     logic [NUM_VCS-1:0] eligible;
@@ -285,7 +318,7 @@ module link_tx
     logic               pick_found;
     logic               start_new;
 
-    assign eligible = frame_ready & credit_ok;
+    assign eligible = frame_ready & credit_ok & ~dropping;
 
     always_comb begin
         pick       = rr_next;
@@ -509,7 +542,7 @@ module link_tx
     assign lookup_slot   = replay_start ? base_seq[2:0] : replay_seq[2:0];
 
     for (genvar v = 0; v < NUM_VCS; v++) begin : g_release
-        assign frame_release[v] = commit && (frame_vc == v);
+        assign frame_release[v] = (commit && (frame_vc == v)) || drop[v];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -16,6 +16,7 @@ module vc_rxbuf
     input  logic        commit,
     input  frame_desc_t commit_desc,
     output logic        slot_freed,
+    input  logic        restart,
 
     output logic        rxw_valid,
     input  logic        rxw_ready,
@@ -39,6 +40,8 @@ module vc_rxbuf
     logic              write_ok;
     logic              commit_ok;
     logic              commit_q;
+    logic              packet_open;
+    logic [3:0]        cut;
 
     // ------------------------------------------------------------------------
     // Datapath clock
@@ -95,6 +98,7 @@ module vc_rxbuf
     logic [5:0] rd_index;
     logic       issue;
     logic       issue_last;
+    logic       hold_last;
     logic [2:0] in_flight;
     logic [2:0] out_count;
     logic       mem_rd_en;
@@ -107,11 +111,17 @@ module vc_rxbuf
     logic       valid_q2;
     logic [31:0] mem_rd_data;
 
+    // The last word of a frame without an end marker waits in its slot until
+    // the next frame is committed or a restart cuts the packet, because EEP
+    // travels only in the tag of a word still to be read.
     assign in_flight  = {2'b00, mem_rd_en} + {2'b00, valid_q1} + {2'b00, valid_q2};
-    assign issue      = rd_active && ((out_count + in_flight) < 3'(OUT_DEPTH));
     assign issue_last = rd_index == desc[rd_slot].words_m1;
-    assign issue_tag  = issue_last ? '{end_mark: desc[rd_slot].end_mark, bytes_m1: desc[rd_slot].bytes_m1}
-                                   : '{end_mark: END_NONE, bytes_m1: 2'd3};
+    assign hold_last  = issue_last && (desc[rd_slot].end_mark == END_NONE) && !cut[rd_slot]
+                        && !full[rd_slot + 2'd1];
+    assign issue      = rd_active && ((out_count + in_flight) < 3'(OUT_DEPTH)) && !hold_last;
+    assign issue_tag  = !issue_last ? '{end_mark: END_NONE, bytes_m1: 2'd3}
+                      : cut[rd_slot] ? '{end_mark: END_EEP, bytes_m1: desc[rd_slot].bytes_m1}
+                                     : '{end_mark: desc[rd_slot].end_mark, bytes_m1: desc[rd_slot].bytes_m1};
 
     always_ff @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -160,6 +170,28 @@ module vc_rxbuf
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Packets cut by a restart
+    // ------------------------------------------------------------------------
+    // A restart loses the frames that would have continued an open packet,
+    // so the last committed frame, when it has no end marker, is marked to
+    // end with EEP. A commit in the restart cycle counts as before it.
+    logic       cut_now;
+    logic [1:0] last_slot;
+
+    assign last_slot = (commit_ok || commit_q) ? wr_slot : wr_slot - 2'd1;
+    assign cut_now   = restart && (commit_ok ? (commit_desc.end_mark == END_NONE) : packet_open);
+
+    always_ff @(posedge datapath_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet_open <= 1'b0;
+        end else if (restart) begin
+            packet_open <= 1'b0;
+        end else if (commit_ok) begin
+            packet_open <= commit_desc.end_mark == END_NONE;
+        end
+    end
+
     for (genvar s = 0; s < SLOTS_PER_VC; s++) begin : g_slot
         logic        desc_enable;
         logic        desc_clk;
@@ -194,6 +226,18 @@ module vc_rxbuf
                     full[s] <= 1'b1;
                 end else if (rd_active && issue && issue_last && (rd_slot == s)) begin
                     full[s] <= 1'b0;
+                end
+            end
+        end
+
+        always_ff @(posedge datapath_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                cut[s] <= 1'b0;
+            end else begin
+                if (cut_now && (last_slot == s)) begin
+                    cut[s] <= 1'b1;
+                end else if (rd_active && issue && issue_last && (rd_slot == s)) begin
+                    cut[s] <= 1'b0;
                 end
             end
         end

@@ -16,6 +16,7 @@ module link_loop_tb;
     int          timeout_cycles;
     int          stall_period;
     bit          restart_test;
+    bit          cut_test;
 
     // ------------------------------------------------------------------------
     // Two ends
@@ -83,6 +84,31 @@ module link_loop_tb;
         return {tag, data};
     endfunction
 
+    // One packet from end e on VC v. With cut_words set, the far end should
+    // deliver only that many words, the last one closed with EEP.
+    task automatic add_packet(input int e, input int v, input int bytes, input int cut_words);
+        int words;
+        logic [31:0] data;
+        word_tag_t   tag;
+        words = (bytes + 3) / 4;
+        for (int w = 0; w < words; w++) begin
+            data = $urandom;
+            if (w == words - 1) begin
+                tag.end_mark = END_EOP;
+                tag.bytes_m1 = 2'(bytes - 1 - 4 * w);
+            end else begin
+                tag.end_mark = END_NONE;
+                tag.bytes_m1 = 2'd3;
+            end
+            source_q[e][v].push_back(pack_word(data, tag));
+            if (cut_words == 0 || w < cut_words - 1) begin
+                expect_q[1 - e][v].push_back(pack_word(data, tag));
+            end else if (w == cut_words - 1) begin
+                expect_q[1 - e][v].push_back(pack_word(data, '{end_mark: END_EEP, bytes_m1: 2'd3}));
+            end
+        end
+    endtask
+
     task automatic make_packets(input int e, input int v);
         int bytes;
         int words;
@@ -119,6 +145,8 @@ module link_loop_tb;
     int         lane_words [2];
     int         read_age [2][3];
     bit         sending [2] = '{1'b0, 1'b0};
+    bit         blocked [2] = '{1'b0, 1'b0};
+    bit         stalled [2][NUM_VCS];
     int         bubbles [2] = '{0, 0};
 
     function automatic lane_word_t idle_word();
@@ -149,6 +177,8 @@ module link_loop_tb;
         if (!$value$plusargs("timeout=%d", timeout_cycles)) timeout_cycles = 400000;
         if (!$value$plusargs("stall=%d", stall_period)) stall_period = 0;
         restart_test = $test$plusargs("restart");
+        cut_test     = $test$plusargs("cut");
+        if (cut_test) packets_per_vc = 0;
         void'($urandom(seed));
 
         for (int e = 0; e < 2; e++) begin
@@ -169,6 +199,7 @@ module link_loop_tb;
                 rxw_ready[e][v] = 1'b0;
                 words_sent[e][v] = 0;
                 words_received[e][v] = 0;
+                stalled[e][v] = 1'b0;
                 make_packets(e, v);
             end
         end
@@ -192,7 +223,7 @@ module link_loop_tb;
                     if (source_q[e][v].size() != 0) begin
                         {txw_tag[e][v], txw_data[e][v]} = source_q[e][v][0];
                     end
-                    rxw_ready[e][v] = ($urandom % 3 != 0);
+                    rxw_ready[e][v] = !stalled[e][v] && ($urandom % 3 != 0);
                 end
 
                 // lane_tx_cdc: the write seen at this edge, then a read
@@ -241,7 +272,7 @@ module link_loop_tb;
                 end
 
                 // Far end's elastic buffer output, with faults
-                erx_valid[1 - e] = line_valid[e][PIPE_DELAY - 1];
+                erx_valid[1 - e] = line_valid[e][PIPE_DELAY - 1] && !blocked[e];
                 erx_word[1 - e]  = line_word[e][PIPE_DELAY - 1];
                 if (erx_valid[1 - e] && (error_rate != 0) && ($urandom % error_rate == 0)) begin
                     if ($urandom % 2 == 0) begin
@@ -349,10 +380,73 @@ module link_loop_tb;
         end while ((words_left() != 0) && (cycle < timeout_cycles) && (mismatches == 0));
     endtask
 
+    // ------------------------------------------------------------------------
+    // Packets open across a restart
+    // ------------------------------------------------------------------------
+    // Receive: VC 0 of end 1 is stalled, its first frame of a 600-byte packet
+    // is accepted, the rest is lost on the lane, and end 0 restarts the link.
+    // Transmit: VC 1 of end 1 holds two frames, so end 0's third frame of a
+    // 600-byte packet waits for credit while end 1 restarts the link. Both
+    // cut packets must end with EEP after their delivered frames, and the
+    // 40-byte packet sent after each restart must arrive on its own.
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge clk);
+        #1;
+    endtask
+
+    task automatic toggle_enable(input int e);
+        int earlier [2];
+        earlier = restarts;
+        enable[e] = 1'b0;
+        wait_cycles(100);
+        enable[e] = 1'b1;
+        wait ((restarts[0] > earlier[0]) && (restarts[1] > earlier[1]));
+        wait_cycles(1);
+    endtask
+
+    task automatic cut_sequence();
+        int base;
+        wait ((restarts[0] == 1) && (restarts[1] == 1));
+
+        stalled[1][0] = 1'b1;
+        base = frames_received[1];
+        add_packet(0, 0, 600, 64);
+        wait (frames_received[1] == base + 1);
+        blocked[0] = 1'b1;
+        wait_cycles(300);
+        enable[0] = 1'b0;
+        wait_cycles(100);
+        blocked[0] = 1'b0;
+        enable[0] = 1'b1;
+        wait ((restarts[0] == 2) && (restarts[1] == 2));
+        add_packet(0, 0, 40, 0);
+        wait_cycles(2000);
+        stalled[1][0] = 1'b0;
+        drain();
+
+        stalled[1][1] = 1'b1;
+        base = frames_received[1];
+        add_packet(0, 1, 500, 0);
+        wait (frames_received[1] == base + 2);
+        add_packet(0, 1, 600, 128);
+        wait (frames_received[1] == base + 4);
+        wait (source_q[0][1].size() == 0);
+        wait_cycles(300);
+        toggle_enable(1);
+        add_packet(0, 1, 40, 0);
+        wait_cycles(2000);
+        stalled[1][1] = 1'b0;
+        drain();
+    endtask
+
     initial begin
         bit pass;
         wait (rst_n);
-        drain();
+        if (cut_test) begin
+            cut_sequence();
+        end else begin
+            drain();
+        end
 
         // Restart of one end with nothing outstanding, then a second load
         if (restart_test && (words_left() == 0)) begin
@@ -384,6 +478,10 @@ module link_loop_tb;
         pass = (words_left() == 0) && (mismatches == 0);
         if (($test$plusargs("full_rate")) && ((bubbles[0] != 0) || (bubbles[1] != 0))) begin
             $display("ERROR lane words left empty inside frames");
+            pass = 1'b0;
+        end
+        if (cut_test && ((restarts[0] != 3) || (restarts[1] != 3))) begin
+            $display("ERROR cut test: link restarts %0d and %0d, want 3 each", restarts[0], restarts[1]);
             pass = 1'b0;
         end
         if (restart_test && ((restarts[0] != 2) || (restarts[1] != 2))) begin

@@ -16,7 +16,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wn
     $K/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     tb/unit/link/link_loop_tb.sv > $OUT/build.log 2>&1 || { tail -30 $OUT/build.log; exit 1; }
 if [ $# -eq 0 ]; then
-    set -- "+seed=1" "+seed=2 +error_rate=30" "+seed=3 +error_rate=60 +restart"
+    set -- "+seed=1" "+seed=2 +error_rate=30" "+seed=3 +error_rate=60 +restart" "+seed=4 +error_rate=0 +cut"
 fi
 status=0
 for run in "$@"; do

@@ -40,6 +40,7 @@ module vcbuf_tb;
     logic        commit;
     frame_desc_t commit_desc;
     logic        slot_freed;
+    logic        restart = 1'b0;
     logic        rxw_valid;
     logic        rxw_ready;
     logic [31:0] rxw_data;
@@ -48,7 +49,7 @@ module vcbuf_tb;
     vc_rxbuf u_rx (
         .clk (clk), .rst_n (rst_n), .cfg_rst_n (rst_n), .scan_en (1'b0),
         .slot_free (slot_free), .wr_en (wr_en), .wr_index (wr_index), .wr_data (wr_data),
-        .commit (commit), .commit_desc (commit_desc), .slot_freed (slot_freed),
+        .commit (commit), .commit_desc (commit_desc), .slot_freed (slot_freed), .restart (restart),
         .rxw_valid (rxw_valid), .rxw_ready (rxw_ready), .rxw_data (rxw_data), .rxw_tag (rxw_tag),
         .bist_cmd (bist_cmd), .bist_fail (fail_rx)
     );
