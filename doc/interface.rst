@@ -369,8 +369,24 @@ sends restart done, and an end in run answers a further answer with restart
 done. Requests received while quiet, and INIT words with any other value, are
 ignored. ``CTRL.link_enable`` at 0
 holds the link quiet. Frames that were sent and not acknowledged
-at the restart are lost; frames still in transmit buffers are kept and sent
-after it. The handshake is specified in the link protocol document.
+at the restart are lost. Frames still in transmit buffers are kept and sent
+after it, except the rest of a packet that the restart cut. The handshake is
+specified in the link protocol document.
+
+A packet is never continued across a restart. When the last frame that an
+end accepted on a VC before the restart has no end marker, the end closes that
+packet with EEP on the frame's last word, and the VC's SpaceWire port
+(section 4.5) sends EEP right after that word's bytes.
+When the last frame that an end sent on a VC has no end marker, the end
+discards the rest of that packet unsent, up to and including the frame that
+carries its end. The next packet on the VC is therefore delivered on its own,
+and a packet of which no frame was accepted before the restart is not
+delivered at all. Because EEP travels with a data word, the last word of an
+accepted frame without an end marker stays in its receive slot until the next
+frame of its VC is accepted or the link restarts. These rules apply at every
+restart of the link state, so they also hold after a core datapath reset or
+memory BIST of either end, where the end that was reset has already discarded
+every packet that it held (section 8.2).
 
 8 Resets
 ========

@@ -192,10 +192,11 @@ RUN        restart, to ANSWER   send done           discarded
 
 A restart of the link state at an end discards its unacknowledged frames and
 its retry descriptors, sets its next and expected sequence numbers to 0,
-clears its outstanding NACK, and sets its credit counts as section 4 gives.
-Frames in the transmit buffers are kept, and so is a frame abandoned while
-being sent. Frames in the receive buffers are kept and read out as usual.
-``LINK_RESTARTS`` counts every entry to RUN.
+clears its outstanding NACK, sets its credit counts as section 4 gives, and
+cuts the packets left open on each VC (section 5.3). Frames in the transmit
+buffers are kept, and so is a frame abandoned while being sent, unless they
+belong to a packet that the restart cut. Frames in the receive buffers are
+kept and read out as usual. ``LINK_RESTARTS`` counts every entry to RUN.
 
 5.3 Frames lost at a restart
 ----------------------------
@@ -204,8 +205,33 @@ A frame that was unacknowledged at a restart is lost unless the far end had
 already accepted it. A frame accepted before the restart is delivered once
 and never again: it is not replayed after the restart, because the far end,
 which may not have been reset, would take it as new. Frames in the transmit
-buffers of an end that was not reset are sent after the restart. A reset end
-loses every frame held in its own buffers.
+buffers of an end that was not reset are sent after the restart, except the
+rest of a cut packet. A reset end loses every frame held in its own buffers.
+
+Since lost frames are not sent again, a packet is never continued across a
+restart. A VC's packet is open at the sender when the last new frame whose EDF
+was built on that VC has no end marker, and open at the receiver when the last
+frame accepted on that VC has none. A restart cuts every open packet at both
+ends:
+
+- The receiver closes the packet with EEP on the last word of that frame,
+  with the byte count of its SDF. A frame accepted in the cycle of the
+  restart counts as accepted before it.
+- The sender releases the packet's remaining frames from its transmit slots
+  without sending them, one per cycle, up to and including the frame that
+  carries its end, also when they close only after the restart. They take no
+  sequence number and no credit.
+
+The first frame on the VC after the restart therefore starts a new packet. A
+packet is delivered whole, as the part accepted before the restart closed with
+EEP, or not at all. The same holds after a core datapath reset or memory BIST
+of either end, because the far end's link state restarts at its handshake.
+
+So that EEP can still be given, the receive buffer reads out the last word of
+a frame without an end marker only once the next frame of its VC has been
+accepted, or with EEP after a restart. Until then the slot counts as occupied
+(section 4). Only the newest frame of a VC can wait like this, so the VC's
+other slots keep granting credit.
 
 5.4 Quiet time
 --------------
