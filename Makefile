@@ -42,7 +42,7 @@ export BUILD THREADS DESIGN_JSON CORE_PERIOD_NS GRADE
 
 .DELETE_ON_ERROR:
 .PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route eco timing trunk final gds views handoff pictures \
-	signoff check-floorplan check-floorplan-faults check-clock-gates check-clock-gates-faults route-bist route-bist-fault check-views check-base-layers early clean FORCE
+	signoff check-floorplan check-floorplan-faults check-routed-layers check-routed-layers-faults check-clock-gates check-clock-gates-faults route-bist route-bist-fault check-views check-base-layers early clean FORCE
 
 all: gds
 
@@ -251,6 +251,23 @@ check-clock-gates-faults: $(BUILD)/$(CLOCK_GATE_STAGE).odb
 		grep "^FAIL.*behind" $(LOGS)/check_clock_gates_$$fault.log || { tail -3 $(LOGS)/check_clock_gates_$$fault.log; exit 1; }; \
 	done
 
+# Routed signal wiring on the final database, on the limits' top_layer or
+# below, then once more with one net redrawn on TopMetal1, which must fail.
+check-routed-layers: $(BUILD)/8_final.odb
+	@mkdir -p $(LOGS)
+	ODB=$< LIMITS=signoff/$(NAME).limits.toml $(OPENROAD) scripts/check_routed_layers.tcl > $(LOGS)/check_routed_layers.log 2>&1 \
+		|| { grep -v '^\[' $(LOGS)/check_routed_layers.log | tail -40; exit 1; }
+	@grep -v '^\[' $(LOGS)/check_routed_layers.log
+
+check-routed-layers-faults: $(BUILD)/8_final.odb
+	@mkdir -p $(LOGS)
+	@if ODB=$< LIMITS=signoff/$(NAME).limits.toml ROUTED_LAYERS_FAULT=top $(OPENROAD) scripts/check_routed_layers.tcl \
+			> $(LOGS)/check_routed_layers_top.log 2>&1; then \
+		echo "check_routed_layers passed with a net on TopMetal1"; exit 1; \
+	fi
+	@grep -q "^fault top:" $(LOGS)/check_routed_layers_top.log || { echo "the fault was not injected"; exit 1; }
+	@grep "^FAIL.*TopMetal1" $(LOGS)/check_routed_layers_top.log || { tail -3 $(LOGS)/check_routed_layers_top.log; exit 1; }
+
 # The check must fail on a turned macro and on pads swapped between sides.
 check-floorplan-faults: $(BUILD)/4_1_scan_chains.odb
 	@for fault in turn swap; do \
@@ -318,14 +335,15 @@ TRAFFIC_WORKLOAD := test=workload,seed=1
 else
 TRAFFIC_WORKLOAD := test=workload,seed=1,spw_bit_ns=20
 endif
-OWN_CHECKS       := selftest utilization clock_tree clock_gates check_views trunk_unchanged scan_shift xprop_sim \
-                    bist_gatesim bist_fault
+OWN_CHECKS       := selftest utilization clock_tree clock_gates routed_layers check_views trunk_unchanged scan_shift \
+                    xprop_sim bist_gatesim bist_fault
 
 run_selftest     = bash scripts/selftest.sh
 run_utilization  = ODB=$(BUILD)/8_final.odb $(OPENROAD) scripts/utilization.tcl
 run_clock_tree   = (status=0; for corner in slow typ fast; do CORNER=$$corner ODB=$(BUILD)/8_final.odb \
                    SPEF=$(HANDOFF)/sfb_chip_$$corner.spef $(OPENROAD) scripts/clock_tree.tcl || status=1; done; exit $$status)
 run_clock_gates  = $(MAKE) --no-print-directory check-clock-gates check-clock-gates-faults
+run_routed_layers = $(MAKE) --no-print-directory check-routed-layers check-routed-layers-faults
 run_check_views  = $(MAKE) --no-print-directory check-views
 run_base_layers  = $(MAKE) --no-print-directory check-base-layers
 # The trunk stage must leave the timing stage's database unchanged.

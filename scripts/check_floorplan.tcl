@@ -309,25 +309,19 @@ foreach setting [list $signal_layers $clock_layers] {
 }
 set supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $supply_level} {
-                    fail "[$net getName] has wiring on [[$box getTechLayer] getName]"
-                }
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $supply_level} {
+                fail "[$net getName] has wiring on [[$box getTechLayer] getName]"
             }
-        }
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach layer_name [lsort -unique [regexp -all -inline {Metal\d|TopMetal\d} [odb::dbWire_getShapes $wire]]] {
-        if {[[$tech findLayer $layer_name] getRoutingLevel] > $top_level} {
-            fail "signal net [$net getName] is routed on $layer_name"
         }
     }
 }
-pass "signals up to $top_layer ($signal_layers), supplies up to $top_supply_layer"
+
+# Routed signal wiring is held to top_layer on the final database by
+# scripts/check_routed_layers.tcl.
+pass "the flow routes signals up to $top_layer ($signal_layers), supplies up to $top_supply_layer"
 
 # ----------------------------------------------------------------------
 # Scan chains
