@@ -68,14 +68,17 @@ outstanding, which makes one outstanding, and with ACK E-1 otherwise. An
 accepted frame clears the outstanding NACK. Every EDF received while the link
 runs is therefore answered with exactly one ACK or NACK. An SDF that arrives
 while a frame is open discards that frame without an answer. Data words
-outside a frame, and words beyond the 64th of a frame, are discarded.
+outside a frame are discarded. Words beyond the 64th of a frame are not
+stored, and the frame is bad because its word count differs from its SDF.
 
-A frame that found no free slot can still carry the expected number:
-when a replayed SDF arrives while the VC's slots are full and the words after
-it are lost up to the data of the next new frame of the same VC, the data and
-EDF of that frame complete the replayed SDF. The CRC-16 passes when the two
-SDFs have equal fields, but nothing was written, so the frame is answered as
-bad and replayed (case 10 of section 8).
+A frame can pass its CRC-16 with the expected number although its SDF belongs
+to another frame. When a replayed SDF arrives while the VC's slots are full
+and the words after it are lost up to the data of the next new frame of the
+same VC, the data and EDF of that frame complete the replayed SDF, and the
+CRC-16 passes when the two SDFs have equal fields. When the slots stay full
+while the data arrive, nothing is written and the frame is answered as bad
+and replayed (case 10 of section 8). Words that find a slot freed are
+written, and a frame whose every word was written is accepted.
 
 3 Acknowledgement and replay
 ============================
@@ -192,10 +195,11 @@ RUN        restart, to ANSWER   send done           discarded
 
 A restart of the link state at an end discards its unacknowledged frames and
 its retry descriptors, sets its next and expected sequence numbers to 0,
-clears its outstanding NACK, and sets its credit counts as section 4 gives.
-Frames in the transmit buffers are kept, and so is a frame abandoned while
-being sent. Frames in the receive buffers are kept and read out as usual.
-``LINK_RESTARTS`` counts every entry to RUN.
+clears its outstanding NACK, sets its credit counts as section 4 gives, and
+cuts the packets left open on each VC (section 5.3). Frames in the transmit
+buffers are kept, and so is a frame abandoned while being sent, unless they
+belong to a packet that the restart cut. Frames in the receive buffers are
+kept and read out as usual. ``LINK_RESTARTS`` counts every entry to RUN.
 
 5.3 Frames lost at a restart
 ----------------------------
@@ -204,8 +208,33 @@ A frame that was unacknowledged at a restart is lost unless the far end had
 already accepted it. A frame accepted before the restart is delivered once
 and never again: it is not replayed after the restart, because the far end,
 which may not have been reset, would take it as new. Frames in the transmit
-buffers of an end that was not reset are sent after the restart. A reset end
-loses every frame held in its own buffers.
+buffers of an end that was not reset are sent after the restart, except the
+rest of a cut packet. A reset end loses every frame held in its own buffers.
+
+Since lost frames are not sent again, a packet is never continued across a
+restart. A VC's packet is open at the sender when the last new frame whose EDF
+was built on that VC has no end marker, and open at the receiver when the last
+frame accepted on that VC has none. A restart cuts every open packet at both
+ends:
+
+- The receiver closes the packet with EEP on the last word of that frame,
+  with the byte count of its SDF. A frame accepted in the cycle of the
+  restart counts as accepted before it.
+- The sender releases the packet's remaining frames from its transmit slots
+  without sending them, one per cycle, up to and including the frame that
+  carries its end, also when they close only after the restart. They take no
+  sequence number and no credit.
+
+The first frame on the VC after the restart therefore starts a new packet. A
+packet is delivered whole, as the part accepted before the restart closed with
+EEP, or not at all. The same holds after a core datapath reset or memory BIST
+of either end, because the far end's link state restarts at its handshake.
+
+So that EEP can still be given, the receive buffer reads out the last word of
+a frame without an end marker only once the next frame of its VC has been
+accepted, or with EEP after a restart. Until then the slot counts as occupied
+(section 4). Only the newest frame of a VC can wait like this, so the VC's
+other slots keep granting credit.
 
 5.4 Quiet time
 --------------
@@ -387,8 +416,9 @@ testbench's far end, and "chip" the design.
    * - 10
      - spliced_frame_no_slot
      - With VC 0's slots full, the partner replays a frame of VC 0; the
-       replay's data and EDF and the next SDF are dropped. Port 0 then reads
-       a slot out, and the partner's next new VC 0 frame follows.
+       replay's data and EDF and the next SDF are dropped. The partner's next
+       new VC 0 frame follows, and port 0 reads a slot out only after that
+       frame's data has arrived.
      - The frame is not committed although its CRC-16 and sequence number
        pass; the chip answers it as bad, and the replayed frame is stored
        once.

@@ -195,12 +195,16 @@ module link_tx
     // ------------------------------------------------------------------------
     logic [NUM_VCS-1:0] fct_due;
     logic [15:0]        fct_timer;
+    logic               frame_busy;
     logic               fct_repeat;
     logic               fct_load;
     logic [1:0]         fct_vc;
     logic               fct_found;
 
-    assign fct_repeat = link_active && (step == IDLE) && (fct_timer >= fct_interval);
+    // A frame counts as sent until its EDF has left the queue, since FCTs
+    // overtake queued frame words and a short interval would starve them
+    assign frame_busy = (step != IDLE) || (queue_count != 3'd0);
+    assign fct_repeat = link_active && !frame_busy && (fct_timer >= fct_interval);
     assign fct_load   = (!fct_pending || take_fct) && fct_found;
 
     always_comb begin
@@ -240,7 +244,7 @@ module link_tx
                 end
             end
 
-            if ((step != IDLE) || fct_repeat) begin
+            if (frame_busy || fct_repeat) begin
                 fct_timer <= '0;
             end else begin
                 fct_timer <= fct_timer + 16'd1;
@@ -277,6 +281,39 @@ module link_tx
     end
 
     // ------------------------------------------------------------------------
+    // Packets cut by a restart
+    // ------------------------------------------------------------------------
+    // The far end ends an open packet with EEP when the link restarts, so
+    // the frames that remain of a packet already begun on the lane are
+    // released unsent, one a cycle, up to the one that carries its end.
+    logic [NUM_VCS-1:0] packet_open;
+    logic [NUM_VCS-1:0] dropping;
+    logic [NUM_VCS-1:0] drop;
+
+    for (genvar v = 0; v < NUM_VCS; v++) begin : g_drop
+        assign drop[v] = dropping[v] && frame_ready[v];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                packet_open[v] <= 1'b0;
+                dropping[v]    <= 1'b0;
+            end else begin
+                if (restart) begin
+                    packet_open[v] <= 1'b0;
+                end else if (commit && (frame_vc == v)) begin
+                    packet_open[v] <= desc.end_mark == END_NONE;
+                end
+
+                if (restart && packet_open[v]) begin
+                    dropping[v] <= 1'b1;
+                end else if (drop[v] && (frame_desc[v].end_mark != END_NONE)) begin
+                    dropping[v] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Scheduler: round robin over VCs with a frame, credit and a retry slot
     // ------------------------------------------------------------------------
     logic [NUM_VCS-1:0] eligible;
@@ -285,7 +322,7 @@ module link_tx
     logic               pick_found;
     logic               start_new;
 
-    assign eligible = frame_ready & credit_ok;
+    assign eligible = frame_ready & credit_ok & ~dropping;
 
     always_comb begin
         pick       = rr_next;
@@ -509,7 +546,7 @@ module link_tx
     assign lookup_slot   = replay_start ? base_seq[2:0] : replay_seq[2:0];
 
     for (genvar v = 0; v < NUM_VCS; v++) begin : g_release
-        assign frame_release[v] = commit && (frame_vc == v);
+        assign frame_release[v] = (commit && (frame_vc == v)) || drop[v];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

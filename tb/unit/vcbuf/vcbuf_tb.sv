@@ -40,6 +40,7 @@ module vcbuf_tb;
     logic        commit;
     frame_desc_t commit_desc;
     logic        slot_freed;
+    logic        restart = 1'b0;
     logic        rxw_valid;
     logic        rxw_ready;
     logic [31:0] rxw_data;
@@ -48,7 +49,7 @@ module vcbuf_tb;
     vc_rxbuf u_rx (
         .clk (clk), .rst_n (rst_n), .cfg_rst_n (rst_n), .scan_en (1'b0),
         .slot_free (slot_free), .wr_en (wr_en), .wr_index (wr_index), .wr_data (wr_data),
-        .commit (commit), .commit_desc (commit_desc), .slot_freed (slot_freed),
+        .commit (commit), .commit_desc (commit_desc), .slot_freed (slot_freed), .restart (restart),
         .rxw_valid (rxw_valid), .rxw_ready (rxw_ready), .rxw_data (rxw_data), .rxw_tag (rxw_tag),
         .bist_cmd (bist_cmd), .bist_fail (fail_rx)
     );
@@ -59,7 +60,9 @@ module vcbuf_tb;
     int          received = 0;
     int          freed = 0;
 
-    // Source: packets of random length, random valid
+    // Source: packets of random length, random valid. Inputs change 1 ns
+    // after the edge, because the gated datapath clocks rise later in the
+    // same time step and would otherwise take the new values.
     initial begin
         int length;
         txw_valid = 1'b0;
@@ -73,15 +76,17 @@ module vcbuf_tb;
                 n = (length - b) > 4 ? 4 : (length - b);
                 @(posedge clk);
                 while ($urandom_range(0, 3) == 0) @(posedge clk);
-                txw_valid <= 1'b1;
-                txw_data  <= $urandom;
-                txw_tag   <= '{end_mark: ((b + 4) >= length) ? (($urandom_range(0, 5) == 0) ? END_EEP : END_EOP) : END_NONE,
-                              bytes_m1: 2'(n - 1)};
+                #1;
+                txw_valid = 1'b1;
+                txw_data  = $urandom;
+                txw_tag   = '{end_mark: ((b + 4) >= length) ? (($urandom_range(0, 5) == 0) ? END_EEP : END_EOP) : END_NONE,
+                             bytes_m1: 2'(n - 1)};
                 @(negedge clk);
                 while (!txw_ready) @(negedge clk);
                 expect_q.push_back({txw_tag, txw_data});
                 @(posedge clk);
-                txw_valid <= 1'b0;
+                #1;
+                txw_valid = 1'b0;
             end
         end
     end
@@ -128,8 +133,9 @@ module vcbuf_tb;
     end
 
     // Sink with random ready
+    initial rxw_ready = 1'b0;
+
     always @(posedge clk) begin
-        rxw_ready <= ($urandom_range(0, 2) != 0);
         if (slot_freed) freed++;
         if (rst_n && rxw_valid && rxw_ready) begin
             logic [35:0] want;
@@ -140,6 +146,8 @@ module vcbuf_tb;
                 if (errors < 10) $display("mismatch %0d: got %h want %h", received, {rxw_tag, rxw_data}, want);
             end
         end
+        #1;
+        rxw_ready = ($urandom_range(0, 2) != 0);
     end
 
     initial begin
