@@ -31,7 +31,7 @@ set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 
 # ROUTED_LAYERS_FAULT=top redraws the first routed signal net as one
 # TopMetal1 segment, to see the check fail.
-if {[info exists ::env(ROUTED_LAYERS_FAULT)]} {
+if {[info exists ::env(ROUTED_LAYERS_FAULT)] && $::env(ROUTED_LAYERS_FAULT) eq "top"} {
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             set encoder [odb::dbWireEncoder]
@@ -67,9 +67,18 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
+    # A port's net joins its pad cell to the bond pad by their overlap, so
+    # a net of pad ring cells alone has no wire.
     set wire [$net getWire]
+    set ring_only 1
+    foreach iterm [$net getITerms] {
+        if {![string match PAD* [[[$iterm getInst] getMaster] getType]]
+            && [[[$iterm getInst] getMaster] getType] ne "COVER"} {
+            set ring_only 0
+        }
+    }
     if {$wire eq "NULL"} {
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && !$ring_only} {
             incr unrouted_nets
         }
     } else {
