@@ -1990,19 +1990,22 @@ module sfb_chip_tb;
     // expected number. After the restart a 40-byte packet follows on VC 3.
     // Port 3 must end the first 256 bytes with EEP and give the 40 bytes as a
     // packet of their own (interface specification, section 7.4). On
-    // transmit, port 1 sends a 300-byte packet on VC 2, which has one frame
-    // of credit. The partner takes the first frame but sends no ACK, and the
-    // second waits for credit until the restart. Nothing of that packet may
-    // then arrive as a good packet (link protocol, section 5.3), which the
-    // scoreboard checks.
+    // transmit, every VC has one frame of credit left and takes a 300-byte
+    // packet (port 1 sends VC 2's). The partner takes the first frame of
+    // each but sends no ACK, and the second waits for credit until the
+    // restart. Nothing of those packets may then arrive as a good packet
+    // (link protocol, section 5.3), which the scoreboard checks, and a packet
+    // sent on each VC after the restart must arrive whole.
     task automatic restart_mid_packet();
-        tb_packet packet;
-        int       accepted;
+        tb_packet packet[4];
+        tb_packet later[4];
+        int       accepted[4];
         int       sent;
         int       faults_before;
         int       cuts_before;
         int       tails_before;
         real      start;
+        bit       ready;
 
         reg_write(REG_ACK_TIMEOUT, 'hFFFF);
         u_lane.ack_timeout = 1000000;
@@ -2010,21 +2013,31 @@ module sfb_chip_tb;
         cuts_before = u_sb.egress_cut;
         tails_before = u_sb.ingress_tails;
 
-        // VC 2 left with one frame of credit
-        u_lane.hold_slots[2] = 1;
-        for (int n = 0; n < 3; n++)
-            send_ingress(0, make_packet(0, ADDRESS_BASE + 2, 8 + n));
+        // Every VC left with one frame of credit
+        for (int v = 0; v < 4; v++) begin
+            u_lane.hold_slots[v] = 1;
+            for (int n = 0; n < 3; n++)
+                send_ingress((v + 2) % 4, make_packet((v + 2) % 4, ADDRESS_BASE + v, 8 + n));
+        end
         start = $realtime;
-        while (u_lane.held[2] < 3 && $realtime - start < 20000.0)
+        ready = 0;
+        while (!ready && $realtime - start < 20000.0) begin
             #200;
-        check(u_lane.held[2] == 3, "three of VC 2's slots held at the partner");
+            ready = 1;
+            for (int v = 0; v < 4; v++)
+                ready &= u_lane.held[v] == 3;
+        end
+        for (int v = 0; v < 4; v++)
+            check(u_lane.held[v] == 3, $sformatf("three of VC %0d's slots held at the partner", v));
 
-        // Transmit: the first frame taken, its ACK never sent
+        // Transmit: the first frame of each taken, its ACK never sent
         u_lane.hold_acks = 1;
-        accepted = u_lane.accepted_vc[2];
-        packet = make_packet(1, ADDRESS_BASE + 2, 300);
-        packet.may_lose = 1;
-        send_ingress(1, packet);
+        for (int v = 0; v < 4; v++) begin
+            accepted[v] = u_lane.accepted_vc[v];
+            packet[v] = make_packet((v + 3) % 4, ADDRESS_BASE + v, 300);
+            packet[v].may_lose = 1;
+            send_ingress((v + 3) % 4, packet[v]);
+        end
 
         // Receive: the second frame damaged, the NACK lost
         sent = u_lane.frames_sent;
@@ -2033,28 +2046,44 @@ module sfb_chip_tb;
         u_lane.inject(CW_EDF, u_lane.FAULT_FLIP, 24, 1);
         send_egress(3, make_packet(4, ADDRESS_BASE + 3, 600));
         start = $realtime;
-        while (!(u_lane.accepted_vc[2] > accepted && packet.sent_end >= 0.0) && $realtime - start < 100000.0)
+        ready = 0;
+        while (!ready && $realtime - start < 100000.0) begin
             #500;
+            ready = 1;
+            for (int v = 0; v < 4; v++)
+                ready &= u_lane.accepted_vc[v] > accepted[v] && packet[v].sent_end >= 0.0;
+        end
         #3000;
         check(u_lane.frames_sent == sent + 3 && u_lane.faults_done == faults_before + 1 && u_lane.rx_lose_nacks == 0,
               "the partner sent three frames on VC 3, the second with a bad CRC-16, and lost the chip's NACK");
-        check(u_lane.accepted_vc[2] == accepted + 1 && u_lane.held[2] == 4,
-              $sformatf("port 1's packet: %0d frame accepted without an ACK, the rest waiting for credit", u_lane.accepted_vc[2] - accepted));
+        for (int v = 0; v < 4; v++)
+            check(u_lane.accepted_vc[v] == accepted[v] + 1 && u_lane.held[v] == 4,
+                  $sformatf("port %0d's packet on VC %0d: %0d frame accepted without an ACK, the rest waiting for credit",
+                            (v + 3) % 4, v, u_lane.accepted_vc[v] - accepted[v]));
 
-        // Far-end restart, then a packet of its own on VC 3
+        // Far-end restart, then a packet of its own on VC 3 and one on every
+        // VC from the port that was cut
         u_lane.answer_watch = 1;
         u_lane.request_pending = 0;
         u_lane.far_end_reset();
-        u_lane.hold_slots[2] = 0;
+        for (int v = 0; v < 4; v++)
+            u_lane.hold_slots[v] = 0;
         wait_lane_up(60.0, "restart in the middle of a packet");
         send_egress(3, make_packet(4, ADDRESS_BASE + 3, 40));
+        for (int v = 0; v < 4; v++) begin
+            later[v] = make_packet((v + 3) % 4, ADDRESS_BASE + v, 16);
+            send_ingress((v + 3) % 4, later[v]);
+        end
         u_node3.credit_limit = 56;
         drain(150.0, "restart in the middle of a packet");
         check(u_sb.egress_cut == cuts_before + 1,
               $sformatf("port 3 ended the packet open at the restart with EEP, apart from the next packet (%0d cut, interface specification, section 7.4)",
                         u_sb.egress_cut - cuts_before));
-        check(u_sb.headless == 0, "no part of port 1's packet arrived as a good packet after the restart (link protocol, section 5.3)");
-        note($sformatf("port 1's packet after the restart: %0d tails closed by EEP", u_sb.ingress_tails - tails_before));
+        check(u_sb.headless == 0, "no part of the packets cut on transmit arrived as a good packet after the restart (link protocol, section 5.3)");
+        for (int v = 0; v < 4; v++)
+            check(later[v].arrived_vc == v,
+                  $sformatf("VC %0d carried the packet after its cut one whole (link protocol, section 5.3)", v));
+        note($sformatf("packets cut on transmit, after the restart: %0d tails closed by EEP", u_sb.ingress_tails - tails_before));
         reg_write(REG_ACK_TIMEOUT, 'h300);
         u_lane.ack_timeout = 600;
     endtask
