@@ -1310,16 +1310,29 @@ The release 2.1 builds at e2e5a08 (runs 45 and 46) then filled 52.86% of
 the 133 MHz part's 62-step core and 51.76% of the grade's 63-step core,
 both square, with the ``sg13g2_buf_2`` of section 12.7 behind most gates.
 
+The floorplan gives each tied pin a tie cell of its own, 3,866 cells, most
+of them on the SRAMs' BIST and spare pins. Global placement therefore lets
+ties of one kind within one 30 um tile share a cell, up to the fanout limit
+of 8, which leaves 1,174 and takes about 0.5 points off the 133 MHz part's
+utilization (run 49).
+
 12.6 RTL freeze
 ---------------
 
-The revision's RTL is frozen for both parts at commit 4272240. At that
+The revision's RTL was frozen for both parts at commit 4272240. At that
 commit the bench passes 17 of 17 at both parts, coverage is 99.39% of lines
 and 98.75% of branches at 133 MHz (99.40% and 98.74% at the grade), mutants
 are caught 28 of 30 and 18 of 20 at both, and the route table simulation of
 DR-24 passes and fails as it must (run 35). Any later change to ``rtl/``
 needs a reason from a report, a review or a failing test, and the run record
 that gives it.
+
+The RTL now stands at commit 85e1ad9 for both parts. It mends five defects
+found at the pins and in the crossing files, each with a test that fails
+without its mend: the acknowledge timer's replay in the cycle of a release,
+FCT repeats while a frame is queued, packets cut by a link restart, Run
+entered before this side's FCT, and the core datapath reset at lane_tx_cdc's
+``clk_tx`` side (runs 47 and 48).
 
 12.7 Clock tree through the gates
 ---------------------------------

@@ -5,19 +5,19 @@ sfb_chip,bench_power_from_ns,49700
 sfb_chip,bench_power_to_ns,88240
 sfb_chip,bench_replay_latency_ns,216.6
 sfb_chip,bench_spw_data_pct,95.05
-sfb_chip,cell_area_um2,994812
+sfb_chip,cell_area_um2,1.01648e+06
 sfb_chip,core_area_um2,3.51518e+06
 sfb_chip,die_area_um2,6.76333e+06
-sfb_chip,excepted_endpoints,59568
+sfb_chip,excepted_endpoints,59714
 sfb_chip,exceptions,22
-sfb_chip,hold_slack_ns,0.022363
+sfb_chip,hold_slack_ns,0.049175
 sfb_chip,max_delays_ns,30.5
 sfb_chip,period_ns,7.5
-sfb_chip,power_mw,102.832
-sfb_chip,setup_slack_ns,0.126064
-sfb_chip,synth_cells,34815
-sfb_chip,timed_endpoints,101434
-sfb_chip,wire_length_um,3.01401e+06
+sfb_chip,power_mw,107.178
+sfb_chip,setup_slack_ns,0.241159
+sfb_chip,synth_cells,35595
+sfb_chip,timed_endpoints,101752
+sfb_chip,wire_length_um,3.04621e+06
 sfb_chip_150,bench_ack_latency_ns,210
 sfb_chip_150,bench_lane_clocks_per_word,4
 sfb_chip_150,bench_power_from_ns,49700

@@ -18,6 +18,15 @@ the routing:top_layer 'tool:' row alone, so neither part is signed off.
 The tables under 'Targets and results' and '150 MHz speed grade' give
 release 2.0's figures; the one before them gives release 2.1's builds.
 
+**Runs 47 and 48 lay out both parts at commit 85e1ad9**, an RTL
+revision that mends five link and SpaceWire defects found at the pins and
+in the crossing files, each with a test that fails without its mend
+(runs/047_link_defects.rst). Neither part closed: the 133 MHz part fills
+53.48% of its core, over the 52% +/- 1 point band, and the grade misses
+hold by 0.009 ns on two endpoints in shift at the fast corner. The section
+'Defect revision builds' below gives their figures, and the changes made
+since for both misses.
+
 **Release 2.1 is in progress on this branch and is not released.** It
 recovers the clock power of registers that do not load, in one RTL
 revision for both parts (doc/plan.rst, section 12, DR-23 to DR-27 in
@@ -134,6 +143,97 @@ doc/design_review.rst and doc/integration.rst (notes for the chip and board
 team, hand-off views). The run table and run records are in runs/, the bench
 notes in tb/README.rst.
 
+## Defect revision builds (runs 47 and 48)
+
+Both parts at commit 85e1ad9, each in a clean clone from an empty build
+folder, side by side: `make signoff THREADS=8` (run 47) and `make signoff
+GRADE=150 THREADS=6` (run 48), judged by signoff/sfb_chip.toml and
+signoff/sfb_chip_150.toml (runs/047_link_defects.rst). The bench of the
+whole runs is bf3379e's: the tests of the five defects were merged after
+the builds started, and were run on the same RTL and, at 133 MHz, on run
+47's netlists (last column). Both `make signoff` runs exited 2.
+
+| Target | Limit | 133 MHz, run 47 | Grade, run 48 | New bench, 7021acb |
+|---|---|---|---|---|
+| Whole sign-off run | SIGNOFF PASS | OPEN on the top_layer tool row alone, 28 passed | **FAIL on slack and clocks**; drc had not ended at this writing | |
+| Bench | all pass | 17 of 17 | 17 of 17 | 17 of 17 at both grades |
+| Coverage of lines and branches | 90% | 98.99% and 98.21% | pass | pass at 133 MHz |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | pass | 28 of 30, 18 of 20 at 133 MHz |
+| Gate-level bench | all pass | 24 of 24 | 24 of 24 | 24 of 24 on run 47's netlists |
+| Equivalence, rtl | pass | 6 of 6, 6 of 6 | 6 of 6, see record | |
+| Crossings | every scheme | 18 of 18 | 18 of 18 | |
+| Routed cells, utilization | 52% +/- 1, square | 52,523; **53.48%** of 62 steps | 54,806; 52.53% of 63 steps | |
+| Setup, every mode and corner | 0 | +0.241 ns | pass | |
+| Hold, every mode and corner | 0 | +0.049 ns (fast) | **-0.009 ns on 2 endpoints (shift, fast)** | |
+| Slew, capacitance and fanout | Liberty and SDC limits | 28 of 28 | 28 of 28 | |
+| Clock pin slew, port skew | 150 ps; per port | 27 of 27 | **24 of 27: 222.03 ps on 2 pins** | |
+| clk_core insertion, slow / typ / fast | under 3.5 ns | 3.030 / 1.937 / 1.325 ns | 3.204 / 2.052 / 1.483 ns | |
+| clk_core skew, slow / typ / fast | under 0.6 ns | 0.487 / 0.299 / 0.199 ns | 0.511 / 0.321 / 0.292 ns | |
+| Routed signal layers | Metal1 to Metal5 | pass (by hand, 26f2f73) | pass (by hand, 26f2f73) | |
+| Peak power (BIST load) | 128.7 mW (133), 142.9 mW (grade) | 107.18 mW | see record | |
+| Traffic load | | 88.12 mW | see record | |
+| Static IR drop at 1.25 x peak, both maps | under 2% | 0.99% | see record | |
+| Current density at 1.25 x peak, BIST / traffic map | at most 80% of the allowance | 64.4% / 77.8% | see record | |
+| DRC with seal ring, fill and the kit's extra rules | clean | 3 of 3 | see record | |
+| LVS | clean | 24 of 24 | 24 of 24 | |
+| Memory BIST with forced fault, scan shift, four-state | pass | pass | pass | |
+| Hand-off views at three corners | within 1 ps | pass | pass | |
+
+Closed by this revision:
+
+- The five defects: a release in the acknowledge timer's last cycle no
+  longer replays a stale retry slot as a new frame (link protocol 3.1),
+  FCTs no longer starve a queued EDF at a short `FCT_INTERVAL` (link
+  protocol 4), a link restart in mid-packet ends the open packet with EEP
+  at the receiver and drops its rest at the sender (interface
+  specification 7.4, link protocol 5.2 and 5.3), a SpaceWire link enters
+  Run only once it has sent its own FCT (interface specification 4.2), and
+  the core datapath reset reaches lane_tx_cdc's `clk_tx` side through a
+  synchronizer, which drains the FIFO, so lane_tx sees its inputs change
+  on `clk_tx` alone (interface specification 8.1). Each has a test that
+  fails on bf3379e's RTL and passes now, at both grades; the reset
+  crossing's is the lane unit test `tb_tx_fetch`.
+- The reset crossing entry names only what it covers, and two synchroniser
+  entries cover the new crossings (crossings 18 of 18 in both runs).
+- The routed signal layers are checked on each part's final database in
+  `make signoff` (scripts/check_routed_layers.tcl with its fault case).
+  Its first version failed in both runs on the 62 port nets, whose pad and
+  bond pad join without a wire; mended in 26f2f73 and run by hand on both
+  final databases, where it passes and fails with the fault.
+- The flow comment on `bist_en`'s case value states that it changes no
+  timed path.
+- Specification gaps closed in the interface specification (4.1, 4.3,
+  4.4, 6.3, 6.4, 9.2), the link protocol (2.2 and its case 10) and plan
+  8.12.
+
+Open, and the changes made since for each (not yet built through sign-off):
+
+- **The 133 MHz part's utilization**, 53.48% against the band's 53.0%
+  edge. The revision adds 0.2 points and the clock tree stage's balance
+  delayed 3,079 leaves against 2,324 in run 45. Tie cells now share a cell
+  within 30 um (f2234bf): on run 47's grid database this leaves 1,174 of
+  3,866 ties and takes the clock tree stage from 52.8% to 52.3% and the
+  route stage from 53.1% to 52.5%, and the ECO ended at 52.9% (run 49),
+  a small margin.
+- **The grade's hold**, -0.009 ns on the write pointer's path into
+  lane_tx_cdc's `clk_tx` synchronizer in shift at the fast corner. The
+  ECO's last repairing round delayed 341 clock leaves that a 0.048 ns
+  later latest sink had pushed past its window, and the round after it,
+  which only times, found a hold miss that nothing repaired. Not mended.
+- **The grade's clock pin slew**, 222.03 ps at typical on two registers
+  that one gate clone drives round the retry buffer SRAM through a
+  `sg13g2_buf_4`, as in run 46 through a `sg13g2_buf_2`. A clock tree
+  stage that halves every group of registers whose mean place lies on a
+  macro was tried on both parts' placements (run 50): no gate was left
+  placed off a macro at 133 MHz and one single-register gate at the
+  grade, whose utilization fell from 51.5% to 51.1%, but at 133 MHz the
+  stage's balance went the other way (latest clk_core sink 3.473 ns
+  against 3.322 ns, 818 leaves still delayed in its last round against
+  21), so the change was not committed. Not mended.
+- **The 133 MHz tie sharing trial** (run 49) met its ECO at +0.179 ns
+  with no hold miss and 52.9%, 0.1 point inside the band, so the next
+  build needs more area back or less balance delay.
+
 ## Release 2.1 builds (runs 45 and 46)
 
 Both parts at commit e2e5a08 (design inputs of c86d023), each in a clean
@@ -176,7 +276,8 @@ Every figure below is from run 32, release 2.0's 133 MHz part (design
 inputs of commit 86c3aa2): the whole run of the trunk ECO's configuration in
 `make signoff` (func, shift and bist at the slow, typical and fast
 corners), its traffic power run and its own checks. runs/signoff.csv,
-which each whole run's record rewrites, now holds run 45's figures. Its
+which each whole run's record rewrites, now holds run 47's figures for
+the 133 MHz part and run 46's for the grade. Its
 layout is release 1.2's (run 24) byte for byte, and every figure but
 coverage equals run 24's. Coverage, from the bench as it stands since the
 grade's runs were added to it, reaches two more lines and one more branch
@@ -292,8 +393,11 @@ parts' clock tree stages draw the trunk at full width, so the trunk stage
 is to change nothing, each part is judged by its own configuration
 (signoff refuses a frozen start equal to the final layout), and `make
 signoff` holds 8_final.odb equal to 8_timed.odb in both parts. The trunk
-ECO configuration and the base layer check stay for the layouts of
-releases 1.1 to 2.0.
+ECO configuration (signoff/sfb_chip_trunk_eco.toml, flow/sfb_chip/trunk.py)
+and the base layer check stay in the tree for the layouts of releases 1.1
+to 2.0, outside `make signoff` and CI. They run at those releases' commits
+(6d2a2a1 for release 2.0), since the head's crossing entries name
+lane_tx_cdc cells that those layouts lack.
 
 Other targets:
 
@@ -317,14 +421,17 @@ and each core supply pad's share of current (power_em.py), utilization
 (utilization.tcl), a four-state reset simulation (xprop_sim.sh), a scan
 shift simulation through every chain (scan_shift.sh) and the memory BIST of
 each macro on the final netlist, with and without a forced fault
-(bist_gatesim.sh), the hand-off views' LEF and Liberty against the GDS
+(bist_gatesim.sh), the routed signal layers of the final database
+(check_routed_layers.tcl, with its fault case), the hand-off views' LEF and Liberty against the GDS
 and the flat timing (check_views_lef.py, check_views_lib.tcl), and the
 GDS layers that the frozen check does not read (check_base_layers.py). The
 frozen check reads the databases, while fill.py draws the fill into the GDS
 after the stream, so the fill of every layer below the metal stack and of
 the frozen metal layers, and the GDS texts, are compared by that script.
 scripts/selftest.sh shows each of them failing on a bad input; `make signoff`
-runs it too.
+runs it too. The unit benches under tb/unit (each `run.sh`, outside CI)
+test the lane, the link layer, the VC buffers, the SpaceWire port and
+switch, and the SPI target, registers and BIST controller alone.
 
 ## State
 
@@ -419,10 +526,14 @@ Open (signoff/pending lists each with its figure):
 
 - routing:top_layer, a 'tool:' row for sfb_chip, sfb_chip_trunk_eco and
   sfb_chip_150. The command counts a padded chip's bond pads on TopMetal2 as
-  ports above the top routing layer, while no routed signal lies above
-  Metal5. scripts/check_floorplan.tcl stands in. Tried again with signoff
-  1.6d in both release 2.0 builds (runs 32 and 33), with the same result.
-  So neither part is signed off, and each release run fails on this row.
+  ports above the top routing layer. scripts/check_routed_layers.tcl
+  stands in, on each part's final routed database in `make signoff`: on
+  runs 47 and 48 it finds every routed signal shape and via on Metal5 or
+  below, and it fails with a net redrawn on TopMetal1. It has not been run
+  on the layouts of releases 1.1 to 2.0, so their routed layers are
+  unchecked. Tried again with signoff 1.6d in runs 47 and 48, with the same
+  result. So neither part is signed off, and each release run fails on
+  this row.
 
 Weaknesses listed: the flow's fast-corner figures for the tx_sym ports mix
 corners on the generated clock and are left to sign-off; the bench's macro
