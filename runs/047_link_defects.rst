@@ -211,6 +211,14 @@ passed the ``restarts`` run, with the new one it fails::
 
     918800.0 ns BENCH ERROR check failed: VC 0 carried the packet after its cut one whole (link protocol, section 5.3)
 
+The pictures show runs 47 and 48's final GDS.
+
+.. image:: sfb_chip_run47.png
+   :width: 400
+
+.. image:: sfb_chip_150_run48.png
+   :width: 400
+
 5 Trials after the runs
 =======================
 
