@@ -23,9 +23,11 @@ revision that mends five link and SpaceWire defects found at the pins and
 in the crossing files, each with a test that fails without its mend
 (runs/047_link_defects.rst). Neither part closed: the 133 MHz part fills
 53.48% of its core, over the 52% +/- 1 point band, and the grade misses
-hold by 0.009 ns on two endpoints in shift at the fast corner. The section
-'Defect revision builds' below gives their figures, and the changes made
-since for both misses.
+hold by 0.009 ns on two endpoints in shift at the fast corner and clock
+pin slew on two pins. The section 'Defect revision builds' below gives
+their figures, what was tried since, and what is open. The figures in the
+release 2.1 lists below are those of runs 45 and 46, on the RTL before
+this revision.
 
 **Release 2.1 is in progress on this branch and is not released.** It
 recovers the clock power of registers that do not load, in one RTL
@@ -96,10 +98,8 @@ Open for release 2.1:
   on the macro, and its `sg13g2_buf_2` drives the wire round the macro;
   in run 44 a `sg13g2_buf_4` drove the same pair within the limit. A gate
   placed off a macro now keeps the `sg13g2_buf_4` whatever its loads
-  (4679565); on each part's clock tree stage this turns 8 buffers at
-  the grade and 4 at 133 MHz into `sg13g2_buf_4`, so both parts must be
-  built again at that commit. Not yet built; signoff/pending lists the
-  miss.
+  (4679565). Built in run 48, a `sg13g2_buf_4` behind another such pair
+  gave 222.03 ps, so the miss stands (see 'Defect revision builds').
 - **The grade's current density** (run 46, power_em.py): 80.7% of the
   allowance on the BIST map at 1.25 times the peak, over the 80% target,
   on the Metal1 VDD rail at (891.71, 1107.54) um; the traffic map reads
@@ -107,20 +107,16 @@ Open for release 2.1:
   hold twelve `sg13g2_buf_16` of the upper clk_core tree and of the
   rxbuf3 SRAM's port trees, six `sg13g2_buf_8` (four gate feeds, two
   wire buffers) and two SRAM port gates, beside the rxbuf3 macro. Not
-  mended; the grade's `make signoff` failed on it and on the slew miss.
+  mended, and not yet measured on run 48.
 - Release 2.1 itself: both parts built at one commit from empty build
   folders, both `make signoff` runs exiting 0, and both release runs.
 
-signoff/pending holds the three routing:top_layer 'tool:' rows and the
-grade's clock pin slew row. The grade's current density miss is a miss
-of power_em.py, a project check, and stands here and in the run record
-only: signoff refuses a pending row that names no check of its
-configuration (SIGNOFF ERROR on `sfb_chip_150:power_em:current_density`).
-The 133 MHz part's electrical row of run 42
-went at e2e5a08: run 45's first whole run, at c86d023, passed electrical
-28 of 28 and then failed the check on that row alone ("nothing fails under
-the pending row"), so it was stopped, the row removed, and the whole run
-made again at e2e5a08, whose design inputs equal c86d023's.
+signoff/pending holds the three routing:top_layer 'tool:' rows, the
+grade's hold and clock pin slew misses of run 48, and the 133 MHz part's
+utilization miss of run 47, a row of the project's own under a key
+without a colon (signoff refuses a row of the form NAME:CHECK that names
+no check of its configuration). Each row gives its run, its figure and
+what has been done about it.
 
 The figures above come from runs 45 and 46 at commit e2e5a08 (design
 inputs of c86d023). runs/sfb_chip_2_1_run45.png and
@@ -233,6 +229,28 @@ Open, and the changes made since for each (not yet built through sign-off):
 - **The 133 MHz tie sharing trial** (run 49) met its ECO at +0.179 ns
   with no hold miss and 52.9%, 0.1 point inside the band, so the next
   build needs more area back or less balance delay.
+
+Weaknesses of this revision:
+
+- The receive buffer keeps the last word of a frame without an end
+  marker until the next frame of its VC arrives or the link restarts, so
+  that EEP can still ride on it. Those four bytes reach the SpaceWire port
+  late, and that slot grants no credit meanwhile; a sender that never
+  continues the packet and never restarts holds them for good. The bench
+  shows no loss of throughput (spw_data_pct 95.05 and 95.16).
+- lane_tx_cdc's drain on a core datapath reset assumes the reset outlasts
+  the `clk_tx` side's synchronizer and drain, about 11 `clk_tx` cycles
+  against at least 32 `clk_core` cycles. This is reasoned, not tested with
+  a stopped or slow `clk_tx`.
+- The test of the acknowledge timer's last cycle sweeps the ACK's delay
+  over 40 steps; a trial of 150 steps hit the cycle in 10% (133 MHz) and
+  15% (grade) of them, so a change of the chip's timing could move the
+  window off the sweep.
+- The bench's twelve runs take 90 to 130 s together, against sign-off's
+  40 s note, which slows gatesim and mutants.
+- The bench's case 10 takes either outcome of the spliced frame and does
+  not hold port 0's read-out until the next frame's data has arrived, as
+  the link protocol's case 10 now says.
 
 ## Release 2.1 builds (runs 45 and 46)
 
