@@ -202,10 +202,11 @@ checks passed but routed_layers (as at 133 MHz, mended and passed by hand:
 pieces narrow, check-views, scan shift, four-state and memory BIST.
 
 The new bench (7021acb, with every VC cut at the restart) on the same RTL
-and on run 47's netlists, ``signoff run signoff/sfb_chip.toml -D
-build=... --only lock,design,bench,coverage,mutants,gatesim``: bench 17 of
-17, coverage pass, gatesim 24 of 24, mutants 28 of 30 and 18 of 20. The
-whole runs' survivor 93 (``drop[0]`` stuck at 0 in link_tx, so VC 0 never
+and on each run's netlists, ``signoff run signoff/sfb_chip.toml -D
+build=... --only lock,design,bench,coverage,mutants,gatesim`` and the same
+with signoff/sfb_chip_150.toml: bench 17 of 17, gatesim 24 of 24,
+coverage 99.41% of lines and 98.80% of branches (99.42% and 98.80% at the
+grade), mutants 28 of 30 and 18 of 20 at both. The whole runs' survivor 93 (``drop[0]`` stuck at 0 in link_tx, so VC 0 never
 sends again after a cut) is caught by it; with the old bench the mutant
 passed the ``restarts`` run, with the new one it fails::
 

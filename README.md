@@ -146,17 +146,17 @@ folder, side by side: `make signoff THREADS=8` (run 47) and `make signoff
 GRADE=150 THREADS=6` (run 48), judged by signoff/sfb_chip.toml and
 signoff/sfb_chip_150.toml (runs/047_link_defects.rst). The bench of the
 whole runs is bf3379e's: the tests of the five defects were merged after
-the builds started, and were run on the same RTL and, at 133 MHz, on run
-47's netlists (last column). Both `make signoff` runs exited 2.
+the builds started, and were run on the same RTL and on both runs'
+netlists (last column). Both `make signoff` runs exited 2.
 
 | Target | Limit | 133 MHz, run 47 | Grade, run 48 | New bench, 7021acb |
 |---|---|---|---|---|
 | Whole sign-off run | SIGNOFF PASS | OPEN on the top_layer tool row alone, 28 passed | **FAIL on slack and clocks**; drc had not ended at this writing | |
 | Bench | all pass | 17 of 17 | 17 of 17 | 17 of 17 at both grades |
-| Coverage of lines and branches | 90% | 98.99% and 98.21% | pass | pass at 133 MHz |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | pass | 28 of 30, 18 of 20 at 133 MHz |
-| Gate-level bench | all pass | 24 of 24 | 24 of 24 | 24 of 24 on run 47's netlists |
-| Equivalence, rtl | pass | 6 of 6, 6 of 6 | 6 of 6, see record | |
+| Coverage of lines and branches | 90% | 98.99% and 98.21% | pass | 99.41% and 98.80% (133 MHz), 99.42% and 98.80% (grade) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | pass | 28 of 30, 18 of 20 at both grades |
+| Gate-level bench | all pass | 24 of 24 | 24 of 24 | 24 of 24 on each run's netlists |
+| Equivalence, rtl | pass | 6 of 6, 6 of 6 | 6 of 6, 6 of 6 | |
 | Crossings | every scheme | 18 of 18 | 18 of 18 | |
 | Routed cells, utilization | 52% +/- 1, square | 52,523; **53.48%** of 62 steps | 54,806; 52.53% of 63 steps | |
 | Setup, every mode and corner | 0 | +0.241 ns | pass | |
