@@ -256,14 +256,15 @@ Latest clk_core sink, first / last     3.434 / 3.473 ns       3.354 / 3.354 ns
 balance round                          (3.322 in run 47)      (3.489 / 3.492)
 Leaves delayed, rounds 0 to 3          1,877, 1,487, 773,     1,684, 877, 69, 1
                                        818
-Utilization                            not reached            51.1% (51.5%)
+Utilization                            53.5% (52.8%)          51.1% (51.5%)
 =====================================  =====================  =====================
 
 At the grade the change took the late pair off their shared gate and
 lowered the balance's delay cells. At 133 MHz the balance did not settle:
-its latest sink grew in each round and 818 leaves were still delayed in
-the last one. The change was therefore not committed, and the grade's
-slew miss stays open. Which sink set the later arrival was not traced.
+its latest sink grew in each round, 818 leaves were still delayed in
+the last one, and the stage ended at 53.5% against run 47's 52.8%. The
+change was therefore not committed, and the grade's slew miss stays open.
+Which sink set the later arrival was not traced.
 
 6 State
 =======

@@ -225,7 +225,8 @@ Open, and the changes made since for each (not yet built through sign-off):
   grade, whose utilization fell from 51.5% to 51.1%, but at 133 MHz the
   stage's balance went the other way (latest clk_core sink 3.473 ns
   against 3.322 ns, 818 leaves still delayed in its last round against
-  21), so the change was not committed. Not mended.
+  21, and 53.5% against 52.8%), so the change was not committed. Not
+  mended.
 - **The 133 MHz tie sharing trial** (run 49) met its ECO at +0.179 ns
   with no hold miss and 52.9%, 0.1 point inside the band, so the next
   build needs more area back or less balance delay.
