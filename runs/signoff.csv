@@ -24,19 +24,19 @@ sfb_chip_150,bench_power_from_ns,49700
 sfb_chip_150,bench_power_to_ns,83940
 sfb_chip_150,bench_replay_latency_ns,215.2
 sfb_chip_150,bench_spw_data_pct,95.16
-sfb_chip_150,cell_area_um2,1.0152e+06
+sfb_chip_150,cell_area_um2,1.04324e+06
 sfb_chip_150,core_area_um2,3.62948e+06
 sfb_chip_150,die_area_um2,6.92153e+06
-sfb_chip_150,excepted_endpoints,59766
+sfb_chip_150,excepted_endpoints,59990
 sfb_chip_150,exceptions,22
-sfb_chip_150,hold_slack_ns,0.007612
+sfb_chip_150,hold_slack_ns,-0.008835
 sfb_chip_150,max_delays_ns,29.666
 sfb_chip_150,period_ns,6.666
-sfb_chip_150,power_mw,118.766
-sfb_chip_150,setup_slack_ns,0.170519
-sfb_chip_150,synth_cells,34937
-sfb_chip_150,timed_endpoints,101737
-sfb_chip_150,wire_length_um,3.12144e+06
+sfb_chip_150,power_mw,125.412
+sfb_chip_150,setup_slack_ns,0.082366
+sfb_chip_150,synth_cells,35558
+sfb_chip_150,timed_endpoints,102092
+sfb_chip_150,wire_length_um,3.15971e+06
 sfb_chip_trunk_eco,bench_ack_latency_ns,213
 sfb_chip_trunk_eco,bench_lane_clocks_per_word,4
 sfb_chip_trunk_eco,bench_power_from_ns,49700

@@ -23,8 +23,8 @@ revision that mends five link and SpaceWire defects found at the pins and
 in the crossing files, each with a test that fails without its mend
 (runs/047_link_defects.rst). Neither part closed: the 133 MHz part fills
 53.48% of its core, over the 52% +/- 1 point band, and the grade misses
-hold by 0.009 ns on two endpoints in shift at the fast corner and clock
-pin slew on two pins. The section 'Defect revision builds' below gives
+hold by 0.009 ns on two endpoints in shift at the fast corner, clock pin
+slew on two pins and the 80% current density target (89.2%). The section 'Defect revision builds' below gives
 their figures, what was tried since, and what is open. The figures in the
 release 2.1 lists below are those of runs 45 and 46, on the RTL before
 this revision.
@@ -107,7 +107,8 @@ Open for release 2.1:
   hold twelve `sg13g2_buf_16` of the upper clk_core tree and of the
   rxbuf3 SRAM's port trees, six `sg13g2_buf_8` (four gate feeds, two
   wire buffers) and two SRAM port gates, beside the rxbuf3 macro. Not
-  mended, and not yet measured on run 48.
+  mended; run 48 reads 89.2% on the traffic map at the same row (see
+  'Defect revision builds').
 - Release 2.1 itself: both parts built at one commit from empty build
   folders, both `make signoff` runs exiting 0, and both release runs.
 
@@ -151,26 +152,26 @@ netlists (last column). Both `make signoff` runs exited 2.
 
 | Target | Limit | 133 MHz, run 47 | Grade, run 48 | New bench, 7021acb |
 |---|---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | OPEN on the top_layer tool row alone, 28 passed | **FAIL on slack and clocks**; drc had not ended at this writing | |
+| Whole sign-off run | SIGNOFF PASS | OPEN on the top_layer tool row alone, 28 passed | **FAIL on slack and clocks** (26 passed; routing open on the tool row) | |
 | Bench | all pass | 17 of 17 | 17 of 17 | 17 of 17 at both grades |
-| Coverage of lines and branches | 90% | 98.99% and 98.21% | pass | 99.41% and 98.80% (133 MHz), 99.42% and 98.80% (grade) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | pass | 28 of 30, 18 of 20 at both grades |
+| Coverage of lines and branches | 90% | 98.99% and 98.21% | 99.01% and 98.19% | 99.41% and 98.80% (133 MHz), 99.42% and 98.80% (grade) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 at both grades |
 | Gate-level bench | all pass | 24 of 24 | 24 of 24 | 24 of 24 on each run's netlists |
 | Equivalence, rtl | pass | 6 of 6, 6 of 6 | 6 of 6, 6 of 6 | |
 | Crossings | every scheme | 18 of 18 | 18 of 18 | |
 | Routed cells, utilization | 52% +/- 1, square | 52,523; **53.48%** of 62 steps | 54,806; 52.53% of 63 steps | |
-| Setup, every mode and corner | 0 | +0.241 ns | pass | |
+| Setup, every mode and corner | 0 | +0.241 ns | +0.082 ns | |
 | Hold, every mode and corner | 0 | +0.049 ns (fast) | **-0.009 ns on 2 endpoints (shift, fast)** | |
 | Slew, capacitance and fanout | Liberty and SDC limits | 28 of 28 | 28 of 28 | |
 | Clock pin slew, port skew | 150 ps; per port | 27 of 27 | **24 of 27: 222.03 ps on 2 pins** | |
 | clk_core insertion, slow / typ / fast | under 3.5 ns | 3.030 / 1.937 / 1.325 ns | 3.204 / 2.052 / 1.483 ns | |
 | clk_core skew, slow / typ / fast | under 0.6 ns | 0.487 / 0.299 / 0.199 ns | 0.511 / 0.321 / 0.292 ns | |
 | Routed signal layers | Metal1 to Metal5 | pass (by hand, 26f2f73) | pass (by hand, 26f2f73) | |
-| Peak power (BIST load) | 128.7 mW (133), 142.9 mW (grade) | 107.18 mW | see record | |
-| Traffic load | | 88.12 mW | see record | |
-| Static IR drop at 1.25 x peak, both maps | under 2% | 0.99% | see record | |
-| Current density at 1.25 x peak, BIST / traffic map | at most 80% of the allowance | 64.4% / 77.8% | see record | |
-| DRC with seal ring, fill and the kit's extra rules | clean | 3 of 3 | see record | |
+| Peak power (BIST load) | 128.7 mW (133), 142.9 mW (grade) | 107.18 mW (run 45: 102.83) | 125.41 mW (run 46: 118.77) | |
+| Traffic load | | 88.12 mW (run 45: 84.14) | 104.91 mW (run 46: 96.58) | |
+| Static IR drop at 1.25 x peak, both maps | under 2% | 0.99% | 0.84% | |
+| Current density at 1.25 x peak, BIST / traffic map | at most 80% of the allowance | 64.4% / 77.8% | 68.2% / **89.2%** | |
+| DRC with seal ring, fill and the kit's extra rules | clean | 3 of 3 | 3 of 3 | |
 | LVS | clean | 24 of 24 | 24 of 24 | |
 | Memory BIST with forced fault, scan shift, four-state | pass | pass | pass | |
 | Hand-off views at three corners | within 1 ps | pass | pass | |
@@ -226,6 +227,14 @@ Open, and the changes made since for each (not yet built through sign-off):
   stage's balance went the other way (latest clk_core sink 3.473 ns
   against 3.322 ns, 818 leaves still delayed in its last round against
   21, and 53.5% against 52.8%), so the change was not committed. Not
+  mended.
+- **The grade's current density** (power_em.py): 89.2% of the allowance
+  on the traffic map at 1.25 times the peak, over the 80% target, on the
+  Metal1 VDD rail at (1013.17, 1107.54) um, the row among the upper
+  clk_core buffers where run 46 read 80.7% on the BIST map; the BIST map
+  reads 68.2%. The traffic load rose from 96.58 to 104.91 mW, the clock
+  network's power on the BIST load from 48.00 to 54.55 mW, and the ECO
+  added 1,200 balance delay cells; the rise was not traced further. Not
   mended.
 - **The 133 MHz tie sharing trial** (run 49) met its ECO at +0.179 ns
   with no hold miss and 52.9%, 0.1 point inside the band, so the next
