@@ -176,7 +176,7 @@ forced fault, the selftest (54 of 54) and power_em.py (Metal1 at worst
 64.4% / 77.8% of the allowance on the BIST / traffic maps, drop at most
 0.99%, the south VSS pad 31.2% of its net).
 
-Run 48's whole run, at this writing::
+Run 48's whole run (``-j 6``)::
 
     PASS  crossings    18 of 18 items passed, 222 s
     PASS  equiv        6 of 6 items passed, 556 s
@@ -190,6 +190,31 @@ Run 48's whole run, at this writing::
     OPEN  routing      5 of 6 items passed, 3740 s
     PASS  ir           2 of 2 items passed, 4003 s
     PASS  gatesim      24 of 24 items passed, 4212 s
+    PASS  rtl          6 of 6 items passed, 5085 s
+    PASS  mutants      2 of 2 items passed, 5122 s
+    PASS  drc          3 of 3 items passed, 6130 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF FAIL sfb_chip_150 (not signed off): 26 passed; failed: slack, clocks; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.082 ns, hold -0.009 ns, 54,806 cells, cell area
+1,043,244 um2, BIST load 125.41 mW (run 46: 118.77 mW; goal 142.9 mW),
+traffic load 104.91 mW (run 46: 96.58 mW), coverage 99.01% of lines and
+98.19% of branches, mutants 93.3% (control 85.0%), IR drop 0.66%.
+power_em.py failed on the traffic map::
+
+    test=bist,seed=2       VDD     7.528  0.6273      9.410   0.7842    24.00  (1027.92, 1108.05)     clkbuf_6_5_0_core_clk_core         PASS
+    test=workload,seed=1,spw_bit_ns=20 VDD     6.123  0.5102     10.106   0.8422    24.00  (1225.4, 910.527)      clk_gate_feed1823270               PASS
+    Metal1             VDD     0.4094 mA/um     0.600   68.2%  (1013.17, 1107.54)     PASS
+    Metal1             VDD     0.5349 mA/um     0.600   89.2%  (1013.17, 1107.54)     FAIL
+    FAIL Metal1 of VDD with test=workload,seed=1,spw_bit_ns=20 scaled to 1.25 times the peak, 89.2% of the limit
+
+The worst place is on the rail row at y 1,107.54 um where run 46 read
+80.7% on the BIST map, among the upper clk_core buffers beside the rxbuf3
+SRAM. The traffic load grew by 8.3 mW and the clock network's power on
+the BIST load by 6.6 mW (54.55 against 48.00 mW), while the ECO added
+1,200 balance delay cells; the rise was not traced further. The core
+supply pads share each net as before, the south pads most (VDD 29.1%,
+VSS 30.6% on the BIST map, 118.1 mA a net).
 
 The slew is that of run 46 again: one gate clone,
 ``u_datapath_gate.u_icg.u_cell_clone958``, drives ``mem_addr[0]`` (y
@@ -276,10 +301,11 @@ Which sink set the later arrival was not traced.
   (53.48%). The grade missed hold by 0.009 ns on two shift paths (the
   ECO's round limit, after a balance round delayed 341 leaves) and clock
   pin slew on two pins (a gate driving registers on either side of a
-  macro).
+  macro). signoff/pending lists each miss.
 - Tie sharing is committed (f2234bf) and takes about 0.6 points off the
   133 MHz part (run 49), which leaves 0.1 point of margin. The hold and
   slew misses at the grade have no committed fix.
-- Not run or not finished: run 48's DRC, its whole run's figures and its
-  power_em.py, which needs them; the new bench's coverage and mutants on
-  the grade's RTL; any build through sign-off of f2234bf.
+- The grade also missed power_em.py's 80% density target on the traffic
+  map (89.2%), on the rail row of run 46's miss. Not mended.
+- Not run: any build through sign-off of f2234bf or 26f2f73, and a make
+  signoff run of the mended routed-layer check (run by hand instead).

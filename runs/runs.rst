@@ -71,8 +71,7 @@ the same databases, and run 46 the grade by ``make signoff GRADE=150
 THREADS=6``; their figures are sign-off's, hold in shift at the fast
 corner.
 Runs 47 and 48 are both parts at 85e1ad9 the same way, side by side at 8
-and 6 threads, with sign-off's figures; run 48's whole run had not ended
-its DRC when its record was written. Run 49 is run 47's power grid
+and 6 threads, with sign-off's figures. Run 49 is run 47's power grid
 database taken through placement, the clock tree stage, the route stage
 and the ECO by hand at f2234bf (shared tie cells), at 3 threads, with the
 flow's own figures. Run 50 is the clock tree stage alone, by hand at 3
@@ -133,7 +132,7 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 45   e2e5a08  sign-off   +0.126    0.00      +0.022     0         0    0.995 mm2  045_release_2_1.rst
 46   e2e5a08  sign-off   +0.171    0.00      +0.008     0         0    1.015 mm2  045_release_2_1.rst
 47   85e1ad9  sign-off   +0.241    0.00      +0.049     0         0    1.016 mm2  047_link_defects.rst
-48   85e1ad9  sign-off   n/a       0.00      -0.009     0         n/a  1.043 mm2  047_link_defects.rst
+48   85e1ad9  sign-off   +0.082    0.00      -0.009     0         0    1.043 mm2  047_link_defects.rst
 49   f2234bf  eco        +0.179    0.00      n/a        0         n/a  0.997 mm2  047_link_defects.rst
 50   85e1ad9  cts        n/a       n/a       n/a        n/a       n/a  n/a        047_link_defects.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================
