@@ -405,13 +405,11 @@ lock,design,bench,mutants,coverage`, the same run of the 150 MHz grade, the
 route table simulation of DR-24 and its fault case, the flow through global
 placement, `signoff run --early` on the placed database, and the floorplan
 check and the clock gate check with their fault cases. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit f5e5533 under `env -i` with
-an empty HOME it passed in 37 minutes at its default THREADS=8, beside other
-runs on the machine (22 minutes on 78e0f42 with the machine otherwise
-idle), over the 20-minute aim; the grades' coverage and mutants take about
-half of it. The commits after f5e5533 change only README.md, runs/ and
-the clock tree stage (flow/sfb_chip/cts.tcl, a refactor that `make ci`
-does not reach and that gave the same tree on run 36's placement).
+needs and calls it. On a clean clone of commit 69b2e75 under `env -i` with
+an empty HOME it passed in 38 minutes at THREADS=6, beside other runs on
+the machine, over the 20-minute aim; the grades' coverage and mutants take
+about half of it. The commits after 69b2e75 change only README.md, runs/
+and signoff/pending (`signoff lock` passes).
 
 Every flow and check target builds the 133 MHz part by default. With
 `GRADE=150` it builds the 150 MHz grade from designs/sfb_chip_150.json in
