@@ -70,14 +70,14 @@ foreach net [$block getNets] {
     # A port's net joins its pad cell to the bond pad by their overlap, so
     # a net of pad ring cells alone has no wire.
     set wire [$net getWire]
-    set ring_only 1
-    foreach iterm [$net getITerms] {
-        if {![string match PAD* [[[$iterm getInst] getMaster] getType]]
-            && [[[$iterm getInst] getMaster] getType] ne "COVER"} {
-            set ring_only 0
-        }
-    }
     if {$wire eq "NULL"} {
+        set ring_only 1
+        foreach iterm [$net getITerms] {
+            set type [[[$iterm getInst] getMaster] getType]
+            if {![string match PAD* $type] && $type ne "COVER"} {
+                set ring_only 0
+            }
+        }
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && !$ring_only} {
             incr unrouted_nets
         }
