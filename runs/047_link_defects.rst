@@ -1,5 +1,5 @@
 =====================================================
-Runs 47 to 49: the link and SpaceWire defect revision
+Runs 47 to 50: the link and SpaceWire defect revision
 =====================================================
 
 Runs 47 and 48 lay out both parts at 85e1ad9, the RTL revision that
@@ -8,7 +8,7 @@ MHz part by ``make signoff THREADS=8`` (run 47) and the grade by ``make
 signoff GRADE=150 THREADS=6`` (run 48), side by side from 18:48, each in a
 clean clone of the repository with an empty build folder under /var/cache.
 Run 49 is a hand-run trial of shared tie cells on run 47's power grid
-database. Two earlier builds of both parts at e4f8cb1, before the restart
+database, and run 50 a hand-run clock tree stage trial on both placements. Two earlier builds of both parts at e4f8cb1, before the restart
 mend was merged, were stopped at their clock tree stage and decided
 nothing.
 

@@ -408,8 +408,10 @@ check and the clock gate check with their fault cases. `.ci/run` installs what i
 needs and calls it. On a clean clone of commit 69b2e75 under `env -i` with
 an empty HOME it passed in 38 minutes at THREADS=6, beside other runs on
 the machine, over the 20-minute aim; the grades' coverage and mutants take
-about half of it. The commits after 69b2e75 change only README.md, runs/
-and signoff/pending (`signoff lock` passes).
+about half of it. The commits after 69b2e75 change only README.md, runs/,
+signoff/pending (`signoff lock` passes) and
+scripts/check_routed_layers.tcl, which `make ci` does not run (8821e81,
+the same results on run 47's final database with and without its fault).
 
 Every flow and check target builds the 133 MHz part by default. With
 `GRADE=150` it builds the 150 MHz grade from designs/sfb_chip_150.json in
