@@ -407,7 +407,11 @@ foreach inst [$block getInsts] {
 # Each channel, up to 160 um across (the receive stack's west strip is
 # 150 um), gets a tree of its own below one buffer, which is taken off
 # for the build and tapped into the register tree by timing, as the clock
-# gates are.
+# gates are. The leaf gates in a channel join its tree: on the main tree
+# the gates in the receive stack's west strip and the channels between its
+# macros hung on one branch buffer north of the stack, 400 to 800 um away,
+# and their registers came up to 0.55 ns after the median, so that the
+# balance delayed 1,827 of 2,061 leaves in its first round (run 49).
 set channel_width 160.0
 set channel_min_sinks 16
 set macro_boxes {}
@@ -469,13 +473,18 @@ while {$merged} {
 }
 
 set channel_index 0
+set channel_buffers {}
+array set is_leaf_gate {}
+foreach gate $leaf_gates {
+    set is_leaf_gate([$gate getName]) 1
+}
 foreach channel $channels {
     lassign $channel x0 y0 x1 y1
     set members {}
     foreach iterm [$root_net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]] && ![info exists is_leaf_gate([$inst getName])]} continue
         lassign [center $inst] x y
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
             lappend members $inst
@@ -491,7 +500,13 @@ foreach channel $channels {
     $buffer setSourceType NETLIST
     lappend gates [list $buffer $root_net]
     [$buffer findITerm A] disconnect
-    puts [format "channel %s (%.0f %.0f %.0f %.0f): %d registers" [$buffer getName] $x0 $y0 $x1 $y1 [llength $members]]
+    set gated 0
+    foreach inst $members {
+        incr gated [info exists is_leaf_gate([$inst getName])]
+    }
+    puts [format "channel %s (%.0f %.0f %.0f %.0f): %d registers and %d leaf gates" [$buffer getName] $x0 $y0 $x1 $y1 \
+        [expr {[llength $members] - $gated}] $gated]
+    lappend channel_buffers $buffer
     incr channel_index
 }
 foreach inst [$block getInsts] {
@@ -736,8 +751,9 @@ proc latest_behind {gate} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             # The builder's dummy loads are buffers with no output net.
-            if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-                set output [[$inst findITerm X] getNet]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf* $master] || [string match sg13g2_*lgcp* $master]} {
+                set output [[$inst findITerm [expr {[string match sg13g2_buf* $master] ? "X" : "GCLK"}]] getNet]
                 if {$output ne "NULL"} {
                     lappend nets $output
                 }
@@ -851,9 +867,16 @@ close $taps
 # delay cells ahead of them, a round at a time, until every leaf's latest
 # register lies within 0.4 ns of the latest. A gate's delay varies with its
 # loads by about 0.2 ns, and the builder's leaves by about 0.5 ns. The SRAM
-# port gates and the channel buffers count as leaves too, since their taps
-# aimed at the registers' median before the balance moved it.
-set leaves [concat $leaf_gates [dict keys $choice]]
+# port gates count as leaves too, since their taps aimed at the registers'
+# median before the balance moved it. A channel buffer does not: every
+# sink behind it has a leaf gate or a free leaf buffer of its own, which
+# a delay ahead of the channel would move a second time.
+set leaves $leaf_gates
+foreach gate [dict keys $choice] {
+    if {$gate ni $channel_buffers} {
+        lappend leaves $gate
+    }
+}
 foreach inst [$block getInsts] {
     if {[string match clk_free_leaf* [$inst getName]]} {
         lappend leaves $inst
