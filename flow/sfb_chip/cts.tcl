@@ -210,18 +210,47 @@ foreach net [$block getNets] {
     }
 }
 
+# Macros with a 10 um halo, in um
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / double($units) - 10.0}] [expr {[$box yMin] / double($units) - 10.0}] \
+                                  [expr {[$box xMax] / double($units) + 10.0}] [expr {[$box yMax] / double($units) + 10.0}]]
+    }
+}
+
 # Every datapath and bank gate stands at the leaves of the tree and drives
 # at most eight registers, the kit's fanout limit, as a leaf buffer would.
 # A gate with more registers, or with registers spread over more than
 # 100 um (200 um for four or fewer), is cloned, one clone for each group of
-# neighbours, found by halving the group across its longer side.
+# neighbours, found by halving the group across its longer side. A group
+# whose mean place lies on a macro is halved too, since its registers lie
+# on either side of the macro: at the grade a gate clone and its buffer
+# drove such a pair round the retry buffer SRAM with 213.7 ps of slew
+# through a sg13g2_buf_2 (run 46) and 222.0 ps through a sg13g2_buf_4
+# (run 48), over the 150 ps limit.
 proc neighbour_groups {loads} {
+    global macro_boxes
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set span [expr {$width + $height}]
-    if {[llength $loads] == 1 || [llength $loads] <= 8 && $span <= 100.0 || [llength $loads] <= 4 && $span <= 200.0} {
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        set x [expr {$x + [lindex $load 1] / [llength $loads]}]
+        set y [expr {$y + [lindex $load 2] / [llength $loads]}]
+    }
+    set on_macro 0
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set on_macro 1
+        }
+    }
+    if {[llength $loads] == 1 || !$on_macro && ([llength $loads] <= 8 && $span <= 100.0 || [llength $loads] <= 4 && $span <= 200.0)} {
         return [list $loads]
     }
     set index [expr {$width >= $height ? 1 : 2}]
@@ -237,14 +266,6 @@ proc neighbour_groups {loads} {
 # side and its buffer to the other, 132 um apart, and the gate's single
 # drive put its registers 0.6 ns after every other sink. Such a gate
 # stands at its register nearest the mean place instead.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [expr {[$box xMin] / double($units) - 10.0}] [expr {[$box yMin] / double($units) - 10.0}] \
-                                  [expr {[$box xMax] / double($units) + 10.0}] [expr {[$box yMax] / double($units) + 10.0}]]
-    }
-}
 # The gates so placed are marked by name in off_macro.
 array set off_macro {}
 proc gate_place {name insts} {
