@@ -987,12 +987,127 @@ for {set cell 0} {1} {incr cell} {
 
 assign_ndr -ndr clock_trunk -net [$root_net getName]
 
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Large clock buffers apart
+# ----------------------------------------------------------------------
+
+# The builder stacks sibling buffers in neighbouring rows, where they draw
+# on one rail. At the grade two sg13g2_buf_16 of the tree's sixth level
+# shared the Metal1 VDD rail 9 um from its strap's via, which carried
+# 89.2% of the current density allowance on the traffic load (run 48).
+# Each clock buffer of sg13g2_buf_8 or sg13g2_buf_16 that shares a rail
+# with another one less than half a strap pitch away moves up to six
+# rows up or down, to the nearest row where it shares none.
+proc clock_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc rail_clash {box others apart} {
+    lassign $box x0 y0 x1 y1
+    foreach other $others {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$y0 != $oy0 && $y0 != $oy1 && $y1 != $oy0 && $y1 != $oy1} continue
+        if {max($ox0 - $x1, $x0 - $ox1) < $apart} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc overlaps {box others} {
+    lassign $box x0 y0 x1 y1
+    foreach other $others {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc rail_clashes {insts apart} {
+    set boxes {}
+    set count 0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        incr count [rail_clash $box $boxes $apart]
+        lappend boxes $box
+    }
+    return $count
+}
+
+set rail_apart [expr {round(30.24 * $units)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend blocked [list [expr {[$box xMin] - 10 * $units}] [expr {[$box yMin] - 10 * $units}] \
+                              [expr {[$box xMax] + 10 * $units}] [expr {[$box yMax] + 10 * $units}]]
+    }
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set big_buffers [clock_buffers]
+puts "clock buffers sharing a rail within 30.24 um: [rail_clashes $big_buffers $rail_apart] of [llength $big_buffers]"
+set places [dict create]
+foreach inst $big_buffers {
+    set box [$inst getBBox]
+    dict set places $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set moved_buffers 0
+foreach inst $big_buffers {
+    lassign [dict get $places $inst] x0 y0 x1 y1
+    set others [dict values [dict remove $places $inst]]
+    set shift 0
+    foreach rows {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+        set moved [list $x0 [expr {$y0 + $rows * $row_height}] $x1 [expr {$y1 + $rows * $row_height}]]
+        if {[lindex $moved 1] < [$core yMin] || [lindex $moved 3] > [$core yMax]} continue
+        if {$rows != 0 && [overlaps $moved [concat $blocked $others]]} continue
+        if {![rail_clash $moved $others $rail_apart]} {
+            set shift [expr {$rows * $row_height}]
+            break
+        }
+    }
+    if {$shift != 0} {
+        lassign [$inst getLocation] location_x location_y
+        $inst setOrient [dict get $row_orient [expr {$y0 + $shift}]]
+        $inst setLocation $location_x [expr {$location_y + $shift}]
+        dict set places $inst [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
+        incr moved_buffers
+    }
+}
+puts "clock buffers moved to a rail of their own: $moved_buffers"
+
+# The legalizer would move them back to the sites they left, so they stay
+# put while the cells they now overlap move.
+foreach inst $big_buffers {
+    $inst setPlacementStatus FIRM
+}
+detailed_placement
+foreach inst $big_buffers {
+    $inst setPlacementStatus PLACED
+}
+puts "clock buffers sharing a rail within 30.24 um after legalization: [rail_clashes $big_buffers $rail_apart]"
+
 # ----------------------------------------------------------------------
 # Timing with propagated clocks
 # ----------------------------------------------------------------------
 
-set_placement_padding -global -left 1 -right 1
-detailed_placement
 estimate_parasitics -placement
 
 report_clock_skew > $reports/cts_skew_before.txt
