@@ -139,13 +139,14 @@ proc leaf_arrivals {clock} {
 
 # Leaves whose latest sink comes more than window ns ahead of the latest
 # sink of all, by over 0.05 ns more, each with its gap (how far it lies
-# ahead of the window), after a line on the spread
-proc early_leaves {clock window title} {
+# ahead of the window), after a line on the spread. None while the spread
+# is at most spread_limit.
+proc early_leaves {clock window title {spread_limit 0.0}} {
     lassign [leaf_arrivals $clock] leaves top bottom loose
     set early {}
     dict for {leaf latest} $leaves {
         set gap [expr {$top - $window - $latest}]
-        if {$gap > 0.05} {
+        if {$gap > 0.05 && $top - $bottom > $spread_limit} {
             lappend early [list $leaf $gap]
         }
     }

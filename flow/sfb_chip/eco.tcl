@@ -135,10 +135,16 @@ set pad_buffers 0
 set hold_delays 0
 set clock_window_ns 0.45
 set clock_delays 0
-# Four repairing rounds and a last one that only times: in run 42 three
+# After the first round the clock is balanced again only while its spread
+# exceeds 0.55 ns, inside the 0.6 ns skew target. Each balance reroutes
+# thousands of nets and moves the latest sink: in run 48 the fourth round
+# delayed 341 leaves at a spread of 0.549 ns, after the latest sink had
+# moved by 0.048 ns, and the hold miss that this made was left to no round.
+set clock_spread_ns 0.55
+# Five repairing rounds and a last one that only times: in run 42 three
 # repairing rounds left two slow drivers to the timing stage, which does
 # not mend them.
-set last_round 4
+set last_round 5
 for {set round 0} {1} {incr round} {
     if {$round > 0} {
         set spef $build/8_eco$round.spef
@@ -221,7 +227,8 @@ for {set round 0} {1} {incr round} {
     # clk_core leaves whose latest sink comes over 0.5 ns (the window and
     # the 0.05 ns tolerance) ahead of the latest sink of all, at the slow
     # corner
-    set early_leaves [early_leaves clk_core $clock_window_ns "round $round"]
+    set early_leaves [early_leaves clk_core $clock_window_ns "round $round" \
+                          [expr {$round ? $clock_spread_ns : 0.0}]]
 
     puts [format "round %d: setup %.3f ns, %d open nets, %d slow drivers, %d slow SRAM inputs, %d hold misses, %d early clock leaves" \
         $round $setup_slack [llength $opens] [llength $drivers] [llength $sram_pins] [llength $hold_pins] [llength $early_leaves]]
