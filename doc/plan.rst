@@ -1277,6 +1277,16 @@ density from 98.1% to 88.6% of the allowance and the 133 MHz part's from
 74.8% to 69.6% (``scripts/grid_estimate.py``). The gating's lower current
 then brings both under the 80% target.
 
+With the datapath gated, the traffic load's worst Metal1 density moved to
+the clock tree. At the grade two ``sg13g2_buf_16`` of the tree's sixth level
+stood in neighbouring rows on one VDD rail, 9 um from its strap's via, and
+that rail carried 89.2% of the allowance (run 48). Once the tree is
+legalized, the clock tree stage moves each clock buffer of ``sg13g2_buf_8``
+or ``sg13g2_buf_16`` that shares a rail with another one less than half a
+strap pitch (30.24 um) away to the nearest row, within six, where it shares
+none. About 200 of 926 such buffers move, and about 20 remain that find no
+free row (run 51).
+
 12.5 Outline
 ------------
 
@@ -1342,15 +1352,18 @@ gates stand where the leaf buffers of release 2.0 stood. The clock tree
 stage clones every datapath and bank gate into one gate for each group of
 up to eight neighbouring registers, the kit's fanout limit, halving a group
 across its longer side until its registers lie within 100 um (200 um for
-four or fewer). Every gate or clone is then a sink of the register tree, as
-a register would be, and drives its registers through one buffer (see the
-end of this section). A gate or clone stands at the mean place of its
-registers, or, where that place lies on a macro or within 10 um of one,
-at its register nearest the mean place: at the grade a pair of registers
-on either side of the retry buffer once left their gate below the macro and
-its buffer above it, 132 um apart, and the gate's single drive clocked
-them 0.6 ns after every other sink, so that the route stage's balance
-delayed 1,998 of the 1,999 leaves (run 43). A clone keeps its
+four or fewer). A group whose mean place lies on a macro or within 10 um
+of one is halved as well, because its registers then lie on both sides of
+the macro: at the grade one clone and its buffer drove a pair of registers
+either side of the retry buffer with 222.03 ps of clock pin slew at the
+typical corner (run 48). Every gate or clone is then a sink of the register
+tree, as a register would be, and drives its registers through one buffer
+(see the end of this section). A gate or clone stands at the mean place of
+its registers. A single register within 10 um of a macro has its gate
+placed at the register itself, because a gate at such a place was once
+pushed to one side of the macro and its buffer to the other, 132 um apart,
+and the route stage's balance then delayed 1,998 of the 1,999 leaves
+(run 43). A clone keeps its
 original's enable, test enable and clock, so the clock gate check counts it
 as its original's kind, and the proofs take it as the same enable.
 
@@ -1369,7 +1382,16 @@ multiplexer, one such word came 1.523 ns after clk_core's mean (limit
 cells and its mean arrival comes 0.45 ns earlier (clock tree stage, 133
 MHz, placement estimate). The SRAM port
 gates and the channel trees beside the macros keep release 2.0's taps by
-timing. In run 36 the gates at the leaves met setup at the clock tree stage
+timing. A channel's tree takes the leaf gates inside the channel as well as
+its free registers, and its tap aims at the latest register behind them.
+On the main tree, the gates in the receive stack's west strip and in the
+channels between its macros hung on one branch buffer north of the stack,
+400 to 800 um away. Their registers came up to 0.55 ns after the median, so
+that the balance put 3,077 delay cells ahead of 2,061 leaves (133 MHz, run
+49). With those gates on the channel trees the latest clk_core register
+came 0.37 ns earlier and the balance put in 70 (run 51). A channel buffer
+is not itself a leaf of the balance, because every sink behind it has a
+leaf of its own. In run 36 the gates at the leaves met setup at the clock tree stage
 in both parts, and the balance brought the gated registers of the 133 MHz
 part within 2.72 to 3.19 ns at the slow corner (placement estimate).
 
@@ -1384,9 +1406,13 @@ whose parasitics it needs:
 - The route stage balances the leaves again on global route parasitics,
   which came within 0.17 ns of the routed arrivals, to 0.45 ns below the
   latest sink, with a delay cell ahead of each early leaf.
-- The ECO stage balances them on extracted parasitics in each of its
-  rounds, to 0.50 ns below the latest sink at the slow corner, the corner
-  with the widest spread, one delay cell a leaf a round.
+- The ECO stage balances them on extracted parasitics, to 0.50 ns below
+  the latest sink at the slow corner, the corner with the widest spread,
+  one delay cell a leaf a round. After its first round it does so only
+  while the spread exceeds 0.55 ns. Each balance reroutes thousands of nets
+  and moves the latest sink again, and in run 48 a fourth round delayed 341
+  leaves at a spread of 0.549 ns and left a hold miss that no round
+  repaired.
 - The route stage ends by drawing each of the router's tapers on the trunk
   that is longer than a pin stub at the trunk's width, in place, with the
   trunk's spacing or the LEF's to every other shape; the trunk stage after

@@ -76,7 +76,10 @@ database taken through placement, the clock tree stage, the route stage
 and the ECO by hand at f2234bf (shared tie cells), at 3 threads, with the
 flow's own figures. Run 50 is the clock tree stage alone, by hand at 3
 threads on runs 47 and 48's placements, with a change that was not
-committed.
+committed. Run 51 is the clock tree stage alone, by hand at 3 threads on
+run 49's placement and on the grade's placement at f2234bf, in four
+variants up to 3eb0a7e; its row gives the 133 MHz part's last variant,
+with the flow's own figures.
 Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
@@ -135,4 +138,5 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 48   85e1ad9  sign-off   +0.082    0.00      -0.009     0         0    1.043 mm2  047_link_defects.rst
 49   f2234bf  eco        +0.179    0.00      n/a        0         n/a  0.997 mm2  047_link_defects.rst
 50   85e1ad9  cts        n/a       n/a       n/a        n/a       n/a  n/a        047_link_defects.rst
+51   3eb0a7e  cts        +0.067    0.00      n/a        n/a       n/a  n/a        051_clock_tree_channels.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

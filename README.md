@@ -29,6 +29,16 @@ their figures, what was tried since, and what is open. The figures in the
 release 2.1 lists below are those of runs 45 and 46, on the RTL before
 this revision.
 
+**Runs 52 and 53 lay out both parts at commit 43cdf42**, each in a clean
+clone from an empty build folder. That commit puts the leaf gates of the
+channels beside the macros on the channel trees, so the clock tree stage's
+balance delays about 70 leaves in place of about 3,000 (run 51), halves
+any gate's register group whose mean place lies on a macro, keeps large
+clock buffers off each other's rails, and lets the ECO balance the clock
+again only while its spread exceeds 0.55 ns
+(runs/051_clock_tree_channels.rst). The runs had not ended at this commit,
+so their figures are not given yet.
+
 **Release 2.1 is in progress on this branch and is not released.** It
 recovers the clock power of registers that do not load, in one RTL
 revision for both parts (doc/plan.rst, section 12, DR-23 to DR-27 in
