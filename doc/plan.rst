@@ -1326,6 +1326,13 @@ ties of one kind within one 30 um tile share a cell, up to the fanout limit
 of 8, which leaves 1,174 and takes about 0.5 points off the 133 MHz part's
 utilization (run 49).
 
+With shared ties and the channel trees of section 12.7, whose balance adds
+about 70 delay cells in place of about 3,000, the grade's routed design
+filled 50.5% of the 63-step core (run 53), under the band, and would fill
+about 52.1% of the 62-step core. The grade therefore takes the 62-step
+core again, with the 133 MHz part's floorplan, grid and feed points. Its
+die of 2,600.64 um lies within the grade's die goal.
+
 12.6 RTL freeze
 ---------------
 

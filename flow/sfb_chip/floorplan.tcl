@@ -42,10 +42,9 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # The core is square, sized for 52% of each part's routed design, in steps
 # of 30.24 um, a whole number of sites (0.48 um) and rows (3.78 um). The
-# 133 MHz part's routed design filled 52.37% of 62 steps and the grade's
-# 53.17% (runs 39 and 40), about 51.5% of 63 steps, which is nearer 52%
-# (plan section 12.5).
-set core_steps    [expr {$grade == 150 ? 63 : 62}]
+# grade's routed design filled 50.5% of 63 steps (run 53), about 52.1% of
+# 62, so both parts take 62 steps (plan section 12.5).
+set core_steps    62
 set core_side     [expr {$core_steps * 30.24}]
 set ring_offset   140.0
 set pad_height    180.0
