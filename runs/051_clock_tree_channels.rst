@@ -95,3 +95,109 @@ place, the legalizer moved most of them back (106 remained). In the first
 stage trial of variant C the spread ran before the tree was legalized and
 stopped on a buffer that stood off the rows. It now runs after the first
 legalization.
+
+4 Run 52, the 133 MHz part
+==========================
+
+The build took the 133 MHz part from 01:10 to 03:38 at 8 threads. Its
+clock tree stage gave the trial's figures exactly (latest clk_core 2.953
+ns, 70 leaves delayed, 51.6%). The route stage's balance added 7 delay
+cells. The ECO used every one of its five repairing rounds, and the timing
+round after them found nothing left::
+
+    round 0: setup -1.290 ns, 0 open nets, 132 slow drivers, 31 slow SRAM inputs, 22 hold misses, 97 early clock leaves
+    round 1: setup 0.140 ns, 0 open nets, 1 slow drivers, 2 slow SRAM inputs, 12 hold misses, 0 early clock leaves
+    round 2: setup 0.161 ns, 0 open nets, 0 slow drivers, 0 slow SRAM inputs, 5 hold misses, 0 early clock leaves
+    round 3: setup 0.162 ns, 0 open nets, 0 slow drivers, 3 slow SRAM inputs, 3 hold misses, 0 early clock leaves
+    round 4: setup 0.160 ns, 0 open nets, 0 slow drivers, 0 slow SRAM inputs, 2 hold misses, 0 early clock leaves
+    round 5: setup 0.159 ns, 0 open nets, 0 slow drivers, 0 slow SRAM inputs, 0 hold misses, 0 early clock leaves
+
+The spread stayed between 0.501 and 0.521 ns after round 0, under the
+0.55 ns at which a round balances again, so only round 0 delayed leaves
+(97). With the old limit of four rounds, two hold misses would have been
+left to the timing stage.
+
+``make signoff THREADS=8`` exited 0 at 05:28. The whole run ended SIGNOFF
+OPEN on the top_layer tool row alone (28 passed, drc 3 of 3 in 6,977 s),
+and every own check passed, the utilization among them::
+
+    PASS utilization 52.13%, target 52% within 1 point
+    SIGNOFF OPEN sfb_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+=========================================  ===============  ===============
+Figure, 133 MHz                            Run 47           Run 52
+=========================================  ===============  ===============
+Setup, worst of every mode and corner      +0.241 ns        +0.159 ns
+Hold, worst                                +0.049 ns        +0.038 ns
+Clock pin slew, worst at typical           n/a              107.47 ps
+clk_core insertion, slow / typ / fast      3.030 / 1.937 /  2.592 / 1.669 /
+                                           1.325 ns         1.157 ns
+clk_core skew, slow / typ / fast           0.487 / 0.299 /  0.509 / 0.317 /
+                                           0.199 ns         0.222 ns
+Placed cells, utilization                  52,523, 53.48%   46,541, 52.13%
+Peak power (BIST load)                     107.18 mW        98.93 mW
+Clock network power (BIST load)            n/a              34.51 mW
+Traffic load                               88.12 mW         79.82 mW
+Density at 1.25 x peak, BIST / traffic     64.4% / 77.8%    48.4% / 50.6%
+Static drop at 1.25 x peak                 0.99%            0.65%
+Coverage, lines and branches               98.99%, 98.21%   99.41%, 98.80%
+Mutants, all and control                   28 of 30, 17/20  28 of 30, 18 of 20
+=========================================  ===============  ===============
+
+5 Run 53, the grade on the 63-step core
+=======================================
+
+The build took the grade from 01:10 to 03:00 at 6 threads beside run 52.
+Its clock tree stage gave the trial's figures exactly. The route stage's
+balance added 10 delay cells, and the ECO ended after two repairing rounds
+with no clock delay cell::
+
+    round 0: clk_core sinks 1.969 to 2.435 ns (spread 0.466), 2008 leaves, 0 sinks on no leaf, 0 leaves early by over 0.50 ns
+    round 0: setup -0.163 ns, 0 open nets, 27 slow drivers, 13 slow SRAM inputs, 1 hold misses, 0 early clock leaves
+    round 1: setup 0.057 ns, 0 open nets, 0 slow drivers, 1 slow SRAM inputs, 1 hold misses, 0 early clock leaves
+    round 2: setup 0.047 ns, 0 open nets, 0 slow drivers, 0 slow SRAM inputs, 0 hold misses, 0 early clock leaves
+
+The design came out at 50.54% of the 63-step core, under the band::
+
+    FAIL utilization 50.54%, target 52% within 1 point
+
+so the grade moved to the 62-step core at 974a7fd (plan 12.5, run 54).
+The whole run was left to go on, to judge the other changes at the grade.
+Its DRC was stopped at 03:41 to free the machine for run 54, so that check
+reads ERROR (klayout exited with -9) and is not judged. It ended SIGNOFF
+FAIL on routing, drc, slack and clocks (25 passed). slack and clocks
+failed only on the pending rows of run 48's misses, which the command
+asked to remove since nothing failed under them::
+
+    fail pending/hold/shift/fast_1p32V_m40C: nothing fails under the pending row sfb_chip_150:slack:hold/shift/fast_1p32V_m40C: remove the row
+    fail pending/slew/*: nothing fails under the pending row sfb_chip_150:clocks:slew/*: remove the row
+
+routing found three Metal2 shorts between the trunk's first net and the
+``clk_core`` pad cell, beside the top_layer tool row::
+
+    Short/Metal2: clk_core_trunk022776 and inst:u_pad_clk_core.u_cell at 369.803 2310.000 um
+
+Run 48, also on the 63-step core, had none, and run 52 on the 62-step core
+has none. The cause was not traced, since the grade has left that core.
+
+=========================================  ===============  ===============
+Figure, grade                              Run 48           Run 53
+=========================================  ===============  ===============
+Setup, worst of every mode and corner      +0.082 ns        +0.024 ns
+Hold, worst                                -0.009 ns        +0.022 ns
+Clock pin slew, worst at typical           222.03 ps        119.99 ps
+clk_core insertion, slow                   3.204 ns         2.456 ns
+clk_core skew, slow / typ / fast           0.511 ns         0.475 / 0.314 / 0.228 ns
+Placed cells, utilization                  54,806, 52.53%   46,389, 50.54%
+Peak power (BIST load)                     125.41 mW        108.48 mW
+Clock network power (BIST load)            54.55 mW         37.63 mW
+Traffic load                               104.91 mW        87.87 mW
+Density at 1.25 x peak, BIST / traffic     68.2% / 89.2%    43.7% / 48.9%
+Static drop at 1.25 x peak                 0.84%            0.72%
+Coverage, lines and branches               99.01%, 98.19%   99.42%, 98.80%
+Mutants, all and control                   28 of 30, 17/20  28 of 30 (93.3%), 18 of 20
+=========================================  ===============  ===============
+
+power_em.py passed on both maps. The worst Metal1 density on the traffic
+map now lies on a VSS rail at (1041.69, 393.12) um, below the receive
+stack.

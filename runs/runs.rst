@@ -79,7 +79,9 @@ threads on runs 47 and 48's placements, with a change that was not
 committed. Run 51 is the clock tree stage alone, by hand at 3 threads on
 run 49's placement and on the grade's placement at f2234bf, in four
 variants up to 3eb0a7e; its row gives the 133 MHz part's last variant,
-with the flow's own figures.
+with the flow's own figures. Runs 52 and 53 are both parts at 43cdf42 by
+``make signoff``, side by side at 8 and 6 threads, with sign-off's figures;
+run 53's DRC was stopped, so its whole run is not complete.
 Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
@@ -139,4 +141,6 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 49   f2234bf  eco        +0.179    0.00      n/a        0         n/a  0.997 mm2  047_link_defects.rst
 50   85e1ad9  cts        n/a       n/a       n/a        n/a       n/a  n/a        047_link_defects.rst
 51   3eb0a7e  cts        +0.067    0.00      n/a        n/a       n/a  n/a        051_clock_tree_channels.rst
+52   43cdf42  sign-off   +0.159    0.00      +0.038     0         0    0.969 mm2  051_clock_tree_channels.rst
+53   43cdf42  sign-off   +0.024    0.00      +0.022     0         3    0.971 mm2  051_clock_tree_channels.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

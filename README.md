@@ -24,20 +24,26 @@ in the crossing files, each with a test that fails without its mend
 (runs/047_link_defects.rst). Neither part closed: the 133 MHz part fills
 53.48% of its core, over the 52% +/- 1 point band, and the grade misses
 hold by 0.009 ns on two endpoints in shift at the fast corner, clock pin
-slew on two pins and the 80% current density target (89.2%). The section 'Defect revision builds' below gives
-their figures, what was tried since, and what is open. The figures in the
-release 2.1 lists below are those of runs 45 and 46, on the RTL before
-this revision.
+slew on two pins and the 80% current density target (89.2%). Runs 52 to 54
+below answer these misses on the same RTL. The section 'Defect revision
+builds' gives runs 47 and 48's figures. The figures in the release 2.1
+lists below are those of runs 45 and 46, on the RTL before this revision.
 
-**Runs 52 and 53 lay out both parts at commit 43cdf42**, each in a clean
-clone from an empty build folder. That commit puts the leaf gates of the
-channels beside the macros on the channel trees, so the clock tree stage's
-balance delays about 70 leaves in place of about 3,000 (run 51), halves
-any gate's register group whose mean place lies on a macro, keeps large
-clock buffers off each other's rails, and lets the ECO balance the clock
-again only while its spread exceeds 0.55 ns
-(runs/051_clock_tree_channels.rst). The runs had not ended at this commit,
-so their figures are not given yet.
+**Runs 52 to 54 lay out both parts again after a clock tree revision**
+(runs/051_clock_tree_channels.rst). The leaf gates of the channels beside
+the macros now hang on the channel trees, so the clock tree stage's
+balance delays about 70 leaves in place of about 3,000. A gate's register
+group whose mean place lies on a macro is halved, large clock buffers are
+kept off each other's rails, and the ECO balances the clock again only
+while its spread exceeds 0.55 ns. Run 52, the 133 MHz part at 43cdf42,
+passed every check but the top_layer 'tool:' row: `make signoff` exited
+0 and the whole run ended SIGNOFF OPEN on that row alone, with 52.13%
+utilization, setup +0.159 ns and hold +0.038 ns. It is not signed off.
+Run 53, the grade at 43cdf42, mended run 48's hold, clock pin slew and
+density misses, but its design filled only 50.54% of its 63-step core, so
+the grade moved to the 62-step core (974a7fd). Run 54 builds that layout.
+The section 'Clock tree revision builds' gives the figures and what is
+still open.
 
 **Release 2.1 is in progress on this branch and is not released.** It
 recovers the clock power of registers that do not load, in one RTL
@@ -150,6 +156,69 @@ doc/design_review.rst and doc/integration.rst (notes for the chip and board
 team, hand-off views). The run table and run records are in runs/, the bench
 notes in tb/README.rst.
 
+## Clock tree revision builds (runs 52 to 54)
+
+Runs 52 and 53 built both parts at commit 43cdf42, and run 54 the grade at
+974a7fd, each in a clean clone from an empty build folder: `make signoff
+THREADS=8` (run 52) and `make signoff GRADE=150 THREADS=6` (runs 53 and
+54), judged by signoff/sfb_chip.toml and signoff/sfb_chip_150.toml
+(runs/051_clock_tree_channels.rst). Run 54's sign-off run was made at
+9e9c5e1, whose only change from 974a7fd is signoff/pending. The RTL and
+the bench are those of runs 47 and 48's last bench (7021acb).
+
+| Target | Limit | 133 MHz, run 52 | Grade, 63 steps, run 53 | Grade, 62 steps, run 54 |
+|---|---|---|---|---|
+| make signoff | exit 0 | exit 0 | exit 2 | not ended at this commit |
+| Whole sign-off run | SIGNOFF PASS | OPEN on the top_layer tool row alone, 28 passed | FAIL: routing (3 Metal2 shorts at the clk_core pad), drc (stopped), and two pending rows to remove | |
+| Bench, coverage of lines and branches | all pass, 90% | 17 of 17, 99.41% and 98.80% | 17 of 17, 99.42% and 98.80% | |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | |
+| Gate-level bench, equivalence, crossings | all pass | 24 of 24, 6 of 6, 18 of 18 | 24 of 24, 6 of 6, 18 of 18 | |
+| Placed cells, utilization | 52% +/- 1, square | 46,541; 52.13% of 62 steps | 46,389; **50.54%** of 63 steps | |
+| Setup, every mode and corner | 0 | +0.159 ns | +0.024 ns | |
+| Hold, every mode and corner | 0 | +0.038 ns (shift, fast) | +0.022 ns (fast) | |
+| Clock pin slew at typical, port skew | 150 ps; per port | 107.47 ps, 27 of 27 | 119.99 ps, 27 of 27 and the slew pending row to remove | |
+| clk_core insertion, slow / typ / fast | under 3.5 ns | 2.592 / 1.669 / 1.157 ns | 2.456 / 1.604 / 1.127 ns | |
+| clk_core skew, slow / typ / fast | under 0.6 ns | 0.509 / 0.317 / 0.222 ns | 0.475 / 0.314 / 0.228 ns | |
+| Routed signal layers (make signoff) | Metal1 to Metal5 | pass, 46,113 nets | pass, 46,147 nets | |
+| Peak power (BIST load) | 128.7 mW (133), 142.9 mW (grade) | 98.93 mW (run 47: 107.18) | 108.48 mW (run 48: 125.41) | |
+| Traffic load | | 79.82 mW (run 47: 88.12) | 87.87 mW (run 48: 104.91) | |
+| Static IR drop at 1.25 x peak, both maps | under 2% | 0.65% | 0.72% | |
+| Current density at 1.25 x peak, BIST / traffic map | at most 80% of the allowance | 48.4% / 50.6% | 43.7% / 48.9% | |
+| DRC with seal ring, fill and the kit's extra rules | clean | 3 of 3 | not judged (stopped) | |
+| LVS | clean | 24 of 24 | 24 of 24 | |
+| Memory BIST with forced fault, scan shift, four-state, views | pass | pass | pass | |
+
+Closed by these runs:
+
+- **The 133 MHz part's utilization** (run 47: 53.48%): 52.13% in run 52,
+  with shared tie cells and about 70 balance delay cells at the clock tree
+  stage in place of about 3,000. The sfb_chip_utilization row is gone
+  from signoff/pending.
+- **The grade's hold** (run 48: -0.009 ns): +0.022 ns in run 53. The ECO
+  balances the clock again after its first round only while the spread
+  exceeds 0.55 ns, and run 53's ECO ended after two repairing rounds.
+  Run 52 used all five of its repairing rounds; with the old four, two
+  hold misses would have been left. The pending row is gone.
+- **The grade's clock pin slew** (run 48: 222.03 ps): 119.99 ps in run 53,
+  since no gate now drives registers on both sides of a macro. The
+  pending row is gone.
+- **The grade's current density** (run 48: 89.2% on the traffic map):
+  48.9% in run 53 and 50.6% at 133 MHz in run 52, with large clock buffers
+  kept off each other's rails and about 17 mW less clock network power.
+
+Open:
+
+- Run 54, the grade on the 62-step core: its flow ended with 52.3% of the
+  core, setup +0.158 ns and hold +0.179 ns at the slow corner (the
+  flow's own timing), and its sign-off had not ended at this commit.
+- The top_layer 'tool:' rows stay (signoff 1.6d counts the bond pads on
+  TopMetal2 as routing); scripts/check_routed_layers.tcl passes in `make
+  signoff` on runs 52 and 53 and fails on its fault case.
+- Run 53's three Metal2 shorts between the trunk's first net and the
+  `clk_core` pad on the 63-step core were not traced; the 62-step layouts
+  (runs 52 and 54) do not have them.
+- No release run was made, and release 2.1 is not released.
+
 ## Defect revision builds (runs 47 and 48)
 
 Both parts at commit 85e1ad9, each in a clean clone from an empty build
@@ -213,7 +282,8 @@ Closed by this revision:
   4.4, 6.3, 6.4, 9.2), the link protocol (2.2 and its case 10) and plan
   8.12.
 
-Open, and the changes made since for each (not yet built through sign-off):
+Open after these runs, each answered in runs 52 to 54 (section 'Clock tree
+revision builds'):
 
 - **The 133 MHz part's utilization**, 53.48% against the band's 53.0%
   edge. The revision adds 0.2 points and the clock tree stage's balance
