@@ -384,8 +384,8 @@ Every figure below is from run 32, release 2.0's 133 MHz part (design
 inputs of commit 86c3aa2): the whole run of the trunk ECO's configuration in
 `make signoff` (func, shift and bist at the slow, typical and fast
 corners), its traffic power run and its own checks. runs/signoff.csv,
-which each whole run's record rewrites, now holds run 47's figures for
-the 133 MHz part and run 46's for the grade. Its
+which each whole run's record rewrites, now holds run 52's figures for
+the 133 MHz part and run 53's for the grade (63-step core). Its
 layout is release 1.2's (run 24) byte for byte, and every figure but
 coverage equals run 24's. Coverage, from the bench as it stands since the
 grade's runs were added to it, reaches two more lines and one more branch
@@ -559,19 +559,24 @@ at the top of this file, and its weaknesses so far are these:
   simulation runs at 133 MHz with one write time in the BIST window.
 - The revision has 121 more flip-flops than release 2.0 in three receive
   frame buffers, whose cause in synthesis was not traced.
-- The 133 MHz part fills 52.86% of its 62-step core (run 45), 0.14 points
-  inside the 52% +/- 1 point band; its die goal is the 62-step die, so it
-  cannot grow, and 4679565 adds four `sg13g2_buf_4` in place of
-  `sg13g2_buf_2` (about 30 um2).
+- The 133 MHz part fills 52.13% of its 62-step core (run 52), inside the
+  52% +/- 1 point band; its die goal is the 62-step die, so it cannot
+  grow.
 - The smaller gate buffers widened clk_core's skew at the typical and
   fast corners at 133 MHz: 0.392 and 0.315 ns in run 45 against 0.317 and
   0.261 ns in run 42 (limit 0.6 ns).
 - Run 45's hold slack is +0.022 ns, in shift at the fast corner.
-- The clock tree stage's own balance still puts in about 2,380 delay
-  cells on placement estimates (2,650 before it balanced within each
-  clock), much of which the later balances on global route and extracted
-  parasitics make redundant; the grade's late leaves behind long branch
-  wires were not made earlier (run 38, section 8).
+- The clock tree stage's balance puts in about 70 delay cells (run 51),
+  since the leaf gates beside the macros hang on the channel trees; the
+  route stage and the ECO's first round then add about 100 more on their
+  parasitics. The gates on the channel trees are clocked about 0.4 ns
+  earlier than on the far branch, so their clock gate checks have that
+  much less time: the grade's clock tree stage read -0.944 ns on them
+  against run 48's -0.649 ns before the route stage and the ECO repaired
+  them (run 51).
+- About 20 of some 920 large clock buffers still share a rail with another
+  within 30.24 um, where no free row lay within six (run 51).
+- The grade's setup slack on the 63-step core was +0.024 ns (run 53).
 - The ECO's crossing rule puts its two delay gates ahead of every register
   with another domain's register in its fan-in, both ways, though only the
   lane side's capture registers missed hold in shift (run 39); erx_word and
