@@ -201,3 +201,55 @@ Mutants, all and control                   28 of 30, 17/20  28 of 30 (93.3%), 18
 power_em.py passed on both maps. The worst Metal1 density on the traffic
 map now lies on a VSS rail at (1041.69, 393.12) um, below the receive
 stack.
+
+6 Run 54, the grade on the 62-step core
+=======================================
+
+The build took the grade at 974a7fd from 03:06 to 05:40, at 6 threads,
+for its first 45 minutes at a lower priority than runs 52 and 53. Its sign-off run was
+made at 9e9c5e1, which changes only signoff/pending. The clock tree stage
+delayed 126 leaves (latest clk_core 3.076 ns), the route stage's balance
+added 179, and the ECO ended after four repairing rounds::
+
+    round 0: setup -0.227 ns, 0 open nets, 39 slow drivers, 12 slow SRAM inputs, 0 hold misses, 106 early clock leaves
+    round 1: setup 0.176 ns, 2 open nets, 0 slow drivers, 1 slow SRAM inputs, 4 hold misses, 0 early clock leaves
+    round 2: setup 0.178 ns, 0 open nets, 0 slow drivers, 0 slow SRAM inputs, 4 hold misses, 0 early clock leaves
+    round 3: setup 0.158 ns, 0 open nets, 0 slow drivers, 0 slow SRAM inputs, 2 hold misses, 0 early clock leaves
+    round 4: setup 0.158 ns, 0 open nets, 0 slow drivers, 0 slow SRAM inputs, 0 hold misses, 0 early clock leaves
+
+The design fills 52.34% of the 62-step core::
+
+    PASS utilization 52.34%, target 52% within 1 point
+
+Its whole run had passed 22 checks by 06:29, with routing open on the
+top_layer tool row alone and no short at the ``clk_core`` pad::
+
+    PASS  slack        60 of 60 items passed, 417 s
+    PASS  clocks       27 of 27 items passed, 872 s
+    OPEN  routing      5 of 6 items passed, 1016 s
+    PASS  power        5 of 5 items passed, 2113 s
+    PASS  lvs          24 of 24 items passed, 2231 s
+
+Its IR drop on the BIST load, gate-level bench, mutants, rtl and DRC had
+not ended when this record was written, and power_em.py, which runs after
+the whole run, had not run. Every own check that had run passed. The
+figures below are read from the finished checks' own files (the timing
+check's tables and the power check's instances), since the whole run's
+report is written at its end. runs/sfb_chip_150_run54.png shows the final
+layout.
+
+=========================================  ===============  ===============
+Figure, grade                              Run 53 (63)      Run 54 (62)
+=========================================  ===============  ===============
+Setup, worst of every mode and corner      +0.024 ns        +0.158 ns
+Hold, worst                                +0.022 ns        +0.043 ns
+Clock pin slew, worst at typical           119.99 ps        116.46 ps
+clk_core insertion, slow / typ / fast      2.456 / 1.604 /  2.637 / 1.702 /
+                                           1.127 ns         1.175 ns
+clk_core skew, slow / typ / fast           0.475 / 0.314 /  0.479 / 0.304 /
+                                           0.228 ns         0.207 ns
+Placed cells, utilization                  46,389, 50.54%   46,982, 52.34%
+Peak power (BIST load)                     108.48 mW        109.75 mW
+Traffic load                               87.87 mW         88.69 mW
+Routed signal nets on Metal1 to Metal5     46,147           46,639
+=========================================  ===============  ===============

@@ -81,7 +81,9 @@ run 49's placement and on the grade's placement at f2234bf, in four
 variants up to 3eb0a7e; its row gives the 133 MHz part's last variant,
 with the flow's own figures. Runs 52 and 53 are both parts at 43cdf42 by
 ``make signoff``, side by side at 8 and 6 threads, with sign-off's figures;
-run 53's DRC was stopped, so its whole run is not complete.
+run 53's DRC was stopped, so its whole run is not complete. Run 54 is the
+grade at 974a7fd on the 62-step core the same way, judged at 9e9c5e1; its
+figures are from the sign-off checks that had ended when it was recorded.
 Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
@@ -143,4 +145,5 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 51   3eb0a7e  cts        +0.067    0.00      n/a        n/a       n/a  n/a        051_clock_tree_channels.rst
 52   43cdf42  sign-off   +0.159    0.00      +0.038     0         0    0.969 mm2  051_clock_tree_channels.rst
 53   43cdf42  sign-off   +0.024    0.00      +0.022     0         3    0.971 mm2  051_clock_tree_channels.rst
+54   974a7fd  sign-off   +0.158    0.00      +0.043     0         0    0.976 mm2  051_clock_tree_channels.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

@@ -41,9 +41,14 @@ passed every check but the top_layer 'tool:' row: `make signoff` exited
 utilization, setup +0.159 ns and hold +0.038 ns. It is not signed off.
 Run 53, the grade at 43cdf42, mended run 48's hold, clock pin slew and
 density misses, but its design filled only 50.54% of its 63-step core, so
-the grade moved to the 62-step core (974a7fd). Run 54 builds that layout.
-The section 'Clock tree revision builds' gives the figures and what is
-still open.
+the grade moved to the 62-step core (974a7fd). Run 54 built that layout
+with 52.34% utilization, setup +0.158 ns and hold +0.043 ns. Its whole run
+had passed every check that had ended, with routing open on the tool row
+alone, but it had not ended when this landed, so its DRC, IR drop on the
+BIST load and current density are not judged. The section 'Clock tree
+revision builds' gives the figures and what is still open.
+runs/sfb_chip_run52.png and runs/sfb_chip_150_run54.png show the two
+final layouts.
 
 **Release 2.1 is in progress on this branch and is not released.** It
 recovers the clock power of registers that do not load, in one RTL
@@ -168,25 +173,25 @@ the bench are those of runs 47 and 48's last bench (7021acb).
 
 | Target | Limit | 133 MHz, run 52 | Grade, 63 steps, run 53 | Grade, 62 steps, run 54 |
 |---|---|---|---|---|
-| make signoff | exit 0 | exit 0 | exit 2 | not ended at this commit |
-| Whole sign-off run | SIGNOFF PASS | OPEN on the top_layer tool row alone, 28 passed | FAIL: routing (3 Metal2 shorts at the clk_core pad), drc (stopped), and two pending rows to remove | |
-| Bench, coverage of lines and branches | all pass, 90% | 17 of 17, 99.41% and 98.80% | 17 of 17, 99.42% and 98.80% | |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | |
-| Gate-level bench, equivalence, crossings | all pass | 24 of 24, 6 of 6, 18 of 18 | 24 of 24, 6 of 6, 18 of 18 | |
-| Placed cells, utilization | 52% +/- 1, square | 46,541; 52.13% of 62 steps | 46,389; **50.54%** of 63 steps | |
-| Setup, every mode and corner | 0 | +0.159 ns | +0.024 ns | |
-| Hold, every mode and corner | 0 | +0.038 ns (shift, fast) | +0.022 ns (fast) | |
-| Clock pin slew at typical, port skew | 150 ps; per port | 107.47 ps, 27 of 27 | 119.99 ps, 27 of 27 and the slew pending row to remove | |
-| clk_core insertion, slow / typ / fast | under 3.5 ns | 2.592 / 1.669 / 1.157 ns | 2.456 / 1.604 / 1.127 ns | |
-| clk_core skew, slow / typ / fast | under 0.6 ns | 0.509 / 0.317 / 0.222 ns | 0.475 / 0.314 / 0.228 ns | |
-| Routed signal layers (make signoff) | Metal1 to Metal5 | pass, 46,113 nets | pass, 46,147 nets | |
-| Peak power (BIST load) | 128.7 mW (133), 142.9 mW (grade) | 98.93 mW (run 47: 107.18) | 108.48 mW (run 48: 125.41) | |
-| Traffic load | | 79.82 mW (run 47: 88.12) | 87.87 mW (run 48: 104.91) | |
-| Static IR drop at 1.25 x peak, both maps | under 2% | 0.65% | 0.72% | |
-| Current density at 1.25 x peak, BIST / traffic map | at most 80% of the allowance | 48.4% / 50.6% | 43.7% / 48.9% | |
-| DRC with seal ring, fill and the kit's extra rules | clean | 3 of 3 | not judged (stopped) | |
-| LVS | clean | 24 of 24 | 24 of 24 | |
-| Memory BIST with forced fault, scan shift, four-state, views | pass | pass | pass | |
+| make signoff | exit 0 | exit 0 | exit 2 | not ended when this landed |
+| Whole sign-off run | SIGNOFF PASS | OPEN on the top_layer tool row alone, 28 passed | FAIL: routing (3 Metal2 shorts at the clk_core pad), drc (stopped), and two pending rows to remove | not ended: 22 checks had passed by 06:29 and routing was open on the top_layer tool row alone; ir, gatesim, mutants, rtl and drc were still running |
+| Bench, coverage of lines and branches | all pass, 90% | 17 of 17, 99.41% and 98.80% | 17 of 17, 99.42% and 98.80% | 17 of 17, coverage 3 of 3 items (the figures come with the run's end) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | not ended |
+| Gate-level bench, equivalence, crossings | all pass | 24 of 24, 6 of 6, 18 of 18 | 24 of 24, 6 of 6, 18 of 18 | gatesim not ended, 6 of 6, 18 of 18 |
+| Placed cells, utilization | 52% +/- 1, square | 46,541; 52.13% of 62 steps | 46,389; **50.54%** of 63 steps | 46,982; 52.34% of 62 steps |
+| Setup, every mode and corner | 0 | +0.159 ns | +0.024 ns | +0.158 ns |
+| Hold, every mode and corner | 0 | +0.038 ns (shift, fast) | +0.022 ns (fast) | +0.043 ns (shift, fast) |
+| Clock pin slew at typical, port skew | 150 ps; per port | 107.47 ps, 27 of 27 | 119.99 ps, 27 of 27 and the slew pending row to remove | 116.46 ps, 27 of 27 |
+| clk_core insertion, slow / typ / fast | under 3.5 ns | 2.592 / 1.669 / 1.157 ns | 2.456 / 1.604 / 1.127 ns | 2.637 / 1.702 / 1.175 ns |
+| clk_core skew, slow / typ / fast | under 0.6 ns | 0.509 / 0.317 / 0.222 ns | 0.475 / 0.314 / 0.228 ns | 0.479 / 0.304 / 0.207 ns |
+| Routed signal layers (make signoff) | Metal1 to Metal5 | pass, 46,113 nets | pass, 46,147 nets | pass, 46,639 nets |
+| Peak power (BIST load) | 128.7 mW (133), 142.9 mW (grade) | 98.93 mW (run 47: 107.18) | 108.48 mW (run 48: 125.41) | 109.75 mW (sum of the power check's instances) |
+| Traffic load | | 79.82 mW (run 47: 88.12) | 87.87 mW (run 48: 104.91) | 88.69 mW |
+| Static IR drop at 1.25 x peak, both maps | under 2% | 0.65% | 0.72% | traffic run's ir passed; BIST run's ir not ended |
+| Current density at 1.25 x peak, BIST / traffic map | at most 80% of the allowance | 48.4% / 50.6% | 43.7% / 48.9% | not judged (power_em runs after the whole run) |
+| DRC with seal ring, fill and the kit's extra rules | clean | 3 of 3 | not judged (stopped) | not ended |
+| LVS | clean | 24 of 24 | 24 of 24 | 24 of 24 |
+| Memory BIST with forced fault, scan shift, four-state, views | pass | pass | pass | pass |
 
 Closed by these runs:
 
@@ -205,12 +210,21 @@ Closed by these runs:
 - **The grade's current density** (run 48: 89.2% on the traffic map):
   48.9% in run 53 and 50.6% at 133 MHz in run 52, with large clock buffers
   kept off each other's rails and about 17 mW less clock network power.
+  The grade's final layout (run 54) is not yet judged for it (see below).
 
 Open:
 
-- Run 54, the grade on the 62-step core: its flow ended with 52.3% of the
-  core, setup +0.158 ns and hold +0.179 ns at the slow corner (the
-  flow's own timing), and its sign-off had not ended at this commit.
+- **Run 54, the grade on the 62-step core, is judged only in part.** Its
+  whole run had passed 22 checks and was open only on the top_layer tool
+  row when this landed, and every own check that had run passed
+  (utilization 52.34%, clock tree, clock gates, routed layers, views,
+  scan shift, four-state, memory BIST with its fault). Its IR drop on the
+  BIST load, gate-level bench, mutants, rtl and DRC had not ended, and
+  power_em.py, which runs after the whole run, had not run, so the
+  grade's current density on this layout is not judged (runs 52 and 53
+  read at most 50.6% on the same grid and 48.9% at the grade). The
+  grade is not signed off. The sfb_chip_150_current_density row stays in
+  signoff/pending until power_em.py has judged this layout.
 - The top_layer 'tool:' rows stay (signoff 1.6d counts the bond pads on
   TopMetal2 as routing); scripts/check_routed_layers.tcl passes in `make
   signoff` on runs 52 and 53 and fails on its fault case.
