@@ -133,12 +133,13 @@ Open for release 2.1:
 - Release 2.1 itself: both parts built at one commit from empty build
   folders, both `make signoff` runs exiting 0, and both release runs.
 
-signoff/pending holds the three routing:top_layer 'tool:' rows, the
-grade's hold and clock pin slew misses of run 48, and the 133 MHz part's
-utilization miss of run 47, a row of the project's own under a key
+signoff/pending holds the three routing:top_layer 'tool:' rows and the
+grade's current density row, a row of the project's own under a key
 without a colon (signoff refuses a row of the form NAME:CHECK that names
-no check of its configuration). Each row gives its run, its figure and
-what has been done about it.
+no check of its configuration), which stays until power_em.py has judged
+run 54's layout. Run 48's hold and slew rows and run 47's utilization row
+are gone, since runs 52 and 53 pass them. Each row gives its run, its
+figure and what has been done about it.
 
 The figures above come from runs 45 and 46 at commit e2e5a08 (design
 inputs of c86d023). runs/sfb_chip_2_1_run45.png and
