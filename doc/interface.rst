@@ -328,7 +328,9 @@ replayed SDF; that frame is cut short by the replayed SDF and sent again later
 with its own sequence number. The transmitter releases every frame
 up to the acknowledged number. On NACK it replays every unacknowledged frame
 in order, and it does the same when no acknowledgement has arrived for
-``ACK_TIMEOUT`` cycles while frames are outstanding.
+``ACK_TIMEOUT`` cycles while frames are outstanding. The cycles are counted
+from the last release or replay start. A timeout during a replay takes effect
+after the replay's last EDF, so every replay is sent whole.
 
 ACK or NACK is written into the transmit stream at most 8 ``clk_core`` cycles
 after the frame's EDF leaves the elastic buffer, and the first replayed word at
@@ -495,7 +497,8 @@ Address     Name                  Type  Reset        Fields
 0x0002      ``STATUS``            RO    0            0 lane aligned, 1 link active, 2 BIST running,
                                                      3 BIST done, 4 BIST fail
 0x0003      ``BIST_FAIL``         RO    0            8:0 fail flag of each macro (section 9.3)
-0x0004      ``ACK_TIMEOUT``       RW    2.2          15:0 cycles without acknowledgement before replay
+0x0004      ``ACK_TIMEOUT``       RW    2.2          15:0 cycles without acknowledgement before replay,
+                                                     which waits for a replay being sent
 0x0005      ``FCT_INTERVAL``      RW    2.2          15:0 cycles between FCT repeats
 0x0010+N    ``SPW_CFG``           RW    2.2          6:0 ``run_div``, 8 ``enable``
 0x0014+N    ``SPW_STATUS``        RO    0            2:0 link state (0 ErrorReset, 1 ErrorWait, 2 Ready,

@@ -90,7 +90,9 @@ ACK s and NACK s release every unacknowledged frame up to and including s.
 With B the oldest unacknowledged number and N the next new one, s must lie in
 B-1 to N-1; a word outside that range is ignored. The acknowledge timer
 restarts when a word releases a frame and when a replay starts, and counts
-while frames are unacknowledged.
+while frames are unacknowledged. A timer that reaches ``ACK_TIMEOUT`` while a
+replay is being sent starts the next replay only once the last replayed EDF
+has been written, so every replay is sent whole, whatever ``ACK_TIMEOUT`` is.
 
 3.2 Replay
 ----------

@@ -314,6 +314,7 @@ module link_layer
     frame_desc_t lookup_desc;
     logic        replay_start;
     logic        replay_urgent;
+    logic        replaying;
     logic        commit;
     logic [1:0]  commit_vc;
     frame_desc_t commit_desc;
@@ -330,6 +331,7 @@ module link_layer
         .scan_en       (scan_en),
         .restart       (restart),
         .link_active   (link_active),
+        .replaying     (replaying),
         .ack_timeout   (cfg.ack_timeout),
         .ack_valid     (ack_valid),
         .nack_valid    (nack_valid),
@@ -383,6 +385,7 @@ module link_layer
         .lookup_desc    (lookup_desc),
         .replay_start   (replay_start),
         .replay_urgent  (replay_urgent),
+        .replaying      (replaying),
         .commit         (commit),
         .commit_vc      (commit_vc),
         .commit_desc    (commit_desc),

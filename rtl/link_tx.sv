@@ -29,6 +29,7 @@ module link_tx
     input  frame_desc_t                 lookup_desc,
     input  logic                        replay_start,
     input  logic                        replay_urgent,
+    output logic                        replaying,
     output logic                        commit,
     output logic [1:0]                  commit_vc,
     output frame_desc_t                 commit_desc,
@@ -72,7 +73,6 @@ module link_tx
     } step_t;
 
     step_t       step;
-    logic        replaying;
     logic        first_urgent;
     logic [1:0]  frame_vc;
     frame_desc_t desc;

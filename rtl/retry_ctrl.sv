@@ -11,6 +11,7 @@ module retry_ctrl
 
     input  logic        restart,
     input  logic        link_active,
+    input  logic        replaying,
     input  logic [15:0] ack_timeout,
 
     input  logic        ack_valid,
@@ -78,10 +79,16 @@ module retry_ctrl
     logic [15:0] timer;
     logic        timer_expired;
     logic        nack_replay;
+    logic        replay_busy;
+
+    // A timeout during a replay waits for the replay's last EDF, since an
+    // ACK_TIMEOUT shorter than a frame on the lane would otherwise cut every
+    // replay before its EDF. The timer saturates while it waits.
+    assign replay_busy = replay_start || replaying;
 
     // The timer replays only frames that the release of the same cycle
     // leaves unacknowledged, since the replay starts from the new base
-    assign timer_expired = link_active && (out_count != released) && (timer >= ack_timeout);
+    assign timer_expired = link_active && !replay_busy && (out_count != released) && (timer >= ack_timeout);
     assign nack_replay   = nack_valid && release_ok && (out_next != 4'd0);
 
     always_ff @(posedge datapath_clk or negedge rst_n) begin
@@ -112,7 +119,7 @@ module retry_ctrl
 
             if ((out_count == 4'd0) || (released != 4'd0) || nack_replay || timer_expired) begin
                 timer <= '0;
-            end else begin
+            end else if (timer != 16'hFFFF) begin
                 timer <= timer + 16'd1;
             end
         end
