@@ -473,7 +473,7 @@ begin
 end;
 
 rule "acknowledge timer expires"
-  running() & link[END_A] = RUN & tx_out > 0
+  running() & link[END_A] = RUN & tx_out > 0 & !tx_replay
 ==>
 begin
   tx_replay := true;

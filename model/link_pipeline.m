@@ -542,11 +542,13 @@ begin
     tx_step := SEND_SDF;
   end;
 
-  -- Acknowledge timer
-  if tx_timeout & tx_out > 0 then
-    start_replay(false);
+  -- Acknowledge timer, held over a replay being sent
+  if tx_timeout & !rp_active then
+    if tx_out > 0 then
+      start_replay(false);
+    end;
+    tx_timeout := false;
   end;
-  tx_timeout := false;
 
   -- Stage 2 of link_rx: decisions that the next cycle's arbitration sees
   if rx_check.valid then
