@@ -624,11 +624,15 @@ module link_tx
 
                 // Next replayed frame, skipping frames acknowledged meanwhile.
                 // An offset of eight is the end of a full window, not a
-                // number behind the base, so the end is tested first.
+                // number behind the base, so the end is tested first. The
+                // replay ends only once its last EDF has left the queue,
+                // since a timer replay started earlier would drop it.
                 NEXT: begin
                     if (replay_offset == out_count) begin
-                        step      <= IDLE;
-                        replaying <= 1'b0;
+                        if (queue_count == 3'd0) begin
+                            step      <= IDLE;
+                            replaying <= 1'b0;
+                        end
                     end else if (replay_offset > out_count) begin
                         replay_seq <= base_seq;
                     end else begin
