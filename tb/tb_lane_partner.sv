@@ -36,6 +36,7 @@ module tb_lane_partner (
     bit  log_seqs        = 0;
     real ack_delay       = 0.0;
     bit  stale_watch     = 0;
+    bit  replay_watch    = 0;
     int  frame_fct_limit = 0;
     bit  answer_watch    = 0;
     bit  request_pending = 0;
@@ -132,6 +133,7 @@ module tb_lane_partner (
     logic [15:0] rx_crc         = '0;
     logic [31:0] rx_words[$];
     int          chip_frames_seen = 0;
+    int          chip_sdfs      = 0;
     bit          burst_receive  = 0;
     int          burst_rx_frames = 0;
     int          burst_rx_done  = 0;
@@ -208,6 +210,11 @@ module tb_lane_partner (
     logic [31:0] accepted_words[16][$];
     int       accepted_vc_of[16];
     bit       accepted_valid[16] = '{default: 0};
+    logic [15:0] kept_sdf[16];
+    logic [31:0] kept_words[16][$];
+    bit       kept_valid[16]  = '{default: 0};
+    int       replays_whole   = 0;
+    int       replays_cut     = 0;
     int       acks_sent       = 0;
     int       acks_held       = 0;
     int       nacks_sent      = 0;
@@ -623,8 +630,10 @@ module tb_lane_partner (
         control_queue.delete();
         delayed_words.delete();
         delayed_due.delete();
-        for (int s = 0; s < 16; s++)
+        for (int s = 0; s < 16; s++) begin
             accepted_valid[s] = 0;
+            kept_valid[s] = 0;
+        end
         tx_next_seq = 0;
         tx_base_seq = 0;
         replaying = 0;
@@ -839,9 +848,16 @@ module tb_lane_partner (
         end
         if (link_state != RUN)
             return;
+        chip_sdfs++;
+
         // A new SDF ends the open frame, which is dropped without an answer
-        if (rx_in_frame)
+        if (rx_in_frame) begin
             frames_cut++;
+            if (verbose)
+                $display("%t lane partner: frame cut by an SDF after %0d data words", $realtime, rx_words.size());
+            if (replay_watch && repeats_any())
+                replays_cut++;
+        end
         rx_in_frame = 1;
         fcts_in_frame = 0;
         rx_sdf_time = word_start_time;
@@ -950,6 +966,8 @@ module tb_lane_partner (
                 fail($sformatf("frame seq %0d on VC %0d with no free slot: credit overrun", seq, vc));
             if (stale_watch)
                 check_stale(seq, vc);
+            if (replay_watch)
+                keep_frame(seq);
             deliver(vc, end_mark, last_bytes);
             rx_expect = (rx_expect + 1) & 15;
             rx_nacked = 0;
@@ -957,6 +975,8 @@ module tb_lane_partner (
             queue_answer(1);
         end else if (ahead >= 8) begin
             frames_duplicate++;
+            if (replay_watch)
+                check_duplicate(seq);
             queue_answer(1);
         end else begin
             frames_ahead++;
@@ -984,6 +1004,43 @@ module tb_lane_partner (
         accepted_words[seq] = rx_words;
         accepted_vc_of[seq] = vc;
         accepted_valid[seq] = 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Replays against the frames accepted while replay_watch is set
+    // ------------------------------------------------------------------------
+    function automatic void keep_frame(int seq);
+        kept_sdf[seq] = {rx_sdf_second, rx_sdf_first};
+        kept_words[seq] = rx_words;
+        kept_valid[seq] = 1;
+    endfunction
+
+    // The open frame carries the kept frame's SDF and its words so far, or
+    // all of them when whole is set
+    function automatic bit repeats(int seq, bit whole);
+        bit same;
+        same = kept_valid[seq] && kept_sdf[seq] == {rx_sdf_second, rx_sdf_first}
+               && rx_words.size() <= kept_words[seq].size();
+        if (whole && rx_words.size() != kept_words[seq].size())
+            same = 0;
+        foreach (rx_words[i])
+            if (same && rx_words[i] != kept_words[seq][i])
+                same = 0;
+        return same;
+    endfunction
+
+    function automatic bit repeats_any();
+        for (int s = 0; s < 16; s++)
+            if (repeats(s, 0))
+                return 1;
+        return 0;
+    endfunction
+
+    function automatic void check_duplicate(int seq);
+        if (repeats(seq, 1))
+            replays_whole++;
+        else
+            fail($sformatf("duplicate frame %0d does not carry the SDF and data of the frame accepted under that number", seq));
     endfunction
 
     function automatic void deliver(int vc, int end_mark, int last_bytes);
