@@ -201,6 +201,9 @@ module sfb_chip_tb;
     localparam int ACK_TIMEOUT_SHORT = 600;
     localparam int ACK_SWEEP_STEPS   = 40;
 
+    // ACK_TIMEOUT below the 2.64 us of a full frame on the lane
+    localparam real ACK_TIMEOUT_FRAME_NS = 1500.0;
+
     // Figures that the specification gives in time
     localparam real START_BIT_NS    = 100.0;
     localparam real SLOWEST_BIT_NS  = 500.0;
@@ -2671,6 +2674,7 @@ module sfb_chip_tb;
         drain(100.0, "EDF and NACK back to back");
 
         ack_at_timeout();
+        ack_lost_in_long_frame();
     endtask
 
     // One 8-byte frame at a time, its ACK sent after the delay given from the
@@ -2750,6 +2754,87 @@ module sfb_chip_tb;
         u_lane.stale_watch = 0;
         reg_write(REG_ACK_TIMEOUT, cycles_of(ACK_TIMEOUT_NS));
         drain(50.0, "ACK at the timeout");
+    endtask
+
+    // The partner drops its ACK of a 64-word frame while ACK_TIMEOUT is
+    // shorter than the frame, so the timer runs out inside every replay. A
+    // timeout during a replay waits for its last EDF, so each replay reaches
+    // the partner whole and is answered (link protocol, section 3.1). The
+    // ACK of the first replay arrives during the second, which is finished
+    // (section 3.2), so at most two replays are sent. Four short packets
+    // wait behind them, and all must arrive within ACK_TIMEOUT, three full
+    // frames (two replays and the four new frames) and 1 us for the lane
+    // latencies of both ends (interface specification, section 7.2).
+    task automatic ack_lost_in_long_frame();
+        logic [31:0] replays_before;
+        logic [31:0] replays_after;
+        int  drops;
+        int  accepted;
+        int  whole;
+        int  cut;
+        int  seen;
+        int  seq;
+        int  copies;
+        real frame_ns;
+        real bound_ns;
+        real lost_at;
+        real delivered_at;
+        real start;
+
+        // 256-byte packet, then the timeout and the drop while it arrives
+        send_ingress(0, make_packet(0, ADDRESS_BASE, 256));
+        reg_read(REG_REPLAYS, replays_before);
+        reg_write(REG_ACK_TIMEOUT, cycles_of(ACK_TIMEOUT_FRAME_NS));
+        u_lane.replay_watch = 1;
+        u_lane.seq_log.delete();
+        u_lane.log_seqs = 1;
+        whole = u_lane.replays_whole;
+        cut = u_lane.replays_cut;
+        accepted = u_lane.frames_accepted;
+        drops = u_lane.faults_done;
+        u_lane.inject(CW_ACK, u_lane.FAULT_DROP, 0);
+        start = $realtime;
+        while (u_lane.faults_done == drops && $realtime - start < 80000.0)
+            #100;
+        lost_at = $realtime;
+        seq = (u_lane.rx_expect - 1) & 15;
+        check(u_lane.faults_done > drops && u_lane.frames_accepted == accepted + 1 && u_lane.kept_words[seq].size() == 64,
+              $sformatf("the partner accepted frame %0d of 64 words and dropped its ACK", seq));
+
+        // Later packets, one on each port
+        for (int p = 0; p < 4; p++)
+            send_ingress(p, make_packet(p, ADDRESS_BASE + p, 16));
+        frame_ns = 66.0 * 4.0 * tx_period;
+        bound_ns = ACK_TIMEOUT_FRAME_NS + 3.0 * frame_ns + 1000.0;
+        while ((u_sb.outstanding() > 0 || node_pending() > 0) && $realtime - lost_at < bound_ns)
+            #100;
+        delivered_at = $realtime;
+        check(u_sb.outstanding() == 0 && node_pending() == 0,
+              $sformatf("ACK_TIMEOUT of %0.0f ns, ACK lost: later packets delivered within %0.1f ns of the loss (%0d outstanding after %0.1f ns)",
+                        ACK_TIMEOUT_FRAME_NS, bound_ns, u_sb.outstanding() + node_pending(), delivered_at - lost_at));
+        copies = -1;
+        foreach (u_lane.seq_log[i])
+            if (u_lane.seq_log[i] == seq)
+                copies++;
+        check(u_lane.replays_whole - whole >= 1 && u_lane.replays_whole - whole <= 2 && copies == u_lane.replays_whole - whole,
+              $sformatf("frame %0d replayed whole %0d times (one or two), with its SDF, data, number and CRC-16",
+                        seq, u_lane.replays_whole - whole));
+        check(u_lane.replays_cut == cut,
+              $sformatf("%0d replays abandoned by a new SDF before their EDF", u_lane.replays_cut - cut));
+
+        // A frame left unacknowledged would be replayed within ACK_TIMEOUT
+        seen = u_lane.chip_sdfs;
+        start = $realtime;
+        reg_read(REG_REPLAYS, replays_after);
+        check(u_lane.chip_sdfs == seen && $realtime - start > ACK_TIMEOUT_FRAME_NS + 1000.0,
+              $sformatf("no SDF from the chip in the %0.1f ns after the last delivery, so no frame is left unacknowledged",
+                        $realtime - start));
+        check(replays_after - replays_before == 32'(u_lane.replays_whole - whole),
+              $sformatf("REPLAYS rose by %0d, the %0d replays seen whole", replays_after - replays_before, u_lane.replays_whole - whole));
+        u_lane.log_seqs = 0;
+        u_lane.replay_watch = 0;
+        reg_write(REG_ACK_TIMEOUT, cycles_of(ACK_TIMEOUT_NS));
+        drain(50.0, "ACK lost with ACK_TIMEOUT below a frame");
     endtask
 
     // ------------------------------------------------------------------------
