@@ -1344,12 +1344,14 @@ DR-24 passes and fails as it must (run 35). Any later change to ``rtl/``
 needs a reason from a report, a review or a failing test, and the run record
 that gives it.
 
-The RTL now stands at commit 85e1ad9 for both parts. It mends five defects
+The RTL now stands at commit 366f3bd for both parts. It mends six defects
 found at the pins and in the crossing files, each with a test that fails
 without its mend: the acknowledge timer's replay in the cycle of a release,
 FCT repeats while a frame is queued, packets cut by a link restart, Run
 entered before this side's FCT, and the core datapath reset at lane_tx_cdc's
-``clk_tx`` side (runs 47 and 48).
+``clk_tx`` side (runs 47 and 48), and the timer's replay started again
+inside a replay when ``ACK_TIMEOUT`` is shorter than a frame (run 55).
+Neither part has been laid out at 366f3bd.
 
 12.7 Clock tree through the gates
 ---------------------------------

@@ -84,6 +84,9 @@ with the flow's own figures. Runs 52 and 53 are both parts at 43cdf42 by
 run 53's DRC was stopped, so its whole run is not complete. Run 54 is the
 grade at 974a7fd on the 62-step core the same way, judged at 9e9c5e1; its
 figures are from the sign-off checks that had ended when it was recorded.
+Runs 55 and 56 are both parts at a759cbf by ``make gds``, side by side at 8
+and 6 threads, with the flow's own setup figures. Runs 57 and
+58 are both parts at 366f3bd the same way, stopped in synthesis.
 Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
@@ -146,4 +149,8 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 52   43cdf42  sign-off   +0.159    0.00      +0.038     0         0    0.969 mm2  051_clock_tree_channels.rst
 53   43cdf42  sign-off   +0.024    0.00      +0.022     0         3    0.971 mm2  051_clock_tree_channels.rst
 54   974a7fd  sign-off   +0.158    0.00      +0.043     0         0    0.976 mm2  051_clock_tree_channels.rst
+55   a759cbf  timing     +0.123    0.00      n/a        n/a       0    0.968 mm2  055_replay_timer.rst
+56   a759cbf  timing     +0.063    0.00      n/a        n/a       0    0.978 mm2  055_replay_timer.rst
+57   366f3bd  stopped    n/a       n/a       n/a        n/a       n/a  n/a        055_replay_timer.rst
+58   366f3bd  stopped    n/a       n/a       n/a        n/a       n/a  n/a        055_replay_timer.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

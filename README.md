@@ -50,6 +50,24 @@ revision builds' gives the figures and what is still open.
 runs/sfb_chip_run52.png and runs/sfb_chip_150_run54.png show the two
 final layouts.
 
+**The RTL now stands at commit 366f3bd, and no layout carries it.** It
+mends one more link defect: with `ACK_TIMEOUT` shorter than a frame on
+the lane, the acknowledge timer started every replay again before its
+EDF, so one lost answer hung the sending side. A timeout during a replay
+now starts the next replay only after the replay's last EDF has been
+written into the lane FIFO (link protocol 3.1, interface specification
+7.2 and 9.2). The bench's latency run loses an ACK with `ACK_TIMEOUT` at
+1.5 us and checks every replayed word; it fails on the RTL before the
+mend and on a759cbf, and the bench passes 12 of 12 at both grades at
+366f3bd (runs/055_replay_timer.rst). Runs 55 and 56 laid out both parts at
+a759cbf, whose mend was incomplete, and runs 57 and 58 at 366f3bd were
+stopped in synthesis for lack of time, so **neither part is laid out or
+signed off at the current RTL**. The layouts of runs 52 to 54 below carry
+the RTL before both commits. Next: build both parts at 366f3bd or later
+in clean clones (`make signoff THREADS=8` and `make signoff GRADE=150
+THREADS=6`), then run power_em.py on the grade. No ECO or metal-change
+script was written for this mend.
+
 **Release 2.1 is in progress on this branch and is not released.** It
 recovers the clock power of registers that do not load, in one RTL
 revision for both parts (doc/plan.rst, section 12, DR-23 to DR-27 in
@@ -592,6 +610,17 @@ at the top of this file, and its weaknesses so far are these:
 - About 20 of some 920 large clock buffers still share a rail with another
   within 30.24 um, where no free row lay within six (run 51).
 - The grade's setup slack on the 63-step core was +0.024 ns (run 53).
+- Link loopback unit run `+seed=2 +error_rate=30` (tb/unit/link/run.sh)
+  fails at 366f3bd: with about one word in fifteen dropped or corrupted,
+  its last word arrives after 404,999 cycles against its bound of 400,000
+  (233,999 at afa9821), because every replay is now sent whole behind a
+  corrupted first frame. It stays in as a miss; the unit runs are outside
+  CI and sign-off.
+- The latency run's lost-ACK check covers one unacknowledged frame only.
+  A replay of several frames, a NACK replay under a short `ACK_TIMEOUT`
+  and a new frame cut between two timer replays are not reached, and the
+  time from the loss to the first replay is bounded only through the
+  count of one or two replays.
 - The ECO's crossing rule puts its two delay gates ahead of every register
   with another domain's register in its fan-in, both ways, though only the
   lane side's capture registers missed hold in shift (run 39); erx_word and
