@@ -47,7 +47,9 @@ a759cbf     Fails: 3 replays cut after 61 data words, 4 packets outstanding
 366f3bd     Passes, and the bench passes 12 of 12 at both grades
 ==========  ===============================================================
 
-The Murphi models pass at b455bd7 (link_messages 4,229,737 states,
+At 6a853be, ``make ci`` in a clean clone caught 28 of 30 mutants and 18 of
+20 in control logic at both grades, with bench and coverage passing. The
+Murphi models pass at b455bd7 (link_messages 4,229,737 states,
 link_pipeline 1,498,767 states). Of the link loopback unit runs
 (tb/unit/link/run.sh) at 366f3bd, three pass and ``+seed=2
 +error_rate=30`` fails: with about one word in fifteen dropped or
