@@ -70,7 +70,14 @@ Run         Utilization  Setup (ns)     Hold (ns)   Cell area     DRC
 56 (150)    52.4%        +0.063         +0.074      0.978 mm2     0
 ==========  ===========  =============  ==========  ============  ===
 
+The timing stage's logs (logs/timing.log) give these values, one line a run::
+
+    run 55  utilization_pct  52.1  setup_wns_slow_ns  0.123  hold_wns_slow_ns  0.119
+    run 56  utilization_pct  52.4  setup_wns_slow_ns  0.063  hold_wns_slow_ns  0.074
+
 The clock tree stage delayed 76 leaves at 133 MHz and 59 at the grade,
 and the ECO closed in three rounds at 133 MHz and two at the grade. These
 layouts carry the incomplete mend of a759cbf, so they are not signed off
 and were not judged.
+runs/sfb_chip_run55.png and runs/sfb_chip_150_run56.png show the two final
+layouts.

@@ -66,7 +66,8 @@ signed off at the current RTL**. The layouts of runs 52 to 54 below carry
 the RTL before both commits. Next: build both parts at 366f3bd or later
 in clean clones (`make signoff THREADS=8` and `make signoff GRADE=150
 THREADS=6`), then run power_em.py on the grade. No ECO or metal-change
-script was written for this mend.
+script was written for this mend. runs/sfb_chip_run55.png and
+runs/sfb_chip_150_run56.png show runs 55 and 56's layouts.
 
 **Release 2.1 is in progress on this branch and is not released.** It
 recovers the clock power of registers that do not load, in one RTL
@@ -155,7 +156,9 @@ signoff/pending holds the three routing:top_layer 'tool:' rows and the
 grade's current density row, a row of the project's own under a key
 without a colon (signoff refuses a row of the form NAME:CHECK that names
 no check of its configuration), which stays until power_em.py has judged
-run 54's layout. Run 48's hold and slew rows and run 47's utilization row
+the grade's layout at the current RTL. The row unit_link_loop_error_rate_30,
+of the same kind, holds the link loopback unit run that misses its cycle
+bound at 366f3bd. Run 48's hold and slew rows and run 47's utilization row
 are gone, since runs 52 and 53 pass them. Each row gives its run, its
 figure and what has been done about it.
 
@@ -615,7 +618,7 @@ at the top of this file, and its weaknesses so far are these:
   its last word arrives after 404,999 cycles against its bound of 400,000
   (233,999 at afa9821), because every replay is now sent whole behind a
   corrupted first frame. It stays in as a miss; the unit runs are outside
-  CI and sign-off.
+  CI and sign-off. signoff/pending holds its row.
 - The latency run's lost-ACK check covers one unacknowledged frame only.
   A replay of several frames, a NACK replay under a short `ACK_TIMEOUT`
   and a new frame cut between two timer replays are not reached, and the
