@@ -2722,6 +2722,7 @@ module sfb_chip_tb;
         int  stale_before;
 
         reg_write(REG_ACK_TIMEOUT, ACK_TIMEOUT_SHORT);
+        u_lane.forget_accepted();
         u_lane.stale_watch = 1;
         stale_before = u_lane.stale_frames;
         early_delay = real'(ACK_TIMEOUT_SHORT - 100) * core_period;
@@ -2785,6 +2786,7 @@ module sfb_chip_tb;
         send_ingress(0, make_packet(0, ADDRESS_BASE, 256));
         reg_read(REG_REPLAYS, replays_before);
         reg_write(REG_ACK_TIMEOUT, cycles_of(ACK_TIMEOUT_FRAME_NS));
+        u_lane.forget_accepted();
         u_lane.replay_watch = 1;
         u_lane.seq_log.delete();
         u_lane.log_seqs = 1;
@@ -2798,7 +2800,7 @@ module sfb_chip_tb;
             #100;
         lost_at = $realtime;
         seq = (u_lane.rx_expect - 1) & 15;
-        check(u_lane.faults_done > drops && u_lane.frames_accepted == accepted + 1 && u_lane.kept_words[seq].size() == 64,
+        check(u_lane.faults_done > drops && u_lane.frames_accepted == accepted + 1 && u_lane.accepted_words[seq].size() == 64,
               $sformatf("the partner accepted frame %0d of 64 words and dropped its ACK", seq));
 
         // Later packets, one on each port

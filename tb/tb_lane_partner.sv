@@ -207,12 +207,10 @@ module tb_lane_partner (
     int       stale_frames    = 0;
     int       fcts_in_frame   = 0;
     int       fct_floods      = 0;
+    logic [15:0] accepted_sdf[16];
     logic [31:0] accepted_words[16][$];
     int       accepted_vc_of[16];
     bit       accepted_valid[16] = '{default: 0};
-    logic [15:0] kept_sdf[16];
-    logic [31:0] kept_words[16][$];
-    bit       kept_valid[16]  = '{default: 0};
     int       replays_whole   = 0;
     int       replays_cut     = 0;
     int       acks_sent       = 0;
@@ -630,10 +628,7 @@ module tb_lane_partner (
         control_queue.delete();
         delayed_words.delete();
         delayed_due.delete();
-        for (int s = 0; s < 16; s++) begin
-            accepted_valid[s] = 0;
-            kept_valid[s] = 0;
-        end
+        forget_accepted();
         tx_next_seq = 0;
         tx_base_seq = 0;
         replaying = 0;
@@ -966,8 +961,8 @@ module tb_lane_partner (
                 fail($sformatf("frame seq %0d on VC %0d with no free slot: credit overrun", seq, vc));
             if (stale_watch)
                 check_stale(seq, vc);
-            if (replay_watch)
-                keep_frame(seq);
+            if (stale_watch || replay_watch)
+                record_accepted(seq, vc);
             deliver(vc, end_mark, last_bytes);
             rx_expect = (rx_expect + 1) & 15;
             rx_nacked = 0;
@@ -1001,30 +996,34 @@ module tb_lane_partner (
             fail($sformatf("new frame %0d carries the data of frame %0d from its retry slot: a new frame takes its own transmit slot and the next number (link protocol, sections 2.1 and 3.2)",
                            seq, older));
         end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // The frames accepted while stale_watch or replay_watch is set, one for
+    // each sequence number; the bench forgets them as a watch begins
+    // ------------------------------------------------------------------------
+    function automatic void record_accepted(int seq, int vc);
+        accepted_sdf[seq] = {rx_sdf_second, rx_sdf_first};
         accepted_words[seq] = rx_words;
         accepted_vc_of[seq] = vc;
         accepted_valid[seq] = 1;
     endfunction
 
-    // ------------------------------------------------------------------------
-    // Replays against the frames accepted while replay_watch is set
-    // ------------------------------------------------------------------------
-    function automatic void keep_frame(int seq);
-        kept_sdf[seq] = {rx_sdf_second, rx_sdf_first};
-        kept_words[seq] = rx_words;
-        kept_valid[seq] = 1;
+    function automatic void forget_accepted();
+        for (int s = 0; s < 16; s++)
+            accepted_valid[s] = 0;
     endfunction
 
-    // The open frame carries the kept frame's SDF and its words so far, or
-    // all of them when whole is set
+    // The open frame carries the accepted frame's SDF and its words so far,
+    // or all of them when whole is set
     function automatic bit repeats(int seq, bit whole);
         bit same;
-        same = kept_valid[seq] && kept_sdf[seq] == {rx_sdf_second, rx_sdf_first}
-               && rx_words.size() <= kept_words[seq].size();
-        if (whole && rx_words.size() != kept_words[seq].size())
+        same = accepted_valid[seq] && accepted_sdf[seq] == {rx_sdf_second, rx_sdf_first}
+               && rx_words.size() <= accepted_words[seq].size();
+        if (whole && rx_words.size() != accepted_words[seq].size())
             same = 0;
         foreach (rx_words[i])
-            if (same && rx_words[i] != kept_words[seq][i])
+            if (same && rx_words[i] != accepted_words[seq][i])
                 same = 0;
         return same;
     endfunction
