@@ -278,8 +278,19 @@ for {set round 0} {1} {incr round} {
     # sg13g2_buf_1 before 20 loads spread over 750 um (2.891 ns of slew,
     # 439 fF against its 300 fF), which no round was left to see. Its
     # buffers and sizes are therefore kept off sg13g2_buf_1.
+    #
+    # In run 60's round 3 repair_design stopped with RSZ-0074 at its
+    # first iteration, on a net that no round had touched, so the global
+    # router's incremental routes can disagree with the pins. That round's
+    # electrical repair is then left out, and the next round's findings,
+    # the timing stage and sign-off judge what it would have mended.
     set_dont_use sg13g2_buf_1
-    repair_design -slew_margin 30 -cap_margin 30
+    if {[catch {repair_design -slew_margin 30 -cap_margin 30} message]} {
+        if {![string match *RSZ-0074* $message]} {
+            error $message
+        }
+        puts "round $round: repair_design left out after RSZ-0074: $message"
+    }
     unset_dont_use sg13g2_buf_1
 
     # In shift, both sides of each clock crossing run on clk_core, the lane's
