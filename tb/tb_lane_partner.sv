@@ -213,6 +213,7 @@ module tb_lane_partner (
     bit       accepted_valid[16] = '{default: 0};
     int       replays_whole   = 0;
     int       replays_cut     = 0;
+    int       refused_whole   = 0;
     int       acks_sent       = 0;
     int       acks_held       = 0;
     int       nacks_sent      = 0;
@@ -930,6 +931,8 @@ module tb_lane_partner (
         end
         if (rx_bad_frames > 0) begin
             rx_bad_frames--;
+            if (replay_watch)
+                record_accepted(seq, vc);
             frame_rejected();
             return;
         end
@@ -961,6 +964,8 @@ module tb_lane_partner (
                 fail($sformatf("frame seq %0d on VC %0d with no free slot: credit overrun", seq, vc));
             if (stale_watch)
                 check_stale(seq, vc);
+            if (replay_watch && accepted_valid[seq])
+                refused_whole += check_replay(seq, "replayed", "refused");
             if (stale_watch || replay_watch)
                 record_accepted(seq, vc);
             deliver(vc, end_mark, last_bytes);
@@ -971,7 +976,7 @@ module tb_lane_partner (
         end else if (ahead >= 8) begin
             frames_duplicate++;
             if (replay_watch)
-                check_duplicate(seq);
+                void'(check_replay(seq, "duplicate", "accepted"));
             queue_answer(1);
         end else begin
             frames_ahead++;
@@ -999,8 +1004,9 @@ module tb_lane_partner (
     endfunction
 
     // ------------------------------------------------------------------------
-    // The frames accepted while stale_watch or replay_watch is set, one for
-    // each sequence number; the bench forgets them as a watch begins
+    // The frames accepted while stale_watch or replay_watch is set, and those
+    // that rx_bad_frames refused under replay_watch, one for each sequence
+    // number; the bench forgets them as a watch begins
     // ------------------------------------------------------------------------
     function automatic void record_accepted(int seq, int vc);
         accepted_sdf[seq] = {rx_sdf_second, rx_sdf_first};
@@ -1035,11 +1041,13 @@ module tb_lane_partner (
         return 0;
     endfunction
 
-    function automatic void check_duplicate(int seq);
-        if (repeats(seq, 1))
+    function automatic int check_replay(int seq, string kind, string kept);
+        if (repeats(seq, 1)) begin
             replays_whole++;
-        else
-            fail($sformatf("duplicate frame %0d does not carry the SDF and data of the frame accepted under that number", seq));
+            return 1;
+        end
+        fail($sformatf("%s frame %0d does not carry the SDF and data of the frame %s under that number", kind, seq, kept));
+        return 0;
     endfunction
 
     function automatic void deliver(int vc, int end_mark, int last_bytes);
