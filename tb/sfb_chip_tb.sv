@@ -2674,7 +2674,8 @@ module sfb_chip_tb;
         drain(100.0, "EDF and NACK back to back");
 
         ack_at_timeout();
-        ack_lost_in_long_frame();
+        long_frame_replays(0);
+        long_frame_replays(1);
     endtask
 
     // One 8-byte frame at a time, its ACK sent after the delay given from the
@@ -2757,32 +2758,49 @@ module sfb_chip_tb;
         drain(50.0, "ACK at the timeout");
     endtask
 
-    // The partner drops its ACK of a 64-word frame while ACK_TIMEOUT is
-    // shorter than the frame, so the timer runs out inside every replay. A
-    // timeout during a replay waits for its last EDF, so each replay reaches
-    // the partner whole and is answered (link protocol, section 3.1). The
-    // ACK of the first replay arrives during the second, which is finished
-    // (section 3.2), so at most two replays are sent. Four short packets
-    // wait behind them, and all must arrive within ACK_TIMEOUT, three full
-    // frames (two replays and the four new frames) and 1 us for the lane
-    // latencies of both ends (interface specification, section 7.2).
-    task automatic ack_lost_in_long_frame();
+    // A 256-byte packet enters port 0 and leaves as one 64-word frame while
+    // ACK_TIMEOUT is shorter than the frame, so the timer runs out inside
+    // every replay. A timeout during a replay waits for its last EDF, so each
+    // replay reaches the partner whole and is answered (link protocol,
+    // section 3.1). Four short packets wait behind the replays, and none of
+    // the chip's frames may be left unacknowledged.
+    //
+    // Without refuse the partner drops its ACK of the frame. The ACK of the
+    // first replay arrives during the second, which is finished (section
+    // 3.2), so the timer starts one or two replays. The later packets must
+    // arrive within ACK_TIMEOUT, three full frames (two replays and the four
+    // new frames) and 1 us for the lane latencies of both ends (interface
+    // specification, section 7.2).
+    //
+    // With refuse the partner answers the frame with NACK, as for a bad
+    // CRC-16. The NACK's replay starts within 500 ns and restarts the timer,
+    // which runs out during it, so the timer starts exactly one replay after
+    // its EDF. The ACK of the NACK's replay arrives during that one and
+    // leaves nothing to replay. The later packets must arrive within 500 ns,
+    // three full frames and the same 1 us of the NACK.
+    task automatic long_frame_replays(bit refuse);
         logic [31:0] replays_before;
         logic [31:0] replays_after;
         int  drops;
+        int  nacks;
         int  accepted;
+        int  refused;
         int  whole;
         int  cut;
         int  seen;
         int  seq;
         int  copies;
+        int  copies_max;
+        int  refused_before;
         real frame_ns;
         real bound_ns;
-        real lost_at;
+        real fault_at;
         real delivered_at;
         real start;
+        string name;
+        string allowed;
 
-        // 256-byte packet, then the timeout and the drop while it arrives
+        // 256-byte packet, then the timeout and the fault while it arrives
         send_ingress(0, make_packet(0, ADDRESS_BASE, 256));
         reg_read(REG_REPLAYS, replays_before);
         reg_write(REG_ACK_TIMEOUT, cycles_of(ACK_TIMEOUT_FRAME_NS));
@@ -2792,51 +2810,83 @@ module sfb_chip_tb;
         u_lane.log_seqs = 1;
         whole = u_lane.replays_whole;
         cut = u_lane.replays_cut;
+        refused_before = u_lane.refused_whole;
         accepted = u_lane.frames_accepted;
+        refused = u_lane.frames_bad;
         drops = u_lane.faults_done;
-        u_lane.inject(CW_ACK, u_lane.FAULT_DROP, 0);
+        nacks = u_lane.nacks_sent;
+        frame_ns = 66.0 * 4.0 * tx_period;
         start = $realtime;
-        while (u_lane.faults_done == drops && $realtime - start < 80000.0)
-            #100;
-        lost_at = $realtime;
-        seq = (u_lane.rx_expect - 1) & 15;
-        check(u_lane.faults_done > drops && u_lane.frames_accepted == accepted + 1 && u_lane.accepted_words[seq].size() == 64,
-              $sformatf("the partner accepted frame %0d of 64 words and dropped its ACK", seq));
+        if (refuse) begin
+            name = "NACK";
+            u_lane.rx_bad_frames = 1;
+            while (u_lane.last_nack_end < start && $realtime - start < 80000.0)
+                #100;
+            fault_at = u_lane.last_nack_end;
+            seq = u_lane.rx_expect;
+            check(u_lane.nacks_sent == nacks + 1 && u_lane.frames_bad == refused + 1 && u_lane.frames_accepted == accepted
+                      && u_lane.accepted_valid[seq] && u_lane.accepted_words[seq].size() == 64,
+                  $sformatf("the partner refused frame %0d of 64 words and answered NACK", seq));
+            bound_ns = 500.0 + 3.0 * frame_ns + 1000.0;
+            copies_max = 1;
+            allowed = "exactly one";
+        end else begin
+            name = "ACK lost";
+            u_lane.inject(CW_ACK, u_lane.FAULT_DROP, 0);
+            while (u_lane.faults_done == drops && $realtime - start < 80000.0)
+                #100;
+            fault_at = $realtime;
+            seq = (u_lane.rx_expect - 1) & 15;
+            check(u_lane.faults_done > drops && u_lane.frames_accepted == accepted + 1 && u_lane.accepted_words[seq].size() == 64,
+                  $sformatf("the partner accepted frame %0d of 64 words and dropped its ACK", seq));
+            bound_ns = ACK_TIMEOUT_FRAME_NS + 3.0 * frame_ns + 1000.0;
+            copies_max = 2;
+            allowed = "one or two";
+        end
 
         // Later packets, one on each port
         for (int p = 0; p < 4; p++)
             send_ingress(p, make_packet(p, ADDRESS_BASE + p, 16));
-        frame_ns = 66.0 * 4.0 * tx_period;
-        bound_ns = ACK_TIMEOUT_FRAME_NS + 3.0 * frame_ns + 1000.0;
-        while ((u_sb.outstanding() > 0 || node_pending() > 0) && $realtime - lost_at < bound_ns)
+        while ((u_sb.outstanding() > 0 || node_pending() > 0) && $realtime - fault_at < bound_ns)
             #100;
         delivered_at = $realtime;
         check(u_sb.outstanding() == 0 && node_pending() == 0,
-              $sformatf("ACK_TIMEOUT of %0.0f ns, ACK lost: later packets delivered within %0.1f ns of the loss (%0d outstanding after %0.1f ns)",
-                        ACK_TIMEOUT_FRAME_NS, bound_ns, u_sb.outstanding() + node_pending(), delivered_at - lost_at));
-        copies = -1;
+              $sformatf("ACK_TIMEOUT of %0.0f ns, %s: later packets delivered within %0.1f ns of the %s (%0d outstanding after %0.1f ns)",
+                        ACK_TIMEOUT_FRAME_NS, name, bound_ns, refuse ? "NACK" : "loss",
+                        u_sb.outstanding() + node_pending(), delivered_at - fault_at));
+
+        // The first copy that the partner accepted is the frame itself after
+        // a lost ACK and the NACK's replay after a NACK. Every copy after it
+        // is a timer replay.
+        copies = 0;
         foreach (u_lane.seq_log[i])
             if (u_lane.seq_log[i] == seq)
                 copies++;
-        check(u_lane.replays_whole - whole >= 1 && u_lane.replays_whole - whole <= 2 && copies == u_lane.replays_whole - whole,
-              $sformatf("frame %0d replayed whole %0d times (one or two), with its SDF, data, number and CRC-16",
-                        seq, u_lane.replays_whole - whole));
+        if (copies > 0)
+            copies--;
+        if (refuse)
+            check(u_lane.refused_whole == refused_before + 1 && u_lane.replays_cut == cut && u_lane.frames_bad == refused + 1,
+                  $sformatf("the NACK's replay of frame %0d reached the partner whole, with its SDF, data, number and CRC-16", seq));
+        check(copies >= 1 && copies <= copies_max && u_lane.replays_whole - whole == copies + int'(refuse),
+              $sformatf("%s: frame %0d replayed whole %0d times by the timer (%s), with its SDF, data, number and CRC-16",
+                        name, seq, copies, allowed));
         check(u_lane.replays_cut == cut,
-              $sformatf("%0d replays abandoned by a new SDF before their EDF", u_lane.replays_cut - cut));
+              $sformatf("%s: %0d replays abandoned by a new SDF before their EDF", name, u_lane.replays_cut - cut));
 
         // A frame left unacknowledged would be replayed within ACK_TIMEOUT
         seen = u_lane.chip_sdfs;
         start = $realtime;
         reg_read(REG_REPLAYS, replays_after);
         check(u_lane.chip_sdfs == seen && $realtime - start > ACK_TIMEOUT_FRAME_NS + 1000.0,
-              $sformatf("no SDF from the chip in the %0.1f ns after the last delivery, so no frame is left unacknowledged",
-                        $realtime - start));
+              $sformatf("%s: no SDF from the chip in the %0.1f ns after the last delivery, so no frame is left unacknowledged",
+                        name, $realtime - start));
         check(replays_after - replays_before == 32'(u_lane.replays_whole - whole),
-              $sformatf("REPLAYS rose by %0d, the %0d replays seen whole", replays_after - replays_before, u_lane.replays_whole - whole));
+              $sformatf("%s: REPLAYS rose by %0d, the %0d replays seen whole",
+                        name, replays_after - replays_before, u_lane.replays_whole - whole));
         u_lane.log_seqs = 0;
         u_lane.replay_watch = 0;
         reg_write(REG_ACK_TIMEOUT, cycles_of(ACK_TIMEOUT_NS));
-        drain(50.0, "ACK lost with ACK_TIMEOUT below a frame");
+        drain(50.0, $sformatf("%s with ACK_TIMEOUT below a frame", name));
     endtask
 
     // ------------------------------------------------------------------------
