@@ -619,11 +619,18 @@ at the top of this file, and its weaknesses so far are these:
   (233,999 at afa9821), because every replay is now sent whole behind a
   corrupted first frame. It stays in as a miss; the unit runs are outside
   CI and sign-off. signoff/pending holds its row.
-- The latency run's lost-ACK check covers one unacknowledged frame only.
-  A replay of several frames, a NACK replay under a short `ACK_TIMEOUT`
-  and a new frame cut between two timer replays are not reached, and the
-  time from the loss to the first replay is bounded only through the
-  count of one or two replays.
+- The latency run's replay checks under a short `ACK_TIMEOUT` cover one
+  unacknowledged frame, after a lost ACK and after a NACK. A replay of
+  several frames and a new frame cut between two timer replays are not
+  reached, and the time from the loss to the first replay is bounded only
+  through the count of one or two replays. The NACK comes from the
+  partner refusing an intact frame, not from a CRC-16 error on the lane,
+  and that the NACK's own replay arrived whole is shown through the
+  refused copy accepted once with no replay cut. The partner's store of
+  accepted frames holds one frame a sequence number, so a replay watch
+  that spanned more than 16 new frames would take a new frame for a
+  replay of its namesake from 16 numbers before. Each of the bench's
+  two replay watches spans five new frames.
 - The ECO's crossing rule puts its two delay gates ahead of every register
   with another domain's register in its fan-in, both ways, though only the
   lane side's capture registers missed hold in shift (run 39); erx_word and
