@@ -1351,7 +1351,7 @@ FCT repeats while a frame is queued, packets cut by a link restart, Run
 entered before this side's FCT, and the core datapath reset at lane_tx_cdc's
 ``clk_tx`` side (runs 47 and 48), and the timer's replay started again
 inside a replay when ``ACK_TIMEOUT`` is shorter than a frame (run 55).
-Neither part has been laid out at 366f3bd.
+Runs 59 and 60 laid out both parts at 366f3bd.
 
 12.7 Clock tree through the gates
 ---------------------------------

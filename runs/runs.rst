@@ -87,6 +87,10 @@ figures are from the sign-off checks that had ended when it was recorded.
 Runs 55 and 56 are both parts at a759cbf by ``make gds``, side by side at 8
 and 6 threads, with the flow's own setup figures. Runs 57 and
 58 are both parts at 366f3bd the same way, stopped in synthesis.
+Runs 59 and 60 are both parts with the RTL of 366f3bd by ``make signoff``,
+side by side at 8 and 6 threads: run 59 at aff1263, and run 60 made again
+from its route stage at d0fc432 after its ECO stopped at aff1263. Their
+figures are sign-off's, and run 60's DRC figure is the router's.
 Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
@@ -153,4 +157,6 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 56   a759cbf  timing     +0.063    0.00      n/a        n/a       0    0.978 mm2  055_replay_timer.rst
 57   366f3bd  stopped    n/a       n/a       n/a        n/a       n/a  n/a        055_replay_timer.rst
 58   366f3bd  stopped    n/a       n/a       n/a        n/a       n/a  n/a        055_replay_timer.rst
+59   aff1263  sign-off   +0.184    0.00      +0.016     0         0    0.970 mm2  059_replay_timer_layout.rst
+60   d0fc432  sign-off   +0.075    0.00      +0.043     0         0    0.974 mm2  059_replay_timer_layout.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

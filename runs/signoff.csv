@@ -5,19 +5,19 @@ sfb_chip,bench_power_from_ns,49700
 sfb_chip,bench_power_to_ns,88240
 sfb_chip,bench_replay_latency_ns,216.6
 sfb_chip,bench_spw_data_pct,95.05
-sfb_chip,cell_area_um2,969311
+sfb_chip,cell_area_um2,969730
 sfb_chip,core_area_um2,3.51518e+06
 sfb_chip,die_area_um2,6.76333e+06
 sfb_chip,excepted_endpoints,59848
 sfb_chip,exceptions,22
-sfb_chip,hold_slack_ns,0.037875
+sfb_chip,hold_slack_ns,0.015747
 sfb_chip,max_delays_ns,30.5
 sfb_chip,period_ns,7.5
-sfb_chip,power_mw,98.9325
-sfb_chip,setup_slack_ns,0.158912
-sfb_chip,synth_cells,35595
-sfb_chip,timed_endpoints,101835
-sfb_chip,wire_length_um,2.97914e+06
+sfb_chip,power_mw,99.2333
+sfb_chip,setup_slack_ns,0.183604
+sfb_chip,synth_cells,35438
+sfb_chip,timed_endpoints,101889
+sfb_chip,wire_length_um,2.99054e+06
 sfb_chip_150,bench_ack_latency_ns,210
 sfb_chip_150,bench_lane_clocks_per_word,4
 sfb_chip_150,bench_power_from_ns,49700

@@ -18,56 +18,27 @@ the routing:top_layer 'tool:' row alone, so neither part is signed off.
 The tables under 'Targets and results' and '150 MHz speed grade' give
 release 2.0's figures; the one before them gives release 2.1's builds.
 
-**Runs 47 and 48 lay out both parts at commit 85e1ad9**, an RTL
-revision that mends five link and SpaceWire defects found at the pins and
-in the crossing files, each with a test that fails without its mend
-(runs/047_link_defects.rst). Neither part closed: the 133 MHz part fills
-53.48% of its core, over the 52% +/- 1 point band, and the grade misses
-hold by 0.009 ns on two endpoints in shift at the fast corner, clock pin
-slew on two pins and the 80% current density target (89.2%). Runs 52 to 54
-below answer these misses on the same RTL. The section 'Defect revision
-builds' gives runs 47 and 48's figures. The figures in the release 2.1
-lists below are those of runs 45 and 46, on the RTL before this revision.
+**Runs 59 and 60 lay out both parts at the current RTL**, which stands
+at commit 366f3bd (runs/059_replay_timer_layout.rst). Its last mend holds
+a timeout of the acknowledge timer over a replay being sent, so a replay
+is no longer started again before its EDF when `ACK_TIMEOUT` is shorter
+than a frame on the lane (link protocol 3.1, interface specification 7.2
+and 9.2, runs/055_replay_timer.rst). Run 59, the 133 MHz part, was built
+and judged at aff1263: `make signoff THREADS=8` exited 0, and the whole
+run ended SIGNOFF OPEN on the routing:top_layer 'tool:' row alone (28
+passed), with 52.15% utilization, setup +0.184 ns and hold +0.016 ns.
+The part is not signed off, because of the tool row. Run 60, the grade, was built at d0fc432 with 52.26% utilization, setup +0.075 ns and hold +0.043 ns in sign-off's timing tables, but its whole run had not ended when this landed, so the grade is not judged and not signed off.
+The section 'Replay timer revision builds' gives both runs' figures, and
+runs/sfb_chip_run59.png and runs/sfb_chip_150_run60.png show the two
+final layouts. The bench at the head (286eb66 and later) adds a NACK case
+to the latency run and differs from the bench that these whole runs
+judged; the head's bench passes 17 of 17 items at both grades, and `make
+ci` passed at 5333f47. No ECO or metal-change script was written for the
+mend.
 
-**Runs 52 to 54 lay out both parts again after a clock tree revision**
-(runs/051_clock_tree_channels.rst). The leaf gates of the channels beside
-the macros now hang on the channel trees, so the clock tree stage's
-balance delays about 70 leaves in place of about 3,000. A gate's register
-group whose mean place lies on a macro is halved, large clock buffers are
-kept off each other's rails, and the ECO balances the clock again only
-while its spread exceeds 0.55 ns. Run 52, the 133 MHz part at 43cdf42,
-passed every check but the top_layer 'tool:' row: `make signoff` exited
-0 and the whole run ended SIGNOFF OPEN on that row alone, with 52.13%
-utilization, setup +0.159 ns and hold +0.038 ns. It is not signed off.
-Run 53, the grade at 43cdf42, mended run 48's hold, clock pin slew and
-density misses, but its design filled only 50.54% of its 63-step core, so
-the grade moved to the 62-step core (974a7fd). Run 54 built that layout
-with 52.34% utilization, setup +0.158 ns and hold +0.043 ns. Its whole run
-had passed every check that had ended, with routing open on the tool row
-alone, but it had not ended when this landed, so its DRC, IR drop on the
-BIST load and current density are not judged. The section 'Clock tree
-revision builds' gives the figures and what is still open.
-runs/sfb_chip_run52.png and runs/sfb_chip_150_run54.png show the two
-final layouts.
-
-**The RTL now stands at commit 366f3bd, and no layout carries it.** It
-mends one more link defect: with `ACK_TIMEOUT` shorter than a frame on
-the lane, the acknowledge timer started every replay again before its
-EDF, so one lost answer hung the sending side. A timeout during a replay
-now starts the next replay only after the replay's last EDF has been
-written into the lane FIFO (link protocol 3.1, interface specification
-7.2 and 9.2). The bench's latency run loses an ACK with `ACK_TIMEOUT` at
-1.5 us and checks every replayed word; it fails on the RTL before the
-mend and on a759cbf, and the bench passes 12 of 12 at both grades at
-366f3bd (runs/055_replay_timer.rst). Runs 55 and 56 laid out both parts at
-a759cbf, whose mend was incomplete, and runs 57 and 58 at 366f3bd were
-stopped in synthesis for lack of time, so **neither part is laid out or
-signed off at the current RTL**. The layouts of runs 52 to 54 below carry
-the RTL before both commits. Next: build both parts at 366f3bd or later
-in clean clones (`make signoff THREADS=8` and `make signoff GRADE=150
-THREADS=6`), then run power_em.py on the grade. No ECO or metal-change
-script was written for this mend. runs/sfb_chip_run55.png and
-runs/sfb_chip_150_run56.png show runs 55 and 56's layouts.
+Runs 47 to 54 laid out the two RTL revisions before it. The sections
+'Clock tree revision builds' and 'Defect revision builds' keep their
+figures, which describe the RTL before 366f3bd.
 
 **Release 2.1 is in progress on this branch and is not released.** It
 recovers the clock power of registers that do not load, in one RTL
@@ -129,7 +100,8 @@ Closed:
   traffic maps, drop at most 0.84%; but 80.7% is over the 80% target (see
   below).
 
-Open for release 2.1:
+Open for release 2.1, with run 46's figures (the grade's clock pin slew and
+current density were answered on later layouts, as the sections below give):
 
 - **The grade's clock pin slew** (run 46): 213.68 ps at the typical
   corner against 150 ps on the two registers behind one datapath gate
@@ -152,15 +124,12 @@ Open for release 2.1:
 - Release 2.1 itself: both parts built at one commit from empty build
   folders, both `make signoff` runs exiting 0, and both release runs.
 
-signoff/pending holds the three routing:top_layer 'tool:' rows and the
-grade's current density row, a row of the project's own under a key
-without a colon (signoff refuses a row of the form NAME:CHECK that names
-no check of its configuration), which stays until power_em.py has judged
-the grade's layout at the current RTL. The row unit_link_loop_error_rate_30,
-of the same kind, holds the link loopback unit run that misses its cycle
-bound at 366f3bd. Run 48's hold and slew rows and run 47's utilization row
-are gone, since runs 52 and 53 pass them. Each row gives its run, its
-figure and what has been done about it.
+signoff/pending holds the three routing:top_layer 'tool:' rows and
+the grade's current density row, which stays until power_em.py has judged the grade's layout at the current RTL, and the row unit_link_loop_error_rate_30, a row of the
+project's own under a key without a colon (signoff refuses a row of the
+form NAME:CHECK that names no check of its configuration), which holds
+the link loopback unit run that misses its cycle bound at 366f3bd. Each
+row gives its run, its figure and what has been done about it.
 
 The figures above come from runs 45 and 46 at commit e2e5a08 (design
 inputs of c86d023). runs/sfb_chip_2_1_run45.png and
@@ -182,6 +151,41 @@ doc/link_protocol.rst (link protocol rules and the Murphi models' cases),
 doc/design_review.rst and doc/integration.rst (notes for the chip and board
 team, hand-off views). The run table and run records are in runs/, the bench
 notes in tb/README.rst.
+
+## Replay timer revision builds (runs 59 and 60)
+
+Both parts were built with the RTL of 366f3bd, each in a clean clone from
+an empty build folder, side by side: `make signoff THREADS=8` at aff1263
+(run 59) and `make signoff GRADE=150 THREADS=6` (run 60), judged by
+signoff/sfb_chip.toml and signoff/sfb_chip_150.toml
+(runs/059_replay_timer_layout.rst). Run 60's ECO stopped at aff1263 with
+RSZ-0074 in its round 3, and the run was made again from its route stage
+at d0fc432, whose ECO round goes on without repair_design after that
+error. The table gives each run's figures.
+
+| Target | Limit | 133 MHz, run 59 | Grade, run 60 |
+|---|---|---|---|
+| make signoff | exit 0 | exit 0 | not ended when this landed |
+| Whole sign-off run | SIGNOFF PASS | OPEN on the top_layer tool row alone, 28 passed | not ended when this landed (see below) |
+| Bench, coverage of lines and branches | all pass, 90% | 17 of 17, 99.41% and 98.66% | not ended |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | not ended |
+| Gate-level bench, equivalence, crossings | all pass | 24 of 24, 6 of 6, 18 of 18 | not ended |
+| Placed cells, utilization | 52% +/- 1, square | 46,654; 52.15% | 52.26% |
+| Setup, every mode and corner | 0 | +0.184 ns | +0.075 ns (sign-off's timing tables) |
+| Hold, every mode and corner | 0 | +0.016 ns (shift, fast) | +0.043 ns (shift, fast; sign-off's timing tables) |
+| Clock pin slew at typical, port skew | 150 ps; per port | 116.22 ps, 27 of 27 | not ended |
+| clk_core insertion, slow / typ / fast | under 3.5 ns | 2.711 / 1.772 / 1.234 ns | 2.641 / 1.743 / 1.227 ns |
+| clk_core skew, slow / typ / fast | under 0.6 ns | 0.496 / 0.346 / 0.251 ns | 0.501 / 0.355 / 0.266 ns |
+| Routed signal layers (make signoff) | Metal1 to Metal5 | pass, 46,302 nets | pass, 46,405 nets |
+| Peak power (BIST load) | 128.7 mW (133), 142.9 mW (grade) | 99.23 mW | not ended |
+| Traffic load | | 80.86 mW | 87.48 mW |
+| Static IR drop at 1.25 x peak, both maps | under 2% | 0.68% | traffic map passed; BIST map not ended |
+| Current density at 1.25 x peak, BIST / traffic map | at most 80% of the allowance | 57.8% / 57.9% | not judged (power_em.py runs after the whole run) |
+| DRC with seal ring, fill and the kit's extra rules | clean | 3 of 3 | not ended |
+| LVS | clean | 24 of 24 | not ended |
+| Memory BIST with forced fault, scan shift, four-state, views | pass | pass | pass |
+
+Open: run 60's whole sign-off run had not ended when this landed. Its timing tables, the clock tree, clock gate, routed layer, view, scan shift, four-state and memory BIST scripts and the traffic load's power and IR drop had passed; its DRC, LVS, gate-level bench, mutants, rtl, the BIST load's power and IR drop and power_em.py had not ended, so the grade is not judged. The top_layer 'tool:' rows stay (signoff 1.6d counts the bond pads on TopMetal2), and check_routed_layers.tcl passes on both layouts.
 
 ## Clock tree revision builds (runs 52 to 54)
 
@@ -595,13 +599,13 @@ at the top of this file, and its weaknesses so far are these:
   simulation runs at 133 MHz with one write time in the BIST window.
 - The revision has 121 more flip-flops than release 2.0 in three receive
   frame buffers, whose cause in synthesis was not traced.
-- The 133 MHz part fills 52.13% of its 62-step core (run 52), inside the
+- The 133 MHz part fills 52.15% of its 62-step core (run 59), inside the
   52% +/- 1 point band; its die goal is the 62-step die, so it cannot
   grow.
 - The smaller gate buffers widened clk_core's skew at the typical and
   fast corners at 133 MHz: 0.392 and 0.315 ns in run 45 against 0.317 and
   0.261 ns in run 42 (limit 0.6 ns).
-- Run 45's hold slack is +0.022 ns, in shift at the fast corner.
+- Run 59's hold slack is +0.016 ns, in shift at the fast corner.
 - The clock tree stage's balance puts in about 70 delay cells (run 51),
   since the leaf gates beside the macros hang on the channel trees; the
   route stage and the ECO's first round then add about 100 more on their
