@@ -132,4 +132,12 @@ worst Metal1 rail (VSS at 1,042.57, 370.44 um on the BIST map) carries
 more current here. The cause was not traced. Hold in shift at the fast
 corner came to +0.016 ns, against +0.038 ns in run 52.
 
-Run 60's sign-off began at 19:54 and had not ended when this record was written. Its timing tables give the setup and hold above, and its own scripts in ``make signoff`` (clock tree, clock gates, routed layers with 46,405 nets, views, scan shift, four-state, memory BIST and its fault) and the traffic load's power and IR drop had passed. Its DRC, LVS, gate-level bench, mutants, rtl, the BIST load's power and IR drop and power_em.py had not ended, so the grade is not judged.
+Run 60's sign-off began at 19:54 and had not ended when this record was
+written. Its DRC was still running, since one deck of the kit's extra
+rules (extra0) took 6,883 s in run 59, and the run reports its checks only
+at its end. Its timing tables give the setup and hold above. Its own
+scripts in ``make signoff`` (clock tree, clock gates, routed layers with
+46,405 nets, views, scan shift, four-state, memory BIST and its fault) and
+the traffic load's power and IR drop had passed. power_em.py had not run,
+so the grade's current density is not judged, and the grade is not signed
+off.

@@ -27,7 +27,10 @@ and 9.2, runs/055_replay_timer.rst). Run 59, the 133 MHz part, was built
 and judged at aff1263: `make signoff THREADS=8` exited 0, and the whole
 run ended SIGNOFF OPEN on the routing:top_layer 'tool:' row alone (28
 passed), with 52.15% utilization, setup +0.184 ns and hold +0.016 ns.
-The part is not signed off, because of the tool row. Run 60, the grade, was built at d0fc432 with 52.26% utilization, setup +0.075 ns and hold +0.043 ns in sign-off's timing tables, but its whole run had not ended when this landed, so the grade is not judged and not signed off.
+The part is not signed off, because of the tool row. Run 60, the grade,
+was built at d0fc432 with 52.26% utilization, setup +0.075 ns and hold
++0.043 ns in sign-off's timing tables, but its whole run had not ended
+when this landed, so the grade is not judged and not signed off.
 The section 'Replay timer revision builds' gives both runs' figures, and
 runs/sfb_chip_run59.png and runs/sfb_chip_150_run60.png show the two
 final layouts. The bench at the head (286eb66 and later) adds a NACK case
@@ -185,7 +188,20 @@ error. The table gives each run's figures.
 | LVS | clean | 24 of 24 | not ended |
 | Memory BIST with forced fault, scan shift, four-state, views | pass | pass | pass |
 
-Open: run 60's whole sign-off run had not ended when this landed. Its timing tables, the clock tree, clock gate, routed layer, view, scan shift, four-state and memory BIST scripts and the traffic load's power and IR drop had passed; its DRC, LVS, gate-level bench, mutants, rtl, the BIST load's power and IR drop and power_em.py had not ended, so the grade is not judged. The top_layer 'tool:' rows stay (signoff 1.6d counts the bond pads on TopMetal2), and check_routed_layers.tcl passes on both layouts.
+Open: run 60's whole sign-off run had not ended when this landed. Its DRC
+was still running (one deck of the kit's extra rules took 115 minutes in
+run 59), and the run reports its checks only at its end, so no sign-off
+check has judged the grade's layout. Its timing tables give the setup and
+hold above. The own scripts in `make signoff` (clock tree, clock gates,
+routed layers, views, scan shift, four-state, memory BIST and its fault)
+and the traffic load's power and IR drop passed. power_em.py runs after
+the whole run and has not run, so the grade's current density at the
+current RTL is not judged. The grade is not signed off. Next: `make
+signoff GRADE=150 THREADS=6` on run 60's build folder runs the sign-off
+alone, since the layout's inputs are unchanged; from an empty folder it
+rebuilds the layout first. The top_layer 'tool:' rows stay (signoff 1.6d
+counts the bond pads on TopMetal2), and check_routed_layers.tcl passes on
+both layouts.
 
 ## Clock tree revision builds (runs 52 to 54)
 
