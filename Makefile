@@ -42,7 +42,8 @@ export BUILD THREADS DESIGN_JSON CORE_PERIOD_NS GRADE
 
 .DELETE_ON_ERROR:
 .PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route eco timing trunk final gds views handoff pictures \
-	signoff check-floorplan check-floorplan-faults check-routed-layers check-routed-layers-faults check-clock-gates check-clock-gates-faults route-bist route-bist-fault check-views check-base-layers early clean FORCE
+	signoff check-floorplan check-floorplan-faults check-routed-layers check-routed-layers-faults \
+	check-block-diodes check-block-diodes-faults check-antenna-gds check-antenna-gds-faults check-recommended check-recommended-faults check-clock-gates check-clock-gates-faults route-bist route-bist-fault check-views check-base-layers early clean FORCE
 
 all: gds
 
@@ -118,7 +119,7 @@ $(STAMPS)/cts.sum: $(BUILD)/5_place.odb $(BLOCK)/setup.tcl $(BLOCK)/cts.tcl $(LI
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.sum
 	$(call openroad_stage,cts)
 
-$(STAMPS)/route.sum: $(BUILD)/6_cts.odb $(BLOCK)/setup.tcl $(BLOCK)/route.tcl $(BLOCK)/trunk.py $(LIBRARY) $(SDC) FORCE
+$(STAMPS)/route.sum: $(BUILD)/6_cts.odb $(BLOCK)/setup.tcl $(BLOCK)/route.tcl $(BLOCK)/diodes.tcl $(BLOCK)/trunk.py $(LIBRARY) $(SDC) FORCE
 	$(call stamp,openroad -version)
 
 # The router tapers the trunk's wide wires to minimum width near pins. The
@@ -129,7 +130,7 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.sum
 	TRUNK_INPUT=$@ TRUNK_OUTPUT=$@ TRUNK_REPORT=route_trunk.txt openroad -python -no_init -no_splash -exit \
 		$(BLOCK)/trunk.py > $(LOGS)/route_trunk.log 2>&1 || { tail -40 $(LOGS)/route_trunk.log; exit 1; }
 
-$(STAMPS)/final.sum: $(BUILD)/7_route.odb $(BLOCK)/setup.tcl $(BLOCK)/eco.tcl $(BLOCK)/extract.tcl $(LIBRARY) $(SDC) FORCE
+$(STAMPS)/final.sum: $(BUILD)/7_route.odb $(BLOCK)/setup.tcl $(BLOCK)/eco.tcl $(BLOCK)/diodes.tcl $(BLOCK)/extract.tcl $(LIBRARY) $(SDC) FORCE
 	$(call stamp,openroad -version)
 
 $(BUILD)/8_eco.odb: $(STAMPS)/final.sum
@@ -268,6 +269,53 @@ check-routed-layers-faults: $(BUILD)/8_final.odb
 	@grep -q "^fault top:" $(LOGS)/check_routed_layers_top.log || { echo "the fault was not injected"; exit 1; }
 	@grep "^FAIL.*TopMetal1" $(LOGS)/check_routed_layers_top.log || { tail -3 $(LOGS)/check_routed_layers_top.log; exit 1; }
 
+# A diode beside every SRAM input and beside every gate that an SRAM output
+# drives, on the final database, then once more with one SRAM input's diode
+# taken off its net, which must fail.
+check-block-diodes: $(BUILD)/8_final.odb
+	@mkdir -p $(LOGS)
+	ODB=$< $(OPENROAD) scripts/check_block_diodes.tcl > $(LOGS)/check_block_diodes.log 2>&1 \
+		|| { grep -v '^\[' $(LOGS)/check_block_diodes.log | tail -40; exit 1; }
+	@grep -v '^\[' $(LOGS)/check_block_diodes.log
+
+check-block-diodes-faults: $(BUILD)/8_final.odb
+	@mkdir -p $(LOGS)
+	@if ODB=$< BLOCK_DIODES_FAULT=remove $(OPENROAD) scripts/check_block_diodes.tcl \
+			> $(LOGS)/check_block_diodes_remove.log 2>&1; then \
+		echo "check_block_diodes passed with an SRAM input's diode removed"; exit 1; \
+	fi
+	@grep -q "^fault remove:" $(LOGS)/check_block_diodes_remove.log || { echo "the fault was not injected"; exit 1; }
+	@grep "^FAIL.*no diode" $(LOGS)/check_block_diodes_remove.log || { tail -3 $(LOGS)/check_block_diodes_remove.log; exit 1; }
+
+# The kit's antenna rules as measured on the GDS, where a driver or diode
+# counts only from the metal that joins it, and the kit's recommended
+# TopMetal2 rules (TM2.bR), which the sign-off decks leave out.
+check-antenna-gds: $(BUILD)/8_final.gds
+	@mkdir -p $(LOGS)
+	bash scripts/antenna_gds.sh $< $(BUILD)/antenna_gds > $(LOGS)/antenna_gds.log 2>&1 \
+		|| { tail -40 $(LOGS)/antenna_gds.log; exit 1; }
+	@tail -20 $(LOGS)/antenna_gds.log
+
+check-antenna-gds-faults:
+	@mkdir -p $(LOGS)
+	@if bash scripts/antenna_gds.sh --fault $(BUILD)/antenna_gds_fault > $(LOGS)/antenna_gds_fault.log 2>&1; then \
+		echo "antenna_gds passed on a net above the limit"; exit 1; \
+	fi
+	@grep "^FAIL" $(LOGS)/antenna_gds_fault.log || { tail -3 $(LOGS)/antenna_gds_fault.log; exit 1; }
+
+check-recommended: $(BUILD)/8_final.gds
+	@mkdir -p $(LOGS)
+	bash scripts/drc_recommended.sh $< $(BUILD)/drc_recommended > $(LOGS)/drc_recommended.log 2>&1 \
+		|| { tail -40 $(LOGS)/drc_recommended.log; exit 1; }
+	@tail -20 $(LOGS)/drc_recommended.log
+
+check-recommended-faults:
+	@mkdir -p $(LOGS)
+	@if bash scripts/drc_recommended.sh --fault $(BUILD)/drc_recommended_fault > $(LOGS)/drc_recommended_fault.log 2>&1; then \
+		echo "drc_recommended passed on TopMetal2 lines 3 um apart"; exit 1; \
+	fi
+	@grep "^FAIL" $(LOGS)/drc_recommended_fault.log || { tail -3 $(LOGS)/drc_recommended_fault.log; exit 1; }
+
 # The check must fail on a turned macro and on pads swapped between sides.
 check-floorplan-faults: $(BUILD)/4_1_scan_chains.odb
 	@for fault in turn swap; do \
@@ -335,8 +383,8 @@ TRAFFIC_WORKLOAD := test=workload,seed=1
 else
 TRAFFIC_WORKLOAD := test=workload,seed=1,spw_bit_ns=20
 endif
-OWN_CHECKS       := selftest utilization clock_tree clock_gates routed_layers check_views trunk_unchanged scan_shift \
-                    xprop_sim bist_gatesim bist_fault
+OWN_CHECKS       := selftest utilization clock_tree clock_gates routed_layers block_diodes antenna_gds recommended \
+                    check_views trunk_unchanged scan_shift xprop_sim bist_gatesim bist_fault
 
 run_selftest     = bash scripts/selftest.sh
 run_utilization  = ODB=$(BUILD)/8_final.odb $(OPENROAD) scripts/utilization.tcl
@@ -344,6 +392,9 @@ run_clock_tree   = (status=0; for corner in slow typ fast; do CORNER=$$corner OD
                    SPEF=$(HANDOFF)/sfb_chip_$$corner.spef $(OPENROAD) scripts/clock_tree.tcl || status=1; done; exit $$status)
 run_clock_gates  = $(MAKE) --no-print-directory check-clock-gates check-clock-gates-faults
 run_routed_layers = $(MAKE) --no-print-directory check-routed-layers check-routed-layers-faults
+run_block_diodes = $(MAKE) --no-print-directory check-block-diodes check-block-diodes-faults
+run_antenna_gds  = $(MAKE) --no-print-directory check-antenna-gds check-antenna-gds-faults
+run_recommended  = $(MAKE) --no-print-directory check-recommended check-recommended-faults
 run_check_views  = $(MAKE) --no-print-directory check-views
 run_base_layers  = $(MAKE) --no-print-directory check-base-layers
 # The trunk stage must leave the timing stage's database unchanged.

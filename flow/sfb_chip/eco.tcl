@@ -3,6 +3,7 @@
 # ======================================================================
 
 source flow/sfb_chip/setup.tcl
+source flow/sfb_chip/diodes.tcl
 set ::clock_tree_built 1
 open_stage $build/7_route.odb
 set_dont_use $dont_use
@@ -332,6 +333,10 @@ for {set round 0} {1} {incr round} {
         cell_before_pin [$iterm getInst] [[$iterm getMTerm] getName] sg13g2_dlygate4sd1_1 hold_delay$hold_delays
         incr hold_delays
     }
+
+    # A buffer ahead of an SRAM pin, or one that repair put on its net,
+    # leaves the pin on a new net without a diode.
+    puts "round $round: diodes beside SRAM pins and their loads: [block_diodes]"
 
     set_placement_padding -global -left 1 -right 1
     detailed_placement

@@ -27,10 +27,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------
 
 # VSS forms the inner ring and VDD the outer one, in the gap between the
-# core and the pads.
+# core and the pads. The rings are wider than 5 um and run side by side for
+# the core's whole side, so the TopMetal2 rings above and below the core
+# keep the kit's wide-line spacing of TopMetal2 (TM2.bR, 5.0 um beside a
+# line wider than 5.0 um over a run of more than 50 um).
 set ring_offset   4.0
 set ring_width    10.0
-set ring_spacing  3.0
+set ring_spacing  5.0
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
     -core_offsets $ring_offset -starts_with GROUND

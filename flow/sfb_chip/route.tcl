@@ -3,6 +3,7 @@
 # ======================================================================
 
 source flow/sfb_chip/setup.tcl
+source flow/sfb_chip/diodes.tcl
 set ::clock_tree_built 1
 open_stage $build/6_cts.odb
 set_dont_use $dont_use
@@ -69,6 +70,7 @@ puts "delay cells ahead of early clk_core leaves: [delay_leaves $early clock_rou
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
+puts "diodes beside SRAM pins and their loads: [block_diodes]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 global_connect
