@@ -112,7 +112,7 @@ IOVDD, at junction temperatures from -40 C to 125 C. The kit's only fast SRAM
 view is at -55 C, and it stands in for -40 C.
 
 Each core supply pad is joined by straps to a core ring on TopMetal1 and
-TopMetal2, 10 um wide per net, which feeds the core grid. The I/O supplies
+TopMetal2, 10 um wide per net and 5 um apart, which feeds the core grid. The I/O supplies
 feed only the pad ring, through its abutted buses. Every supply pad must be
 bonded, because the IR drop figures of section 9 rest on all five core pairs.
 The drop in the package and the bond wires is not part of those figures.

@@ -515,8 +515,10 @@ and otherwise stays at the best level tried.
 The supply nets are ``VDD`` and ``VSS`` (core, 1.2 V) and ``IOVDD`` and
 ``IOVSS`` (pad ring, 3.3 V). The core grid is built as follows:
 
-- A core ring on TopMetal1 and TopMetal2, 10 um per net, joined to every core
-  supply pad by straps sized for that pad's share of the current.
+- A core ring on TopMetal1 and TopMetal2, 10 um per net with 5 um between
+  the nets, joined to every core supply pad by straps sized for that pad's
+  share of the current. The 5 um gap is the kit's spacing beside a
+  TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR).
 - TopMetal1 and TopMetal2 straps of 3.2 um at a 60.48 um pitch per net over
   the whole core, at half that pitch over the southeast lane area.
 - Metal5 straps of 2 um at a 10 um pitch over each macro, to reach the
@@ -524,6 +526,12 @@ The supply nets are ``VDD`` and ``VSS`` (core, 1.2 V) and ``IOVDD`` and
 - Metal1 rails under the rows, joined to the TopMetal1 straps.
 
 Signals use Metal1 to Metal5 only.
+
+Every SRAM input has an antenna diode (``sg13g2_antennanp``) beside its pin,
+and every standard cell input that an SRAM output drives has one beside it.
+The kit's antenna rules count the metal and gates inside the macros, which
+the router's antenna check does not see, and a diode protects only the
+layers whose metal joins it to the gate.
 
 8 Sizes and margins
 ===================
