@@ -430,6 +430,52 @@ module sfb_chip_tb;
         rst_n = 1;
     endtask
 
+    // ------------------------------------------------------------------------
+    // CRC_ERRORS against the lane partner's count
+    // ------------------------------------------------------------------------
+    logic [15:0] crc_value    = '0;
+    int          crc_expected = 0;
+    int          crc_unsure   = 0;
+
+    // rst_n clears the counter and any open frame
+    always @(posedge rst_n) begin
+        crc_value = '0;
+        crc_expected = u_lane.crc_expected;
+        crc_unsure = u_lane.crc_unsure;
+        u_lane.view_state = u_lane.VIEW_CLOSED;
+    end
+
+    // The rise since the last check must be the partner's count, and at
+    // least `least`. A counted word reaches the register some hundred ns
+    // after the partner sends it, so the read waits until the count has
+    // stood still for 2 us and is repeated if the count moves during it.
+    task automatic crc_expect(string phase, int least = 0);
+        logic [31:0] value;
+        int          expected;
+        int          unsure;
+        int          rise;
+        real         taken;
+        do begin
+            while ($realtime - u_lane.crc_changed < 2000.0)
+                #200;
+            taken = $realtime;
+            expected = u_lane.crc_expected;
+            unsure = u_lane.crc_unsure;
+            reg_read(REG_CRC_ERRORS, value);
+        end while (u_lane.crc_changed >= taken);
+        rise = int'(16'(value[15:0] - crc_value));
+        if (unsure == crc_unsure)
+            check(rise >= least && rise == expected - crc_expected,
+                  $sformatf("CRC_ERRORS rose by %0d %s, expected %0d", rise, phase, expected - crc_expected));
+        else
+            check(rise >= least && rise >= expected - crc_expected && rise <= expected - crc_expected + unsure - crc_unsure,
+                  $sformatf("CRC_ERRORS rose by %0d %s, expected %0d to %0d", rise, phase,
+                            expected - crc_expected, expected - crc_expected + unsure - crc_unsure));
+        crc_value = value[15:0];
+        crc_expected = expected;
+        crc_unsure = unsure;
+    endtask
+
     function automatic bit nodes_running();
         return u_node0.state == 5 && u_node1.state == 5 && u_node2.state == 5 && u_node3.state == 5;
     endfunction
@@ -813,6 +859,7 @@ module sfb_chip_tb;
         $display("FIGURE lane_clocks_per_word %0.4f", send_figure > receive_figure ? send_figure : receive_figure);
         check(lowest_share >= 90.0, $sformatf("lowest SpaceWire data share %0.2f%% is at least 90%%", lowest_share));
         $display("FIGURE spw_data_pct %0.3f", lowest_share);
+        crc_expect("in the bursts");
 
         // Full duplex under replay: NACKs both ways, lost and corrupted answers.
         // This stretch is the traffic load's power window.
@@ -836,6 +883,7 @@ module sfb_chip_tb;
         $display("FIGURE power_from_ns %0.1f", power_from);
         $display("FIGURE power_to_ns %0.1f", $realtime);
         drain(400.0, "workload");
+        crc_expect("for a corrupted data word and EDF under replay", 1);
 
         reg_read(REG_REPLAYS, value);
         check(value > 0 && u_lane.replays > 0, $sformatf("replays happened in both directions (chip %0d, partner %0d)", value, u_lane.replays));
@@ -1211,7 +1259,6 @@ module sfb_chip_tb;
 
     task automatic test_errors();
         logic [31:0] value;
-        logic [31:0] crc_before;
         logic [31:0] code_before;
         int          nacks_before;
 
@@ -1224,13 +1271,14 @@ module sfb_chip_tb;
         configure(3, 'h300);
         wait_lane_up(50.0, "errors");
         wait_ports_up(60.0, "errors");
+        crc_expect("for the corrupted restart request", 1);
         traffic_min = 20;
         traffic_max = 160;
         traffic_on = 1;
         #20000;
+        crc_expect("in clean traffic");
 
         // CRC-8 failures of each control word type (bit 20 is in byte 2)
-        reg_read(REG_CRC_ERRORS, crc_before);
         fault_and_recover(CW_IDLE, u_lane.FAULT_FLIP, 20, "corrupted IDLE");
         fault_and_recover(CW_FCT, u_lane.FAULT_FLIP, 17, "corrupted FCT count");
         fault_and_recover(CW_ACK, u_lane.FAULT_FLIP, 9, "corrupted ACK");
@@ -1239,13 +1287,13 @@ module sfb_chip_tb;
         fault_and_recover(CW_EDF, u_lane.FAULT_FLIP, 9, "corrupted EDF sequence");
         u_lane.rx_bad_frames = 1;
         fault_and_recover(CW_NACK, u_lane.FAULT_FLIP, 24, "corrupted NACK");
-        reg_read(REG_CRC_ERRORS, value);
-        check(value - crc_before >= 7, $sformatf("CRC_ERRORS rose by %0d for seven corrupted words", value - crc_before));
+        crc_expect("for seven corrupted words", 7);
 
         // Four FCTs of one VC in a row: a later count restores the credit
         for (int n = 0; n < 4; n++)
             u_lane.inject(CW_FCT, u_lane.FAULT_FLIP, 28);
         fault_and_recover(CW_FCT, u_lane.FAULT_FLIP, 28, "five corrupted FCTs");
+        crc_expect("for five corrupted FCTs", 5);
 
         // A bit error in the comma of each control word type
         reg_read(REG_CODE_ERRORS, code_before);
@@ -1258,6 +1306,7 @@ module sfb_chip_tb;
         fault_and_recover(CW_NACK, u_lane.FAULT_SYMBOL, 6, "comma error in NACK");
         reg_read(REG_CODE_ERRORS, value);
         check(value > code_before, $sformatf("LANE_CODE_ERRORS rose by %0d for comma errors", value - code_before));
+        crc_expect("for comma errors");
 
         // A control word turned into data inside a frame: the descrambler is
         // out of step until the replayed SDF reseeds it
@@ -1269,6 +1318,7 @@ module sfb_chip_tb;
                                                               u_lane.nacks_received - nacks_before));
         traffic_on = 0;
         drain(300.0, "errors");
+        crc_expect("for words turned into data and a corrupted data word", 1);
 
         // LANE_CODE_ERRORS past bit 14: a storm of words that each hold a
         // comma and three code errors. Every three words the receiver aligns
@@ -1282,11 +1332,13 @@ module sfb_chip_tb;
         reg_read(REG_CODE_ERRORS, value);
         check(16'(value - code_before) >= 16'(4 * STORM_WORDS / 3 - 8) && 16'(value - code_before) <= 16'(2 * STORM_WORDS),
               $sformatf("LANE_CODE_ERRORS rose by %0d in a storm of %0d words", 16'(value - code_before), STORM_WORDS));
+        crc_expect("in the storm");
         for (int p = 0; p < 4; p++) begin
             send_ingress(p, make_packet(p, ADDRESS_BASE + p, 40));
             send_egress(p, make_packet(4, ADDRESS_BASE + p, 40));
         end
         drain(100.0, "after the code error storm");
+        crc_expect("in clean traffic after the storm");
         check(u_lane.restarts == 0, $sformatf("no lane link restart from control word errors (%0d restarts)", u_lane.restarts));
     endtask
 
@@ -1710,6 +1762,7 @@ module sfb_chip_tb;
             reg_expect(REG_SPW_DROPPED + p, dropped_expected[p], $sformatf("SPW_DROPPED of port %0d after 1100 empty packets", p));
 
         // NACKs both ways, a replay and a code error
+        crc_expect("in register traffic");
         u_lane.rx_bad_frames = 1;
         u_lane.inject(CW_DATA, u_lane.FAULT_FLIP, 2);
         u_lane.inject(CW_IDLE, u_lane.FAULT_SYMBOL, 4);
@@ -1721,8 +1774,7 @@ module sfb_chip_tb;
         reg_expect(REG_NACK_TX, u_lane.nacks_received, "NACK_TX counts the NACKs sent");
         reg_expect(REG_NACK_RX, u_lane.nacks_sent, "NACK_RX counts the NACKs received");
         reg_expect(REG_REPLAYS, 32'h1, "REPLAYS counts the one replay");
-        reg_read(REG_CRC_ERRORS, value);
-        check(value >= 1, $sformatf("CRC_ERRORS counts the corrupted data word (%0d)", value));
+        crc_expect("for the corrupted data word and a comma error in IDLE", 1);
         reg_read(REG_CODE_ERRORS, value);
         check(value >= 1, $sformatf("LANE_CODE_ERRORS counts the symbol error (%0d)", value));
 

@@ -452,6 +452,7 @@ module tb_lane_partner (
                 symbols[b] = 10'b11_1111_1111;
             word_kind = CW_IDLE;
             word_damaged = 1;
+            view_word();
             return;
         end
 
@@ -510,7 +511,98 @@ module tb_lane_partner (
             if (symbol_fault >= 0 && symbol_fault / 10 == b)
                 symbols[b][symbol_fault % 10] = !symbols[b][symbol_fault % 10];
         end
+        view_word();
     endtask
+
+    // ------------------------------------------------------------------------
+    // CRC_ERRORS of the chip
+    // ------------------------------------------------------------------------
+    // The chip's receiver is followed on the symbols sent, faults included.
+    // A symbol that is no code word decodes to a value that the specification
+    // leaves open, so its word may count once and its frame once more. Those
+    // go to crc_unsure.
+    localparam int VIEW_CLOSED = 0;
+    localparam int VIEW_OPEN   = 1;
+    localparam int VIEW_UNSURE = 2;
+
+    int          view_state       = VIEW_CLOSED;
+    logic        view_rd          = 0;
+    logic [15:0] view_descrambler = 16'hFFFF;
+    logic [15:0] view_crc         = '0;
+    int          view_words       = 0;
+    int          crc_expected     = 0;
+    int          crc_unsure       = 0;
+    real         crc_changed      = 0.0;
+
+    function automatic void view_count(int counted, int unsure);
+        crc_expected += counted;
+        crc_unsure += unsure;
+        if (counted > 0 || unsure > 0)
+            crc_changed = $realtime;
+    endfunction
+
+    function automatic void view_word();
+        logic [35:0] word;
+        logic [11:0] decoded;
+        logic [47:0] plain;
+        logic [15:0] crc;
+        bit          unknown;
+        int          kind;
+
+        // Decode
+        unknown = 0;
+        for (int b = 0; b < 4; b++) begin
+            decoded = decoder.decode(symbols[b], view_rd);
+            view_rd = decoded[9];
+            unknown |= decoded[11];
+            word[8*b +: 8] = decoded[7:0];
+            word[32 + b] = decoded[8];
+        end
+        if (unknown) begin
+            view_count(0, 1);
+            view_state = VIEW_UNSURE;
+            return;
+        end
+
+        // Data words step the descrambler, in a frame or not
+        if (word[35:32] == 4'b0000) begin
+            plain = scramble_word(view_descrambler, word[31:0]);
+            view_descrambler = plain[47:32];
+            if (view_state == VIEW_OPEN) begin
+                view_crc = crc16_word(view_crc, plain[31:0]);
+                view_words++;
+            end
+            return;
+        end
+        if (word[35:32] != 4'b0001 || word[7:0] != 8'hBC)
+            return;
+        kind = int'(word[15:12]);
+        if (kind == CW_SDF)
+            view_descrambler = 16'hFFFF;
+
+        // An EDF judges only an open frame. The CRC-16 of a frame longer
+        // than 64 words is left open.
+        if (kind == CW_EDF) begin
+            crc = crc16_byte(view_crc, word[15:8]);
+            if (view_state == VIEW_OPEN && view_words <= 64)
+                view_count(crc != {word[23:16], word[31:24]}, 0);
+            else if (view_state != VIEW_CLOSED)
+                view_count(0, 1);
+            view_state = VIEW_CLOSED;
+            return;
+        end
+
+        // Bad CRC-8 or unlisted type
+        if (kind < CW_IDLE || kind > CW_EDF || crc8(word[15:8], word[23:16]) != word[31:24]) begin
+            view_count(1, 0);
+            return;
+        end
+        if (kind == CW_SDF) begin
+            view_state = VIEW_OPEN;
+            view_crc = crc16_byte(crc16_byte(16'hFFFF, word[15:8]), word[23:16]);
+            view_words = 0;
+        end
+    endfunction
 
 
     // One symbol per clk_rx cycle, driven inside the input window
