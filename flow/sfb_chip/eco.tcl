@@ -335,8 +335,13 @@ for {set round 0} {1} {incr round} {
     }
 
     # A buffer ahead of an SRAM pin, or one that repair put on its net,
-    # leaves the pin on a new net without a diode.
-    puts "round $round: diodes beside SRAM pins and their loads: [block_diodes]"
+    # leaves the pin on a new net without a diode, so a diode goes in on
+    # each such net. The legalizer moves some diodes over 20 um from their
+    # pins beside the crowded pin edges. When each round gave those pins
+    # another diode too, the rounds added 282 to 731 diodes each, the slow
+    # SRAM inputs grew from 20 to 39, and setup did not close (run 62).
+    set block_diode_reach 1e9
+    puts "round $round: diodes on new nets of SRAM pins and their loads: [block_diodes]"
 
     set_placement_padding -global -left 1 -right 1
     detailed_placement
