@@ -24,12 +24,16 @@ else
     out=${2:-}
     [ -n "$gds" ] && [ -n "$out" ] || fail "give a GDS and an output folder, as in scripts/antenna_gds.sh build/sfb_chip/8_final.gds build/x"
     [ -r "$gds" ] || fail "cannot read $gds"
+    gds=$(realpath "$gds")
 fi
 command -v klayout >/dev/null || fail "klayout not found"
 python=${PYTHON_EXE:-python3}
 decks=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -r "$decks/antenna.drc" ] || fail "cannot read $decks/antenna.drc"
 rm -rf "$out" && mkdir -p "$out"
+
+# KLayout writes a relative report path beside the layout.
+out=$(realpath "$out")
 
 # Deck
 # The kit's deck flags a net only when no diode or driver lies anywhere on

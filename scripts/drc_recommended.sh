@@ -24,10 +24,14 @@ else
     out=${2:-}
     [ -n "$gds" ] && [ -n "$out" ] || fail "give a GDS and an output folder, as in scripts/drc_recommended.sh build/sfb_chip/8_final.gds build/x"
     [ -r "$gds" ] || fail "cannot read $gds"
+    gds=$(realpath "$gds")
 fi
 command -v klayout >/dev/null || fail "klayout not found"
 python=${PYTHON_EXE:-python3}
 rm -rf "$out" && mkdir -p "$out"
+
+# KLayout writes a relative report path beside the layout.
+out=$(realpath "$out")
 
 # Fault layout
 # Five pairs of TopMetal2 lines, of which two break TM2.bR: 10 um lines
