@@ -90,7 +90,13 @@ and 6 threads, with the flow's own setup figures. Runs 57 and
 Runs 59 and 60 are both parts with the RTL of 366f3bd by ``make signoff``,
 side by side at 8 and 6 threads: run 59 at aff1263, and run 60 made again
 from its route stage at d0fc432 after its ECO stopped at aff1263. Their
-figures are sign-off's, and run 60's DRC figure is the router's.
+figures are sign-off's, and run 60's DRC figure is the router's, since
+its whole run never ended. Runs 61 and 62 are both parts at 8286eea by
+``make signoff``, side by side at 6 threads: run 61 with the timing
+stage's own setup, stopped as its sign-off began, and run 62 stopped by
+its timing stage's setup check. Runs 63 and 64 are both parts made again
+from the route stages of runs 61 and 62 at 595b0b5, with sign-off's
+figures.
 Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
@@ -159,4 +165,8 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 58   366f3bd  stopped    n/a       n/a       n/a        n/a       n/a  n/a        055_replay_timer.rst
 59   aff1263  sign-off   +0.184    0.00      +0.016     0         0    0.970 mm2  059_replay_timer_layout.rst
 60   d0fc432  sign-off   +0.075    0.00      +0.043     0         0    0.974 mm2  059_replay_timer_layout.rst
+61   8286eea  timing     +0.233    0.00      n/a        n/a       n/a  n/a        061_antenna_diodes.rst
+62   8286eea  stopped    -0.054    n/a       n/a        n/a       n/a  n/a        061_antenna_diodes.rst
+63   595b0b5  sign-off   +0.114    0.00      -0.008     0         0    0.981 mm2  061_antenna_diodes.rst
+64   595b0b5  sign-off   +0.106    0.00      +0.049     0         0    0.985 mm2  061_antenna_diodes.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

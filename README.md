@@ -18,7 +18,34 @@ the routing:top_layer 'tool:' row alone, so neither part is signed off.
 The tables under 'Targets and results' and '150 MHz speed grade' give
 release 2.0's figures; the one before them gives release 2.1's builds.
 
-**Runs 59 and 60 lay out both parts at the current RTL**, which stands
+**Runs 63 and 64 lay out both parts with antenna diodes at every SRAM
+pin and 5 um between the core rings** (runs/061_antenna_diodes.rst).
+Measured on run 59's GDS with the metal and gates inside the SRAMs, three
+SRAM inputs broke the kit's antenna rule (up to 271 against 200), and the
+VDD and VSS rings, 3 um apart, broke the kit's TopMetal2 wide-line spacing
+(TM2.bR). The sign-off command measures neither. Both parts were built
+from empty build folders at 8286eea to the route stage, then from the route
+stage at 595b0b5, whose ECO adds a diode only on an SRAM net that has none.
+The grade, run 64, is judged SIGNOFF OPEN on the routing:top_layer
+'tool:' row alone (28 passed), with 52.59% utilization, setup +0.106 ns
+and hold +0.049 ns, so it is not signed off, because of the tool row. The
+133 MHz part, run 63, is judged SIGNOFF FAIL: hold misses by 0.008 ns in
+shift at the fast corner on two clk_tx synchronizer inputs, beside the
+open tool row (27 passed), with 52.47% utilization and setup +0.114 ns.
+On both final GDSs the antenna measure that counts a diode or driver only
+from the metal that joins it finds no gate over 220 and two over the kit's
+200 (201.8 and 200.3, standard cells), and TM2.bR finds nothing. Both
+`make signoff` runs exited 2, since the two GDS checks failed on a relative
+report path in them; run again at 37d839d with their make targets, both
+pass on both layouts. power_em.py passes on both, the grade at 49.6% and
+67.8% of the allowance on the BIST and traffic maps, so the grade's
+current density row, open since run 46, is closed. The bench now checks `CRC_ERRORS` exactly against
+the lane partner's count (tb/README.rst, section 2), and `make ci` passed
+at bfe1382. The section 'Antenna revision builds' gives the figures, and
+runs/sfb_chip_run63.png and runs/sfb_chip_150_run64.png show the final
+layouts.
+
+**Runs 59 and 60 laid out both parts at the current RTL**, which stands
 at commit 366f3bd (runs/059_replay_timer_layout.rst). Its last mend holds
 a timeout of the acknowledge timer over a replay being sent, so a replay
 is no longer started again before its EDF when `ACK_TIMEOUT` is shorter
@@ -29,15 +56,14 @@ run ended SIGNOFF OPEN on the routing:top_layer 'tool:' row alone (28
 passed), with 52.15% utilization, setup +0.184 ns and hold +0.016 ns.
 The part is not signed off, because of the tool row. Run 60, the grade,
 was built at d0fc432 with 52.26% utilization, setup +0.075 ns and hold
-+0.043 ns in sign-off's timing tables, but its whole run had not ended
-when this landed, so the grade is not judged and not signed off.
++0.043 ns in sign-off's timing tables, but its whole run never ended,
+so that layout was not judged. Runs 63 and 64 replace both layouts.
 The section 'Replay timer revision builds' gives both runs' figures, and
 runs/sfb_chip_run59.png and runs/sfb_chip_150_run60.png show the two
-final layouts. The bench at the head (286eb66 and later) adds a NACK case
-to the latency run and differs from the bench that these whole runs
-judged; the head's bench passes 17 of 17 items at both grades, and `make
-ci` passed at 5333f47. No ECO or metal-change script was written for the
-mend.
+final layouts. Their whole runs judged the bench of aff1263, without the
+latency run's NACK case (286eb66) and the exact `CRC_ERRORS` checks
+(bfe1382), which runs 63 and 64 judged. No ECO or metal-change script was
+written for the mend.
 
 Runs 47 to 54 laid out the two RTL revisions before it. The sections
 'Clock tree revision builds' and 'Defect revision builds' keep their
@@ -127,8 +153,8 @@ current density were answered on later layouts, as the sections below give):
 - Release 2.1 itself: both parts built at one commit from empty build
   folders, both `make signoff` runs exiting 0, and both release runs.
 
-signoff/pending holds the three routing:top_layer 'tool:' rows and
-the grade's current density row, which stays until power_em.py has judged the grade's layout at the current RTL, and the row unit_link_loop_error_rate_30, a row of the
+signoff/pending holds the three routing:top_layer 'tool:' rows and the
+row unit_link_loop_error_rate_30, a row of the
 project's own under a key without a colon (signoff refuses a row of the
 form NAME:CHECK that names no check of its configuration), which holds
 the link loopback unit run that misses its cycle bound at 366f3bd. Each
@@ -154,6 +180,47 @@ doc/link_protocol.rst (link protocol rules and the Murphi models' cases),
 doc/design_review.rst and doc/integration.rst (notes for the chip and board
 team, hand-off views). The run table and run records are in runs/, the bench
 notes in tb/README.rst.
+
+## Antenna revision builds (runs 63 and 64)
+
+Both parts were built at 8286eea, each in a clean clone from an empty
+build folder, to the route stage (runs 61 and 62), then from that route
+stage at 595b0b5 with `make signoff THREADS=6` and `make signoff GRADE=150
+THREADS=6`, judged by signoff/sfb_chip.toml and signoff/sfb_chip_150.toml
+(runs/061_antenna_diodes.rst). The route stage's inputs are the same at
+595b0b5. The table gives each run's figures.
+
+| Target | Limit | 133 MHz, run 63 | Grade, run 64 |
+|---|---|---|---|
+| make signoff | exit 0 | exit 2 (slack, and the two GDS checks' report path) | exit 2 (the two GDS checks' report path) |
+| Whole sign-off run | SIGNOFF PASS | FAIL on slack, OPEN on the top_layer tool row, 27 passed | OPEN on the top_layer tool row alone, 28 passed |
+| Bench, coverage of lines and branches | all pass, 90% | 17 of 17, 99.41% and 98.66% | 17 of 17, 99.42% and 98.65% |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Gate-level bench, equivalence, crossings | all pass | 24 of 24, 6 of 6, 18 of 18 | 24 of 24, 6 of 6, 18 of 18 |
+| Placed cells, utilization | 52% +/- 1, square | 48,613; 52.47% | 48,649; 52.59% |
+| Setup, every mode and corner | 0 | +0.114 ns | +0.106 ns |
+| Hold, every mode and corner | 0 | **-0.008 ns** (shift, fast; 2 endpoints) | +0.049 ns (fast) |
+| Clock pin slew at typical, port skew | 150 ps; per port | 123.31 ps, 27 of 27 | 108.86 ps, 27 of 27 |
+| clk_core insertion, slow / typ / fast | under 3.5 ns | 2.749 / 1.799 / 1.265 ns | 2.682 / 1.773 / 1.249 ns |
+| clk_core skew, slow / typ / fast | under 0.6 ns | 0.512 / 0.357 / 0.271 ns | 0.539 / 0.390 / 0.295 ns |
+| Routed signal layers (make signoff) | Metal1 to Metal5 | pass, 46,414 nets | pass, 46,557 nets |
+| Peak power (BIST load) | 128.7 mW (133), 142.9 mW (grade) | 99.61 mW | 110.03 mW |
+| Traffic load | | 80.98 mW | 87.22 mW |
+| Static IR drop at 1.25 x peak, both maps | under 2% | 0.68% | 0.76% |
+| Current density at 1.25 x peak, BIST / traffic map | at most 80% of the allowance | 57.1% / 55.2% | 49.6% / 67.8% |
+| DRC with seal ring, fill and the kit's extra rules | clean | 3 of 3 | 3 of 3 |
+| LVS | clean | 24 of 24 | 24 of 24 |
+| Antenna rule on the GDS, by joining metal (antenna_gds.sh) | 200, up to 220 may stand | pass, 2 gates at 201.8 | pass, 2 gates at 200.3 |
+| TopMetal2 wide-line space TM2.bR (drc_recommended.sh) | 5.0 um | pass | pass |
+| Diode on every SRAM pin's net (check_block_diodes.tcl) | every pin | pass; 455 pins with the diode over 20 um away, at most 237.5 um | pass; 618 pins over 20 um, at most 204.1 um |
+| Memory BIST with forced fault, scan shift, four-state, views | pass | pass | pass |
+
+Open: run 63's hold. Two endpoints miss by 0.0157 ns in all in shift at
+the fast corner, the worst from `u_tx_cdc.write_gray[2]` into the first
+stage of its synchronizer (-0.008 ns). The ECO gives such crossing
+registers two delay gates, and the flow times func alone, where these
+paths have no hold check. A hold repair in shift on the routed database
+would mend it and was not made. The 133 MHz part is not signed off.
 
 ## Replay timer revision builds (runs 59 and 60)
 
@@ -188,20 +255,12 @@ error. The table gives each run's figures.
 | LVS | clean | 24 of 24 | not ended |
 | Memory BIST with forced fault, scan shift, four-state, views | pass | pass | pass |
 
-Open: run 60's whole sign-off run had not ended when this landed. Its DRC
-was still running (one deck of the kit's extra rules took 115 minutes in
-run 59), and the run reports its checks only at its end, so no sign-off
-check has judged the grade's layout. Its timing tables give the setup and
-hold above. The own scripts in `make signoff` (clock tree, clock gates,
-routed layers, views, scan shift, four-state, memory BIST and its fault)
-and the traffic load's power and IR drop passed. power_em.py runs after
-the whole run and has not run, so the grade's current density at the
-current RTL is not judged. The grade is not signed off. Next: `make
-signoff GRADE=150 THREADS=6` on run 60's build folder runs the sign-off
-alone, since the layout's inputs are unchanged; from an empty folder it
-rebuilds the layout first. The top_layer 'tool:' rows stay (signoff 1.6d
-counts the bond pads on TopMetal2), and check_routed_layers.tcl passes on
-both layouts.
+Run 60's whole sign-off run never ended. Its DRC was still running
+when the build folder was lost, and the run reports its checks only at
+its end, so no sign-off check judged that layout, and power_em.py did not
+run. Its timing tables give the setup and hold above, and the own scripts
+in `make signoff` and the traffic load's power and IR drop passed. Runs 63
+and 64 replace both layouts.
 
 ## Clock tree revision builds (runs 52 to 54)
 
@@ -615,13 +674,31 @@ at the top of this file, and its weaknesses so far are these:
   simulation runs at 133 MHz with one write time in the BIST window.
 - The revision has 121 more flip-flops than release 2.0 in three receive
   frame buffers, whose cause in synthesis was not traced.
-- The 133 MHz part fills 52.15% of its 62-step core (run 59), inside the
+- The 133 MHz part fills 52.47% of its 62-step core (run 63), inside the
   52% +/- 1 point band; its die goal is the 62-step die, so it cannot
   grow.
 - The smaller gate buffers widened clk_core's skew at the typical and
   fast corners at 133 MHz: 0.392 and 0.315 ns in run 45 against 0.317 and
   0.261 ns in run 42 (limit 0.6 ns).
-- Run 59's hold slack is +0.016 ns, in shift at the fast corner.
+- Run 63's hold misses by 0.008 ns in shift at the fast corner (two
+  clk_tx synchronizer inputs), and the flow times func alone, so its
+  ECO cannot see such a miss (section 'Antenna revision builds').
+- A diode sits on the net of every SRAM input and every load of an SRAM
+  output, but the legalizer and the ECO's buffers leave the nearest diode
+  over 20 um from 455 pins at 133 MHz and 618 at the grade, up to
+  237.5 um (runs 63 and 64). The antenna measure on the GDS passes on
+  both, with two standard cell gates at 201.8 and 200.3 against the kit's
+  200, within the 220 that may stand. That measure is a copy of the kit's
+  deck with a diode or driver counted only from the metal that joins it,
+  and takes about 30 minutes a layout.
+- The kit's own TM2.bR rule reports nothing on two 10 um TopMetal2 lines
+  3 um apart, so drc_recommended.sh measures it with its own deck
+  (scripts/tm2_wide_space.drc). The kit's other recommended rules (Pad.fR,
+  MIM.gR, npn13G2.bR) are not measured.
+- The bench reads `CRC_ERRORS` against the partner's count, but where a
+  symbol is no code word or a frame runs over 64 words the documents leave
+  the count open, and the bench then allows a range (tb/README.rst,
+  section 2).
 - The clock tree stage's balance puts in about 70 delay cells (run 51),
   since the leaf gates beside the macros hang on the channel trees; the
   route stage and the ECO's first round then add about 100 more on their
