@@ -7,16 +7,15 @@
 # the metal inside each macro: up to 41% of the limit on an address pin.
 # repair_antennas then leaves some SRAM inputs above the limit, and a new
 # route moves the misses to other nets. A diode counts only from the metal
-# that joins it, so each SRAM input gets its own diode beside the pin,
-# joined by the shortest wire, and each gate that an SRAM output drives
-# gets one beside that gate, where the macro's driver lies at the far end
-# of the net.
+# that joins it, so each SRAM input gets a diode beside the pin, and each
+# gate that an SRAM output drives gets one beside that gate, where the
+# macro's driver lies at the far end of the net. Pins of one net within
+# reach share a diode.
 #
 # The procedure adds a diode only where the net has none within reach of
-# the pin, so each stage that changes the SRAMs' nets calls it again: the
-# route stage after its repairs, and each ECO round after its buffers.
-# Diodes are placed beside the pin and legalized by the next
-# detailed_placement.
+# the pin. The route stage calls it after its repairs, and each ECO round
+# after its buffers, with a reach that takes in the whole net. Diodes are
+# placed beside the pin and legalized by the next detailed_placement.
 
 set block_diode_cell   sg13g2_antennanp
 set block_diode_reach  20.0

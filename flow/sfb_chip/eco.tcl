@@ -336,10 +336,9 @@ for {set round 0} {1} {incr round} {
 
     # A buffer ahead of an SRAM pin, or one that repair put on its net,
     # leaves the pin on a new net without a diode, so a diode goes in on
-    # each such net. The legalizer moves some diodes over 20 um from their
-    # pins beside the crowded pin edges. When each round gave those pins
-    # another diode too, the rounds added 282 to 731 diodes each, the slow
-    # SRAM inputs grew from 20 to 39, and setup did not close (run 62).
+    # each such net. A pin whose diode the legalizer moved away gets no
+    # second one, since new diodes at the crowded pin edges push others
+    # out in turn and leave the SRAM inputs slow.
     set block_diode_reach 1e9
     puts "round $round: diodes on new nets of SRAM pins and their loads: [block_diodes]"
 
