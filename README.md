@@ -188,7 +188,9 @@ build folder, to the route stage (runs 61 and 62), then from that route
 stage at 595b0b5 with `make signoff THREADS=6` and `make signoff GRADE=150
 THREADS=6`, judged by signoff/sfb_chip.toml and signoff/sfb_chip_150.toml
 (runs/061_antenna_diodes.rst). The route stage's inputs are the same at
-595b0b5. The table gives each run's figures.
+595b0b5. Later commits change the flow's comments, the two GDS checks'
+report paths, the documents and the run records only. The table gives
+each run's figures.
 
 | Target | Limit | 133 MHz, run 63 | Grade, run 64 |
 |---|---|---|---|
