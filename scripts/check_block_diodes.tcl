@@ -28,7 +28,7 @@ set block [ord::get_db_block]
 set pins [block_diode_pins]
 if {[info exists ::env(BLOCK_DIODES_FAULT)] && $::env(BLOCK_DIODES_FAULT) eq "remove"} {
     foreach iterm $pins {
-        if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} break
+        if {[[[$iterm getInst] getMaster] isBlock]} break
     }
     set net [$iterm getNet]
     foreach other [$net getITerms] {

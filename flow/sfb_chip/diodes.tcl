@@ -12,10 +12,10 @@
 # macro's driver lies at the far end of the net. Pins of one net within
 # reach share a diode.
 #
-# The procedure adds a diode only where the net has none within reach of
-# the pin. The route stage calls it after its repairs, and each ECO round
-# after its buffers, with a reach that takes in the whole net. Diodes are
-# placed beside the pin and legalized by the next detailed_placement.
+# The procedure adds a diode only where the net has none within the given
+# reach of the pin. The route stage calls it after its repairs with 20 um,
+# and each ECO round after its buffers with no bound. Diodes are placed
+# beside the pin and legalized by the next detailed_placement.
 
 set block_diode_cell   sg13g2_antennanp
 set block_diode_reach  20.0
@@ -75,9 +75,9 @@ proc block_diode_distance {iterm} {
 }
 
 # Adds a diode beside each pin of block_diode_pins whose net has none
-# within reach, and returns the number added
-proc block_diodes {} {
-    global block_diode_cell block_diode_reach
+# within reach microns, and returns the number added
+proc block_diodes {reach} {
+    global block_diode_cell
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $block_diode_cell]
@@ -91,7 +91,7 @@ proc block_diodes {} {
     set added 0
     foreach iterm [block_diode_pins] {
         set distance [block_diode_distance $iterm]
-        if {$distance >= 0 && $distance <= $block_diode_reach} continue
+        if {$distance >= 0 && $distance <= $reach} continue
         lassign [block_diode_point $iterm] x y
         set diode [odb::dbInst_create $block $master block_diode$index]
         [$diode findITerm A] connect [$iterm getNet]

@@ -339,8 +339,7 @@ for {set round 0} {1} {incr round} {
     # each such net. A pin whose diode the legalizer moved away gets no
     # second one, since new diodes at the crowded pin edges push others
     # out in turn and leave the SRAM inputs slow.
-    set block_diode_reach 1e9
-    puts "round $round: diodes on new nets of SRAM pins and their loads: [block_diodes]"
+    puts "round $round: diodes on new nets of SRAM pins and their loads: [block_diodes Inf]"
 
     set_placement_padding -global -left 1 -right 1
     detailed_placement

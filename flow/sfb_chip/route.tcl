@@ -70,7 +70,7 @@ puts "delay cells ahead of early clk_core leaves: [delay_leaves $early clock_rou
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
-puts "diodes beside SRAM pins and their loads: [block_diodes]"
+puts "diodes beside SRAM pins and their loads: [block_diodes $block_diode_reach]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 global_connect

@@ -188,8 +188,10 @@ build folder, to the route stage (runs 61 and 62), then from that route
 stage at 595b0b5 with `make signoff THREADS=6` and `make signoff GRADE=150
 THREADS=6`, judged by signoff/sfb_chip.toml and signoff/sfb_chip_150.toml
 (runs/061_antenna_diodes.rst). The route stage's inputs are the same at
-595b0b5. Later commits change the flow's comments, the two GDS checks'
-report paths, the documents and the run records only. The table gives
+595b0b5. Later commits change the flow's comments, pass the diode reach
+to block_diodes as an argument (the ECO's reach stays unbounded and the
+route stage's 20 um), fix the two GDS checks' report paths, and change
+the documents and the run records. The table gives
 each run's figures.
 
 | Target | Limit | 133 MHz, run 63 | Grade, run 64 |
