@@ -153,8 +153,9 @@ current density were answered on later layouts, as the sections below give):
 - Release 2.1 itself: both parts built at one commit from empty build
   folders, both `make signoff` runs exiting 0, and both release runs.
 
-signoff/pending holds the three routing:top_layer 'tool:' rows and the
-row unit_link_loop_error_rate_30, a row of the
+signoff/pending holds the three routing:top_layer 'tool:' rows, the row
+sfb_chip:slack with run 63's hold miss, and the row
+unit_link_loop_error_rate_30, a row of the
 project's own under a key without a colon (signoff refuses a row of the
 form NAME:CHECK that names no check of its configuration), which holds
 the link loopback unit run that misses its cycle bound at 366f3bd. Each
@@ -224,7 +225,10 @@ the fast corner, the worst from `u_tx_cdc.write_gray[2]` into the first
 stage of its synchronizer (-0.008 ns). The ECO gives such crossing
 registers two delay gates, and the flow times func alone, where these
 paths have no hold check. A hold repair in shift on the routed database
-would mend it and was not made. The 133 MHz part is not signed off.
+would mend it and was not made. The 133 MHz part is not signed off, and
+signoff/pending holds the miss as sfb_chip:slack. A whole run judged with
+that row would read the slack item as open, not failed; run 63's verdict
+above was made without it.
 
 ## Replay timer revision builds (runs 59 and 60)
 
