@@ -527,8 +527,9 @@ The supply nets are ``VDD`` and ``VSS`` (core, 1.2 V) and ``IOVDD`` and
 
 Signals use Metal1 to Metal5 only.
 
-Every SRAM input has an antenna diode (``sg13g2_antennanp``) beside its pin,
-and every standard cell input that an SRAM output drives has one beside it.
+Every SRAM input, and every standard cell input that an SRAM output drives,
+has an antenna diode (``sg13g2_antennanp``) on its net, placed beside the
+pin; legalization and the ECO's buffers leave some farther away (README).
 The kit's antenna rules count the metal and gates inside the macros, which
 the router's antenna check does not see, and a diode protects only the
 layers whose metal joins it to the gate.
