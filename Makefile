@@ -43,7 +43,7 @@ export BUILD THREADS DESIGN_JSON CORE_PERIOD_NS GRADE
 .DELETE_ON_ERROR:
 .PHONY: model vectors all ci ci-flow synth floorplan scan-cells pdn gplace scan-chains place cts route eco timing trunk final gds views handoff pictures \
 	signoff check-floorplan check-floorplan-faults check-routed-layers check-routed-layers-faults \
-	check-block-diodes check-block-diodes-faults check-antenna-gds check-antenna-gds-faults check-recommended check-recommended-faults check-clock-gates check-clock-gates-faults route-bist route-bist-fault check-views check-base-layers early clean FORCE
+	check-block-diodes check-block-diodes-faults check-antenna-gds check-antenna-gds-faults check-recommended check-recommended-faults check-mode-timing check-clock-gates check-clock-gates-faults route-bist route-bist-fault check-views check-base-layers early clean FORCE
 
 all: gds
 
@@ -65,6 +65,10 @@ define openroad_stage
 endef
 
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
+
+# Timing of every sign-off mode at every corner, each in a session of its
+# own, in the ECO, the timing stage and check-mode-timing
+MODE_TIMING = $(BLOCK)/mode_timing.tcl $(BLOCK)/mode_session.tcl
 
 # ----------------------------------------------------------------------
 # Stages
@@ -130,14 +134,16 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.sum
 	TRUNK_INPUT=$@ TRUNK_OUTPUT=$@ TRUNK_REPORT=route_trunk.txt openroad -python -no_init -no_splash -exit \
 		$(BLOCK)/trunk.py > $(LOGS)/route_trunk.log 2>&1 || { tail -40 $(LOGS)/route_trunk.log; exit 1; }
 
-$(STAMPS)/final.sum: $(BUILD)/7_route.odb $(BLOCK)/setup.tcl $(BLOCK)/eco.tcl $(BLOCK)/diodes.tcl $(BLOCK)/extract.tcl $(LIBRARY) $(SDC) FORCE
+$(STAMPS)/final.sum: $(BUILD)/7_route.odb $(BLOCK)/setup.tcl $(BLOCK)/eco.tcl $(BLOCK)/diodes.tcl $(BLOCK)/extract.tcl \
+		$(MODE_TIMING) $(LIBRARY) $(SDC) FORCE
 	$(call stamp,openroad -version)
 
 $(BUILD)/8_eco.odb: $(STAMPS)/final.sum
 	$(call openroad_stage,eco)
 	mv $(BUILD)/8_final.odb $@
 
-$(STAMPS)/timing.sum: $(BUILD)/8_eco.odb $(BLOCK)/setup.tcl $(BLOCK)/timing.tcl $(BLOCK)/extract.tcl $(LIBRARY) $(SDC) FORCE
+$(STAMPS)/timing.sum: $(BUILD)/8_eco.odb $(BLOCK)/setup.tcl $(BLOCK)/timing.tcl $(BLOCK)/extract.tcl $(MODE_TIMING) \
+		$(LIBRARY) $(SDC) FORCE
 	$(call stamp,openroad -version)
 
 $(BUILD)/8_timed.odb: $(STAMPS)/timing.sum
@@ -317,6 +323,19 @@ check-recommended-faults:
 	@grep "^FAIL" $(LOGS)/drc_recommended_fault.log || { tail -3 $(LOGS)/drc_recommended_fault.log; exit 1; }
 
 # The check must fail on a turned macro and on pads swapped between sides.
+# The flow's own timing of a routed database (MODE_TIMING_ODB, the final
+# one unless given) in every mode at every corner, each alone, as the ECO
+# and the timing stage time it. It fails on any negative slack; run 63's
+# final database, with a hold miss in shift at the fast corner, is the
+# input on which it was seen to fail.
+MODE_TIMING_ODB ?= $(BUILD)/8_final.odb
+
+check-mode-timing: $(MODE_TIMING_ODB) scripts/check_mode_timing.tcl $(MODE_TIMING)
+	@mkdir -p $(LOGS)
+	ODB=$(MODE_TIMING_ODB) CHECK_DIR=$(BUILD)/check_mode_timing $(OPENROAD) scripts/check_mode_timing.tcl \
+		> $(LOGS)/check_mode_timing.log 2>&1 || { grep -v '^\[' $(LOGS)/check_mode_timing.log | tail -40; exit 1; }
+	@grep -v '^\[' $(LOGS)/check_mode_timing.log
+
 check-floorplan-faults: $(BUILD)/4_1_scan_chains.odb
 	@for fault in turn swap; do \
 		if FLOORPLAN_FAULT=$$fault $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_$$fault.log 2>&1; then \

@@ -3,6 +3,7 @@
 # ======================================================================
 
 source flow/sfb_chip/setup.tcl
+source flow/sfb_chip/mode_timing.tcl
 source flow/sfb_chip/diodes.tcl
 set ::clock_tree_built 1
 open_stage $build/7_route.odb
@@ -10,44 +11,8 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
-# Report parsing
+# Findings
 # ----------------------------------------------------------------------
-
-# Endpoint lines of a report in the end format: pin, cell, required,
-# actual and slack. Each table runs from its dashed rule to a blank line,
-# and every line in it must parse with its check state, so a change of
-# format or a damaged state word stops the stage rather than hiding a
-# violation. Outside the tables only titles and headings may stand.
-proc report_ends {file} {
-    set ends {}
-    set in_table 0
-    set report [open $file]
-    while {[gets $report line] >= 0} {
-        if {[regexp {^-+$} $line]} {
-            set in_table 1
-            continue
-        }
-        if {[string trim $line] eq ""} {
-            set in_table 0
-            continue
-        }
-        if {!$in_table} {
-            if {[regexp {[0-9]\s+\(\S*\)\s*$} $line]} {
-                close $report
-                error "endpoint line outside a table in $file: $line"
-            }
-            continue
-        }
-        if {![regexp {^(\S+)\s+(?:\((\S+)\)\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((?:VIOLATED|MET)\)\s*$} \
-                  $line -> name cell required actual slack]} {
-            close $report
-            error "unparsed line in $file: $line"
-        }
-        lappend ends [list $name $cell $required $actual $slack]
-    }
-    close $report
-    return $ends
-}
 
 # Drivers whose nets the parasitics reach only in part: a net that the
 # router left in pieces
@@ -225,16 +190,40 @@ for {set round 0} {1} {incr round} {
         lappend hold_pins $iterm
     }
 
+    # Hold in every mode at every corner, each timed in a session of its
+    # own as sign-off times it (flow/sfb_chip/mode_timing.tcl). The functional
+    # timing above has both corners loaded and no hold check on the clock
+    # crossings, which in shift run on clk_core at both ends. Each cell pin
+    # under the margin in any mode gets the same delay cell, unless some
+    # mode at some corner has it within 1 ns of setup. In the first round
+    # the crossing registers are left to their delay gates below.
+    set round_odb [expr {$round ? "$build/8_eco$round.odb" : "$build/7_route.odb"}]
+    set timing [mode_timing $round_odb $spef eco${round}_mode $hold_margin_ns 1.0]
+    foreach line [mode_timing_lines $timing] {
+        puts "round $round: $line"
+    }
+    set mode_hold_pins {}
+    dict for {name slack} [dict get $timing hold] {
+        set iterm [db_pin $name]
+        if {$iterm eq "" || $iterm in $hold_pins} continue
+        if {[dict exists [dict get $timing setup] $name]} {
+            puts "hold at $name left: setup slack [dict get $timing setup $name] in some mode"
+            continue
+        }
+        lappend mode_hold_pins $iterm
+    }
+
     # clk_core leaves whose latest sink comes over 0.5 ns (the window and
     # the 0.05 ns tolerance) ahead of the latest sink of all, at the slow
     # corner
     set early_leaves [early_leaves clk_core $clock_window_ns "round $round" \
                           [expr {$round ? $clock_spread_ns : 0.0}]]
 
-    puts [format "round %d: setup %.3f ns, %d open nets, %d slow drivers, %d slow SRAM inputs, %d hold misses, %d early clock leaves" \
-        $round $setup_slack [llength $opens] [llength $drivers] [llength $sram_pins] [llength $hold_pins] [llength $early_leaves]]
+    puts [format "round %d: setup %.3f ns, %d open nets, %d slow drivers, %d slow SRAM inputs, %d hold misses, %d more in the modes, %d early clock leaves" \
+        $round $setup_slack [llength $opens] [llength $drivers] [llength $sram_pins] [llength $hold_pins] \
+        [llength $mode_hold_pins] [llength $early_leaves]]
     if {$setup_slack >= 0 && ![llength $opens] && ![llength $drivers] && ![llength $sram_pins] && ![llength $hold_pins]
-            && ![llength $early_leaves]} {
+            && ![llength $mode_hold_pins] && ![llength $early_leaves]} {
         break
     }
     if {$round == $last_round} {
@@ -298,16 +287,14 @@ for {set round 0} {1} {incr round} {
     # side behind its test multiplexer and its own tree, and hold missed by
     # up to 0.32 ns into the synchronizers' first stages behind one
     # sg13g2_dlygate4sd1_1, and by up to 0.23 ns into u_tx.word through the
-    # FIFO's read multiplexer (run 39). The flow times func alone, where
-    # these paths are crossings without a hold check. Each register whose
-    # data input has a register of another clock domain within eight cells
-    # of fan-in (the synchronizers' first stages, u_tx.word and erx_word;
-    # 89 registers on run 39's routed database) gets two delay gates ahead
-    # of it, once, about 0.65 and 0.23 ns at the slow corner; each
-    # crossing's bound is one core period. With the first alone, the worst
-    # of these paths in shift came to -0.02 ns at the slow corner after the
-    # first round on run 39's route (own timing, which read run 39's final
-    # -0.379 ns where sign-off read -0.324 ns).
+    # FIFO's read multiplexer (run 39). Each register whose data input has
+    # a register of another clock domain within eight cells of fan-in (the
+    # synchronizers' first stages, u_tx.word and erx_word; 89 registers on
+    # run 39's routed database) gets two delay gates ahead of it in the
+    # first round, about 0.65 and 0.23 ns at the slow corner; each
+    # crossing's bound is one core period. The later rounds' timing of
+    # every mode adds a delay cell where these leave less than the margin.
+    set crossing_insts {}
     if {$round == 0} {
         set crossing_delays 0
         foreach inst [$block getInsts] {
@@ -315,6 +302,7 @@ for {set round 0} {1} {incr round} {
             if {[[$inst findITerm D] getNet] eq "NULL"} continue
             set own [clock_port [$inst findITerm CLK]]
             if {[lsearch -not -exact [fan_in_domains $inst 8] $own] < 0} continue
+            lappend crossing_insts $inst
             cell_before_pin $inst D sg13g2_dlygate4sd3_1 crossing_delay$crossing_delays
             incr crossing_delays
             cell_before_pin $inst D sg13g2_dlygate4sd1_1 crossing_delay$crossing_delays
@@ -329,7 +317,8 @@ for {set round 0} {1} {incr round} {
     # and swaps pins. Its margin covers the change of the rerouted nets.
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 
-    foreach iterm $hold_pins {
+    foreach iterm [concat $hold_pins $mode_hold_pins] {
+        if {[$iterm getInst] in $crossing_insts} continue
         cell_before_pin [$iterm getInst] [[$iterm getMTerm] getName] sg13g2_dlygate4sd1_1 hold_delay$hold_delays
         incr hold_delays
     }

@@ -3,6 +3,7 @@
 # ======================================================================
 
 source flow/sfb_chip/setup.tcl
+source flow/sfb_chip/mode_timing.tcl
 set ::clock_tree_built 1
 open_stage $build/8_eco.odb
 set_dont_use $dont_use
@@ -55,6 +56,8 @@ proc extracted_timing {odb spef} {
 # ----------------------------------------------------------------------
 
 lassign [extracted_timing $build/8_eco.odb $build/8_timing0.spef] setup opens
+set timed_odb  $build/8_eco.odb
+set timed_spef $build/8_timing0.spef
 
 # ----------------------------------------------------------------------
 # Repair
@@ -102,6 +105,8 @@ if {$setup < $setup_margin_ns} {
 
     write_db $build/8_timing1.odb
     lassign [extracted_timing $build/8_timing1.odb $build/8_timing1.spef] setup opens
+    set timed_odb  $build/8_timing1.odb
+    set timed_spef $build/8_timing1.spef
 }
 
 # The detailed router's repair has left the trunk net into the fourth
@@ -128,12 +133,29 @@ for {set pass 2} {[llength $opens] && $pass < 4} {incr pass} {
     detailed_route -output_drc $reports/timing${pass}_drc.rpt -droute_end_iter 64 -verbose 1
     write_db $build/8_timing$pass.odb
     lassign [extracted_timing $build/8_timing$pass.odb $build/8_timing$pass.spef] setup opens
+    set timed_odb  $build/8_timing$pass.odb
+    set timed_spef $build/8_timing$pass.spef
 }
 if {[llength $opens]} {
     error "nets still in pieces: $opens"
 }
 if {$setup < 0} {
     error [format "setup %.3f ns after the repair" $setup]
+}
+
+# Every mode at every corner, each in a session of its own as sign-off
+# times it: a hold or setup miss in any of them stops the flow here.
+set timing [mode_timing $timed_odb $timed_spef timing_mode 0.0 0.0]
+set modes [open $reports/timing_modes.txt w]
+foreach line [mode_timing_lines $timing] {
+    puts $line
+    puts $modes $line
+}
+close $modes
+lassign [mode_timing_worst $timing] worst_hold worst_setup
+if {$worst_hold < 0 || $worst_setup < 0} {
+    error [format "worst hold %.4f ns, setup %.4f ns over the modes and corners (%s)" \
+               $worst_hold $worst_setup $reports/timing_modes.txt]
 }
 
 # ----------------------------------------------------------------------
