@@ -322,7 +322,6 @@ check-recommended-faults:
 	fi
 	@grep "^FAIL" $(LOGS)/drc_recommended_fault.log || { tail -3 $(LOGS)/drc_recommended_fault.log; exit 1; }
 
-# The check must fail on a turned macro and on pads swapped between sides.
 # The flow's own timing of a routed database (MODE_TIMING_ODB, the final
 # one unless given) in every mode at every corner, each alone, as the ECO
 # and the timing stage time it. It fails on any negative slack; run 63's
@@ -336,6 +335,7 @@ check-mode-timing: $(MODE_TIMING_ODB) scripts/check_mode_timing.tcl $(MODE_TIMIN
 		> $(LOGS)/check_mode_timing.log 2>&1 || { grep -v '^\[' $(LOGS)/check_mode_timing.log | tail -40; exit 1; }
 	@grep -v '^\[' $(LOGS)/check_mode_timing.log
 
+# The check must fail on a turned macro and on pads swapped between sides.
 check-floorplan-faults: $(BUILD)/4_1_scan_chains.odb
 	@for fault in turn swap; do \
 		if FLOORPLAN_FAULT=$$fault $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_$$fault.log 2>&1; then \

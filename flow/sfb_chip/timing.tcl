@@ -14,7 +14,14 @@ set block [ord::get_db_block]
 # one-drive fanout buffers on long nets. This stage times the database on
 # its own extraction, sizes gates on failing paths as the ECO does, routes
 # what changed and times it again, which must then meet setup.
-set setup_margin_ns 0.05
+#
+# The repair runs only on a setup miss. Sized on global route parasitics,
+# it can lose slack once the changed nets are routed: in run 66 it was
+# started at +0.038 ns, under a margin of 0.05 ns, sized gates on the
+# retry timer's paths, and left them at -0.068 ns, which stopped the
+# stage. A database that meets setup is kept as the ECO left it; sign-off
+# and this stage's timing of every mode judge it as it is.
+set setup_margin_ns 0.0
 
 # Setup slack and the drivers of nets left in pieces, on the extraction of
 # a saved database
