@@ -96,7 +96,10 @@ its whole run never ended. Runs 61 and 62 are both parts at 8286eea by
 stage's own setup, stopped as its sign-off began, and run 62 stopped by
 its timing stage's setup check. Runs 63 and 64 are both parts made again
 from the route stages of runs 61 and 62 at 595b0b5, with sign-off's
-figures.
+figures. Runs 65 and 66 are both parts at 39fbfae by ``make signoff``,
+each in a clean clone from an empty build folder, side by side at 6
+threads, to the ECO, and from the timing stage at 99dd4d8, whose earlier
+stages' inputs are the same; their figures are sign-off's.
 Run 5 was judged before its ECO,
 and run 7 stopped at global route with the flow's placement figures. Runs 6,
 8 and 9 were stopped for fixes found meanwhile (the outline, the chain ends
@@ -169,4 +172,6 @@ Run  Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area     
 62   8286eea  stopped    -0.054    n/a       n/a        n/a       n/a  n/a        061_antenna_diodes.rst
 63   595b0b5  sign-off   +0.114    0.00      -0.008     0         0    0.981 mm2  061_antenna_diodes.rst
 64   595b0b5  sign-off   +0.106    0.00      +0.049     0         0    0.985 mm2  061_antenna_diodes.rst
+65   99dd4d8  sign-off   +0.257    0.00      +0.057     0         0    0.981 mm2  065_mode_hold.rst
+66   99dd4d8  sign-off   +0.038    0.00      +0.046     0         0    0.985 mm2  065_mode_hold.rst
 ===  =======  =========  ========  ========  =========  ========  ===  =========  =======================

@@ -5,38 +5,38 @@ sfb_chip,bench_power_from_ns,49700
 sfb_chip,bench_power_to_ns,88240
 sfb_chip,bench_replay_latency_ns,216.6
 sfb_chip,bench_spw_data_pct,95.05
-sfb_chip,cell_area_um2,981003
+sfb_chip,cell_area_um2,981102
 sfb_chip,core_area_um2,3.51518e+06
 sfb_chip,die_area_um2,6.76333e+06
-sfb_chip,excepted_endpoints,59872
+sfb_chip,excepted_endpoints,59858
 sfb_chip,exceptions,22
-sfb_chip,hold_slack_ns,-0.008085
+sfb_chip,hold_slack_ns,0.057108
 sfb_chip,max_delays_ns,30.5
 sfb_chip,period_ns,7.5
-sfb_chip,power_mw,99.6104
-sfb_chip,setup_slack_ns,0.113916
+sfb_chip,power_mw,99.5677
+sfb_chip,setup_slack_ns,0.256883
 sfb_chip,synth_cells,35438
-sfb_chip,timed_endpoints,101901
-sfb_chip,wire_length_um,3.02855e+06
+sfb_chip,timed_endpoints,101894
+sfb_chip,wire_length_um,3.02693e+06
 sfb_chip_150,bench_ack_latency_ns,210
 sfb_chip_150,bench_lane_clocks_per_word,4
 sfb_chip_150,bench_power_from_ns,49700
 sfb_chip_150,bench_power_to_ns,83940
 sfb_chip_150,bench_replay_latency_ns,215.2
 sfb_chip_150,bench_spw_data_pct,95.16
-sfb_chip_150,cell_area_um2,985214
+sfb_chip_150,cell_area_um2,984971
 sfb_chip_150,core_area_um2,3.51518e+06
 sfb_chip_150,die_area_um2,6.76333e+06
-sfb_chip_150,excepted_endpoints,59820
+sfb_chip_150,excepted_endpoints,59854
 sfb_chip_150,exceptions,22
-sfb_chip_150,hold_slack_ns,0.048913
+sfb_chip_150,hold_slack_ns,0.04602
 sfb_chip_150,max_delays_ns,29.666
 sfb_chip_150,period_ns,6.666
-sfb_chip_150,power_mw,110.029
-sfb_chip_150,setup_slack_ns,0.105565
+sfb_chip_150,power_mw,109.981
+sfb_chip_150,setup_slack_ns,0.038486
 sfb_chip_150,synth_cells,35580
-sfb_chip_150,timed_endpoints,101997
-sfb_chip_150,wire_length_um,3.11209e+06
+sfb_chip_150,timed_endpoints,102014
+sfb_chip_150,wire_length_um,3.11165e+06
 sfb_chip_trunk_eco,bench_ack_latency_ns,213
 sfb_chip_trunk_eco,bench_lane_clocks_per_word,4
 sfb_chip_trunk_eco,bench_power_from_ns,49700

@@ -18,56 +18,34 @@ the routing:top_layer 'tool:' row alone, so neither part is signed off.
 The tables under 'Targets and results' and '150 MHz speed grade' give
 release 2.0's figures; the one before them gives release 2.1's builds.
 
-**Runs 63 and 64 lay out both parts with antenna diodes at every SRAM
-pin and 5 um between the core rings** (runs/061_antenna_diodes.rst).
-Measured on run 59's GDS with the metal and gates inside the SRAMs, three
-SRAM inputs broke the kit's antenna rule (up to 271 against 200), and the
-VDD and VSS rings, 3 um apart, broke the kit's TopMetal2 wide-line spacing
-(TM2.bR). The sign-off command measures neither. Both parts were built
-from empty build folders at 8286eea to the route stage, then from the route
-stage at 595b0b5, whose ECO adds a diode only on an SRAM net that has none.
-The grade, run 64, is judged SIGNOFF OPEN on the routing:top_layer
-'tool:' row alone (28 passed), with 52.59% utilization, setup +0.106 ns
-and hold +0.049 ns, so it is not signed off, because of the tool row. The
-133 MHz part, run 63, is judged SIGNOFF FAIL: hold misses by 0.008 ns in
-shift at the fast corner on two clk_tx synchronizer inputs, beside the
-open tool row (27 passed), with 52.47% utilization and setup +0.114 ns.
-On both final GDSs the antenna measure that counts a diode or driver only
-from the metal that joins it finds no gate over 220 and two over the kit's
-200 (201.8 and 200.3, standard cells), and TM2.bR finds nothing. Both
-`make signoff` runs exited 2, since the two GDS checks failed on a relative
-report path in them; run again at 37d839d with their make targets, both
-pass on both layouts. power_em.py passes on both, the grade at 49.6% and
-67.8% of the allowance on the BIST and traffic maps, so the grade's
-current density row, open since run 46, is closed. The bench now checks `CRC_ERRORS` exactly against
-the lane partner's count (tb/README.rst, section 2), and `make ci` passed
-at bfe1382. The section 'Antenna revision builds' gives the figures, and
-runs/sfb_chip_run63.png and runs/sfb_chip_150_run64.png show the final
-layouts.
+**Runs 65 and 66 are the current layouts of both parts**
+(runs/065_mode_hold.rst), and the figures in this file's first sections
+come from them. Both layouts are what commit 99dd4d8 builds (the stages
+up to the ECO ran at 39fbfae, whose inputs to them are the same), each in
+a clean clone from an empty build folder, side by side: `make signoff THREADS=6`
+for the 133 MHz part (run 65) and `make signoff GRADE=150 THREADS=6` for
+the grade (run 66). Since c2bfc54 the ECO times func, shift and bist at
+the slow, typical and fast corners, each in an OpenROAD session of its
+own as sign-off times them (flow/sfb_chip/mode_timing.tcl), and repairs
+a hold miss found in any of them; the timing stage stops on a negative
+slack in any, and `make check-mode-timing` runs the same timing on a
+final database. Both `make signoff` runs exited 0, with the antenna measure on the GDS,
+the TopMetal2 wide-line check and the SRAM diode check passing inside
+them, and each whole run ended SIGNOFF OPEN on the routing:top_layer
+'tool:' row alone (28 passed), with hold and setup met in every mode at
+every corner. So neither part is signed off, because of the tool row.
+The section 'Final layouts (runs 65 and 66)'
+gives each figure once, and runs/sfb_chip_run65.png and
+runs/sfb_chip_150_run66.png show the two layouts. No ECO or metal-change
+script or patch was written for these layouts, so none stays in the tree
+unneeded.
 
-**Runs 59 and 60 laid out both parts at the current RTL**, which stands
-at commit 366f3bd (runs/059_replay_timer_layout.rst). Its last mend holds
-a timeout of the acknowledge timer over a replay being sent, so a replay
-is no longer started again before its EDF when `ACK_TIMEOUT` is shorter
-than a frame on the lane (link protocol 3.1, interface specification 7.2
-and 9.2, runs/055_replay_timer.rst). Run 59, the 133 MHz part, was built
-and judged at aff1263: `make signoff THREADS=8` exited 0, and the whole
-run ended SIGNOFF OPEN on the routing:top_layer 'tool:' row alone (28
-passed), with 52.15% utilization, setup +0.184 ns and hold +0.016 ns.
-The part is not signed off, because of the tool row. Run 60, the grade,
-was built at d0fc432 with 52.26% utilization, setup +0.075 ns and hold
-+0.043 ns in sign-off's timing tables, but its whole run never ended,
-so that layout was not judged. Runs 63 and 64 replace both layouts.
-The section 'Replay timer revision builds' gives both runs' figures, and
-runs/sfb_chip_run59.png and runs/sfb_chip_150_run60.png show the two
-final layouts. Their whole runs judged the bench of aff1263, without the
-latency run's NACK case (286eb66) and the exact `CRC_ERRORS` checks
-(bfe1382), which runs 63 and 64 judged. No ECO or metal-change script was
-written for the mend.
-
-Runs 47 to 54 laid out the two RTL revisions before it. The sections
-'Clock tree revision builds' and 'Defect revision builds' keep their
-figures, which describe the RTL before 366f3bd.
+The records in runs/ keep the figures of the earlier layouts: runs 59 and
+60 (runs/059_replay_timer_layout.rst) and runs 61 to 64
+(runs/061_antenna_diodes.rst) laid out the current RTL, which stands at
+commit 366f3bd, before the ECO timed every mode. The sections 'Clock tree
+revision builds' and 'Defect revision builds' keep the figures of runs 47
+to 54, which describe the RTL before 366f3bd.
 
 **Release 2.1 is in progress on this branch and is not released.** It
 recovers the clock power of registers that do not load, in one RTL
@@ -153,16 +131,15 @@ current density were answered on later layouts, as the sections below give):
 - Release 2.1 itself: both parts built at one commit from empty build
   folders, both `make signoff` runs exiting 0, and both release runs.
 
-signoff/pending holds the three routing:top_layer 'tool:' rows, the row
-sfb_chip:slack with run 63's hold miss, and the row
+signoff/pending holds the three routing:top_layer 'tool:' rows and the row
 unit_link_loop_error_rate_30, a row of the
 project's own under a key without a colon (signoff refuses a row of the
 form NAME:CHECK that names no check of its configuration), which holds
 the link loopback unit run that misses its cycle bound at 366f3bd. Each
 row gives its run, its figure and what has been done about it.
 
-The figures above come from runs 45 and 46 at commit e2e5a08 (design
-inputs of c86d023). runs/sfb_chip_2_1_run45.png and
+The figures in this release 2.1 list come from runs 45 and 46 at commit
+e2e5a08 (design inputs of c86d023). runs/sfb_chip_2_1_run45.png and
 runs/sfb_chip_150_2_1_run46.png show their final layouts; the pictures
 in this file show release 2.0's.
 
@@ -182,93 +159,47 @@ doc/design_review.rst and doc/integration.rst (notes for the chip and board
 team, hand-off views). The run table and run records are in runs/, the bench
 notes in tb/README.rst.
 
-## Antenna revision builds (runs 63 and 64)
+## Final layouts (runs 65 and 66)
 
-Both parts were built at 8286eea, each in a clean clone from an empty
-build folder, to the route stage (runs 61 and 62), then from that route
-stage at 595b0b5 with `make signoff THREADS=6` and `make signoff GRADE=150
-THREADS=6`, judged by signoff/sfb_chip.toml and signoff/sfb_chip_150.toml
-(runs/061_antenna_diodes.rst). The route stage's inputs are the same at
-595b0b5. Later commits change the flow's comments, pass the diode reach
-to block_diodes as an argument (the ECO's reach stays unbounded and the
-route stage's 20 um), fix the two GDS checks' report paths, and change
-the documents and the run records. The table gives
-each run's figures.
+Both parts were built at 39fbfae, each in a clean clone from an empty
+build folder under /var/cache, by `make signoff THREADS=6` and `make
+signoff GRADE=150 THREADS=6` to the ECO, and at 99dd4d8 from the timing
+stage on, judged by signoff/sfb_chip.toml and signoff/sfb_chip_150.toml
+(runs/065_mode_hold.rst). 99dd4d8 changes only the timing stage, which
+now repairs setup only on a miss, and a Makefile comment, so the earlier
+stages' databases are what 99dd4d8 builds. The commits after 99dd4d8
+change only the documents, the run records and signoff/pending's
+reasons. The table gives each run's figures.
 
-| Target | Limit | 133 MHz, run 63 | Grade, run 64 |
+| Target | Limit | 133 MHz, run 65 | Grade, run 66 |
 |---|---|---|---|
-| make signoff | exit 0 | exit 2 (slack, and the two GDS checks' report path) | exit 2 (the two GDS checks' report path) |
-| Whole sign-off run | SIGNOFF PASS | FAIL on slack, OPEN on the top_layer tool row, 27 passed | OPEN on the top_layer tool row alone, 28 passed |
+| make signoff | exit 0 | exit 0 | exit 0 |
+| Whole sign-off run | SIGNOFF PASS | OPEN on the top_layer tool row alone, 28 passed | OPEN on the top_layer tool row alone, 28 passed |
 | Bench, coverage of lines and branches | all pass, 90% | 17 of 17, 99.41% and 98.66% | 17 of 17, 99.42% and 98.65% |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Gate-level bench, equivalence, crossings | all pass | 24 of 24, 6 of 6, 18 of 18 | 24 of 24, 6 of 6, 18 of 18 |
-| Placed cells, utilization | 52% +/- 1, square | 48,613; 52.47% | 48,649; 52.59% |
-| Setup, every mode and corner | 0 | +0.114 ns | +0.106 ns |
-| Hold, every mode and corner | 0 | **-0.008 ns** (shift, fast; 2 endpoints) | +0.049 ns (fast) |
-| Clock pin slew at typical, port skew | 150 ps; per port | 123.31 ps, 27 of 27 | 108.86 ps, 27 of 27 |
-| clk_core insertion, slow / typ / fast | under 3.5 ns | 2.749 / 1.799 / 1.265 ns | 2.682 / 1.773 / 1.249 ns |
-| clk_core skew, slow / typ / fast | under 0.6 ns | 0.512 / 0.357 / 0.271 ns | 0.539 / 0.390 / 0.295 ns |
-| Routed signal layers (make signoff) | Metal1 to Metal5 | pass, 46,414 nets | pass, 46,557 nets |
-| Peak power (BIST load) | 128.7 mW (133), 142.9 mW (grade) | 99.61 mW | 110.03 mW |
-| Traffic load | | 80.98 mW | 87.22 mW |
+| Placed cells, utilization | 52% +/- 1, square | 48,597; 52.47% | 48,665; 52.58% |
+| Setup, every mode and corner | 0 | +0.257 ns (func and bist, slow) | +0.038 ns (func and bist, slow) |
+| Hold, every mode and corner | 0 | +0.057 ns (fast) | +0.046 ns (fast) |
+| Sign-off slack items | all pass | 60 of 60 | 60 of 60 |
+| make check-mode-timing on the final database | pass | pass, hold +0.0571 ns, setup +0.2569 ns | pass, hold +0.0460 ns, setup +0.0385 ns |
+| Clock pin slew at typical, port skew | 150 ps; per port | 122.02 ps, 27 of 27 | 105.67 ps, 27 of 27 |
+| clk_core insertion, slow / typ / fast | under 3.5 ns | 2.720 / 1.778 / 1.292 ns | 2.602 / 1.683 / 1.182 ns |
+| clk_core skew, slow / typ / fast | under 0.6 ns | 0.501 / 0.344 / 0.304 ns | 0.472 / 0.300 / 0.224 ns |
+| Routed signal layers (check_routed_layers.tcl) | Metal1 to Metal5 | pass, 46,409 nets | pass, 46,522 nets |
+| Peak power (BIST load) | 128.7 mW (133), 142.9 mW (grade) | 99.57 mW | 109.98 mW |
+| Traffic load | | 80.94 mW | 87.15 mW |
 | Static IR drop at 1.25 x peak, both maps | under 2% | 0.68% | 0.76% |
-| Current density at 1.25 x peak, BIST / traffic map | at most 80% of the allowance | 57.1% / 55.2% | 49.6% / 67.8% |
+| Current density at 1.25 x peak, BIST / traffic map | at most 80% of the allowance | 57.1% / 55.2% | 49.7% / 64.6% |
 | DRC with seal ring, fill and the kit's extra rules | clean | 3 of 3 | 3 of 3 |
 | LVS | clean | 24 of 24 | 24 of 24 |
-| Antenna rule on the GDS, by joining metal (antenna_gds.sh) | 200, up to 220 may stand | pass, 2 gates at 201.8 | pass, 2 gates at 200.3 |
+| Antenna rule on the GDS, by joining metal (antenna_gds.sh) | 200, up to 220 may stand | pass; 3 ratios at 200.0 | pass; 2 ratios at 200.3 |
 | TopMetal2 wide-line space TM2.bR (drc_recommended.sh) | 5.0 um | pass | pass |
-| Diode on every SRAM pin's net (check_block_diodes.tcl) | every pin | pass; 455 pins with the diode over 20 um away, at most 237.5 um | pass; 618 pins over 20 um, at most 204.1 um |
+| Diode on every SRAM pin's net (check_block_diodes.tcl) | every pin | pass, 2,101 diodes; 466 pins with the nearest diode over 20 um away, at most 237.5 um | pass, 2,047 diodes; 545 pins over 20 um, at most 138.6 um |
 | Memory BIST with forced fault, scan shift, four-state, views | pass | pass | pass |
 
-Open: run 63's hold. Two endpoints miss by 0.0157 ns in all in shift at
-the fast corner, the worst from `u_tx_cdc.write_gray[2]` into the first
-stage of its synchronizer (-0.008 ns). The ECO gives such crossing
-registers two delay gates, and the flow times func alone, where these
-paths have no hold check. A hold repair in shift on the routed database
-would mend it and was not made. The 133 MHz part is not signed off, and
-signoff/pending holds the miss as sfb_chip:slack. A whole run judged with
-that row would read the slack item as open, not failed; run 63's verdict
-above was made without it.
-
-## Replay timer revision builds (runs 59 and 60)
-
-Both parts were built with the RTL of 366f3bd, each in a clean clone from
-an empty build folder, side by side: `make signoff THREADS=8` at aff1263
-(run 59) and `make signoff GRADE=150 THREADS=6` (run 60), judged by
-signoff/sfb_chip.toml and signoff/sfb_chip_150.toml
-(runs/059_replay_timer_layout.rst). Run 60's ECO stopped at aff1263 with
-RSZ-0074 in its round 3, and the run was made again from its route stage
-at d0fc432, whose ECO round goes on without repair_design after that
-error. The table gives each run's figures.
-
-| Target | Limit | 133 MHz, run 59 | Grade, run 60 |
-|---|---|---|---|
-| make signoff | exit 0 | exit 0 | not ended when this landed |
-| Whole sign-off run | SIGNOFF PASS | OPEN on the top_layer tool row alone, 28 passed | not ended when this landed (see below) |
-| Bench, coverage of lines and branches | all pass, 90% | 17 of 17, 99.41% and 98.66% | not ended |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | not ended |
-| Gate-level bench, equivalence, crossings | all pass | 24 of 24, 6 of 6, 18 of 18 | not ended |
-| Placed cells, utilization | 52% +/- 1, square | 46,654; 52.15% | 52.26% |
-| Setup, every mode and corner | 0 | +0.184 ns | +0.075 ns (sign-off's timing tables) |
-| Hold, every mode and corner | 0 | +0.016 ns (shift, fast) | +0.043 ns (shift, fast; sign-off's timing tables) |
-| Clock pin slew at typical, port skew | 150 ps; per port | 116.22 ps, 27 of 27 | not ended |
-| clk_core insertion, slow / typ / fast | under 3.5 ns | 2.711 / 1.772 / 1.234 ns | 2.641 / 1.743 / 1.227 ns |
-| clk_core skew, slow / typ / fast | under 0.6 ns | 0.496 / 0.346 / 0.251 ns | 0.501 / 0.355 / 0.266 ns |
-| Routed signal layers (make signoff) | Metal1 to Metal5 | pass, 46,302 nets | pass, 46,405 nets |
-| Peak power (BIST load) | 128.7 mW (133), 142.9 mW (grade) | 99.23 mW | not ended |
-| Traffic load | | 80.86 mW | 87.48 mW |
-| Static IR drop at 1.25 x peak, both maps | under 2% | 0.68% | traffic map passed; BIST map not ended |
-| Current density at 1.25 x peak, BIST / traffic map | at most 80% of the allowance | 57.8% / 57.9% | not judged (power_em.py runs after the whole run) |
-| DRC with seal ring, fill and the kit's extra rules | clean | 3 of 3 | not ended |
-| LVS | clean | 24 of 24 | not ended |
-| Memory BIST with forced fault, scan shift, four-state, views | pass | pass | pass |
-
-Run 60's whole sign-off run never ended. Its DRC was still running
-when the build folder was lost, and the run reports its checks only at
-its end, so no sign-off check judged that layout, and power_em.py did not
-run. Its timing tables give the setup and hold above, and the own scripts
-in `make signoff` and the traffic load's power and IR drop passed. Runs 63
-and 64 replace both layouts.
+Every check in the table but check-mode-timing ran inside `make signoff`;
+check-mode-timing was run on each final database after it.
 
 ## Clock tree revision builds (runs 52 to 54)
 
@@ -608,13 +539,11 @@ lock,design,bench,mutants,coverage`, the same run of the 150 MHz grade, the
 route table simulation of DR-24 and its fault case, the flow through global
 placement, `signoff run --early` on the placed database, and the floorplan
 check and the clock gate check with their fault cases. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit 69b2e75 under `env -i` with
-an empty HOME it passed in 38 minutes at THREADS=6, beside other runs on
-the machine, over the 20-minute aim; the grades' coverage and mutants take
-about half of it. The commits after 69b2e75 change only README.md, runs/,
-signoff/pending (`signoff lock` passes) and
-scripts/check_routed_layers.tcl, which `make ci` does not run (8821e81,
-the same results on run 47's final database with and without its fault).
+needs and calls it. On a clean clone of commit 99dd4d8 under `env -i`
+with an empty HOME and THREADS=3, beside the two layout runs, it passed in
+75 minutes (4,498 s); at THREADS=8 on an idle machine it took about 21
+minutes at ffd82a0. The commits after 99dd4d8 change only README.md,
+runs/ and signoff/pending's reasons (`signoff lock` passes).
 
 Every flow and check target builds the 133 MHz part by default. With
 `GRADE=150` it builds the 150 MHz grade from designs/sfb_chip_150.json in
@@ -641,6 +570,7 @@ Other targets:
 | `make route-bist`, `make route-bist-fault` | the route table write during BIST (DR-24) on the RTL, and on a copy with the table below the datapath gate, which must fail |
 | `make check-views` | the LEF against the GDS and the netlist, each corner's Liberty against the flat timing, and each mode's hand-off SDC against its mode file at the slow and fast corners, one session each |
 | `make check-base-layers` | the final GDS against a GDS of the timing stage's database, streamed and filled the same way, on every layer below the metal stack and on the trunk ECO's frozen metal layers |
+| `make check-mode-timing` | the flow's own timing of a routed database (MODE_TIMING_ODB, build/sfb_chip/8_final.odb unless given) in func, shift and bist at the slow, typical and fast corners, one session each, as the ECO and the timing stage time it; it fails on any negative slack, as on run 63's final database (shift, fast: -0.0081 ns), and sign-off judges slack itself, so it is outside `make signoff` and CI |
 | `make pictures` | the layout pictures in runs/ |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 | `make vectors` | checks the committed test vectors against the reference model |
@@ -682,23 +612,19 @@ at the top of this file, and its weaknesses so far are these:
   simulation runs at 133 MHz with one write time in the BIST window.
 - The revision has 121 more flip-flops than release 2.0 in three receive
   frame buffers, whose cause in synthesis was not traced.
-- The 133 MHz part fills 52.47% of its 62-step core (run 63), inside the
-  52% +/- 1 point band; its die goal is the 62-step die, so it cannot
-  grow.
+- The 133 MHz part's utilization (section 'Final layouts') lies inside
+  the 52% +/- 1 point band with little room; its die goal is the 62-step
+  die, so it cannot grow.
 - The smaller gate buffers widened clk_core's skew at the typical and
   fast corners at 133 MHz: 0.392 and 0.315 ns in run 45 against 0.317 and
   0.261 ns in run 42 (limit 0.6 ns).
-- Run 63's hold misses by 0.008 ns in shift at the fast corner (two
-  clk_tx synchronizer inputs), and the flow times func alone, so its
-  ECO cannot see such a miss (section 'Antenna revision builds').
 - A diode sits on the net of every SRAM input and every load of an SRAM
   output, but the legalizer and the ECO's buffers leave the nearest diode
-  over 20 um from 455 pins at 133 MHz and 618 at the grade, up to
-  237.5 um (runs 63 and 64). The antenna measure on the GDS passes on
-  both, with two standard cell gates at 201.8 and 200.3 against the kit's
-  200, within the 220 that may stand. That measure is a copy of the kit's
-  deck with a diode or driver counted only from the metal that joins it,
-  and takes about 30 minutes a layout.
+  over 20 um from some pins (count and greatest distance in the section
+  'Final layouts'). The antenna measure on the GDS passes with them. That
+  measure is a copy of the kit's deck with a diode or driver counted only
+  from the metal that joins it, lets a ratio up to 220 stand against the
+  kit's 200, and takes about 30 minutes a layout.
 - The kit's own TM2.bR rule reports nothing on two 10 um TopMetal2 lines
   3 um apart, so drc_recommended.sh measures it with its own deck
   (scripts/tm2_wide_space.drc). The kit's other recommended rules (Pad.fR,
@@ -718,6 +644,10 @@ at the top of this file, and its weaknesses so far are these:
 - About 20 of some 920 large clock buffers still share a rail with another
   within 30.24 um, where no free row lay within six (run 51).
 - The grade's setup slack on the 63-step core was +0.024 ns (run 53).
+- The grade's setup slack in run 66 is +0.038 ns at the slow corner (func
+  and bist), on the retry timer's paths; the timing stage no longer
+  repairs a setup margin that is met, since its repair lost 0.106 ns there
+  at 39fbfae (runs/065_mode_hold.rst, section 3).
 - Link loopback unit run `+seed=2 +error_rate=30` (tb/unit/link/run.sh)
   fails at 366f3bd: with about one word in fifteen dropped or corrupted,
   its last word arrives after 404,999 cycles against its bound of 400,000
@@ -800,11 +730,11 @@ Open (signoff/pending lists each with its figure):
   sfb_chip_150. The command counts a padded chip's bond pads on TopMetal2 as
   ports above the top routing layer. scripts/check_routed_layers.tcl
   stands in, on each part's final routed database in `make signoff`: on
-  runs 47 and 48 it finds every routed signal shape and via on Metal5 or
+  runs 65 and 66 it finds every routed signal shape and via on Metal5 or
   below, and it fails with a net redrawn on TopMetal1. It has not been run
   on the layouts of releases 1.1 to 2.0, so their routed layers are
-  unchecked. Tried again with signoff 1.6d in runs 47 and 48, with the same
-  result. So neither part is signed off, and each release run fails on
+  unchecked. Tried again with signoff 1.6d in runs 65 and 66, with the same
+  result (62 bond pads on TopMetal2). So neither part is signed off, and each release run fails on
   this row.
 
 Weaknesses listed: the flow's fast-corner figures for the tx_sym ports mix
