@@ -53,9 +53,7 @@ build folder under /var/cache on a new machine, side by side with 6
 threads: ``make signoff THREADS=6`` (run 65, the 133 MHz part) and ``make
 signoff GRADE=150 THREADS=6`` (run 66, the grade), from 14:21. Synthesis
 to the route stage took about an hour (the route stages ended at 15:17
-and 15:21). Round 0 of both ECOs gave the figures
-of the previous, unfinished attempt at c2bfc54 on the other machine
-(26 hold misses and 48 more in the modes; 41 in the modes).
+and 15:21).
 
 The worst hold slack over the three modes, in ns, from each ECO round's
 own timing:
@@ -187,8 +185,8 @@ Routed signal nets on Metal5 or below         46,409           46,522
 Diodes in the final database                  2,101            2,047
 ============================================  ===============  ===============
 
-The grade's setup margin, +0.038 ns at the slow corner, is the smallest
-of any of its sign-off layouts since run 53. No ECO or metal-change
+The grade's setup margin is +0.038 ns at the slow corner, on the retry
+timer's paths. No ECO or metal-change
 script or patch was written for these layouts.
 
 5 Not run

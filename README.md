@@ -19,7 +19,7 @@ The tables under 'Targets and results' and '150 MHz speed grade' give
 release 2.0's figures; the one before them gives release 2.1's builds.
 
 **Runs 65 and 66 are the current layouts of both parts**
-(runs/065_mode_hold.rst), and the figures in this file's first sections
+(runs/065_mode_hold.rst), and the figures of the section 'Final layouts'
 come from them. Both layouts are what commit 99dd4d8 builds (the stages
 up to the ECO ran at 39fbfae, whose inputs to them are the same), each in
 a clean clone from an empty build folder, side by side: `make signoff THREADS=6`
@@ -539,10 +539,9 @@ lock,design,bench,mutants,coverage`, the same run of the 150 MHz grade, the
 route table simulation of DR-24 and its fault case, the flow through global
 placement, `signoff run --early` on the placed database, and the floorplan
 check and the clock gate check with their fault cases. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit 99dd4d8 under `env -i`
-with an empty HOME and THREADS=3, beside the two layout runs, it passed in
-75 minutes (4,498 s); at THREADS=8 on an idle machine it took about 21
-minutes at ffd82a0. The commits after 99dd4d8 change only README.md,
+needs and calls it. On a clean clone of commit 5a68f1f under `env -i`
+with an empty HOME and THREADS=8 it passed in 35 minutes (2,093 s). The
+commits after 5a68f1f change only README.md,
 runs/ and signoff/pending's reasons (`signoff lock` passes).
 
 Every flow and check target builds the 133 MHz part by default. With
